@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed three times, each time by readers who had no part in
+it and were given only the requirements and the plan of the day. They worked
+concrete cases through it and reported only faults that they could show. The
+tables give the failing case, its severity, the fix, and the test or run that
+covers it. Bench runs are named as in ``design.json``. Runs of the layout
+flow are recorded under ``runs/``.
+
+Review of the architecture plan
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. More distinct misses than entries, or a hot key joining for longer than a fill's round trip, stalled the pipeline behind S4, and the fill that would free an entry could never reach the array.
+     - serious
+     - S1 to S3 never stall. Ingress admits a lookup only with credits for every resource it may need, counting every lookup in flight. Host operations win S1.
+     - bench ``test=overflow``; deadlock check of the pipeline model (``make model``)
+   * - 2. A stall at S4 lost the SRAM read data of the operation behind it.
+     - serious
+     - Nothing between the SRAM read and its capture stalls. Our SRAM models drive X when not reading, so a wrong capture shows.
+     - bench ``test=backpressure`` on those models
+   * - 3. A late or duplicate fill could cache a key twice.
+     - serious
+     - Request generation in miss and fill. A fill is used only for a waiting entry with the same generation and key. A fill writes the way that holds its tag, and an invalidation clears every matching way. The host drops requests made before a core reset.
+     - bench ``test=fills``; message model with duplicated fills
+   * - 4. An invalidation between a fill's acceptance and its write stranded the entry or replayed a removed mapping.
+     - serious
+     - Only a waiting entry can be stale. A stale entry's fill is not cached and is requested again. An invalidation closes a filled or replaying entry.
+     - bench ``test=fills``; both models
+   * - 5. A port accepted a transfer on the first edge of a reset, and the transfer was lost.
+     - serious
+     - Ports are cleared by the synchronized reset one edge before the logic behind them (changed again by the second review, case 6).
+     - bench ``test=core_reset``, ``test=reg_reset``, ``test=both_resets``
+   * - 6. Lookups of a key whose fill was replaying were lost, duplicated or slowed.
+     - serious
+     - A lookup that matches the replaying entry enters the tail FIFO and leaves after the list.
+     - bench ``test=races``, ``test=workload``
+   * - 7. The first lookups after a sweep read sets that were still being written.
+     - serious
+     - Two empty slots follow every array write, sweep writes included. Ports open only after the last sweep write.
+     - bench ``test=flush``, ``test=core_reset``
+   * - 8. The stage table left the SRAM's one-cycle output unused, which needed 392 capture flops.
+     - minor
+     - Compare, select and merge finish in the read cycle. The hit latency is 4.
+     - placed timing at SS, recorded under ``runs/``
+   * - 9. The hit latency held only in an idle pipeline.
+     - serious
+     - All waiting happens before acceptance. Replays take free slots and alternate with lookups.
+     - bench ``test=workload``, figure hit_latency_cycles
+   * - 10. Macro power for IR was counted low.
+     - serious
+     - The sheet's macro figures are added to each SRAM's own power, and supply enters at three rows of feed pins on M7.
+     - sign-off power and IR checks on the routed layout (not run yet)
+   * - 11. The floorplan had no vertical margin for halos.
+     - minor
+     - A core of at least 431 rows, sized again from synthesis.
+     - floorplan check (``make check-floorplan``)
+
+Second review of the plan
+-------------------------
+
+These cases were found by reading the plan. Each one either held for the
+plan as written or was fixed in the design specification before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. A used fill that waits for the replay engine had no state. Two fills close together deadlocked on the single tail FIFO, or an invalidation marked a consumed fill stale.
+     - serious
+     - A filled state that holds the mapping. Lookups join its list, an invalidation closes it, and only the replaying entry uses the tail FIFO.
+     - bench ``test=fills``
+   * - 2. Steady hit traffic kept a lookup in S1 to S3, so a replayed entry was never freed and later replays starved.
+     - serious
+     - An entry is freed when its list and tail FIFO are empty and the lookup at S3 does not match it.
+     - bench ``test=backpressure``
+   * - 3. A lookup accepted one cycle after an invalidation had no slot behind it without breaking the hit latency.
+     - serious
+     - Host ports sample valid first and raise ready only after lookup_ready has closed for the operation's slot and its two bubbles.
+     - bench ``test=races``, ``test=fills``
+   * - 4. An invalidation that closed a replaying entry at acceptance let an earlier lookup of the key, still in S1 or S2, overtake the parked sends. A flush had the same fault.
+     - serious
+     - Table decisions of every operation are taken at S3, in slot order.
+     - bench ``test=races``
+   * - 5. A seed write could change the hash under an accepted lookup and read another key's line.
+     - serious
+     - The seed changes only at the first op of a flush, with no lookup in the pipeline.
+     - bench ``test=flush``
+   * - 6. An asynchronously gated ready or acknowledge could change inside a running neighbour's setup window.
+     - serious
+     - Resets are synchronized on assertion too. Ports are cleared by the first synchronized stage, the logic one edge later. No output is gated asynchronously.
+     - every bench run checks that those outputs change only at their own clock's edges
+
+Review of the design specification
+----------------------------------
+
+The third review read the design specification after the changes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. Lookups of the replaying entry's own key, accepted on alternate cycles, kept its tail FIFO at the same length for ever, so the entry was never freed.
+     - serious
+     - Once the list is released, lookup_ready stays low while the tail FIFO is not empty. The entry is freed within about twelve cycles.
+     - bench ``test=races``
+   * - 2. Joins need a link write and a free-list read each, two accesses of one single-port SRAM per lookup.
+     - serious
+     - No change of structure. Joins are specified at one per two cycles or better, and credits hold admission to that rate. Hits that join nothing are not limited.
+     - bench ``test=workload`` (throughput figures)
+   * - 3. Released sends could overflow the egress queue with send_ready low.
+     - serious
+     - Replay reads and admission both count replays in flight.
+     - bench ``test=backpressure``
+   * - 4. After a reset of one side of the register crossing, a new access could take the old acknowledge, or a repeated access could complete the next one.
+     - serious
+     - The core side shows busy and up levels through synchronizers. The reg_clk side raises a request only when the core side is idle and up, and raises it again after a core reset.
+     - bench ``test=core_reset``, ``test=reg_reset``, ``test=both_resets``
+   * - 5. The cell area in the first floorplan was below the plan's own flop count.
+     - serious
+     - The outline is sized from the synthesized area at 56% utilization.
+     - synthesis and floorplan runs under ``runs/``
+   * - 6. A host valid sampled after its own grant could give a second grant.
+     - minor
+     - Samples up to the transfer edge of a granted operation are ignored.
+     - bench ``test=fills``
+   * - 7. Returning a released list onto an empty free list wrote the link of a slot already on another list.
+     - minor
+     - An empty free list takes the released list by its head and tail registers alone. Prefetch reads take buffered link values too.
+     - bench ``test=overflow``
+   * - 8. A clock-gated group did not see its synchronous reset.
+     - minor
+     - Every gate's enable includes the reset.
+     - bench ``test=core_reset``

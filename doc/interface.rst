@@ -1,0 +1,419 @@
+Interface specification
+=======================
+
+churn_eac resolves the destination of every send of one 400G port. The
+transmit engine offers a lookup, and the block returns the same 64-bit word
+with the endpoint's fabric address and process identifier attached. When the
+endpoint is not cached, the block asks the host for the mapping, parks the
+send, and replays every parked send of that endpoint in order when the host
+answers. This document gives what is seen at the ports and registers. The
+design behind it is in the churn_eac design specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - core_clk
+     - in
+     - 850 MHz (1.176 ns). Every port except csr_* is sampled and driven on its rising edge.
+   * - reg_clk
+     - in
+     - 200 MHz (5.0 ns), asynchronous to core_clk. csr_* is sampled and driven on its rising edge.
+   * - core_rst_n
+     - in
+     - Core reset, active low, asynchronous to core_clk. Minimum low time 8 core_clk cycles, with core_clk running.
+   * - reg_rst_n
+     - in
+     - Register port reset, active low, asynchronous to reg_clk. Minimum low time 4 reg_clk cycles, with reg_clk running.
+
+Lookup, send and host ports
+---------------------------
+
+Every interface below is valid/ready on core_clk. A transfer happens on a
+rising edge at which both valid and ready are high. Every output is driven
+from a register, and no ready depends combinationally on any input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - lookup_valid, lookup_ready
+     - 1, 1
+     - in, out
+     - Lookup handshake from the transmit engine.
+   * - lookup_data
+     - 64
+     - in
+     - [23:0] endpoint number, [35:24] job ID, [63:36] send descriptor (carried unchanged). The key is lookup_data[35:0].
+   * - send_valid, send_ready
+     - 1, 1
+     - out, in
+     - Resolved send to the packet builder.
+   * - send_data
+     - 112
+     - out
+     - [63:0] the lookup word as accepted, [95:64] fabric address, [111:96] process identifier.
+   * - miss_valid, miss_ready
+     - 1, 1
+     - out, in
+     - Miss request to the host.
+   * - miss_data
+     - 48
+     - out
+     - [35:0] key, [41:36] fill ID, [47:42] request generation.
+   * - fill_valid, fill_ready
+     - 1, 1
+     - in, out
+     - Fill from the host.
+   * - fill_data
+     - 96
+     - in
+     - [35:0] key, [67:36] fabric address, [83:68] process identifier, [89:84] fill ID, [95:90] request generation.
+   * - inval_valid, inval_ready
+     - 1, 1
+     - in, out
+     - Invalidation from the host.
+   * - inval_data
+     - 48
+     - in
+     - [35:0] key, [47:36] reserved (ignored).
+
+Handshake rules:
+
+- send_valid and miss_valid, once high, stay high with their data unchanged
+  until the transfer. The only exception is a core reset, which drops them.
+- fill_ready and inval_ready rise only after the block has seen the matching
+  valid high, because the block first reserves a pipeline slot for the
+  operation. The host must keep fill_valid or inval_valid high, with the data
+  unchanged, until the transfer. If the host drops valid early, nothing is
+  transferred and the slot is lost.
+- lookup_ready can fall for internal reasons at any time. lookup_valid may be
+  driven freely, since only transfers count.
+
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - scan_en
+     - 1
+     - Shift enable of every scan flop and the test enable of every clock gate. Low in functional mode.
+   * - scan_mode
+     - 1
+     - Test mode. Internal resets follow core_rst_n and reg_rst_n directly, bypassing their synchronizers. Low in functional mode.
+   * - scan_in, scan_out
+     - 9, 9
+     - Chains 0 to 7 are clocked by core_clk and chain 8 by reg_clk. The flops hold their complement in the chain, so a chain inverts the data at every stage. scan_out is low in the RTL, since the chains are stitched in the layout.
+
+In the shift mode both clocks run at 10 ns, with scan_en high.
+
+Resolving a lookup
+------------------
+
+A lookup is resolved as if every operation were performed one at a time in
+the order of acceptance, with these rules. A lookup and a host operation
+accepted on the same edge count lookup first. A flush counts at the point in
+that order where the block starts it, which lies between the csr_req that
+asks for it and its csr_ack.
+
+1. A lookup whose key has an open pending fill waits for that fill, and its
+   send leaves with the fill's mapping after every earlier send of the key.
+2. Otherwise a lookup whose key is cached leaves with the cached mapping.
+3. Otherwise the block opens a pending fill for the key and sends a miss
+   request. The lookup is the first send parked on it.
+4. A fill is used only when its fill ID names a pending fill that waits with
+   the same generation and key. Anything else is dropped and counted, and
+   has no other effect. A used fill caches the mapping and releases the
+   parked sends.
+5. An invalidation removes the key from the cache. A pending fill of the
+   key that still waits is marked stale: its fill, when it comes, is not
+   cached and releases nothing, and the block requests the same fill ID
+   again with the next generation. A pending fill of the key whose fill was
+   already used is closed: it still releases the sends accepted before the
+   invalidation, with its mapping, but later lookups of the key no longer
+   join it.
+6. A flush does what an invalidation does, to every key.
+
+Sends of one key leave in acceptance order. Sends of different keys may leave
+in any order. A lookup accepted after an invalidation of its key, or after a
+flush, never leaves with a mapping that the invalidation or flush removed. No
+accepted lookup is lost or sent twice, except at a core reset.
+
+Where requests meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Lookup and invalidation of the same key on the same edge
+     - The lookup counts first and may leave with the old mapping.
+   * - Lookup of K accepted one or more edges after an invalidation of K
+     - Never gets the old mapping. If no pending fill of K is open, it misses and a miss request for K follows.
+   * - Lookup of K accepted before an invalidation of K, while K's fill is pending
+     - The fill becomes stale, K is requested again, and the lookup leaves with the mapping of the second fill.
+   * - Lookup of K accepted before an invalidation of K, while K's used fill is still releasing sends
+     - Leaves with the fill's mapping, after the earlier sends of K.
+   * - Several lookups of K while K misses
+     - One miss request. Every lookup joins the pending fill and they leave in acceptance order.
+   * - Lookups of K arriving while K's parked sends are released
+     - They leave after all earlier sends of K, in acceptance order. No new miss request is made while the key stays cached.
+   * - Invalidation of K between a fill's transfer and the fill's effect
+     - The fill transferred first is used (rule 4) before the invalidation counts. The invalidation then removes K again and closes the fill.
+   * - Fill with a wrong generation, a wrong key, for an ID that waits for nothing, or a second copy of a used fill
+     - Dropped and counted in FILLS_DROPPED. No send, request or cache change.
+   * - Fill for a stale pending fill
+     - Counted in FILLS_USED, not cached. A new miss request for the same fill ID with the next generation follows.
+   * - Seed write or flush while lookups stream
+     - Lookups accepted before the flush resolve as before it. lookup_ready is low from the flush until the sweep of all 256 sets ends. Every key misses afterwards.
+   * - miss_ready held low
+     - Requests queue inside. Lookups are accepted while the pending-fill table has room. No request is lost.
+   * - Every pending-fill entry in use, or every park slot in use
+     - lookup_ready stays low until an entry or slot is free again. Lookups that hit the cache wait too.
+   * - Two pending fills used back to back
+     - Their parked sends are released one list after the other, in the order the fills were used.
+
+Cache organization
+------------------
+
+Which keys stay cached shows at the ports, as miss requests, so the
+organization is part of this specification. The cache has 256 sets of four
+ways. A key's tag is key[35:8] and its set index is
+
+.. code-block:: text
+
+   x   = key[35:8] ^ seed[27:0]
+   f   = x[7:0] ^ x[15:8] ^ x[23:16] ^ {4'b0, x[27:24]}
+   h   = f rotated left by seed[30:28]
+   set = key[7:0] ^ h
+
+where seed is the SEED register as of the last flush. seed[31] is unused.
+
+A used fill writes the way of its set that already holds its key, else the
+lowest-numbered invalid way, else the pseudo-LRU victim. Each set has three
+pseudo-LRU bits, all 0 after a core reset and unchanged by a flush. Bit 0
+points to the half that holds the victim (0: ways 0 and 1, 1: ways 2 and 3),
+bit 1 to the victim within ways 0 and 1 (0: way 0), and bit 2 to the victim
+within ways 2 and 3 (0: way 2). A lookup that hits way w, and a fill that
+writes way w, set bit 0 to the inverse of w[1], and bit 1 (if w < 2) or bit
+2 (if w >= 2) to the inverse of w[0]. No other operation changes them. A
+lookup that joins or waits behind a pending fill still updates them when it
+hits.
+
+Timing at the ports
+-------------------
+
+- A lookup accepted at edge a that resolves by rule 2, while no send is
+  queued for the send port, has send_valid high from edge a+4. The hit
+  latency is 4 cycles.
+- With send_ready high and no fill, invalidation or released sends, one
+  lookup is accepted every cycle.
+- Every fill and invalidation takes three lookup slots: lookup_ready is low
+  for three cycles around each.
+- Parked sends are released at one per cycle while lookup_valid is low. While
+  both lookups and released sends wait, they take alternate cycles.
+- Lookups that join a pending fill are accepted at one per two cycles or
+  better, fewer while parked sends are released.
+- When a released list is followed by lookups of its own key, lookup_ready
+  is low for up to twelve cycles while those lookups leave.
+- A miss request is offered within 8 cycles after the missing lookup was
+  accepted, when no earlier request is queued.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - csr_req
+     - 1
+     - in
+     - Request. An access starts on a reg_clk edge at which csr_req is high and no access is in progress.
+   * - csr_write
+     - 1
+     - in
+     - 1 for a write, 0 for a read.
+   * - csr_addr
+     - 16
+     - in
+     - Byte address of a 32-bit register.
+   * - csr_wdata
+     - 32
+     - in
+     - Write data.
+   * - csr_rdata
+     - 32
+     - out
+     - Read data, valid in the cycle in which csr_ack is high. Zero at other times.
+   * - csr_ack
+     - 1
+     - out
+     - High for exactly one reg_clk cycle at the end of each access.
+
+The master holds csr_req, csr_write, csr_addr and csr_wdata unchanged from
+the start of the access until the edge at which csr_ack is high. A new access
+can start on the following edge, with csr_req still high. An access takes 4
+to 16 reg_clk cycles while the core is out of reset. A flush or seed write
+also waits for a running sweep to end.
+
+Registers
+---------
+
+All registers are 32 bits wide and live in the core_clk domain. Reserved bits
+read as 0 and ignore writes. An address that is not listed reads as 0,
+ignores writes and is acknowledged as usual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ID
+     - RO
+     - 0x0EAC0001
+     - Block identifier.
+   * - 0x0004
+     - CONTROL
+     - WO
+     - 0
+     - Bit 0 FLUSH: writing 1 starts a flush. Reads as 0.
+   * - 0x0008
+     - SEED
+     - RW
+     - 0
+     - Hash seed. Every write starts a flush, and the hash uses the new seed from that flush on.
+   * - 0x000C
+     - STATUS
+     - RO
+     - 0
+     - [5:0] pending-fill entries in use, [16:8] park slots in use.
+   * - 0x0010
+     - ERROR_INJECT
+     - RW
+     - 0
+     - Bit 0: the next used fill stores its tag word with tag parity bit 0 inverted. Bit 1: the same for data parity bit 0. Each bit clears when used.
+   * - 0x0014
+     - CONFIG
+     - RO
+     - PENDING_ENTRIES
+     - [5:0] number of pending-fill entries.
+   * - 0x0100
+     - LOOKUPS
+     - RC
+     - 0
+     - Accepted lookups.
+   * - 0x0104
+     - HITS
+     - RC
+     - 0
+     - Lookups that left by rule 2.
+   * - 0x0108
+     - MISSES
+     - RC
+     - 0
+     - Pending fills opened (rule 3).
+   * - 0x010C
+     - JOINS
+     - RC
+     - 0
+     - Lookups that joined an open pending fill (rule 1).
+   * - 0x0110
+     - FILLS_USED
+     - RC
+     - 0
+     - Fills used (rule 4), stale ones included.
+   * - 0x0114
+     - FILLS_DROPPED
+     - RC
+     - 0
+     - Fills dropped (rule 4).
+   * - 0x0118
+     - INVALIDATIONS
+     - RC
+     - 0
+     - Accepted invalidations.
+   * - 0x011C
+     - PARITY_ERRORS
+     - RC
+     - 0
+     - Lookups that found their tag in a way whose tag or data parity failed. Such a way does not hit.
+   * - 0x0120
+     - REPLAYS
+     - RC
+     - 0
+     - Sends released from a pending fill (rule 1 and the first send of rule 3).
+   * - 0x0124
+     - REREQUESTS
+     - RC
+     - 0
+     - Miss requests made again for a stale pending fill.
+
+RC counters count up and wrap at 2^32. A write of any value clears the
+counter. Counters are exact once the block has been idle for 16 core_clk
+cycles. A read during traffic may miss the events of the last few cycles.
+
+A lookup that leaves by rule 2 counts in LOOKUPS and HITS. A lookup that opens
+a pending fill counts in LOOKUPS, MISSES and REPLAYS. A lookup that joins
+counts in LOOKUPS, JOINS and REPLAYS.
+
+Parity
+------
+
+Each cached line carries parity. A way whose tag matches but whose tag or data
+parity fails does not hit, and the lookup counts in PARITY_ERRORS. The fill
+that follows overwrites that way, so the line is repaired. ERROR_INJECT tests
+this path.
+
+Resets
+------
+
+A core reset, alone:
+
+- lookup_ready, fill_ready, inval_ready, send_valid and miss_valid fall at
+  the third or fourth core_clk edge after core_rst_n falls. Transfers up to
+  and including that edge happen as usual. Every lookup accepted and not yet
+  sent is then dropped, as are every pending fill, parked send and queued
+  miss request.
+- The registers return to their reset values.
+- After core_rst_n rises, the block clears its cache. lookup_ready rises
+  within 300 core_clk cycles, and a lookup accepted at the first edge it
+  allows is resolved as usual (it misses).
+- A register access that starts while the core is in reset waits, with
+  csr_ack low, and is served once the core is out of reset and has cleared
+  its cache. An access in
+  progress when the core reset arrives is served again after the reset: a
+  write then counts once, on the registers as they are after the reset, and a
+  read returns a value from before or after the reset.
+- The host must not return, after a core reset, a fill for a request made
+  before it.
+
+A register port reset, alone:
+
+- csr_ack is low from the third or fourth reg_clk edge after reg_rst_n falls.
+  An access in progress is abandoned. A write in it may or may not take
+  effect, and no acknowledge is given for it.
+- The core side is not reset. Lookups, sends and host operations go on.
+- An access that starts at the first reg_clk edge after reg_rst_n rises is
+  served as usual.
+
+Both resets together behave as the two alone.

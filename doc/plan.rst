@@ -1,0 +1,524 @@
+churn_eac design specification
+==============================
+
+churn_eac is the endpoint address resolution cache of one 400G port of our
+HPC NIC. The transmit engine offers a 64-bit lookup every cycle. We hash its
+36-bit key into a four-way, 256-set cache held in eight SRAMs. On a hit the
+send leaves east with its 32-bit fabric address and 16-bit process identifier
+attached. A send that misses is parked in SRAM behind a pending fill, and its
+whole list is replayed in order when the host returns the fill. The block is
+closed flat on ASAP7 with M8 and M9 removed, at 850 MHz at the slow corner
+(SS, 0.63 V, 100 C).
+
+The ports, registers and every outcome that the testbench checks are in the
+interface specification. This document says how the block produces them.
+It refines the architecture plan. The changes from the plan, each with its
+reason, are listed in the last section.
+
+Function
+--------
+
+A lookup's key is lookup_data[35:0], the 12-bit job ID over the 24-bit
+endpoint number. The upper 28 key bits form the tag, and the set index comes
+from the hash in the interface specification (section "Cache
+organization"). The hash result depends only on the tag and the seed, so set
+and tag give the key back exactly under one seed. The seed only changes at
+the start of a flush, with no lookup in the pipeline, and every set is
+cleared before the next lookup, so no line ever outlives the seed that placed
+it.
+
+Each way has one tag SRAM (256x34) and one data SRAM (256x64):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - tag
+     - [27:0]
+     - tag (key[35:8])
+   * - tag
+     - [28]
+     - valid
+   * - tag
+     - [29]
+     - reserved, written 0
+   * - tag
+     - [33:30]
+     - even parity: bit 30+i covers tag[7i+6:7i] for i = 0 to 2, bit 33 covers tag[27:21] and valid
+   * - data
+     - [31:0]
+     - fabric address
+   * - data
+     - [47:32]
+     - process identifier
+   * - data
+     - [53:48]
+     - even parity: bit 48+i covers data[8i+7:8i] for i = 0 to 5
+   * - data
+     - [63:54]
+     - reserved, written 0
+
+A way holds a key when its line is valid and its tag equals the key's. It
+hits when it holds the key and both parity checks pass. A way that holds the
+key with a parity failure is counted in PARITY_ERRORS and does not hit. No
+two ways of a set ever hold the same key, because a fill always writes the
+way that already holds its tag, and an invalidation clears every way that
+holds it.
+
+Pseudo-LRU state is a three-bit tree per set in flops, with the update and
+victim rules of the interface specification.
+
+Pipeline
+--------
+
+One operation enters the pipeline per cycle at most: a lookup, a fill op, an
+invalidation op or a sweep op. Stage names count from the lookup's
+acceptance at edge a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Captured at
+     - Work
+   * - S0
+     - a
+     - lookup accepted into its port register
+   * - S1
+     - a+1
+     - slot choice, hash, the SRAMs capture the set index (or a write)
+   * - S2
+     - a+2
+     - SRAM read, 392 bits into the two compare channels, tag compare, parity, way select, channel merge
+   * - S3
+     - a+3
+     - resolve: pending-fill search with allocate, join or tail-FIFO entry; PLRU update; park and link writes into the write buffer; array writes of fill, invalidation and sweep ops
+   * - S4
+     - a+4
+     - send register, offered from edge a+4
+
+The SRAM outputs hold a word for one cycle only, so the compare, select and
+merge finish in the read cycle, and S1 to S3 never stall. Every wait happens
+before a lookup is accepted. The hit latency is 4 cycles against the limit of
+6.
+
+An array write is captured at the op's S3 edge, which is the read edge of
+the op two slots behind. Ingress therefore leaves the two slots after every
+fill and invalidation op empty. Sweep ops only write, so they run back to
+back, and the two slots after the last one stay empty.
+
+Admission
+~~~~~~~~~
+
+lookup_ready comes from a register. Ingress sets it for the next cycle only
+when a lookup accepted then can reach the send register without waiting:
+
+- its S1 slot is not taken by a host op, a bubble or the sweep,
+- and, counting every lookup that may already be in S0 to S3 (the one that
+  the current lookup_ready may accept included), there is one more of each
+  of: a free pending-fill entry, a prefetched free park slot, a write-buffer
+  place, a tail-FIFO place and an egress-queue place.
+
+Ingress cannot tell hits from misses before S2, so every lookup holds one of
+each credit until it resolves. The pools are eight deep (entries aside), so
+the count of at most five never limits a stream of hits.
+
+Host operations
+~~~~~~~~~~~~~~~
+
+fill_valid and inval_valid are sampled into port registers every cycle. When
+ingress sees one, it closes lookup_ready for the operation's S1 slot and the
+two bubbles behind it, and only then raises the port's ready for one cycle.
+A fill seen at edge e0 is granted at e1, transferred at e2 and enters S1 at
+e3. The samples taken at e1 and e2 still show that fill's valid, so they are
+ignored. The last lookup that can be accepted ahead of it is accepted at e1, and
+the next one at e5. Because the grant follows lookup_ready, no lookup accepted
+after a host operation can need a slot ahead of it. When fills and
+invalidations both wait, ingress alternates between them.
+
+Replay slots
+~~~~~~~~~~~~
+
+Released sends use egress writes that no accepted lookup holds. A lookup
+accepted at a holds the egress write at edge a+3, from which the send
+register is loaded at a+4. A replay read of the park buffer captured at edge
+r writes the egress queue at r+1, so it is issued only when the lookup in S2
+during that cycle (if any) holds no write at r+1, which is true when S2 is
+empty or holds a host op. While the replay engine has work and lookup_valid
+is high, ingress sets lookup_ready only on every other cycle, so lookups and
+replays each get half. Either alone runs at one per cycle.
+
+Miss tracker
+------------
+
+The pending-fill table has PENDING_ENTRIES entries (32). Each entry holds its
+key, state, stale and closed flags, request generation, list head, list tail
+and list length, and, once filled, its mapping. Its fill ID is its index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - free
+     - unused
+   * - waiting
+     - a miss request is queued or outstanding; may be stale
+   * - filled
+     - its fill was used and cached; its mapping is held; it waits in the replay queue; may be closed
+   * - replaying
+     - at the head of the replay queue, releasing its list and then its tail FIFO; may be closed
+
+A key matches an entry when the entry is waiting, filled or replaying, not
+closed, and holds that key. At most one entry matches a key.
+
+Every table decision is taken when the op is at S3, in slot order:
+
+1. Lookup. A match on a waiting or filled entry joins its list: a free park
+   slot is taken, the lookup word is written to the park buffer, and the
+   link of the previous tail is written, both through the write buffer. A
+   match on the replaying entry puts the lookup into the tail FIFO (flops,
+   eight places), which is released after the list. Both hold even when the
+   cache hits. With no match, a hit goes to the egress queue. A miss takes
+   the lowest-numbered free entry, which becomes waiting with the lookup as
+   its list head, advances its generation and queues a miss request.
+2. Fill op. It is used only when the entry named by its fill ID is waiting
+   with the same generation and key. Otherwise it is dropped and counted.
+   A used fill on a stale entry makes no array write and no replay: stale
+   clears, the generation advances and the same ID is queued again, with
+   the list intact. Otherwise the fill writes the way that holds its tag,
+   else the lowest invalid way, else the PLRU victim. The entry becomes
+   filled, keeps the mapping and enters the replay queue.
+3. Invalidation op. A waiting match becomes stale. A filled or replaying
+   match becomes closed. The op's array write clears every way that holds
+   the key, as read at S2.
+4. Flush. The first sweep op does to every entry what an invalidation does
+   to a match. The sweep then clears all 256 sets.
+5. Replay. The replay queue holds filled entries in the order their fills
+   were used. The head entry replays: its list leaves at up to one send per
+   cycle, then its tail FIFO. It is freed when both are empty and the lookup
+   at S3 in that cycle, if any, does not match it. Once its list has been
+   released, ingress closes lookup_ready while the tail FIFO is not empty,
+   so that a stream of lookups of the same key cannot keep the FIFO filled
+   for ever. The FIFO then drains at one per cycle, and the entry is freed
+   within about twelve cycles. The next entry then replays.
+
+The request queue holds PENDING_ENTRIES IDs and every entry has at most one
+request queued, so allocation never waits for miss_ready. miss_data carries
+the entry's key and its generation at the time the request leaves the queue,
+which is the generation at which it was queued, since an entry cannot be
+requested twice before its fill.
+
+The generation is six bits and starts at 0 after a core reset. Every request
+of an entry advances it by one, so the first request carries 1.
+
+Park buffer and links
+~~~~~~~~~~~~~~~~~~~~~
+
+The park buffer (256x64) holds parked lookup words. The link SRAM (256x32)
+holds, for each slot, the next slot of the list it is on, in bits [7:0], and
+even parity of those bits in bit 8. Its other bits are written 0. Free slots
+form one more list through the same link field.
+
+Both SRAMs are single-port. Joins and allocations go into a write buffer of
+eight places, which drains in cycles that the replay leaves free. A replay
+read or a prefetch read of a slot whose link write is still buffered takes
+the buffered value. The free list keeps its next eight slots prefetched in
+registers, refilled by link reads in free cycles. When a list has been
+released, its slots are put back at the tail of the free list with one link
+write, since they are still chained. If the free list in SRAM is empty at
+that moment, the released list becomes the free list by its head and tail
+registers alone, with no write, because the old tail slot may already be in
+use on another list. After a core reset, a sweep of the link SRAM chains
+all 256 slots into the free list, in parallel with the tag sweep.
+
+A join costs one link write and, later, one link read to refill the
+prefetch, so the link SRAM sustains joins at one per two cycles. The credits
+on the write buffer and the prefetch hold admission to that rate while joins
+go on. Lookups that hit the cache and join nothing are not limited by it.
+
+Replay engine
+~~~~~~~~~~~~~
+
+The replaying entry's list is read head first, one slot per cycle: the park
+buffer gives the lookup word and the link SRAM the next slot, which is used
+as the next read address. The send is the lookup word with the entry's
+mapping. When the list is empty, the tail FIFO drains in the same way. The
+engine asks ingress for alternate slots while it has sends to release.
+
+Egress
+------
+
+The egress queue holds eight sends and feeds the send register. It takes at
+most one write per cycle: a hit from S3 or a released send. A lookup holds a
+place from acceptance, and a replay from the cycle its read is issued. A
+replay read is issued only when the free places exceed the lookups in S0 to
+S3 plus the replays in flight, and admission counts the replays in flight as
+well. The queue therefore never overflows and never refuses a write, also
+with send_ready held low during a long replay.
+
+Register block
+--------------
+
+The registers live in the core_clk domain. The register port crosses from
+reg_clk with a four-phase handshake. On the reg_clk side, csr_addr,
+csr_write and csr_wdata are captured when an access starts and held until it
+ends. The reg_clk side raises its request only when it sees the core side's
+acknowledge low, its busy level low and its up level high, each through a
+two-flop synchronizer. The core side is up once it is out of reset and its
+post-reset sweep has ended, and busy from taking a request until it lowers
+its acknowledge. It takes a request only while up, performs the access,
+holds the read data in a register that is never reset, and raises its
+acknowledge. The reg_clk side sees the acknowledge, captures the read data,
+pulses csr_ack for one cycle and lowers its request. The core side then
+lowers its acknowledge and busy level. Address, data and read data are held
+stable for the whole time that the other side can sample them, so they need
+no synchronizer.
+
+The busy and up levels make the handshake safe against either reset alone.
+If the reg_clk side is reset while the core side serves a flush that waits
+for a sweep, the next access waits until busy falls, so it cannot take the
+old acknowledge for its own. If the core is reset while the reg_clk side
+waits for an acknowledge, the up level falls for at least the 256 cycles of
+the post-reset sweep, which the reg_clk side always sees. It lowers its
+request, waits for up, and raises the request again for the same access,
+which the core side then performs once on its registers as they are after
+the reset.
+
+A flush or seed write is handed to ingress, which closes lookup_ready and
+host grants, waits for the slot, and starts the sweep. The core side
+acknowledges the access once the sweep has started. A flush that arrives
+while a sweep runs waits for it to end.
+
+Counters count events from S3, ingress and the host ports, each one bit wide
+per cycle.
+
+Resets
+------
+
+Both resets are synchronized in their own domains, for assertion as well as
+release. In each domain a two-flop synchronizer gives the signal rst_early.
+The port registers (every ready and valid output, and csr_ack) are cleared
+by rst_early. One flop later, rst_early gives rst, which resets the rest of
+the domain's logic. The ports therefore stop one edge before the logic
+behind them is reset, and they change only on their own clock's edge, so a
+neighbour that is still running never sees a ready or an acknowledge change
+between edges. In scan mode both rst_early and rst follow the reset pin
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum low time
+   * - core_rst_n
+     - the core: pipeline, table, park lists (by the link sweep), request queue, egress queue, registers, the core side of the register handshake; then sweeps the tags
+     - 8 core_clk cycles
+   * - reg_rst_n
+     - the reg_clk side of the register handshake
+     - 4 reg_clk cycles
+
+A pin asserted at any phase reaches the first synchronizer stage at the
+first or second edge after it, and rst_early one edge later. The port
+registers clear at the next edge, the third or fourth after the pin fell, and
+rst is high from that edge, so the logic is reset at the fourth or fifth. The
+minimum lengths cover that with margin, and the pin must only be caught once,
+since the synchronizer then holds the reset for as long as the pin is low. The post-reset sweeps
+(256 cycles) start when rst falls. Ports stay closed until both sweeps end,
+within 270 cycles, which the interface specification rounds up to 300.
+
+A core reset while the reg_clk side waits for an acknowledge leaves that side
+waiting. When the core comes out of reset it sees the request still high and
+performs the access again. A reg reset while the core side holds its
+acknowledge leaves the core side to see the request fall, after which it
+lowers its acknowledge. The reg_clk side starts its next access only after
+seeing the acknowledge low, so neither reset alone can break the handshake.
+
+Clocks, scan and clock gating
+-----------------------------
+
+core_clk has one tree, for registers and the ten SRAM clock pins. reg_clk
+serves the reg_clk side of the register port only. The two are asynchronous.
+Every crossing is a two-flop synchronizer or data held stable under one.
+
+Full scan: every flop is a scan flop. Eight core_clk chains and one reg_clk
+chain are stitched by location after global placement. The reset
+synchronizers' first stages never end a chain. Clock gates are the kit's
+integrated clock gate behind eac_clock_gate, with the test enable on
+scan_en. They serve the pending-fill entries, the PLRU groups of 16 sets, the
+counters, the tail FIFO and the egress queue. Every gate's enable includes
+rst, because the resets are synchronous and a gated group must see its reset
+edge. In the shift mode both clocks run at 10 ns and scan_en is high.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - churn_eac
+     - top level, port registers' wiring, reset distribution
+   * - eac_ingress
+     - lookup port register, admission credits, host grants, slot choice, sweep sequencer, the S1 and S2 pipeline registers
+   * - eac_hash
+     - set index from key and seed, and the active seed register
+   * - eac_way (x4)
+     - one tag SRAM and one data SRAM, with their address, enable and write multiplexing
+   * - eac_compare (x2)
+     - tag match, parity checks and way select for a pair of ways
+   * - eac_plru
+     - 256 x 3-bit tree pseudo-LRU, read at S2, updated at S3, with forwarding of an S3 update to S2
+   * - eac_resolve
+     - S3 decisions that use the array: hit send, fill way choice, invalidation ways, array write data
+   * - eac_pending
+     - pending-fill table, S3 search, allocate, join, stale and closed marking, replay queue, request queue
+   * - eac_park
+     - park buffer and link SRAMs, write buffer, free-list prefetch, replay engine, tail FIFO
+   * - eac_egress
+     - egress queue and send register
+   * - eac_host
+     - fill and invalidation port registers and grants, miss request register
+   * - eac_csr
+     - reg_clk handshake side, core side, registers and counters
+   * - eac_sync, eac_reset_sync, eac_clock_gate, eac_sram_256x34, eac_sram_256x64, eac_sram_256x32
+     - wrappers around synchronizers, reset synchronizers, integrated clock gates and the SRAM macros
+
+The SRAM macros are fakeram7_256x34 (four tag arrays), fakeram_256x64 (four
+data arrays and the park buffer) and fakeram7_256x32 (links and free list).
+The kit's Verilog models OR a write into the old word and keep their output
+when idle, so we simulate the macros with models of our own, in which a write
+replaces the word and the output is unknown in every cycle after one that did
+not read.
+
+Floorplan
+---------
+
+The core is a rectangle of about 164 by 117 um (1.40:1, at least 431 rows),
+sized at RTL freeze from 56% utilization of standard cells and macros
+together. All macros are two high (84 um plus halos) and flush with the south
+core edge, so that a band of about 30 um stays free along the north edge for
+the host interface, register block, ingress and sweep logic. From west to
+east:
+
+.. code-block:: text
+
+    north: miss_ fill_ inval_ csr_ clocks resets
+    +-----------------------------------------------------------------+
+    |  host interface, register block, ingress, flush       (30 um)   |
+    |------+-----+---------+-----+-----+---------+-----+-----+--------|
+    | PFT  | T1> | compare | <D1 | T3> | compare | <D3 | K>  | replay |
+    | hash |-----| ways0,1 |-----|-----| ways2,3 |-----|-----| egress |
+    |input | T0> |         | <D0 | T2> |         | <D2 | P>  |        |
+    +-----------------------------------------------------------------+
+    west: lookup_          south: scan_                  east: send_
+
+T is a tag array, D a data array, P the park buffer and K the link SRAM. The
+macros' pins are all on one edge. ``>`` marks pins facing east (mirrored,
+MY) and ``<`` pins facing west (R0). Each compare channel, about 22 um wide,
+has one pair of ways' tag pins on one wall and data pins on the other, so it
+takes 196 of the 392 read bits over a few microns of M4. Only the hit vector
+and one 48-bit mapping per channel travel on, about 50 um, to the merge.
+Back-to-back macro pairs keep a 2 um halo. The west column holds the
+pending-fill table (about 1,950 um2 of cells at 48 entries) and needs about
+36 um. Macros are placed by script on the M4 and M5 track grids.
+
+.. list-table:: Widths west to east
+   :header-rows: 1
+
+   * - Column
+     - Width (um)
+   * - pending-fill table, hash, lookup input
+     - 36
+   * - tag arrays of ways 0 and 1
+     - 8.93
+   * - compare channel, ways 0 and 1
+     - 22
+   * - data arrays of ways 0 and 1, halo, tag arrays of ways 2 and 3
+     - 16.72 + 2 + 8.93
+   * - compare channel, ways 2 and 3
+     - 22
+   * - data arrays of ways 2 and 3, halo, link SRAM over park buffer
+     - 16.72 + 2 + 16.72
+   * - replay engine, egress
+     - about 13
+   * - total
+     - about 164
+
+Macro area is 42 um times (4 x 8.93 + 5 x 16.72 + 8.36), or 5,363 um2. At
+164 by 117 um (19,188 um2) and 56%, standard cells get about 5,380 um2. A
+count of the flops alone gives about 8,400 scan flops at 32 entries (about
+3,100 um2), so the standard cells will take more than that, and the outline
+is sized from the synthesized area, not from this first estimate. The west
+and east columns grow with it. The figures of the first synthesis and the
+outline chosen at RTL freeze are recorded in the run records.
+
+Power
+-----
+
+M1 and M2 rails follow the rows. M5 stripes at 5.4 um pitch cross the SRAMs'
+M4 supply pins. M6 (horizontal) and M7 (vertical) straps carry the grid, each
+on at most 20% of its layer's tracks. Supply enters only at feed points on the
+M7 straps: three rows 50 um apart, the outer ones within 10 um of the north
+and south core edges, where every M7 strap carries a short supply pin. Those
+pins are the block's only supply pins, so the chip connects there, and the
+IR analysis is fed there. For IR we count 4 mW per 256x64 SRAM and 2.5 mW per
+other SRAM on top of each SRAM's own Liberty power, 32.5 mW in all, which
+counts the SRAMs high. With three feed rows the estimate is under 2% of drop
+per rail, against the limit of 3%.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate at SS, LVT (ps)
+   * - period, less 35 setup uncertainty and about 55 of 5% derate
+     - 1176, 1086 usable
+   * - S1: port register, slot multiplexer, hash (6 levels), address multiplexer, about 100 um to eight SRAMs, SRAM setup
+     - about 550
+   * - S2: SRAM clock to output 218 (typical-only model, 10% derate), about 95 um of wire, 28-bit compare, parity, 4:1 select, merge
+     - about 740
+   * - S3: 36-bit key against 32 entries from a local key register, priority encode, write enables
+     - about 700
+   * - replay: link SRAM output back to its address pins
+     - about 450
+   * - input ports: 470 ps outside, straight into a flop
+     - 600 left
+   * - output ports: flop to pin
+     - about 100 of 646
+
+Hold is met at FF with 8 ps of uncertainty. The SRAMs need 50 ps of hold at
+every corner, so each channel keeps room for about five delay cells per SRAM
+input. SLVT is held to 25% of cells, and LVT is free.
+
+Changes from the architecture plan
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Host ports sample valid first and raise ready only after ingress has closed lookup_ready for the op's slot and its two bubbles.
+     - With a registered lookup_ready and skid buffers, a lookup accepted one cycle after an invalidation needed a slot ahead of it, or took 7 cycles.
+   * - Table decisions of invalidations and flushes are taken at S3, in slot order, with one search port shared by every op. The second search port is gone.
+     - Closing a replaying entry at the invalidation's acceptance let an earlier lookup of the same key, still in S1 or S2, miss the entry and overtake its parked sends.
+   * - A filled state holds a used fill's mapping until the replay engine takes the entry. Lookups join a filled entry's list, and only the replaying entry uses the tail FIFO.
+     - Without it, two fills used back to back either deadlocked on the single tail FIFO or let an invalidation mark a consumed fill stale.
+   * - An entry is freed when its list and tail FIFO are empty and the lookup at S3 does not match it. Lookups in S1 and S2 no longer hold it.
+     - Steady hit traffic kept a lookup in S1 to S3 at every cycle, so a replayed entry was never freed and later replays starved.
+   * - The hash seed changes only at the first op of a flush, when no lookup is in the pipeline.
+     - A seed that changed under an accepted lookup could read another key's line in a set not yet swept, with a matching tag.
+   * - Resets are synchronized on assertion too. Port registers are cleared by the first synchronized stage, the rest of the logic one edge later. No output is gated asynchronously, and the timing exception for that gating is gone.
+     - An asynchronously gated ready or acknowledge could change inside the setup window of a neighbour that was still running.
+   * - The hash result feeds the SRAM address pins directly, without a spare register.
+     - The S1 path estimate is about 550 ps, so the spare cycles stay spare and the hit latency is 4.
+   * - eac_resolve is a unit of its own, beside eac_pending.
+     - It keeps the array-side S3 decisions apart from the table.
