@@ -1,0 +1,42 @@
+// One cache way: tag and data SRAMs with their address and enable multiplexing
+module eac_way (
+  input  logic        clk,
+  input  logic        tag_read,
+  input  logic        data_read,
+  input  logic [7:0]  read_set,
+  input  logic        write_slot,
+  input  logic        tag_write,
+  input  logic        data_write,
+  input  logic [7:0]  write_set,
+  input  logic [33:0] tag_wdata,
+  input  logic [63:0] data_wdata,
+  output logic [33:0] tag_rdata,
+  output logic [63:0] data_rdata
+);
+
+  logic [7:0] set;
+
+  // Select the address from the S3 op kind rather than the write enables,
+  // which arrive late from the pending-fill search. Ingress never issues a
+  // read in a write slot.
+  assign set = write_slot ? write_set : read_set;
+
+  eac_sram_256x34 u_tag_ram (
+    .clk   (clk),
+    .ce    (tag_read | tag_write),
+    .we    (tag_write),
+    .addr  (set),
+    .wdata (tag_wdata),
+    .rdata (tag_rdata)
+  );
+
+  eac_sram_256x64 u_data_ram (
+    .clk   (clk),
+    .ce    (data_read | data_write),
+    .we    (data_write),
+    .addr  (set),
+    .wdata (data_wdata),
+    .rdata (data_rdata)
+  );
+
+endmodule
