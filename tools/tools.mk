@@ -1,0 +1,88 @@
+# Team tools: commands, synthesis and equivalence
+
+THREADS := 4
+
+# Commands
+GATESYN := gatesyn
+EQCHECK := eqcheck
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+# openroad draws offscreen, since it stops without a display. Display
+# controls such as layer visibility need its GUI mode.
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit
+
+TOP := churn_eac
+SYNTH_DIR := build/synth
+PLATFORM_DIR ?= $(or $(FLOW_PLATFORM),build/platform)
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+# Slow-corner Liberty
+# Macros come last, since the first library sets the units.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS ?= RVT LVT
+SRAM_MASTERS := fakeram7_256x34 fakeram_256x64 fakeram7_256x32
+vt_libs = $(foreach vt,$(1),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(KIT_LIB_DIR)/$(master).lib)
+SYNTH_LIBS := $(call vt_libs,$(SYNTH_VTS),SS) $(SRAM_LIBS)
+
+# Views from the derived platform, which the layout flow builds
+vt_tag = $(patsubst %VT,%,$(1))
+SYNTH_LEFS = $(PLATFORM_DIR)/asap7_tech_7lm.lef \
+  $(foreach vt,$(SYNTH_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+  $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
+
+synth_words = out=$(1) sdc=constraints/func.sdc threads=$(THREADS) \
+  "libs=$(strip $(SYNTH_LIBS))" "rtl=$(strip $(RTL_FILES))" "lefs=$(strip $(SYNTH_LEFS))" rc=$(SYNTH_RC)
+
+.PHONY: synth synth-count eq
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(PLATFORM_DIR)/platform.stamp
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	$(GATESYN) tools/synth.tcl $(call synth_words,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'SDC-002' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/reports/sdc_warnings.txt || true
+	cat $(SYNTH_DIR)/reports/summary.txt
+
+# Cell count at another pending-fill table size, in a folder of its own
+synth-count: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(PLATFORM_DIR)/platform.stamp
+	$(if $(PENDING_ENTRIES),,$(error synth-count needs PENDING_ENTRIES=N))
+	rm -rf $(SYNTH_DIR)/pending_$(PENDING_ENTRIES)
+	mkdir -p $(SYNTH_DIR)/pending_$(PENDING_ENTRIES)
+	$(GATESYN) tools/synth.tcl $(call synth_words,$(SYNTH_DIR)/pending_$(PENDING_ENTRIES)) \
+	  parameter=PENDING_ENTRIES=$(PENDING_ENTRIES) stages=0 \
+	  > $(SYNTH_DIR)/pending_$(PENDING_ENTRIES)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/pending_$(PENDING_ENTRIES)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/pending_$(PENDING_ENTRIES)/reports/summary.txt
+
+# Equivalence
+# eqcheck refuses a path through a symbolic link (build is one) and inputs in
+# its own folder, so it runs in the real folder with its inputs one level down.
+# The last of the layout's netlists after scan stitching that exists is
+# proved, or the synthesized one before the layout has any.
+FLOW_NETLISTS ?= build/flow/scan_stitch.v build/flow/detail_place.v
+EQ_NETLIST ?= $(lastword $(SYNTH_DIR)/$(TOP).v $(wildcard $(FLOW_NETLISTS)))
+EQ_WORK = $(or $(realpath build),$(error build is missing))/eq
+EQ_LIBS := $(call vt_libs,RVT LVT SLVT,SS) $(SRAM_LIBS)
+
+eq: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
+	rm -rf $(EQ_WORK)
+	mkdir -p $(EQ_WORK)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) --findings $(EQ_WORK)/in/ref.findings -o $(EQ_WORK)/in/ref.v $(RTL_FILES)
+	python3 tools/eq_prepare.py --work $(EQ_WORK) --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
+	  --top $(TOP) --clock core_clk --clock reg_clk --constant scan_en=0 --remove-port scan_out \
+	  $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS)
+	@echo "proving $(EQ_NETLIST)"
+	cd $(EQ_WORK) && $(EQCHECK) --config job.yaml
