@@ -1,0 +1,179 @@
+# Layout settings for churn_eac, by stage of the flow
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Files
+set design_top churn_eac
+set platform_dir [setting_from_env FLOW_PLATFORM build/platform]
+set flow_dir [setting_from_env FLOW_DIR build/flow]
+set netlist [setting_from_env FLOW_NETLIST build/synth/churn_eac.v]
+set sdc_file [setting_from_env FLOW_SDC constraints/func.sdc]
+set thread_count [setting_from_env FLOW_THREADS 4]
+
+# Platform
+set kit_tech_lef_name asap7_tech_1x_201209.lef
+set derived_tech_lef_name asap7_tech_7lm.lef
+set top_routing_layer M7
+set vt_flavors {R L SL}
+# Cell Liberty of each corner, by group and release. SS is the corner of
+# placement and setup, FF of hold, TT of the clock slew limit.
+set liberty_corners {SS FF TT}
+set liberty_releases {
+  AO     211120.lib.gz
+  INVBUF 220122.lib.gz
+  OA     211120.lib.gz
+  SEQ    220123.lib
+  SIMPLE 211120.lib.gz
+}
+set sram_masters {fakeram7_256x34 fakeram_256x64 fakeram7_256x32}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_top_layer M7
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set target_utilization 0.56
+set aspect_ratio 1.4
+set min_core_rows 431
+# Die to core margin: a multiple of the row height and of the M4 pitch, so
+# that rows and SRAM pins share one grid with the south core edge.
+set core_margin 2.16
+set utilization_window {0.54 0.60}
+
+# SRAM columns, west to east, as tag, name pattern, master, orientation,
+# column and row. Row 0 is flush with the south core edge, and each column
+# is as wide as its widest SRAM.
+set macro_plan {
+  T0 {*u_way0*u_tag_ram*}   fakeram7_256x34 MY 0 0
+  T1 {*u_way1*u_tag_ram*}   fakeram7_256x34 MY 0 1
+  D0 {*u_way0*u_data_ram*}  fakeram_256x64  R0 1 0
+  D1 {*u_way1*u_data_ram*}  fakeram_256x64  R0 1 1
+  T2 {*u_way2*u_tag_ram*}   fakeram7_256x34 MY 2 0
+  T3 {*u_way3*u_tag_ram*}   fakeram7_256x34 MY 2 1
+  D2 {*u_way2*u_data_ram*}  fakeram_256x64  R0 3 0
+  D3 {*u_way3*u_data_ram*}  fakeram_256x64  R0 3 1
+  P  {*u_park*u_park_ram*}  fakeram_256x64  MY 4 0
+  K  {*u_park*u_link_ram*}  fakeram7_256x32 MY 4 1
+}
+set macro_height 42.0
+# Logic gaps around the macro columns, west to east: the west column, the
+# two compare channels, the back-to-back gaps and the east column. The
+# nominal widths are shares of what the macros leave free; back-to-back gaps
+# are fixed.
+set column_gaps {
+  west     36.0 flexible
+  channel0 22.0 flexible
+  pair0     2.0 fixed
+  channel1 22.0 flexible
+  pair1     2.0 fixed
+  east     18.0 flexible
+}
+# Row cut-out around each SRAM (x, y). The east column must keep at least
+# min_row_segment of rows, because shorter rows beside a macro get no taps.
+set macro_halo {1.0 1.08}
+set min_row_segment 14.0
+# Row cutting snaps to sites and counts the end caps, so a gap is planned
+# with this much more than min_row_segment
+set row_segment_margin 1.0
+# SRAM pin centres on the M5 tracks (x) and the M4 tracks (y), as offset and pitch
+set macro_grid_x {0.012 0.048}
+set macro_grid_y {0.012 0.048}
+
+# Pins as edge, share of the edge and ports in order, west to east on the
+# north and south edges and south to north on the others
+set pin_layers {north M5 south M5 east M4 west M4}
+set pin_depth 0.4
+set pin_plan {
+  west  {{0.05 0.95} {lookup_valid lookup_ready lookup_data*}}
+  east  {{0.05 0.95} {send_valid send_ready send_data*}}
+  north {{0.03 0.46} {miss_valid miss_ready miss_data* fill_valid fill_ready fill_data* inval_valid inval_ready inval_data*}}
+  north {{0.48 0.52} {core_clk reg_clk core_rst_n reg_rst_n}}
+  north {{0.55 0.97} {csr_req csr_write csr_addr* csr_wdata* csr_rdata* csr_ack}}
+  south {{0.30 0.70} {scan_en scan_mode scan_in* scan_out*}}
+}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+# Layer, width, spacing, pitch and offset from the core's lower left
+set stripe_m5 {M5 0.12 0.072 5.4 0.3}
+set strap_m6 {M6 0.288 0.096 5.4 2.7}
+set strap_m7 {M7 0.544 0.096 8.64 2.7}
+set strap_track_share_max 0.20
+# V6 cut pitch for the M6 to M7 arrays
+set via_m6_m7_cut_pitch {0.078 0.078}
+# Supply feed points on the M7 straps
+set feed_row_pitch 50.0
+set feed_row_count 3
+set feed_edge_max 10.0
+set feed_pin_length 2.0
+
+# Placement
+set place_density 0.60
+set place_padding 1
+
+# Clock tree
+# Corners of the stages after the tree, as name and Liberty corner. Setup is
+# repaired at the slow corner and hold at the fast one.
+set analysis_corners {ss SS ff FF}
+set clock_wire_layer M5
+set clock_gate_masters {ICG*}
+# Limits of the clock checks: registers on port paths within the larger of
+# a share of the period and a floor of the mean arrival, and the clock pin
+# slew at the typical corner (0 is no limit)
+set port_skew_share 0.05
+set port_skew_floor_ps 30
+set clock_slew_limit_ps {SS 0 FF 0 TT 60}
+# Tree cells: LVT buffers, BUFx12 class, with a stronger root
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+
+# Port buffers. Clock ports drive the root of their tree.
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer_masters {BUF*_ASAP7_75t_* HB*_ASAP7_75t_*}
+
+# Timing repair
+# SLVT cells stay barred until setup repair needs them, and must stay under
+# this share of the cells.
+set slvt_cells *_ASAP7_75t_SL
+set slvt_share_max 0.25
+# Hold delay cells, which the general list bars
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 5
+set setup_margin 0
+
+# Extraction rules of the kit
+set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Scan
+set scan_chain_count 9
+# Chains of each clock, numbered in this order
+set scan_domains {core_clk 8 reg_clk 1}
+set scan_sync_pattern {*.stage[0-9]_q*}
+set scan_enable_port scan_en
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_output_buffer BUFx2_ASAP7_75t_R
+set scan_enable_fanout 24
+# Scan twin of each plain flip-flop, in the same threshold voltage
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
