@@ -203,7 +203,7 @@ where seed is the SEED register as of the last flush. seed[31] is unused.
 
 A used fill writes the way of its set that already holds its key, else the
 lowest-numbered invalid way, else the pseudo-LRU victim. Each set has three
-pseudo-LRU bits, all 0 after a core reset and unchanged by a flush. Bit 0
+pseudo-LRU bits, all 0 after a core reset and after a flush. Bit 0
 points to the half that holds the victim (0: ways 0 and 1, 1: ways 2 and 3),
 bit 1 to the victim within ways 0 and 1 (0: way 0), and bit 2 to the victim
 within ways 2 and 3 (0: way 2). A lookup that hits way w, and a fill that
@@ -311,7 +311,7 @@ ignores writes and is acknowledged as usual.
      - ERROR_INJECT
      - RW
      - 0
-     - Bit 0: the next used fill stores its tag word with tag parity bit 0 inverted. Bit 1: the same for data parity bit 0. Each bit clears when used.
+     - Bit 0: the next fill that writes the cache stores its tag word with tag parity bit 0 inverted. Bit 1: the same for data parity bit 0. Each bit clears when used. A write in the same cycle as a use wins.
    * - 0x0014
      - CONFIG
      - RO
@@ -398,6 +398,9 @@ A core reset, alone:
 - After core_rst_n rises, the block clears its cache. lookup_ready rises
   within 300 core_clk cycles, and a lookup accepted at the first edge it
   allows is resolved as usual (it misses).
+- A write acknowledged in the few reg_clk cycles after core_rst_n falls
+  may have taken effect just before the core's logic was reset, and is then
+  lost with the other registers.
 - A register access that starts while the core is in reset waits, with
   csr_ack low, and is served once the core is out of reset and has cleared
   its cache. An access in

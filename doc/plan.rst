@@ -153,7 +153,7 @@ replays each get half. Either alone runs at one per cycle.
 Miss tracker
 ------------
 
-The pending-fill table has PENDING_ENTRIES entries (32). Each entry holds its
+The pending-fill table has PENDING_ENTRIES entries (48, the size nearest the planned cell count). Each entry holds its
 key, state, stale and closed flags, request generation, list head, list tail
 and list length, and, once filled, its mapping. Its fill ID is its index.
 
@@ -195,7 +195,10 @@ Every table decision is taken when the op is at S3, in slot order:
    match becomes closed. The op's array write clears every way that holds
    the key, as read at S2.
 4. Flush. The first sweep op does to every entry what an invalidation does
-   to a match. The sweep then clears all 256 sets.
+   to a match. The sweep then clears all 256 sets and their PLRU bits. A
+   flush starts only when no lookup, fill or invalidation is granted, in the
+   port registers or at S2 and S3, and the seed is loaded as its first op
+   enters S1.
 5. Replay. The replay queue holds filled entries in the order their fills
    were used. The head entry replays: its list leaves at up to one send per
    cycle, then its tail FIFO. It is freed when both are empty and the lookup
@@ -204,6 +207,11 @@ Every table decision is taken when the op is at S3, in slot order:
    so that a stream of lookups of the same key cannot keep the FIFO filled
    for ever. The FIFO then drains at one per cycle, and the entry is freed
    within about twelve cycles. The next entry then replays.
+
+A used fill's entry starts to replay two cycles after it reaches the head of
+the replay queue (the head, tail and mapping are copied in the second), so
+the first parked send of an idle engine leaves four cycles after the fill op
+resolves.
 
 The request queue holds PENDING_ENTRIES IDs and every entry has at most one
 request queued, so allocation never waits for miss_ready. miss_data carries
@@ -219,7 +227,9 @@ Park buffer and links
 
 The park buffer (256x64) holds parked lookup words. The link SRAM (256x32)
 holds, for each slot, the next slot of the list it is on, in bits [7:0], and
-even parity of those bits in bit 8. Its other bits are written 0. Free slots
+even parity of those bits in bit 8. Its other bits are written 0. The link
+parity is checked by an assertion in simulation only, since a corrupt link
+has no recovery short of a core reset. Free slots
 form one more list through the same link field.
 
 Both SRAMs are single-port. Joins and allocations go into a write buffer of
@@ -228,7 +238,8 @@ read or a prefetch read of a slot whose link write is still buffered takes
 the buffered value. The free list keeps its next eight slots prefetched in
 registers, refilled by link reads in free cycles. When a list has been
 released, its slots are put back at the tail of the free list with one link
-write, since they are still chained. If the free list in SRAM is empty at
+write, made one cycle after the entry is freed and not through the write
+buffer, since the slots are still chained. If the free list in SRAM is empty at
 that moment, the released list becomes the free list by its head and tail
 registers alone, with no write, because the old tail slot may already be in
 use on another list. After a core reset, a sweep of the link SRAM chains
@@ -293,7 +304,8 @@ acknowledges the access once the sweep has started. A flush that arrives
 while a sweep runs waits for it to end.
 
 Counters count events from S3, ingress and the host ports, each one bit wide
-per cycle.
+per cycle and registered once on the way, so a count lags its event by a
+cycle or two. A clear wins over an event in the same cycle.
 
 Resets
 ------
@@ -427,7 +439,7 @@ Back-to-back macro pairs keep a 2 um halo. The west column holds the
 pending-fill table (about 1,950 um2 of cells at 48 entries) and needs about
 36 um. Macros are placed by script on the M4 and M5 track grids.
 
-.. list-table:: Widths west to east
+.. list-table:: Widths west to east (first estimate)
    :header-rows: 1
 
    * - Column
@@ -454,8 +466,10 @@ Macro area is 42 um times (4 x 8.93 + 5 x 16.72 + 8.36), or 5,363 um2. At
 count of the flops alone gives about 8,400 scan flops at 32 entries (about
 3,100 um2), so the standard cells will take more than that, and the outline
 is sized from the synthesized area, not from this first estimate. The west
-and east columns grow with it. The figures of the first synthesis and the
-outline chosen at RTL freeze are recorded in the run records.
+and east columns grow with it. At 48 entries synthesis gives about 31,000
+standard cells (5,170 um2, cells average 0.17 um2) and placement about
+33,000, not the 50,000 first estimated, and the core comes out at 162.9 by
+116.4 um (run records, "Sizing the pending-fill table").
 
 Power
 -----
