@@ -1,0 +1,13 @@
+# Simulator command lines. The top Makefile includes this file and calls its test rule.
+
+SIM_OUT  ?= build/tb/sim
+SIM_SEED ?= 1
+
+# One run of design.json's bench: the file list, top and plusargs come from tb/run_bench.py.
+# A run that asks for a random start state runs the design in two states from random values.
+SIM_RUN   = poppy sim -f {files} --top {top} --seed $(SIM_SEED) --timescale 1ns/1ps --threads 4 {start} {plusargs}
+SIM_START = --two-state=random:$(SIM_SEED) --two-state-module churn_eac
+
+.PHONY: test
+test:
+	python3 tb/run_bench.py --out $(SIM_OUT) --jobs 1 --command '$(SIM_RUN)' --start '$(SIM_START)'
