@@ -419,7 +419,7 @@ module eac_park
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wb_insert && prefetch_count == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pk_tail_push && !tail_release && tail_count == 4'(TAIL_PLACES)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(splice_pending && free_empty && prefetch_read_q));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(((replay_read_q && list_pending) || prefetch_read_q) && !forward_link && ^link_rdata[8:0]));
 
 endmodule
