@@ -417,6 +417,8 @@ A register port reset, alone:
   effect, and no acknowledge is given for it.
 - The core side is not reset. Lookups, sends and host operations go on.
 - An access that starts at the first reg_clk edge after reg_rst_n rises is
-  served as usual.
+  served as usual. If the reset cut a flush or seed write that was waiting
+  for a sweep, that flush still runs, and the next access waits until it
+  has started.
 
 Both resets together behave as the two alone.

@@ -694,6 +694,8 @@ module churn_eac_tb;
   int        csr_done_tag = 0;
   bit [31:0] csr_result[int];
   bit        csr_abandoned[int];
+  // the access after a flush that a register port reset cut waits for that flush's sweep
+  bit        csr_after_cut_flush = 0;
   bit [31:0] unknown_value[bit [15:0]][$];
   int        csr_latency_min = 1000;
   int        csr_latency_max = 0;
@@ -764,6 +766,7 @@ module churn_eac_tb;
     if (!reg_rst_n && reg_reset_edges >= 4 && csr_busy && !csr_ending) begin
       if (verbose) note($sformatf("register access to 0x%04h abandoned at the reg reset", csr_current.addr));
       csr_abandoned[csr_current.tag] = 1;
+      if (csr_current.write && model.is_flush(csr_current.addr, csr_current.data)) csr_after_cut_flush = 1;
       csr_done_tag = csr_current.tag;
       csr_busy = 0;
     end
@@ -793,13 +796,15 @@ module churn_eac_tb;
     int      latency = int'(edge_index - csr_start_edge);
     bit      near_reset = core_reset_near_access();
     bit      flush_op = model.is_flush(csr_current.addr, csr_current.data) && csr_current.write;
+    bit      waits_for_cut_flush = csr_after_cut_flush;
     string   kind = csr_current.write ? "write" : "read";
     string   what = $sformatf("%s of 0x%04h", kind, csr_current.addr);
 
     if (verbose)
       note($sformatf("register %s: data 0x%08h, %0d reg_clk cycles%s", what, csr_current.write ? csr_current.data : data,
                      latency, near_reset ? ", near a core reset" : ""));
-    if (!near_reset) begin
+    csr_after_cut_flush = 0;
+    if (!near_reset && !waits_for_cut_flush) begin
       bit sweep_may_run = core_edges - last_sweep_cycle < 420;
       if (latency < csr_latency_min) csr_latency_min = latency;
       if (latency > csr_latency_max && !flush_op) csr_latency_max = latency;

@@ -520,6 +520,14 @@
     end
     lk_script_only = 0;
     drain();
+
+    // evictions in the highest sets, the last pseudo-LRU group
+    traffic_defaults();
+    set_base = 248;
+    set_span = 8;
+    pool_limit = 48;
+    core_wait(2000);
+    drain();
     check_registers();
   endtask
 
@@ -748,6 +756,25 @@
     after = csr_post(0, A_ID);
     set_reg_reset(1);
     expect_served(after, "starting at the first reg_clk edge after reg_rst_n rose");
+    drain();
+
+    // a flush that waits for the sweep of the one before it when the register
+    // port is reset: the next access must not take that flush's acknowledge
+    lk_enable = 0;
+    settle();
+    read_quietly(A_LOOKUPS);
+    void'(csr_post(1, A_CONTROL, 32'h1));
+    access_then(12, A_CONTROL, 1, 32'h1, tag);
+    set_reg_reset(0);
+    #(6.0 * reg_period);
+    after = csr_post(0, A_ID);
+    set_reg_reset(1);
+    csr_wait(tag);
+    expect_served(after, "after a register port reset that cut a waiting flush");
+    // the cut flush may still run, so a flush of our own follows its sweep
+    core_wait(700);
+    csr_write_wait(A_CONTROL, 32'h1);
+    lk_enable = 1;
     drain();
     check_registers();
   endtask
