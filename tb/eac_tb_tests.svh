@@ -607,6 +607,35 @@
       lk_enable = 0;
       settle();
     end
+
+    // one key streaming through its own release while a second used fill waits behind it
+    for (int round = 0; round < 2; round++) begin
+      key_t second = make_key();
+      key = make_key();
+      fill_delay_min = 30;
+      fill_delay_max = 30;
+      fill_shuffle_pct = 0;
+      send_ready_pct = 100;
+      host_hold = 1;
+      lk_enable = 1;
+      lk_hot_pct = 0;
+      lk_script_only = 1;
+      script_key(key, 20);
+      script_key(second, 3);
+      wait_script();
+      lk_script_only = 0;
+      lk_hot_key = key;
+      lk_hot_pct = 100;
+      lk_pct = 100;
+      lk_rekey_pct = 0;
+      host_hold = 0;
+      core_wait(1500);
+      if (model.queues.exists(second))
+        fail($sformatf("%0d sends of key %s still wait behind a stream of key %s, whose entry was never freed",
+                       model.queues[second].sends.size(), key_text(second), key_text(key)));
+      lk_enable = 0;
+      settle();
+    end
     drain();
     check_registers();
   endtask
