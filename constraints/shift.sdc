@@ -22,10 +22,11 @@ set reg_outside [at_mean_arrival reg_clk]
 
 set core_inputs {}
 set core_outputs {}
-foreach pattern {lookup_* send_* miss_* fill_* inval_* scan_en scan_mode} {
+foreach pattern {lookup_* send_* miss_* fill_* inval_*} {
   lappend core_inputs {*}[get_ports $pattern -filter "direction == input"]
   lappend core_outputs {*}[get_ports $pattern -filter "direction == output"]
 }
+lappend core_inputs {*}[get_ports {scan_en scan_mode}]
 foreach chain {0 1 2 3 4 5 6 7} {
   lappend core_inputs {*}[get_ports "scan_in\[$chain\]"]
   lappend core_outputs {*}[get_ports "scan_out\[$chain\]"]

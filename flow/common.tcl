@@ -199,7 +199,7 @@ proc report_stage {stage} {
     set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }
@@ -389,15 +389,32 @@ proc routed_design {} {
   return 0
 }
 
-# Extracted parasitics on a routed design, else estimates from the placement
+# Extracted parasitics on a routed design, else estimates from the
+# placement. A stage's own extraction is read again while it is newer than
+# its database.
 proc stage_parasitics {stage} {
-  global extraction_rules clock_wire_layer
+  global flow_dir clock_wire_layer
+  set spef $flow_dir/parasitics/$stage.spef
   if {[routed_design]} {
-    extract_parasitics -ext_model_file $extraction_rules
+    if {[file exists $spef] && [file mtime $spef] >= [file mtime $flow_dir/$stage.odb]} {
+      read_spef $spef
+    } else {
+      extract_for_timing $stage
+    }
   } else {
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
   }
+}
+
+# Extraction reaches the timer only through SPEF
+proc extract_for_timing {stage} {
+  global flow_dir extraction_rules
+  file mkdir $flow_dir/parasitics
+  set path $flow_dir/parasitics/$stage.spef
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $path
+  read_spef $path
 }
 
 proc clock_gate_cell {cell} {
@@ -460,7 +477,7 @@ proc corner_slack {corner side} {
 # clock, limit violations and the threshold voltage mix. Appended to the
 # stage's report.
 proc report_corner_stage {stage} {
-  global report_dir slvt_share_max
+  global report_dir
   set path $report_dir/$stage.rpt
   set handle [open $path a]
   lassign [corner_slack ss max] setup_wns setup_tns
@@ -494,9 +511,13 @@ proc report_corner_stage {stage} {
   report_checks -path_delay min -scenes ff -group_path_count 3 -format end >> $path
   report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 >> $path
   report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 >> $path
+  check_slvt_share $stage
+}
 
+proc check_slvt_share {stage} {
+  global slvt_share_max
   if {[slvt_share] > $slvt_share_max} {
-    flag $stage [format "SLVT cells are %.1f%% of the cells, over %.0f%%" \
+    flag $stage [format "SLVT cells are %.2f%% of the cells, over %.2f%%" \
       [expr {100.0 * [slvt_share]}] [expr {100.0 * $slvt_share_max}]]
   }
 }
@@ -588,4 +609,20 @@ proc buffer_all_ports {} {
     set bterm [$block findBTerm $name]
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer
   }
+}
+
+# Violations in the router's report, one 'violation type' line each. A
+# missing report counts as a failure, never as a clean route.
+proc router_violations {stage path} {
+  if {![file exists $path]} {
+    flag $stage "no router report at $path"
+    return -1
+  }
+  set handle [open $path r]
+  set count [regexp -all -line {violation type} [read $handle]]
+  close $handle
+  if {$count > 0} {
+    flag $stage "$count router violations, see $path"
+  }
+  return $count
 }

@@ -1,4 +1,4 @@
-# Layout flow from the synthesized netlist to detailed placement.
+# Layout flow from the synthesized netlist to the routed layout and its hand-off views.
 # The place-and-route commands (PNR, and OPENROAD for pictures) come from tools/tools.mk.
 
 FLOW_PLATFORM ?= build/platform
@@ -13,6 +13,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/plan.tcl flow/scan.tcl
 FLOW_CI_DIR := $(FLOW_DIR)/ci
 
 .PHONY: flow flow-platform flow-picture ci-flow check-flow-fails check-floorplan check-floorplan-fails flow-clean flow-tools
+.PHONY: route flow-clocks eco gds netlist lef lib spef check-backend-fails
 
 flow: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/detail_place.png
 
@@ -50,6 +51,95 @@ $(eval $(call flow_stage,$(FLOW_DIR),pdn,$(FLOW_DIR)/scan_swap.odb,))
 $(eval $(call flow_stage,$(FLOW_DIR),global_place,$(FLOW_DIR)/pdn.odb,))
 $(eval $(call flow_stage,$(FLOW_DIR),scan_stitch,$(FLOW_DIR)/global_place.odb,))
 $(eval $(call flow_stage,$(FLOW_DIR),detail_place,$(FLOW_DIR)/scan_stitch.odb,))
+
+# Clock tree to the routed layout
+$(eval $(call flow_stage,$(FLOW_DIR),cts,$(FLOW_DIR)/detail_place.odb,))
+$(eval $(call flow_stage,$(FLOW_DIR),global_route,$(FLOW_DIR)/cts.odb,))
+$(eval $(call flow_stage,$(FLOW_DIR),detail_route,$(FLOW_DIR)/global_route.odb,))
+$(eval $(call flow_stage,$(FLOW_DIR),final,$(FLOW_DIR)/detail_route.odb,))
+
+# Routed layout with its picture and the clock checks
+route: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/final.png flow-clocks
+
+# Clock checks at each corner in both modes. All of them run before a failure stops make.
+FLOW_CLOCK_STAGE ?= final
+FLOW_CLOCK_CORNERS := SS FF TT
+FLOW_MODES := constraints/func.sdc constraints/shift.sdc
+
+flow-clocks: $(FLOW_DIR)/$(FLOW_CLOCK_STAGE).odb | flow-tools
+	@status=0; for sdc in $(FLOW_MODES); do for corner in $(FLOW_CLOCK_CORNERS); do \
+	  log=$(FLOW_DIR)/logs/clock_$(FLOW_CLOCK_STAGE)_$$(basename $$sdc .sdc)_$$corner.log; \
+	  FLOW_CLOCK_STAGE=$(FLOW_CLOCK_STAGE) FLOW_CLOCK_CORNER=$$corner FLOW_SDC=$$sdc \
+	    $(PNR) flow/clock_report.tcl > $$log 2>&1 || { status=1; echo "clocks: $$sdc $$corner failed, see $$log"; }; \
+	  grep -h '^FLOW-CHECK' $$log || true; \
+	done; done; exit $$status
+
+# ECO on the routed layout. It always starts again from final.odb, and takes
+# sign-off's parasitics from FLOW_ECO_SPEF_SS and FLOW_ECO_SPEF_FF when both are set.
+eco: $(FLOW_DIR)/final.odb | flow-tools
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR) flow/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 \
+	  || { tail -n 30 $(FLOW_DIR)/logs/eco.log; echo "flow: eco failed, see $(FLOW_DIR)/logs/eco.log"; exit 1; }
+	@grep -h '^FLOW-CHECK\|^eco:' $(FLOW_DIR)/logs/eco.log || true
+	$(MAKE) --no-print-directory $(FLOW_DIR)/eco.gds
+
+# GDS: the routed DEF with the cell layouts. The kit has no layout for the
+# SRAMs, so their cells stay empty.
+KLAYOUT ?= klayout
+FLOW_TOP := churn_eac
+GDS_ALLOW_EMPTY := fakeram.*
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_path=$(FLOW_DIR)/$*.def -rd out=$@ \
+	  -rd platform=$(FLOW_PLATFORM) -rd top=$(FLOW_TOP) -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
+	  > $(FLOW_DIR)/logs/gds_$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/gds_$*.log; exit 1; }
+	@grep -h '^gds_merge' $(FLOW_DIR)/logs/gds_$*.log
+
+# Hand-off views: netlist, LEF abstract, and Liberty and SPEF for each corner
+FLOW_VIEWS := $(FLOW_DIR)/views
+FLOW_VIEW_CORNERS := ss tt ff
+
+netlist: $(FLOW_DIR)/final.odb
+	@test -s $(FLOW_DIR)/final.v && echo "netlist: $(FLOW_DIR)/final.v"
+
+lef: $(FLOW_VIEWS)/$(FLOW_TOP).lef
+lib: $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib)
+spef: $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).spef)
+
+$(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl | flow-tools
+	$(PNR) flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/abstract.log; exit 1; }
+	@test -s $@
+
+# One session a corner writes both of its files
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: $(FLOW_DIR)/final.odb flow/views.tcl | flow-tools
+	FLOW_VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+	@grep -h '^FLOW-CHECK' $(FLOW_DIR)/logs/views_$*.log || true
+
+# The back end's own checks, each on an input that must fail it: the placed
+# design, which has no tree and no port buffers, the final layout against an
+# SLVT limit it cannot meet, and a router report with one violation
+BACKEND_CASES := $(FLOW_DIR)/cases/backend
+COMMA := ,
+
+define expect_backend_fail
+	@echo "case $(1): expecting '$(2)'"
+	@$(3) $(PNR) flow/$(4) > $(BACKEND_CASES)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "case $(1): exit $$status, expected 1"; exit 1; fi; \
+	  grep -F -- '$(2)' $(BACKEND_CASES)/$(1).log || { echo "case $(1): fault not reported"; exit 1; }
+endef
+
+check-backend-fails: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/final.odb | flow-tools
+	@mkdir -p $(BACKEND_CASES)
+	@printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(BACKEND_CASES)/one_violation.drc
+	$(call expect_backend_fail,clocks,from the mean$(COMMA) over,FLOW_CLOCK_STAGE=detail_place FLOW_CLOCK_CORNER=TT,clock_report.tcl)
+	$(call expect_backend_fail,ports,ports without a buffer,FLOW_CHECK_STAGE=detail_place,check_stage.tcl)
+	$(call expect_backend_fail,slvt,of the cells$(COMMA) over 0.01%,FLOW_CHECK_STAGE=final FLOW_SLVT_SHARE_MAX=0.0001,check_stage.tcl)
+	$(call expect_backend_fail,router,1 router violations,FLOW_CHECK_STAGE=final FLOW_CHECK_DRC=$(BACKEND_CASES)/one_violation.drc,check_stage.tcl)
+	@echo "check-backend-fails: 4 bad inputs rejected"
 
 # CI: the same stages through stitching, in a folder of their own, where
 # any check failure stops the run

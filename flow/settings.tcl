@@ -35,6 +35,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Routing layers
 set signal_layers M2-M7
+set signal_bottom_layer [lindex [split $signal_layers -] 0]
 set clock_layers M4-M7
 set supply_top_layer M7
 
@@ -65,7 +66,11 @@ set macro_plan {
   P  {*u_park*u_park_ram*}  fakeram_256x64  MY 4 0
   K  {*u_park*u_link_ram*}  fakeram7_256x32 MY 4 1
 }
-set macro_height 42.0
+# Pitch of the two SRAM rows: the SRAM height of 42 um and two M4 pitches.
+# Flush rows leave the lowest pin of an upper SRAM, 0.048 um above its
+# edge, unroutable, and M4 wants 0.072 um between wide shapes, such as the
+# SRAMs' obstructions and supply pins.
+set macro_height 42.096
 # Logic gaps around the macro columns, west to east: the west column, the
 # two compare channels, the back-to-back gaps and the east column. The
 # nominal widths are shares of what the macros leave free; back-to-back gaps
@@ -131,16 +136,15 @@ set place_padding 1
 set analysis_corners {ss SS ff FF}
 set clock_wire_layer M5
 set clock_gate_masters {ICG*}
-# Limits of the clock checks: registers on port paths within the larger of
-# a share of the period and a floor of the mean arrival, and the clock pin
-# slew at the typical corner (0 is no limit)
+# Limits of the clock checks: registers on port paths within the smaller of
+# a share of the period and a fixed window of the mean arrival, and the
+# clock pin slew at the typical corner (0 is no limit)
 set port_skew_share 0.05
 set port_skew_floor_ps 30
 set clock_slew_limit_ps {SS 0 FF 0 TT 60}
 # Tree cells: LVT buffers, BUFx12 class, with a stronger root
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 30
 
 # Port buffers. Clock ports drive the root of their tree.
 set port_buffer BUFx4_ASAP7_75t_R
@@ -154,7 +158,22 @@ set slvt_share_max 0.25
 # Hold delay cells, which the general list bars
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 5
+# The ECO repairs only ends that miss hold. At a margin of 0 or more the
+# repair also pads every end that meets hold narrowly, some 1,200 buffers a
+# round here, and just under 0 it leaves them alone.
+set eco_hold_margin -0.01
 set setup_margin 0
+
+# Routing
+# Filler and decap cells of every flavour, since a gap beside a cell takes
+# a filler of the same implant. They go in before the detailed route,
+# because decaps added after it can break spacing to the wires.
+set filler_cells {}
+foreach flavor $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 
 # Extraction rules of the kit
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
