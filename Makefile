@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# Installed kit and flow
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
@@ -11,9 +15,9 @@ include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/churn_eac.toml
 SIGNOFF_OUT    := build/signoff
-CI_CHECKS      ?= lock,design,bench
+CI_CHECKS      ?= lock,design,bench,mutants
 
-.PHONY: all ci ci-signoff ci-eq ci-early signoff-full clean
+.PHONY: all ci ci-signoff ci-eq ci-early signoff clean
 
 all: synth flow
 
@@ -30,6 +34,18 @@ ci-eq: ci-flow
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_DIR)/scan_stitch.def
+
+# Full sign-off from a clean checkout: every stage to the routed layout and
+# its ECO, the hand-off views, the own checks and their bad inputs, then the
+# sign-off command. Every part runs before a failure is reported.
+SIGNOFF_STAGE := eco
+
+signoff: synth route eco lef lib spef
+	status=0; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	$(MAKE) --no-print-directory own-checks-fail CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

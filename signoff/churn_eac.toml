@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/churn_eac.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/eco.def"
+gds = "build/flow/eco.gds"
 
 # The seven-layer stack derived from the kit at build time
 [platform]
@@ -65,6 +65,12 @@ reason = "in scan mode the resets bypass their synchronizers and are held by the
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["inval_data[36]", "inval_data[37]", "inval_data[38]", "inval_data[39]", "inval_data[40]", "inval_data[41]",
+         "inval_data[42]", "inval_data[43]", "inval_data[44]", "inval_data[45]", "inval_data[46]", "inval_data[47]"]
+reason = "reserved bits of the invalidation, which the interface specification says are ignored"
 
 # Ports that the specification's limits leave without an entry. Clock and
 # reset ports need only their driver. In functional mode the scan ports carry
