@@ -112,7 +112,7 @@ Scan ports
      - Shift enable of every scan flop and the test enable of every clock gate. Low in functional mode.
    * - scan_mode
      - 1
-     - Test mode. Internal resets follow core_rst_n and reg_rst_n directly, bypassing their synchronizers. Low in functional mode.
+     - Test mode. Every SRAM is disabled, so that shifting and capture leave the arrays as they are. Low in functional mode.
    * - scan_in, scan_out
      - 9, 9
      - Chains 0 to 7 are clocked by core_clk and chain 8 by reg_clk. The flops hold their complement in the chain, so a chain inverts the data at every stage. scan_out is low in the RTL, since the chains are stitched in the layout.
@@ -219,7 +219,9 @@ Timing at the ports
   queued for the send port, has send_valid high from edge a+4. The hit
   latency is 4 cycles.
 - With send_ready high and no fill, invalidation or released sends, one
-  lookup is accepted every cycle.
+  lookup is accepted every cycle, as long as five pending-fill entries and
+  five park slots are free and no burst of joins has just used the
+  prefetched slots.
 - Every fill and invalidation takes three lookup slots: lookup_ready is low
   for three cycles around each.
 - Parked sends are released at one per cycle while lookup_valid is low. While
@@ -227,7 +229,8 @@ Timing at the ports
 - Lookups that join a pending fill are accepted at one per two cycles or
   better, fewer while parked sends are released.
 - When a released list is followed by lookups of its own key, lookup_ready
-  is low for up to twelve cycles while those lookups leave.
+  is low for up to twelve cycles while those lookups leave, with send_ready
+  high.
 - A miss request is offered within 8 cycles after the missing lookup was
   accepted, when no earlier request is queued.
 

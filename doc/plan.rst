@@ -234,12 +234,14 @@ form one more list through the same link field.
 
 Both SRAMs are single-port. Joins and allocations go into a write buffer of
 eight places, which drains in cycles that the replay leaves free. A replay
-read or a prefetch read of a slot whose link write is still buffered takes
-the buffered value. The free list keeps its next eight slots prefetched in
+read of a slot whose park or link write is still buffered, and a prefetch
+read of a buffered link, take the youngest buffered value. A newer write to
+the same address replaces an older one in the buffer. The free list keeps its next eight slots prefetched in
 registers, refilled by link reads in free cycles. When a list has been
 released, its slots are put back at the tail of the free list with one link
 write, made one cycle after the entry is freed and not through the write
-buffer, since the slots are still chained. If the free list in SRAM is empty at
+buffer, since the slots are still chained. That direct write cancels any
+older buffered link write to the same slot. If the free list in SRAM is empty at
 that moment, the released list becomes the free list by its head and tail
 registers alone, with no write, because the old tail slot may already be in
 use on another list. After a core reset, a sweep of the link SRAM chains
@@ -262,12 +264,14 @@ engine asks ingress for alternate slots while it has sends to release.
 Egress
 ------
 
-The egress queue holds eight sends and feeds the send register. It takes at
+The egress queue holds eight sends and feeds the send register, which is
+clocked without a gate, so rst_early always clears it. It takes at
 most one write per cycle: a hit from S3 or a released send. A lookup holds a
 place from acceptance, and a replay from the cycle its read is issued. A
 replay read is issued only when the free places exceed the lookups in S0 to
-S3 plus the replays in flight, and admission counts the replays in flight as
-well. The queue therefore never overflows and never refuses a write, also
+S3 (the one that the current lookup_ready may accept included) plus the
+replays in flight, and admission counts the replays in flight and the read
+issued in the same cycle as well. The queue therefore never overflows and never refuses a write, also
 with send_ready held low during a long replay.
 
 Register block
@@ -317,8 +321,9 @@ by rst_early. One flop later, rst_early gives rst, which resets the rest of
 the domain's logic. The ports therefore stop one edge before the logic
 behind them is reset, and they change only on their own clock's edge, so a
 neighbour that is still running never sees a ready or an acknowledge change
-between edges. In scan mode both rst_early and rst follow the reset pin
-directly.
+between edges. Every reset in the block is synchronous, so scan controls
+the resets through the synchronizer flops in its chains, and the
+synchronizers have no bypass.
 
 .. list-table::
    :header-rows: 1
@@ -342,12 +347,15 @@ since the synchronizer then holds the reset for as long as the pin is low. The p
 (256 cycles) start when rst falls. Ports stay closed until both sweeps end,
 within 270 cycles, which the interface specification rounds up to 300.
 
-A core reset while the reg_clk side waits for an acknowledge leaves that side
-waiting. When the core comes out of reset it sees the request still high and
-performs the access again. A reg reset while the core side holds its
-acknowledge leaves the core side to see the request fall, after which it
-lowers its acknowledge. The reg_clk side starts its next access only after
-seeing the acknowledge low, so neither reset alone can break the handshake.
+The register crossing behaves under either reset alone as the Register block
+section describes: the reg_clk side lowers a waiting request while the core
+is down and raises it again once the core is up, and starts an access only
+when the core side is idle. When the reg_clk side sees the acknowledge high
+on the same edge as the up level low, it takes the acknowledge, since the
+core performed the access before it went down. The three synchronizers into
+reg_clk reset to their closed values (acknowledge 0, busy 0, up 0), and the
+held address, write flag and write data are never reset, so an access cut by
+a register port reset can never be seen by the core as a different one.
 
 Clocks, scan and clock gating
 -----------------------------
@@ -357,7 +365,8 @@ serves the reg_clk side of the register port only. The two are asynchronous.
 Every crossing is a two-flop synchronizer or data held stable under one.
 
 Full scan: every flop is a scan flop. Eight core_clk chains and one reg_clk
-chain are stitched by location after global placement. The reset
+chain are stitched by location after global placement. scan_mode disables
+every SRAM, so that shifting and capture never write the arrays. The reset
 synchronizers' first stages never end a chain. Clock gates are the kit's
 integrated clock gate behind eac_clock_gate, with the test enable on
 scan_en. They serve the pending-fill entries, the PLRU groups of 16 sets, the
@@ -532,6 +541,8 @@ Changes from the architecture plan
      - A seed that changed under an accepted lookup could read another key's line in a set not yet swept, with a matching tag.
    * - Resets are synchronized on assertion too. Port registers are cleared by the first synchronized stage, the rest of the logic one edge later. No output is gated asynchronously, and the timing exception for that gating is gone.
      - An asynchronously gated ready or acknowledge could change inside the setup window of a neighbour that was still running.
+   * - The reset synchronizers have no scan bypass. scan_mode disables the SRAMs instead.
+     - With synchronous resets the bypass served no test purpose, and synthesis merged its multiplexer into the register port's logic, where the raw reg_rst_n pin then reached flops other than its synchronizer.
    * - The hash result feeds the SRAM address pins directly, without a spare register.
      - The S1 path estimate is about 550 ps, so the spare cycles stay spare and the hit latency is 4.
    * - eac_resolve is a unit of its own, beside eac_pending.

@@ -145,7 +145,6 @@ module churn_eac
   eac_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
-    .scan_mode (scan_mode),
     .rst_early (rst_early),
     .rst       (rst)
   );
@@ -153,7 +152,6 @@ module churn_eac
   eac_reset_sync u_reg_reset (
     .clk       (reg_clk),
     .rst_n     (reg_rst_n),
-    .scan_mode (scan_mode),
     .rst_early (reg_rst_early),
     .rst       (reg_rst)
   );
@@ -207,6 +205,7 @@ module churn_eac
   // cache ways
   eac_way u_way0 (
     .clk        (core_clk),
+    .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
     .read_set   (slot_hash),
@@ -222,6 +221,7 @@ module churn_eac
 
   eac_way u_way1 (
     .clk        (core_clk),
+    .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
     .read_set   (slot_hash),
@@ -237,6 +237,7 @@ module churn_eac
 
   eac_way u_way2 (
     .clk        (core_clk),
+    .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
     .read_set   (slot_hash),
@@ -252,6 +253,7 @@ module churn_eac
 
   eac_way u_way3 (
     .clk        (core_clk),
+    .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
     .read_set   (slot_hash),
@@ -380,6 +382,7 @@ module churn_eac
     .clk           (core_clk),
     .rst           (rst),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .pk_alloc      (pk_alloc),
     .pk_join       (pk_join),
     .pk_join_tail  (pk_join_tail),

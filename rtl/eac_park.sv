@@ -9,6 +9,7 @@ module eac_park
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
+  input  logic              scan_mode,
 
   input  logic              pk_alloc,
   input  logic              pk_join,
@@ -122,6 +123,7 @@ module eac_park
   eac_sram_256x64 u_park_ram (
     .clk  (clk),
     .ce   (park_ce),
+    .test_mode(scan_mode),
     .we   (park_we),
     .addr (park_address),
     .wdata(wb_head_word),
@@ -131,6 +133,7 @@ module eac_park
   eac_sram_256x32 u_link_ram (
     .clk  (clk),
     .ce   (link_ce),
+    .test_mode(scan_mode),
     .we   (link_we),
     .addr (link_address),
     .wdata(link_wdata),

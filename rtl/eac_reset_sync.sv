@@ -1,11 +1,11 @@
 // Reset synchronizer for one clock domain.
 // The pin is synchronized on assertion as well as release, so both outputs
 // change only on clk. rst_early clears the port registers and rst, one flop
-// later, the rest of the domain. In scan mode both follow the pin directly.
+// later, the rest of the domain. Every reset of the block is synchronous, so
+// scan controls it through these flops, and no bypass is needed.
 module eac_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_mode,
   output logic rst_early,
   output logic rst
 );
@@ -21,8 +21,7 @@ module eac_reset_sync (
     stage3_q <= stage2_q;
   end
 
-  // Scan bypass
-  assign rst_early = scan_mode ? ~rst_n : stage2_q;
-  assign rst       = scan_mode ? ~rst_n : stage3_q;
+  assign rst_early = stage2_q;
+  assign rst       = stage3_q;
 
 endmodule

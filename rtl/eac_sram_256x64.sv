@@ -1,8 +1,10 @@
 // Single-port 256x64 SRAM: read or write when ce is high, read data valid in the
-// cycle after the read only.
+// cycle after the read only. In test mode the macro is never enabled, so
+// shifting and capture leave its contents alone.
 module eac_sram_256x64 (
   input  logic        clk,
   input  logic        ce,
+  input  logic        test_mode,
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
@@ -11,7 +13,7 @@ module eac_sram_256x64 (
 
   fakeram_256x64 u_macro (
     .clk    (clk),
-    .ce_in  (ce),
+    .ce_in  (ce & ~test_mode),
     .we_in  (we),
     .addr_in(addr),
     .wd_in  (wdata),

@@ -1,6 +1,7 @@
 // One cache way: tag and data SRAMs with their address and enable multiplexing
 module eac_way (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        tag_read,
   input  logic        data_read,
   input  logic [7:0]  read_set,
@@ -24,6 +25,7 @@ module eac_way (
   eac_sram_256x34 u_tag_ram (
     .clk   (clk),
     .ce    (tag_read | tag_write),
+    .test_mode(scan_mode),
     .we    (tag_write),
     .addr  (set),
     .wdata (tag_wdata),
@@ -33,6 +35,7 @@ module eac_way (
   eac_sram_256x64 u_data_ram (
     .clk   (clk),
     .ce    (data_read | data_write),
+    .test_mode(scan_mode),
     .we    (data_write),
     .addr  (set),
     .wdata (data_wdata),
