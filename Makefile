@@ -15,7 +15,7 @@ include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/churn_eac.toml
 SIGNOFF_OUT    := build/signoff
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: all ci ci-signoff ci-eq ci-early signoff clean
 
@@ -44,7 +44,7 @@ signoff: synth route eco lef lib spef
 	status=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	$(MAKE) --no-print-directory own-checks-fail CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

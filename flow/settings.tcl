@@ -46,6 +46,9 @@ set site_width 0.054
 set target_utilization 0.56
 set aspect_ratio 1.4
 set min_core_rows 431
+# Outline fixed at RTL freeze: 431 rows (116.370 um) by 3017 sites
+# (162.918 um), sized from 56% utilization of the frozen RTL's cells and SRAMs
+set frozen_core_rows 431
 # Die to core margin: a multiple of the row height and of the M4 pitch, so
 # that rows and SRAM pins share one grid with the south core edge.
 set core_margin 2.16
