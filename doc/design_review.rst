@@ -50,7 +50,7 @@ Review of the architecture plan
    * - 8. The stage table left the SRAM's one-cycle output unused, which needed 392 capture flops.
      - minor
      - Compare, select and merge finish in the read cycle. The hit latency is 4.
-     - placed timing at SS, recorded under ``runs/``
+     - placed timing at SS (run place-48: +12 ps) and sign-off slack on the routed layout (run signoff-2: +77 ps)
    * - 9. The hit latency held only in an idle pipeline.
      - serious
      - All waiting happens before acceptance. Replays take free slots and alternate with lookups.
@@ -58,11 +58,11 @@ Review of the architecture plan
    * - 10. Macro power for IR was counted low.
      - serious
      - The sheet's macro figures are added to each SRAM's own power, and supply enters at three rows of feed pins on M7.
-     - sign-off power and IR checks on the routed layout (not run yet)
+     - sign-off power and IR checks on the routed layout, fed at the feed-row pins only (run signoff-2: 1.62% of drop)
    * - 11. The floorplan had no vertical margin for halos.
      - minor
      - A core of at least 431 rows, sized again from synthesis.
-     - floorplan check (``make check-floorplan``)
+     - floorplan check (``make check-floorplan``) on runs place-48 and signoff-2
 
 Second review of the plan
 -------------------------
@@ -119,15 +119,15 @@ The third review read the design specification after the changes above.
    * - 1. Lookups of the replaying entry's own key, accepted on alternate cycles, kept its tail FIFO at the same length for ever, so the entry was never freed.
      - serious
      - Once the list is released, lookup_ready stays low while the tail FIFO is not empty. The entry is freed within about twelve cycles.
-     - bench ``test=races``
+     - bench ``test=races`` (a stream of one key while a second fill waits; it fails on a design without the drain)
    * - 2. Joins need a link write and a free-list read each, two accesses of one single-port SRAM per lookup.
      - serious
      - No change of structure. Joins are specified at one per two cycles or better, and credits hold admission to that rate. Hits that join nothing are not limited.
      - bench ``test=workload`` (throughput figures)
-   * - 3. Released sends could overflow the egress queue with send_ready low.
+   * - 3. Released sends could overflow the egress queue with send_ready low. The pipeline model found the same fault as a counterexample.
      - serious
      - Replay reads and admission both count replays in flight.
-     - bench ``test=backpressure``
+     - bench ``test=backpressure``; pipeline model (``make model``)
    * - 4. After a reset of one side of the register crossing, a new access could take the old acknowledge, or a repeated access could complete the next one.
      - serious
      - The core side shows busy and up levels through synchronizers. The reg_clk side raises a request only when the core side is idle and up, and raises it again after a core reset.
@@ -135,7 +135,7 @@ The third review read the design specification after the changes above.
    * - 5. The cell area in the first floorplan was below the plan's own flop count.
      - serious
      - The outline is sized from the synthesized area at 56% utilization.
-     - synthesis and floorplan runs under ``runs/``
+     - runs/sizing.rst and the outline fixed at RTL freeze
    * - 6. A host valid sampled after its own grant could give a second grant.
      - minor
      - Samples up to the transfer edge of a granted operation are ignored.
@@ -148,3 +148,56 @@ The third review read the design specification after the changes above.
      - minor
      - Every gate's enable includes the reset.
      - bench ``test=core_reset``
+
+Review of the changed specification
+-----------------------------------
+
+A fourth reading took the specification after the fixes above, the
+register crossing's busy and up levels, and the reset synchronizers without
+scan bypass. Most of its cases were already handled by the RTL, which the
+specification had not said. The specification now says it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. A replay read and an admitted lookup could both take the last egress place in one cycle.
+     - serious
+     - Already handled: admission counts the read issued in the same cycle, and a read counts the lookup that lookup_ready may accept. Stated in the specification.
+     - bench ``test=backpressure`` (long releases with send_ready low); the egress queue's overflow assertion in every run
+   * - 2. A join to the next entry at the edge the engine copied its tail was lost.
+     - serious
+     - Already handled: the entry is marked replaying when it reaches the head, and its head and tail are copied one cycle later.
+     - bench ``test=fills`` (two fills back to back); pipeline model cover point "join at the edge its entry starts replaying"
+   * - 3. A replay could read a park word still in the write buffer.
+     - serious
+     - Already handled: replay reads take the youngest buffered park word and link.
+     - pipeline model cover points "replay takes a buffered link" and "replay takes a buffered send"
+   * - 4. A register port reset could turn an abandoned access into a write to another register if the held fields were reset.
+     - serious
+     - Already handled: the held address, write flag and data are never reset. Stated in the specification.
+     - bench ``test=reg_reset``
+   * - 5. With the synchronizers into reg_clk reset to open values, a request could be raised while the core side was busy.
+     - minor
+     - Already handled: acknowledge, busy and up all reset to their closed values. Stated in the specification.
+     - bench ``test=reg_reset`` (a reset that cuts a waiting flush)
+   * - 6. The Resets section still described the older handshake.
+     - minor
+     - Rewritten to match the register block.
+     - n/a
+   * - 7. A direct free-list write could be undone by an older buffered link write to the same slot.
+     - minor
+     - Already handled: the direct write cancels any buffered link write to that slot. Stated in the specification.
+     - not reached by a directed test; the pipeline model's ownership invariant covers the free list
+   * - 8. A send register on a gated clock would miss its rst_early edge.
+     - minor
+     - Already handled: the send register has no gate.
+     - bench reset runs check that send_valid falls at the stated edge
+   * - 9. Three throughput and timing promises lacked their conditions.
+     - minor
+     - Conditions added to the interface specification.
+     - n/a

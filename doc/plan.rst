@@ -521,6 +521,18 @@ Hold is met at FF with 8 ps of uncertainty. The SRAMs need 50 ps of hold at
 every corner, so each channel keeps room for about five delay cells per SRAM
 input. SLVT is held to 25% of cells, and LVT is free.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that removed the reset synchronizers' scan
+bypass, which the first full sign-off run called for (run records, "First
+full sign-off"). From then on every RTL change names its reason. The outline
+is fixed from 56% utilization of the frozen design's standard cells and
+SRAMs: a core of 431 rows by 3,017 sites, 162.918 by 116.370 um
+(18,959 um2), in a die of 167.238 by 120.690 um (20,184 um2), 1.40:1 with
+the wide edges north and south. The 431-row minimum sets the height, and
+the synthesized cells and SRAMs fill 55.3% of that core.
+
 Changes from the architecture plan
 ----------------------------------
 

@@ -48,3 +48,33 @@ ideal and hold is not judged.
      - n/a
      - 6,065
      - place_48.rst
+   * - route-1
+     - 91d436d
+     - routed, GDS, ECO
+     - +104 (SS)
+     - 0
+     - +6 (FF)
+     - 0
+     - 0
+     - 6,481
+     - route_1.rst
+   * - signoff-1
+     - ed0a31e
+     - full sign-off
+     - +104 (SS)
+     - 0
+     - +6 (FF)
+     - 0
+     - 0
+     - 6,474
+     - signoff_1.rst
+   * - signoff-2
+     - b4eb5ba
+     - full sign-off, SIGNOFF PASS
+     - +77 (SS)
+     - 0
+     - +6 (FF)
+     - 0
+     - 0
+     - 6,487
+     - signoff_2.rst
