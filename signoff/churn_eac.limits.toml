@@ -105,3 +105,9 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze from the 56% starting utilization
+# (die 167.238 x 120.690 um)
+[[goal]]
+figure = "die_area_um2"
+max = 20184.0
