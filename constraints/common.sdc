@@ -58,8 +58,8 @@ set_false_path -hold \
   -from [get_pins u_csr.read_data_q*/CLK] -to [get_clocks reg_clk]
 
 # Reset pins
-# core_rst_n is asynchronous to core_clk. It feeds the first stage of its
-# synchronizer, and in scan mode the core logic directly.
+# core_rst_n is asynchronous to core_clk and feeds only the first stage of
+# its synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # reg_rst_n is asynchronous to reg_clk in the same way.
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -8,7 +8,7 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 # scan_en is low in functional mode, so every flop takes its functional data
 # and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
-# scan_mode is low in functional mode, so the resets pass their synchronizers.
+# scan_mode is low in functional mode, so the SRAMs follow their enables.
 set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.sdc]

@@ -9,7 +9,8 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 # scan_en is high in shift, so every flop takes its scan input and every
 # clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# scan_mode is high in shift, so the resets bypass their synchronizers.
+# scan_mode is high in shift, so the SRAMs are disabled. The resets keep
+# their synchronizers, which shift like any other flops.
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.sdc]
