@@ -365,7 +365,12 @@ serves the reg_clk side of the register port only. The two are asynchronous.
 Every crossing is a two-flop synchronizer or data held stable under one.
 
 Full scan: every flop is a scan flop. Eight core_clk chains and one reg_clk
-chain are stitched by location after global placement. scan_mode disables
+chain are stitched by location after global placement, which fixes each
+chain's registers and length. Once the clock tree stands, each chain is put
+in order again by the clock net at its registers, so that most links from QN
+to the next SI join registers on one leaf of the tree. Links between leaves
+see the tree's skew and need hold delay cells at the fast corner, and in
+location order nearly three links in four were of that kind. scan_mode disables
 every SRAM, so that shifting and capture never write the arrays. The reset
 synchronizers' first stages never end a chain. Clock gates are the kit's
 integrated clock gate behind eac_clock_gate, with the test enable on

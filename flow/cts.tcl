@@ -1,5 +1,6 @@
 # Clock trees, then setup and hold repair with the tree's latencies
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 set stage cts
 file delete -force $report_dir/$stage.checks
 
@@ -18,6 +19,17 @@ estimate_parasitics -placement
 set_dont_use $slvt_cells
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 report_cts -out_file $report_dir/$stage.cts
+
+# Scan chains in clock-net order
+# Location order links registers on different leaves of the tree, and every
+# such link from QN to SI needed hold cells at the fast corner. The same
+# registers, grouped by leaf net, keep the chain lengths and ports.
+set handle [open $report_dir/$stage.chains w]
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  lassign [order_chain_by_clock_net $index] length before after
+  puts $handle "chain $index $length registers, clock net changes $before before and $after after ordering"
+}
+close $handle
 
 # Port budgets against the mean arrival of the tree
 set ::clock_tree_built 1

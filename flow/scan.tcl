@@ -111,3 +111,125 @@ proc sync_stage {name} {
   }
   return 0
 }
+
+# Registers of chain k from scan_in[k] to scan_out[k], following SI and QN
+# through buffers. Returns the list and the net ahead of the first SI.
+proc trace_chain {index} {
+  set net [port_net "scan_in\[$index\]"]
+  set chain {}
+  set head_net {}
+  for {set steps 0} {$steps < 100000} {incr steps} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match {SDF[HL]x*} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [list flop $inst]
+        break
+      }
+      if {[regexp {^(BUF|HB)} $master] && $chain eq {}} {
+        set next [list buffer $inst]
+      }
+    }
+    if {$next eq {}} {
+      return [list $chain $head_net]
+    }
+    lassign $next kind inst
+    if {$kind eq "buffer"} {
+      set net [[pin_of $inst Y] getNet]
+      continue
+    }
+    if {$chain eq {}} {
+      set head_net $net
+    }
+    lappend chain $inst
+    set net [[pin_of $inst QN] getNet]
+  }
+  return [list $chain $head_net]
+}
+
+# Chain k again with the same registers, grouped by the clock net at their
+# CLK pins. Groups keep the chain's order of their mean position, and each
+# synchronizer's stages and the leading falling-edge registers stay as
+# stitched.
+proc order_chain_by_clock_net {index} {
+  lassign [trace_chain $index] chain head_net
+
+  set units {}
+  set unit {}
+  foreach inst $chain {
+    set stage_number [sync_stage [$inst getName]]
+    if {$unit ne {} && ($stage_number <= 1 || [sync_stage [[lindex $unit end] getName]] == 0)} {
+      lappend units $unit
+      set unit {}
+    }
+    lappend unit $inst
+  }
+  if {$unit ne {}} {
+    lappend units $unit
+  }
+
+  set leading {}
+  set groups {}
+  set position 0
+  foreach unit $units {
+    set first [lindex $unit 0]
+    if {[string match {SDFL*} [[$first getMaster] getName]]} {
+      lappend leading {*}$unit
+    } else {
+      set key [[[pin_of $first CLK] getNet] getName]
+      dict lappend groups $key [list $position $unit]
+    }
+    incr position [llength $unit]
+  }
+  set ranked {}
+  dict for {key members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $key]
+  }
+  set ordered $leading
+  foreach pair [lsort -real -index 0 $ranked] {
+    foreach member [dict get $groups [lindex $pair 1]] {
+      lappend ordered {*}[lindex $member 1]
+    }
+  }
+  if {[sync_stage [[lindex $ordered end] getName]] == 1} {
+    return -code error "chain $index would end on synchronizer first stage"
+  }
+
+  # Rewire SI along the new order, then the output buffer
+  set previous $head_net
+  foreach inst $ordered {
+    set si [pin_of $inst SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[pin_of $inst QN] getNet]
+  }
+  set output_buffer [[ord::get_db_block] findInst "scan_out_${index}_buffer"]
+  if {$output_buffer eq "NULL"} {
+    return -code error "chain $index has no output buffer"
+  }
+  set buffer_input [pin_of $output_buffer A]
+  $buffer_input disconnect
+  $buffer_input connect $previous
+  return [list [llength $chain] [clock_net_changes $chain] [clock_net_changes $ordered]]
+}
+
+proc clock_net_changes {chain} {
+  set changes 0
+  set last {}
+  foreach inst $chain {
+    set net [[pin_of $inst CLK] getNet]
+    if {$last ne {} && $net ne $last} {
+      incr changes
+    }
+    set last $net
+  }
+  return $changes
+}
