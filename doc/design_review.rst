@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed three times, each time by readers who had no part in
-it and were given only the requirements and the plan of the day. They worked
+The plan was reviewed before design work and again after each change to it,
+each time by readers who had no part in it and were given only the
+requirements and the plan of the day. They worked
 concrete cases through it and reported only faults that they could show. The
 tables give the failing case, its severity, the fix, and the test or run that
 covers it. Bench runs are named as in ``design.json``. Runs of the layout
@@ -201,3 +202,43 @@ specification had not said. The specification now says it.
      - minor
      - Conditions added to the interface specification.
      - n/a
+
+Review of the scan chain order
+------------------------------
+
+A fifth reading took the specification with the scan chains put in order
+again by clock net after the tree. Two of its serious cases were already
+handled by the flow but not stated, and one reordered chain per run is
+checked by the scan shift simulation on the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. The rules of the reorder (synchronizer stages together and in order, ports kept, edge of the registers) were not in the specification, so a synchronizer's first stage could end a chain.
+     - minor
+     - Already handled: the stitch keeps each synchronizer in one chain, the reorder moves its stages as one unit, and every flop is rising-edge. Stated in the specification.
+     - the tree stage stops on a chain that would end on a first stage; sign-off ``crossings``
+   * - 2. The reordered chains were never verified, since CI checks the chains only on the stitched design.
+     - serious
+     - Already handled: ``make signoff`` shifts through all nine chains of the routed netlist, with the lengths of the stitch, and a chain that lost or doubled a register fails.
+     - own check ``scan_shift`` on the ECO netlist (run signoff-3)
+   * - 3. Hold repair before the reorder, or in the functional mode with scan_en held low, would leave the links unrepaired.
+     - serious
+     - Already handled: the reorder runs between the tree and timing repair, and the kit's scan flops check hold at SI whatever SE is, so the functional repair pads the links. Stated in the specification.
+     - sign-off ``slack`` (hold in both modes at SS and FF, run signoff-3); runs/hold_repair.rst
+   * - 4. The last register of a chain can change, which can lengthen the net to the scan output.
+     - minor
+     - None. The scan outputs are timed in both modes (470 ps in the functional mode) and routed clean.
+     - sign-off ``slack`` and ``routing`` (run signoff-3)
+   * - 5. The order of the leaf groups was not defined and could cross the macro columns often.
+     - minor
+     - Defined: groups follow their mean position along the stitched chain, which runs along a space-filling curve.
+     - global route overflow and total wire length (run signoff-3 against signoff-2)
+   * - 6. No rule placed a register that an ECO adds.
+     - minor
+     - Stated: it joins a chain beside a register of its own leaf.
+     - not exercised; no ECO has added a register

@@ -370,7 +370,14 @@ chain's registers and length. Once the clock tree stands, each chain is put
 in order again by the clock net at its registers, so that most links from QN
 to the next SI join registers on one leaf of the tree. Links between leaves
 see the tree's skew and need hold delay cells at the fast corner, and in
-location order nearly three links in four were of that kind. scan_mode disables
+location order nearly three links in four were of that kind. The reorder
+comes after the tree and before timing repair, so hold repair pads only the
+links that are left. It moves each synchronizer's stages as one unit in
+stage order (the stitch already keeps them together in one chain), keeps the
+scan ports, and takes the leaf groups in the order of their mean position
+along the stitched chain, so a chain still runs across the die as it was
+stitched. Every flop is rising-edge, so no chain needs a lockup latch. A
+register that an ECO adds joins a chain beside a register of its own leaf. scan_mode disables
 every SRAM, so that shifting and capture never write the arrays. The reset
 synchronizers' first stages never end a chain. Clock gates are the kit's
 integrated clock gate behind eac_clock_gate, with the test enable on
@@ -480,9 +487,9 @@ Macro area is 42 um times (4 x 8.93 + 5 x 16.72 + 8.36), or 5,363 um2. At
 count of the flops alone gives about 8,400 scan flops at 32 entries (about
 3,100 um2), so the standard cells will take more than that, and the outline
 is sized from the synthesized area, not from this first estimate. The west
-and east columns grow with it. At 48 entries synthesis gives about 31,000
-standard cells (5,170 um2, cells average 0.17 um2) and placement about
-33,000, not the 50,000 first estimated, and the core comes out at 162.9 by
+and east columns grow with it. At 48 entries synthesis gives about 30,000
+standard cells (5,170 um2, cells average 0.17 um2) and the routed layout
+about 34,000 to 36,500, not the 50,000 first estimated, and the core comes out at 162.9 by
 116.4 um (run records, "Sizing the pending-fill table").
 
 Power

@@ -78,3 +78,13 @@ ideal and hold is not judged.
      - 0
      - 6,487
      - signoff_2.rst
+   * - signoff-3
+     - 331cd96
+     - full sign-off, FAIL on record only
+     - +103 (SS)
+     - 0
+     - +10 (FF)
+     - 0
+     - 0
+     - 6,332
+     - signoff_3.rst, hold_repair.rst

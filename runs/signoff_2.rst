@@ -52,10 +52,23 @@ runs/signoff.csv.
      - PASS
 
 The crossing failure of signoff-1 is gone with the bypass and the listed
-handshake. Setup slack moved by 27 ps with the new synthesis and placement,
-which is within the run-to-run spread of the placer, not a change of the
-critical paths. Hold at FF stays thin (+5.7 ps) because hold repair pads to a
-5 ps margin only.
+handshake. Setup slack moved by 27 ps, and the paths show why. We rebuilt the
+layout of signoff-1 from its commit and timed both at SS with the flow's
+extraction. The worst path of signoff-2 runs from the S3 key register
+through the pending-fill search to the replay queue's count adder. It had
++150 ps in signoff-1 and +62 ps in signoff-2, with the same logic and the
+same clock arrivals within 11 ps. In signoff-1 its launch flop was LVT
+(clock to Q 67 ps) and the compare gates SLVT and LVT. In signoff-2 the
+flop was RVT (91 ps) and the compare gates RVT and LVT, about 100 ps more
+in all. Timing repair works only on paths that miss at its stage, with no
+setup margin, so which paths get faster cells depends on which dipped below
+zero at the tree and global route stages. The small netlist change (the
+reset synchronizers and the SRAM enables) moved that. It is not spread
+between runs, since layout runs at a fixed thread count repeat exactly.
+
+Hold at FF stays thin (+5.7 ps) because hold repair pads to a 5 ps margin
+only. The delay cells that it took are counted by class in
+runs/hold_repair.rst.
 
 The own checks on the same layout (``make own-checks``) pass: SLVT 0.32% of
 cells, straps on 15.7% of the M6 and 15.0% of the M7 tracks, no shape on V7,

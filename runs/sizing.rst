@@ -43,6 +43,8 @@ not by utilization, and the floorplan check failed it:
 We set PENDING_ENTRIES to 48, the value nearest the planned size. It also
 fills the outline that the plan derived from 56% utilization, since the area
 of cells that the sheet expected is about what 48 entries take. At 48 the
-block has about 31,000 synthesized and 33,000 placed standard cells, and the
-specification now gives that figure in place of 50,000. Nothing was padded
-or cut to reach it.
+block has about 30,000 synthesized standard cells (29,829 at RTL freeze),
+and the tree, the port buffers and timing repair bring the placed count to
+between 34,000 and 36,500 (36,297 in run signoff-2, 34,226 in run
+signoff-3 with fewer hold cells). The specification gives that figure in
+place of 50,000. Nothing was padded or cut to reach it.
