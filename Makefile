@@ -12,6 +12,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include model/model.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/churn_eac.toml
 SIGNOFF_OUT    := build/signoff
@@ -36,11 +37,11 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_DIR)/scan_stitch.def
 
 # Full sign-off from a clean checkout: every stage to the routed layout and
-# its ECO, the hand-off views, the own checks and their bad inputs, then the
+# its ECO, the hand-off folder, the own checks and their bad inputs, then the
 # sign-off command. Every part runs before a failure is reported.
 SIGNOFF_STAGE := eco
 
-signoff: synth route eco lef lib spef
+signoff: synth route eco handoff
 	status=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	$(MAKE) --no-print-directory own-checks-fail CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \

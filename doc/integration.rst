@@ -5,40 +5,135 @@ churn_eac is one flat hard block, placed twice on the NIC, once per 400G
 port. It is built on ASAP7 with M8 and M9 removed, so the chip must not route
 over it on those layers either, and every connection to it lands on M7 or
 below. Ports, handshakes and registers are in the interface specification.
+The two instances are identical and use the same views. Each needs its own
+clocks, resets, supply connections and neighbours as described below.
+
+Figures marked handoff-1 were read from the views of run handoff-1, the
+hand-off of the post-ECO layout of run signoff-2, and from its read-back
+(run records, "Hand-off read-back").
 
 Outline and pins
 ----------------
 
-The block is a rectangle of about 1.4:1 with its wide edges north and south.
-The outline is fixed at RTL freeze, and the LEF abstract gives the exact
-figures.
+The outline is a rectangle of 167.238 by 120.690 um (the LEF's SIZE, with
+its origin at the lower left corner), fixed at RTL freeze. The core sits
+2.16 um inside it on every side, 162.918 by 116.370 um. The wide edges face
+north and south.
+
+Every signal pin is 0.024 um wide and reaches 0.4 um into the block from its
+edge. Pins on the west and east edges are on M4, those on the north and south
+edges on M5. Within each interface the pins run from the first pin in the
+table to the last, each bus in bit order, from south to north on the west
+and east edges and from west to east on the north and south edges. The
+positions below are pin centres, in um along the edge from the lower left
+corner (handoff-1).
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
+     - Interface (neighbour)
      - Pins
+     - First pin
+     - Last pin
+     - Span (um)
    * - west
-     - lookup_valid, lookup_ready, lookup_data[63:0] (the transmit engine)
+     - M4
+     - lookup (transmit engine)
+     - 66
+     - lookup_valid
+     - lookup_data[63]
+     - 8.748 to 111.900
    * - east
-     - send_valid, send_ready, send_data[111:0] (the packet builder)
-   * - north, west to east
-     - miss_*, fill_*, inval_* (the host interface), core_clk, reg_clk, core_rst_n, reg_rst_n, csr_* (the register port)
+     - M4
+     - send (packet builder)
+     - 114
+     - send_valid
+     - send_data[111]
+     - 8.460 to 112.236
+   * - north
+     - M5
+     - miss (host interface)
+     - 50
+     - miss_valid
+     - miss_data[47]
+     - 7.212 to 24.540
+   * - north
+     - M5
+     - fill (host interface)
+     - 98
+     - fill_valid
+     - fill_data[95]
+     - 24.924 to 59.244
+   * - north
+     - M5
+     - inval (host interface)
+     - 50
+     - inval_valid
+     - inval_data[47]
+     - 59.580 to 76.908
+   * - north
+     - M5
+     - clocks and resets
+     - 4
+     - core_clk
+     - reg_rst_n
+     - 81.180 to 86.076
+   * - north
+     - M5
+     - csr (register master)
+     - 83
+     - csr_req
+     - csr_ack
+     - 92.172 to 159.756
    * - south
-     - scan_en, scan_mode, scan_in[8:0], scan_out[8:0]
+     - M5
+     - scan (tester)
+     - 20
+     - scan_en
+     - scan_out[8]
+     - 52.668 to 114.588
 
-Within each interface the pins run in bit order. The pin script in the
-layout flow gives the exact positions, and the LEF abstract carries them.
+The clock and reset pins stand at 81.180 (core_clk), 82.812 (reg_clk),
+84.444 (core_rst_n) and 86.076 um (reg_rst_n). inval_data[47:36] are
+reserved and drive nothing inside the block.
+
+The LEF abstract obstructs M1 to M7 over most of the block, from 49.7% of
+the die on M7 to 90.0% on M2 (handoff-1), and carries nothing above M7. The
+chip should treat the whole outline as blocked on M1 to M7, apart from the
+pins.
 
 Supply
 ------
 
-The block's only supply pins are short VDD and VSS pins on its M7 straps, in
-three rows 50 um apart. The outer rows lie within 10 um of the north and
-south core edges. The chip's grid must connect at each of those pins. Feeding
-the block over the whole length of its straps instead is allowed, but the
-block's IR figures assume the feed rows. The IR limit of 3% per rail is the
-block's own share, and the chip's drop down to the feed points adds to it.
+The block's only supply pins are short VDD and VSS pins on its M7 straps.
+The straps run north to south at a pitch of 8.64 um, 19 for each net, and
+each strap carries a pin in each of three rows 50 um apart. Every pin is
+0.544 um wide and 2.0 um long (handoff-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Pin centres in x (um)
+     - Pin centres in y (um)
+   * - VDD
+     - 57
+     - 5.500 + 8.64 k, k = 0 to 18 (5.500 to 161.020)
+     - 10.345, 60.345, 110.345
+   * - VSS
+     - 57
+     - 4.860 + 8.64 k, k = 0 to 18 (4.860 to 160.380)
+     - 10.345, 60.345, 110.345
+
+The outer rows lie 7.2 um inside the north and south core edges. The chip's
+grid must connect at each of those pins. Feeding the block over the whole
+length of its straps instead is allowed, but the block's IR figures assume
+the feed rows. Fed there, sign-off read 1.62% of drop per rail (run
+signoff-2), against the block's own share of 3%. The chip's drop down to the
+feed points adds to it.
 
 Clocks and modes
 ----------------
@@ -57,45 +152,215 @@ Clocks and modes
      - 10 ns
 
 In the functional mode scan_en and scan_mode are held low. In the shift
-mode both are high. The port budgets assume that the neighbours launch and
-capture on the same clock, with 470 ps outside the block for the transmit
-engine, 530 ps for the packet builder, 650 ps for the host interface and
-2.5 ns for the register port. Every port is registered inside the block.
+mode both are high. The chip's clock tree feeds the block's clock pins and
+the block's own trees take it from there, so the chip must account for the
+block's insertion delay when it balances the neighbours. The Liberty models
+give it as their clock tree paths. At the lowest clock slew they read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - core_clk, earliest to latest register
+     - 183.7 to 226.9
+     - 137.0 to 168.9
+     - 110.9 to 138.2
+   * - reg_clk, earliest to latest register
+     - 46.9 to 52.4
+     - 36.1 to 40.6
+     - 30.2 to 34.0
 
 Resets
 ------
 
 core_rst_n and reg_rst_n are active low and may be asserted at any time.
 Each is synchronized inside the block on assertion and on release, so it
-needs no timing of its own. Hold core_rst_n low for at least 8 core_clk
-cycles and reg_rst_n for at least 4 reg_clk cycles, with the clock running.
-Every ready, valid and acknowledge output changes only on its own clock's
-edge, also when a reset is asserted.
+needs no timing of its own. Every ready, valid and acknowledge output
+changes only on its own clock's edge, also when a reset is asserted.
 
-After a core reset the block has lost every outstanding miss request. The
-host must not return, after a core reset, a fill for a request made before
-it. The host must drop such requests, since a fill for an old request
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it drops
+   * - core_rst_n
+     - 8 core_clk cycles, with core_clk running
+     - Every lookup accepted and not yet sent, every pending fill, parked
+       send and queued miss request. The registers return to their reset
+       values, and the cache is cleared after release.
+   * - reg_rst_n
+     - 4 reg_clk cycles, with reg_clk running
+     - The register access in progress, whose write may or may not take
+       effect and which gets no csr_ack. The core side goes on.
+
+After core_rst_n falls, lookup_ready, fill_ready, inval_ready, send_valid and
+miss_valid fall at the third or fourth core_clk edge, and transfers up to
+that edge happen as usual. After it rises, lookup_ready rises within 300
+core_clk cycles. A register write acknowledged in the few reg_clk cycles
+after core_rst_n falls may be lost, and an access in progress is served again
+once the core is up. After reg_rst_n falls, csr_ack is low from the third or
+fourth reg_clk edge, and an access that starts at the first reg_clk edge
+after release is served as usual.
+
+The host must not return, after a core reset, a fill for a request made
+before it. The host must drop such requests, since a fill for an old request
 could carry a fill ID and generation that match a new one.
+
+Port budgets
+------------
+
+Every port is registered inside the block, and each budget below is the time
+that the block leaves to the neighbour, outside its own pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, late
+     - Outside the block, early
+   * - lookup_* (transmit engine)
+     - core_clk
+     - 470 ps
+     - 0
+   * - send_* (packet builder)
+     - core_clk
+     - 530 ps
+     - 0
+   * - miss_*, fill_*, inval_* (host interface)
+     - core_clk
+     - 650 ps
+     - 0
+   * - csr_* (register master)
+     - reg_clk
+     - 2.5 ns
+     - 0
+   * - scan_in, scan_out (tester), functional mode
+     - core_clk (chains 0 to 7), reg_clk (chain 8)
+     - 470 ps
+     - 0
+   * - every port, shift mode
+     - as above
+     - 3 ns
+     - 0
+
+The budgets assume the following of the neighbours:
+
+- They launch and capture on the same edge of the same clock as the block,
+  one cycle apart, and their registers get that edge when the block's
+  registers do. The budgets count from the mean clock arrival at the block's
+  registers, not from the clock pin.
+- Each input is driven as by a BUFx4_ASAP7_75t_R, and each output drives
+  10 fF.
+- The early budget of 0 lets an input change right at the clock edge and an
+  output change right after it, so a neighbour's own hold time comes out of
+  its own side.
+- The block's side of each port was closed with 35 ps of setup and 8 ps of
+  hold uncertainty and 5% of on-chip variation on cells and wires. The
+  neighbour's side needs margins of its own.
 
 Hand-off views
 --------------
+
+``make handoff`` writes every view of the post-ECO layout into
+build/handoff, with a manifest that gives each file's corner or mode, the
+stage and script that wrote it, its size and checksum, the layout database
+and its time, and the commit (marked dirty when the checkout had changes).
+It takes the ECO layout as it stands and runs the ECO first only when the
+ECO database is missing or older than the routed layout. ``make lef``,
+``lib``, ``spef`` and ``netlist`` make single views into the same folder,
+and ``make signoff`` builds the same folder, so the views of a sign-off run
+are the hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built by
-   * - GDS, on the seven-layer stack
-     - make gds
-   * - netlist (Verilog)
-     - make netlist
-   * - SDC, one per mode
-     - constraints/func.sdc, constraints/shift.sdc
-   * - LEF abstract
-     - make lef
-   * - Liberty timing model, one per corner
-     - make lib
-   * - SPEF, one per corner
-     - make spef
-   * - technology set-up script
-     - the platform stage of the layout flow, which derives the seven-layer stack from the installed ASAP7 kit
+     - File
+     - Corners and modes
+   * - GDS, on the seven-layer stack, with no shape on V7, M8, V8, M9 or V9
+     - churn_eac.gds
+     - none
+   * - netlist for LVS, with fill, decap, taps and their VDD and VSS pins
+     - churn_eac_lvs.v
+     - none
+   * - netlist for simulation, logic cells, tie cells and SRAMs only
+     - churn_eac_sim.v
+     - none
+   * - LEF abstract, pins, supply pins and obstructions on M1 to M7
+     - churn_eac.lef
+     - none
+   * - Liberty timing model
+     - churn_eac_ss.lib, _tt.lib, _ff.lib
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), functional mode
+   * - SPEF
+     - churn_eac_ss.spef, _tt.spef, _ff.spef
+     - the same wires at each corner, since the kit has one set of extraction rules
+   * - SDC
+     - churn_eac_func_ss.sdc to churn_eac_shift_ff.sdc
+     - one file for each mode and corner
+   * - technology set-up script and the settings it sources
+     - platform/platform.tcl, platform/settings.tcl
+     - none
+   * - manifest
+     - manifest.csv
+     - none
+
+The set-up script derives the seven-layer stack from the installed kit:
+``FLOW_HOME=/opt/orfs/flow tclsh platform/platform.tcl OUT_DIR`` writes the
+technology LEF, the RC and track set-up and the KLayout technology without
+the removed layers, with links to the kit's cell views.
+
+Each corner's model and SPEF come from a session of their own, because a
+session with several corners can give the fast model the slow corner's
+clock-to-output delays and hide hold misses at the top. For the same reason
+the chip should be timed with one corner's models in each session.
+
+The SDC files are plain: clocks, case analysis, uncertainty, derates, drivers,
+loads, port delays and exceptions, with every name written out and nothing
+sourced. The constraints in the repository count each port budget from a
+register of the clock tree, which only the block's own timing can resolve.
+The hand-off files write each port delay against the clock port instead,
+with the tree's arrival at that register added in. That arrival differs by
+corner. For core_clk it is 211.6 ps (early) and 252.2 ps (late) at SS, and
+125.0 and 145.9 ps at FF (handoff-1). One file with the SS figures would give
+the inputs 86.5 ps of hold margin at FF that they do not have, so there is one
+file for each mode and corner, and each corner must be timed with its own.
+An input's late delay takes the late arrival and its early delay the early
+one. An output's late delay takes the early arrival and its early delay the
+late one, as a register's setup and hold checks do. The sign-off timer reads
+the repository's constraints the other way round at outputs, so the
+hand-off files give outputs 38.6 ps (core_clk) and 11.8 ps (reg_clk) less
+slack at SS than sign-off reports. Inputs agree within 2 ps (handoff-1).
+
+The models were read back under a one-instance top and compared with the
+flat netlist and SPEF under the same constraints. At SS they agree within
+2.1 ps at every output and at most inputs, and read up to 18.7 ps
+pessimistic at some host and register inputs (fill_data bits, inval_valid,
+miss_ready and csr_req). At no port and corner do they read more than
+1.2 ps optimistic (handoff-1). Apply the chip's usual derates to the
+instances as to any cell. The models' clock-to-output arcs carry none of the
+block's derates, and without them the outputs read 10 to 31 ps fast at SS. Their setup and hold arcs already hold the block's derated tree, and
+cell derates do not touch them.
+
+Estimates
+---------
+
+The SRAM macros have typical-only timing models, which the block's
+constraints derate by 10% at every corner. Every timing figure of a path
+that starts or ends at an SRAM pin is therefore an estimate. These are the
+block's internal setup and hold slack on the SRAM paths (the S2 read path
+among them), the SRAMs' 50 ps of hold, the models' minimum period of
+core_clk (1113.9 ps at SS, 779.0 at TT and 627.8 at FF, handoff-1), and any
+arc of a model that runs through an SRAM. No port arc does so today, since
+every port has a register between it and the SRAMs (no SRAM pin among the
+607 start and end points of the port paths, handoff-1), but an arc that
+ever does is an estimate too. The port arcs rest on the kit's cell models
+alone.
+
+The kit has no layout for the SRAMs, so their cells in the GDS are empty
+and the chip's DRC and LVS see them as black boxes.

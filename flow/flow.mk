@@ -1,4 +1,4 @@
-# Layout flow from the synthesized netlist to the routed layout and its hand-off views.
+# Layout flow from the synthesized netlist to the routed layout and its ECO.
 # The place-and-route commands (PNR, and OPENROAD for pictures) come from tools/tools.mk.
 
 FLOW_PLATFORM ?= build/platform
@@ -13,7 +13,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/plan.tcl flow/scan.tcl
 FLOW_CI_DIR := $(FLOW_DIR)/ci
 
 .PHONY: flow flow-platform flow-picture ci-flow check-flow-fails check-floorplan check-floorplan-fails flow-clean flow-tools
-.PHONY: route flow-clocks eco gds netlist lef lib spef check-backend-fails
+.PHONY: route flow-clocks eco gds check-backend-fails
 
 flow: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/detail_place.png
 
@@ -96,28 +96,6 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds_merge.py
 	  -rd platform=$(FLOW_PLATFORM) -rd top=$(FLOW_TOP) -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
 	  > $(FLOW_DIR)/logs/gds_$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/gds_$*.log; exit 1; }
 	@grep -h '^gds_merge' $(FLOW_DIR)/logs/gds_$*.log
-
-# Hand-off views: netlist, LEF abstract, and Liberty and SPEF for each corner
-FLOW_VIEWS := $(FLOW_DIR)/views
-FLOW_VIEW_CORNERS := ss tt ff
-
-netlist: $(FLOW_DIR)/final.odb
-	@test -s $(FLOW_DIR)/final.v && echo "netlist: $(FLOW_DIR)/final.v"
-
-lef: $(FLOW_VIEWS)/$(FLOW_TOP).lef
-lib: $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib)
-spef: $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).spef)
-
-$(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl | flow-tools
-	$(PNR) flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/abstract.log; exit 1; }
-	@test -s $@
-
-# One session a corner writes both of its files
-$(FLOW_VIEWS)/$(FLOW_TOP)_%.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: $(FLOW_DIR)/final.odb flow/views.tcl | flow-tools
-	FLOW_VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
-	@grep -h '^FLOW-CHECK' $(FLOW_DIR)/logs/views_$*.log || true
 
 # The back end's own checks, each on an input that must fail it: the placed
 # design, which has no tree and no port buffers, the final layout against an

@@ -1,0 +1,221 @@
+# Hand-off views of the post-ECO layout and their read-back, with the commands of tools/tools.mk
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_STAGE   := eco
+HANDOFF_DB      := $(FLOW_DIR)/$(HANDOFF_STAGE).odb
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+HANDOFF_LOGS     = $(FLOW_DIR)/logs
+
+# Two sessions at a time with two threads each, four cores in all
+HANDOFF_JOBS    := 2
+HANDOFF_THREADS := 2
+
+HANDOFF_GDS      := $(HANDOFF_DIR)/$(FLOW_TOP).gds
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(FLOW_TOP)_lvs.v $(HANDOFF_DIR)/$(FLOW_TOP)_sim.v
+HANDOFF_LEF      := $(HANDOFF_DIR)/$(FLOW_TOP).lef
+HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).lib)
+HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).spef)
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(mode)_$(corner).sdc))
+HANDOFF_PLATFORM := $(HANDOFF_DIR)/platform/platform.tcl $(HANDOFF_DIR)/platform/settings.tcl
+HANDOFF_FILES    := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
+  $(HANDOFF_SDCS) $(HANDOFF_PLATFORM)
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.csv
+
+HANDOFF_ENV = FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_DIR=$(HANDOFF_DIR) FLOW_THREADS=$(HANDOFF_THREADS)
+
+# One session of the router: $(call handoff_session,SCRIPT,LOG NAME,TARGETS,ENVIRONMENT).
+# A failed session leaves none of its targets behind, so that make never
+# takes a half-written view for a current one.
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	$(4) $(HANDOFF_ENV) $(PNR) $(1) > $(HANDOFF_LOGS)/handoff_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/handoff_$(2).log; rm -f $(3); echo "handoff: $(2) failed, see $(HANDOFF_LOGS)/handoff_$(2).log"; exit 1; }
+	@grep -h '^FLOW-CHECK' $(HANDOFF_LOGS)/handoff_$(2).log || true
+endef
+
+.PHONY: handoff handoff-views handoff-eco netlist lef lib spef
+
+# The views are made by a make of their own, which looks at the ECO database
+# only after any ECO of the calling make (make signoff runs one) has ended
+handoff:
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
+
+# The manifest is written on every call, since the commit may have moved
+handoff-views: $(HANDOFF_FILES) flow/handoff_manifest.tcl
+	tclsh flow/handoff_manifest.tcl $(HANDOFF_MANIFEST) $(HANDOFF_DB) $(HANDOFF_FILES)
+
+netlist: $(HANDOFF_NETLISTS)
+lef: $(HANDOFF_LEF)
+lib: $(HANDOFF_LIBS)
+spef: $(HANDOFF_SPEFS)
+
+# The ECO database stands while it is newer than final.odb. make eco reruns
+# the ECO every time, so it is called only when the database is missing or
+# older than the routed layout, and a current layout is never routed again.
+handoff_eco_stale := $(shell test $(HANDOFF_DB) -nt $(FLOW_DIR)/final.odb || echo stale)
+
+$(HANDOFF_DB): $(if $(handoff_eco_stale),handoff-eco)
+	$(MAKE) --no-print-directory eco
+
+handoff-eco:
+	@echo "handoff: $(HANDOFF_DB) is missing or older than $(FLOW_DIR)/final.odb, so the ECO runs first"
+
+# GDS of the ECO stage, held to the seven-layer stack by the own check
+$(HANDOFF_GDS): $(FLOW_DIR)/$(HANDOFF_STAGE).gds scripts/check_upper_metal.py
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	cp $< $@.part
+	$(call upper_metal_command,$@.part) > $(HANDOFF_LOGS)/handoff_upper_metal.log 2>&1 \
+	  || { cat $(HANDOFF_LOGS)/handoff_upper_metal.log; rm -f $@.part; exit 1; }
+	@grep -h 'verdict' $(HANDOFF_LOGS)/handoff_upper_metal.log
+	mv $@.part $@
+
+$(HANDOFF_NETLISTS) &: $(HANDOFF_DB) flow/handoff_netlist.tcl | flow-tools
+	$(call handoff_session,flow/handoff_netlist.tcl,netlist,$(HANDOFF_NETLISTS))
+
+$(HANDOFF_LEF): $(HANDOFF_DB) flow/abstract.tcl | flow-tools
+	$(call handoff_session,flow/abstract.tcl,abstract,$@)
+
+# One session a corner writes its SPEF and Liberty model
+$(HANDOFF_DIR)/$(FLOW_TOP)_%.lib $(HANDOFF_DIR)/$(FLOW_TOP)_%.spef: $(HANDOFF_DB) flow/views.tcl \
+  $(FLOW_SDC) constraints/common.sdc | flow-tools
+	$(call handoff_session,flow/views.tcl,views_$*,$(HANDOFF_DIR)/$(FLOW_TOP)_$*.lib $(HANDOFF_DIR)/$(FLOW_TOP)_$*.spef,FLOW_VIEW_CORNER=$*)
+
+# One session a mode and corner writes its constraints, on that corner's SPEF
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(FLOW_TOP)_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(FLOW_TOP)_$(2).spef flow/handoff_sdc.tcl \
+  constraints/$(1).sdc constraints/common.sdc | flow-tools
+	$$(call handoff_session,flow/handoff_sdc.tcl,sdc_$(1)_$(2),$$@,FLOW_VIEW_CORNER=$(2) FLOW_SDC_MODE=$(1))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# The technology set-up script, beside the settings that it sources
+$(HANDOFF_DIR)/platform/%.tcl: flow/%.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Read-back of the hand-off folder, once, as the chip's integrator reads it:
+# the set-up script derives the stack anew, the model times under a
+# one-instance top against the flat netlist with its SPEF, the LVS netlist
+# links against the kit's LEFs, and the GDS opens in the layout viewer. The
+# folder is read as it stands, so nothing here remakes a view.
+READBACK_DIR      ?= build/handoff_readback
+READBACK_PLATFORM  = $(READBACK_DIR)/platform
+READBACK_TIMING    = $(READBACK_DIR)/timing
+READBACK_CASES     = $(READBACK_DIR)/cases
+READBACK_ENV       = READBACK_HANDOFF=$(HANDOFF_DIR) READBACK_PLATFORM=$(READBACK_PLATFORM) READBACK_THREADS=$(HANDOFF_THREADS)
+KIT_LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+# The model may read no more than READBACK_OPTIMISTIC_PS better than the flat
+# block at any port, and no more than READBACK_PESSIMISTIC_PS worse
+READBACK_OPTIMISTIC_PS  := 5
+READBACK_PESSIMISTIC_PS := 25
+readback_compare = python3 scripts/handoff_compare.py --model $(1) --flat $(2) --sdc $(3) \
+  --optimistic-ps $(READBACK_OPTIMISTIC_PS) --pessimistic-ps $(READBACK_PESSIMISTIC_PS)
+
+READBACK_RESULTS := $(READBACK_DIR)/platform.txt $(READBACK_DIR)/gds.txt $(READBACK_DIR)/lvs_netlist.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/compare_$(corner).txt $(READBACK_TIMING)/flat_shift_$(corner).txt) \
+  $(READBACK_DIR)/constraints_ss.txt $(READBACK_DIR)/model_derates_ss.txt
+READBACK_PORT_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_TIMING)/model_$(corner).csv $(READBACK_TIMING)/flat_func_$(corner).csv)
+
+.PHONY: handoff-readback handoff-readback-views handoff-readback-fails
+
+# Every read-back runs before a failure is reported
+handoff-readback:
+	@test -s $(HANDOFF_MANIFEST) || { echo "handoff-readback: no $(HANDOFF_MANIFEST), run make handoff first"; exit 1; }
+	rm -rf $(READBACK_DIR)
+	@mkdir -p $(READBACK_TIMING)
+	@status=0; $(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) handoff-readback-views || status=1; \
+	  grep -H 'verdict\|worst_\|sram_pins' $(READBACK_RESULTS) $(READBACK_TIMING)/*.txt 2>/dev/null; exit $$status
+
+# The port timing is kept for the bad-input case
+handoff-readback-views: $(READBACK_RESULTS) $(READBACK_PORT_TIMING)
+
+# The set-up script of the hand-off must derive the same stack as the one
+# in FLOW_PLATFORM, which is compared as it stands and never remade here
+$(READBACK_PLATFORM)/platform.stamp:
+	tclsh $(HANDOFF_DIR)/platform/platform.tcl $(READBACK_PLATFORM) > $(READBACK_DIR)/platform.log 2>&1 \
+	  || { cat $(READBACK_DIR)/platform.log; exit 1; }
+	touch $@
+
+$(READBACK_DIR)/platform.txt: $(READBACK_PLATFORM)/platform.stamp
+	@status=0; for name in asap7_tech_7lm.lef setRC.tcl make_tracks.tcl asap7.lyp; do \
+	  if cmp -s $(FLOW_PLATFORM)/$$name $(READBACK_PLATFORM)/$$name; then echo "$$name same as the flow's"; \
+	  else echo "FAIL $$name differs from $(FLOW_PLATFORM)/$$name"; status=1; fi; \
+	done > $@.part; echo "verdict $$([ $$status = 0 ] && echo pass || echo FAIL) platform" >> $@.part; \
+	  cat $@.part; mv $@.part $@; exit $$status
+
+$(READBACK_DIR)/gds.txt: scripts/handoff_gds.py
+	$(CHECK_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_GDS) --lef $(HANDOFF_LEF) \
+	  --layers $(KIT_LAYER_PROPERTIES) > $@.part 2>&1; status=$$?; grep -v ' layer ' $@.part; mv $@.part $@; exit $$status
+
+$(READBACK_DIR)/lvs_netlist.txt: $(READBACK_PLATFORM)/platform.stamp scripts/handoff_lvs_netlist.tcl
+	$(READBACK_ENV) READBACK_SUMMARY=$@ $(OPENROAD) scripts/handoff_lvs_netlist.tcl > $(READBACK_DIR)/lvs_netlist.log 2>&1 \
+	  || { tail -n 5 $(READBACK_DIR)/lvs_netlist.log; exit 1; }
+
+# The model under its top, with the boundary of the functional constraints
+$(READBACK_TIMING)/model_%.csv: $(READBACK_PLATFORM)/platform.stamp scripts/handoff_timing.tcl
+	$(READBACK_ENV) READBACK_SIDE=model READBACK_CORNER=$* READBACK_SUMMARY=$(READBACK_TIMING)/model_$*.txt READBACK_PORTS_CSV=$@ \
+	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_TIMING)/model_$*.log 2>&1 \
+	  || { tail -n 5 $(READBACK_TIMING)/model_$*.log; rm -f $@; exit 1; }
+
+# The model without the chip's derates, to show what they are worth
+$(READBACK_TIMING)/model_underated_ss.csv: $(READBACK_PLATFORM)/platform.stamp scripts/handoff_timing.tcl
+	$(READBACK_ENV) READBACK_SIDE=model READBACK_CORNER=ss READBACK_MODEL_DERATES=0 \
+	  READBACK_SUMMARY=$(READBACK_TIMING)/model_underated_ss.txt READBACK_PORTS_CSV=$@ \
+	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_TIMING)/model_underated_ss.log 2>&1 \
+	  || { tail -n 5 $(READBACK_TIMING)/model_underated_ss.log; rm -f $@; exit 1; }
+
+# The flat block, each mode on its own constraints
+$(READBACK_TIMING)/flat_func_%.csv: $(READBACK_PLATFORM)/platform.stamp scripts/handoff_timing.tcl
+	$(READBACK_ENV) READBACK_SIDE=flat READBACK_CORNER=$* READBACK_SUMMARY=$(READBACK_TIMING)/flat_func_$*.txt READBACK_PORTS_CSV=$@ \
+	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_TIMING)/flat_func_$*.log 2>&1 \
+	  || { tail -n 5 $(READBACK_TIMING)/flat_func_$*.log; rm -f $@; exit 1; }
+
+$(READBACK_TIMING)/flat_shift_%.txt: $(READBACK_PLATFORM)/platform.stamp scripts/handoff_timing.tcl
+	$(READBACK_ENV) READBACK_SIDE=flat READBACK_CORNER=$* READBACK_SDC=$(HANDOFF_DIR)/$(FLOW_TOP)_shift_$*.sdc READBACK_SUMMARY=$@ \
+	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_TIMING)/flat_shift_$*.log 2>&1 \
+	  || { tail -n 5 $(READBACK_TIMING)/flat_shift_$*.log; rm -f $@; exit 1; }
+
+# The committed constraints, as the sign-off timer reads them, beside the
+# hand-off's plain figures
+$(READBACK_TIMING)/flat_committed_ss.csv: $(READBACK_PLATFORM)/platform.stamp scripts/handoff_timing.tcl
+	$(READBACK_ENV) READBACK_SIDE=flat READBACK_CORNER=ss READBACK_SDC=$(FLOW_SDC) \
+	  READBACK_SUMMARY=$(READBACK_TIMING)/flat_committed_ss.txt READBACK_PORTS_CSV=$@ \
+	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_TIMING)/flat_committed_ss.log 2>&1 \
+	  || { tail -n 5 $(READBACK_TIMING)/flat_committed_ss.log; rm -f $@; exit 1; }
+
+$(READBACK_DIR)/constraints_ss.txt: $(READBACK_TIMING)/flat_committed_ss.csv $(READBACK_TIMING)/flat_func_ss.csv \
+  scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --model $< --flat $(READBACK_TIMING)/flat_func_ss.csv \
+	  --sdc $(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.sdc --names committed,hand-off --report-only > $@.part \
+	  && tail -n 1 $@.part && mv $@.part $@
+
+$(READBACK_DIR)/model_derates_ss.txt: $(READBACK_TIMING)/model_underated_ss.csv $(READBACK_TIMING)/flat_func_ss.csv \
+  scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --model $< --flat $(READBACK_TIMING)/flat_func_ss.csv \
+	  --sdc $(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.sdc --names underated,block --report-only > $@.part \
+	  && tail -n 1 $@.part && mv $@.part $@
+
+$(READBACK_DIR)/compare_%.txt: $(READBACK_TIMING)/model_%.csv $(READBACK_TIMING)/flat_func_%.csv scripts/handoff_compare.py
+	$(call readback_compare,$<,$(READBACK_TIMING)/flat_func_$*.csv,$(HANDOFF_DIR)/$(FLOW_TOP)_func_$*.sdc) > $@.part; \
+	  status=$$?; tail -n 3 $@.part; mv $@.part $@; exit $$status
+
+# The comparison must fail on a model whose late clock-to-output arc of
+# send_valid reads 20 ps fast
+handoff-readback-fails:
+	@test -s $(READBACK_TIMING)/flat_func_ss.csv || { echo "handoff-readback-fails: run make handoff-readback first"; exit 1; }
+	@rm -rf $(READBACK_CASES)
+	@mkdir -p $(READBACK_CASES)
+	python3 scripts/handoff_bad_liberty.py --liberty $(HANDOFF_DIR)/$(FLOW_TOP)_ss.lib --pin send_valid \
+	  --timing-type rising_edge --arc late --shift-ps -20 --out $(READBACK_CASES)/send_valid_fast.lib
+	$(READBACK_ENV) READBACK_SIDE=model READBACK_CORNER=ss READBACK_LIBERTY=$(READBACK_CASES)/send_valid_fast.lib \
+	  READBACK_SUMMARY=$(READBACK_CASES)/model_ss.txt READBACK_PORTS_CSV=$(READBACK_CASES)/model_ss.csv \
+	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_CASES)/model_ss.log 2>&1 \
+	  || { tail -n 5 $(READBACK_CASES)/model_ss.log; exit 1; }
+	@$(call readback_compare,$(READBACK_CASES)/model_ss.csv,$(READBACK_TIMING)/flat_func_ss.csv,$(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.sdc) \
+	  > $(READBACK_CASES)/compare_ss.txt; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "case send_valid_fast: exit $$status, expected 1"; exit 1; fi; \
+	  grep -E '^FAIL send_valid setup: model \+[0-9.]+ ps optimistic' $(READBACK_CASES)/compare_ss.txt \
+	    || { echo "case send_valid_fast: fault not reported"; tail -n 5 $(READBACK_CASES)/compare_ss.txt; exit 1; }
+	@echo "handoff-readback-fails: the altered model was rejected"

@@ -1,0 +1,245 @@
+Hand-off read-back
+==================
+
+Run handoff-1: ``make handoff FLOW_DIR=build/flow_handoff`` with
+build/handoff empty, at commit d82bc7b with uncommitted changes in the
+checkout, on a copy of build/flow that holds the post-ECO layout of run
+signoff-2 (36,297 cells, 6,487 um2 of cells). The ECO database was newer than
+final.odb, so no stage and no ECO ran again. The build wrote the 18 views and
+the manifest in 42 s, two sessions at a time with two threads each. A second
+``make handoff`` only wrote the manifest again, in 2 s.
+``make handoff-readback`` read every view back once as the chip would, in
+8 minutes, and ``make handoff-readback-fails`` ran the comparison on a model
+with one arc altered. Both ran on the build before the last one, whose views
+have the same checksums.
+
+.. code-block:: text
+
+   upper_metal    V7_shapes                                 0  <=0      pass
+   upper_metal    M8_shapes                                 0  <=0      pass
+   upper_metal    V8_shapes                                 0  <=0      pass
+   upper_metal    M9_shapes                                 0  <=0      pass
+   upper_metal    V9_shapes                                 0  <=0      pass
+   upper_metal    verdict pass
+   handoff_manifest: 18 files at d82bc7b269b6e832fbbc168a4a3b4a3bafea6679-dirty in build/handoff/manifest.csv
+   handoff_compare: 461 ports, 0 outside the tolerance, 0 timed in one reading only, verdict pass
+   handoff_gds gds_box_um 0.000 0.000 167.238 120.690
+   handoff_gds lef_box_um 0.000 0.000 167.238 120.690
+
+The views are read by tools other than the router that wrote them: the
+set-up script by tclsh, the GDS by KLayout, and the LEF, Liberty, netlists,
+SPEF and SDC by the sign-off timer (openroad), with the technology LEF that
+the hand-off's own set-up script derives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read as
+     - Result
+   * - set-up script and settings
+     - run into an empty folder
+     - technology LEF, RC and track set-up and layer properties identical to
+       those the flow used
+   * - GDS
+     - opened in KLayout
+     - one top cell, churn_eac, over 202 cells. The cells' front-end layers,
+       M1 to M7 with V0 to V6, SDT, the SLVT and LVT marks, the boundary and
+       the die area (235/0), and nothing on V7 to V9, M8 or M9. Box 0, 0 to
+       167.238, 120.690 um, equal to the LEF's SIZE
+   * - LEF abstract
+     - under a one-instance top
+     - 487 pins (485 signal, VDD and VSS), all linked to the model's pins
+   * - Liberty models, SS, TT and FF
+     - under the same top, with the clocks, drivers, loads, port delays and
+       derates of the hand-off's functional SDC
+     - 461 interface ports timed at each corner, compared below
+   * - simulation netlist, SPEF and functional SDC, each corner
+     - flat
+     - 36,307 cells linked. Worst setup and hold slack +62.3 and +26.1 ps
+       at SS, +210.3 and +14.2 at TT, +280.4 and +6.0 at FF. No SRAM pin
+       among the 607 start and end points of the port paths
+   * - shift SDC, each corner
+     - flat
+     - worst setup slack +6,467, +6,627 and +6,712 ps, hold +38.6, +19.6
+       and +10.1 ps at SS, TT and FF
+   * - LVS netlist
+     - linked against the kit's LEFs
+     - 93,483 cells, the layout's count (53,909 fill and decap, 3,267 taps,
+       10 SRAMs). All 186,966 supply pins on VDD or VSS, and 487 ports, as
+       many as the LEF's pins
+
+Model against the flat block
+----------------------------
+
+Both sides take the hand-off SDC of their corner. The flat block reads all
+of it. The one-instance top reads the lines that name only clocks and ports,
+and so gets the same periods, uncertainty, drivers, loads, port delays and
+global derates. For each port of the four interfaces the comparison takes
+the worst setup and hold slack of the paths that start or end there, and
+turns them into setup and hold at inputs and late and early clock-to-output
+at outputs, against the clock edge at the clock pin. At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Model (ps)
+     - Block (ps)
+     - Difference
+   * - lookup_valid
+     - setup, hold
+     - 191.2, 83.2
+     - 192.0, 82.0
+     - -0.8, +1.2
+   * - lookup_data[35]
+     - setup, hold
+     - -43.7, 130.0
+     - -42.9, 128.7
+     - -0.8, +1.3
+   * - lookup_ready
+     - clock-to-output late, early
+     - 678.5, 565.6
+     - 676.8, 565.1
+     - +1.7, +0.5
+   * - send_ready
+     - setup, hold
+     - 245.3, 66.7
+     - 246.0, 65.4
+     - -0.7, +1.3
+   * - send_data[111]
+     - clock-to-output late, early
+     - 465.8, 393.1
+     - 463.9, 392.2
+     - +1.8, +0.9
+   * - miss_ready
+     - setup, hold
+     - 87.9, 129.7
+     - 78.3, 124.5
+     - +9.6, +5.2
+   * - miss_valid
+     - clock-to-output late, early
+     - 444.2, 376.8
+     - 442.2, 375.9
+     - +2.0, +0.9
+   * - fill_data[2]
+     - setup, hold
+     - -0.2, 120.4
+     - -7.1, 101.7
+     - +6.9, +18.7
+   * - inval_ready
+     - clock-to-output late, early
+     - 618.8, 512.5
+     - 616.9, 511.9
+     - +1.9, +0.7
+   * - csr_req
+     - setup, hold
+     - 291.5, -38.1
+     - 291.6, -45.0
+     - -0.1, +6.9
+   * - csr_rdata[31]
+     - clock-to-output late, early
+     - 254.0, 215.0
+     - 253.0, 214.5
+     - +1.0, +0.5
+
+A larger setup, hold or late clock-to-output, or a smaller early one, is the
+pessimistic side. Over every port the model's slack less the block's, in ps,
+spans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - TT
+     - FF
+   * - lookup inputs, outputs
+     - -1.5 to +0.9, -1.7 to +0.5
+     - -1.4 to +1.1, -1.9 to +1.0
+     - -1.4 to +1.1, -1.5 to +0.8
+   * - send inputs, outputs
+     - -1.3 to +0.7, -2.1 to +1.0
+     - -1.4 to +0.9, -2.1 to +1.2
+     - -1.3 to +0.9, -1.7 to +1.0
+   * - miss, fill and inval inputs, outputs
+     - -18.7 to +0.9, -2.1 to +1.0
+     - -13.2 to +1.1, -1.9 to +1.0
+     - -10.0 to +1.1, -1.6 to +1.0
+   * - csr inputs, outputs
+     - -6.9 to +0.5, -1.0 to +0.6
+     - -4.8 to +0.5, -0.8 to +0.5
+     - -3.3 to +0.4, -0.8 to +0.5
+
+inval_data[47:36] drive nothing and have no path on either side, which the
+comparison accepts only because both agree.
+
+The tolerance is 5 ps optimistic and 25 ps pessimistic. An optimistic model
+can hide a miss at the chip, and 5 ps is the hold margin that the block's
+repair leaves (the FF hold slack is +6.0 ps). The two timers alone differ by
+about that much: in one path report run by hand in each on this layout, the
+clock pin's driver reads 16.0 ps in the router and 20.8 ps in the sign-off
+timer at SS. A pessimistic model costs the chip
+margin but hides nothing, so that side is bounded only to catch an arc that
+is plainly wrong, at about 2% of the core_clk period. No port came closer
+than 3.8 ps to either bound. The pessimism at the host and register inputs
+was not traced. The worst, fill_data[2], runs through two hold buffers into
+u_host.hop_data[2].
+
+The first comparison left the derates off the top, and every output read
+10.4 to 30.6 ps optimistic, while the inputs stayed as above (the
+model_derates_ss report of the read-back keeps that reading). The models'
+clock-to-output arcs carry none of the block's derates, but their setup and
+hold arcs do, and cell derates at the top touch only the delay arcs. The top
+now applies the constraints' global derates, as the chip will apply its own.
+
+Constraints
+-----------
+
+The flat block was also timed at SS with the committed functional
+constraints, which source the sign-off helper and count the port budgets
+from a register of the tree. Against the hand-off SDC, its slack is 2.0 ps
+(setup) and 2.2 ps (hold) higher at every core_clk input and equal at the
+reg_clk inputs. At outputs it is 38.6 and 38.4 ps higher on core_clk and
+11.8 ps higher on reg_clk. The sign-off timer reads an output delay's
+reference register at its late arrival for setup and its early one for
+hold, while the hand-off files take the early and the late arrival, as a
+register's own checks do, which is the safe side. The 2 ps at inputs is the
+two timers' difference in the tree's arrival at the reference register.
+
+Per-corner SDC files are needed because that arrival moves with the corner.
+For core_clk the reference register sees 211.6 ps (early) and 252.2 ps
+(late) at SS, 154.4 and 184.2 at TT, 125.0 and 145.9 at FF. An SS file used
+at FF would give the inputs' hold 86.5 ps of margin they do not have.
+
+Bad input
+---------
+
+``make handoff-readback-fails`` copies the SS model with
+scripts/handoff_bad_liberty.py, shifting the late rising-edge arc of
+send_valid by -20 ps (60 table values), times it under the same top and
+compares it with the same flat timing. The comparison must end with exit 1
+and name the port, and it did:
+
+.. code-block:: text
+
+   handoff_bad_liberty: send_valid late rising_edge, 60 values shifted by -20 ps
+   FAIL send_valid setup: model +19.4 ps optimistic, over 5
+   handoff-readback-fails: the altered model was rejected
+
+Not checked
+-----------
+
+- The simulation netlist was linked and timed, not simulated. The LVS
+  netlist was linked, not compared with the GDS. The GDS was opened and
+  measured, and its upper metal checked, but no DRC or LVS ran on it here.
+- The SDC files were read only by the sign-off timer. The shift files were
+  read for their worst slack, not compared port by port, and the models are
+  of the functional mode only.
+- The three SPEF files hold the same wires. Only their reading was checked.
+- The layout is signoff-2's. The flow at this commit orders the scan chains
+  by clock net, which changes the layout (run signoff-3, in a clone), so the
+  timing figures here hold for signoff-2's layout only. Pins, outline and
+  supply pins do not depend on the chain order.
+- ``make signoff`` was not run with the hand-off folder as its views.
