@@ -182,3 +182,11 @@ check-floorplan-fails: $(FLOW_DIR)/detail_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# Hold delay cells of the ECO layout by endpoint class (runs/hold_repair.rst)
+.PHONY: hold-classes
+hold-classes: | flow-tools
+	@test -s $(FLOW_DIR)/eco.odb || { echo "hold-classes: no $(FLOW_DIR)/eco.odb, run make eco first"; exit 1; }
+	$(PNR) flow/hold_classes.tcl > $(FLOW_DIR)/logs/hold_classes.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/hold_classes.log; exit 1; }
+	@sed -n '1,12p' $(FLOW_DIR)/reports/hold_classes_eco.rpt
