@@ -206,6 +206,15 @@ module churn_eac_tb;
   host_inval_t inval_script[$];
   map_t        host_map[key_t];
 
+  // lookups offered from the cycle after the fill of a chosen key transfers
+  key_t        fill_trigger_key = '0;
+  word_t       lookups_after_fill[$];
+
+  // scan_mode high over the array write of the next fill (its transfer edge plus 2 and 3)
+  bit          test_mode_next_fill = 0;
+  longint      test_mode_first = -1;
+  longint      test_mode_last = -1;
+
   // workload measurements
   bit     window_open = 0;
   longint window_cycles = 0;
@@ -338,6 +347,7 @@ module churn_eac_tb;
     if (send_valid === 1'b1) model.send_shown(send_data, last_send_ready_low);
     if (miss_valid === 1'b1) model.miss_shown(miss_data);
 
+    scan_mode = cycle >= test_mode_first && cycle <= test_mode_last;
     drive_send_ready();
     drive_miss_ready();
     drive_lookup();
@@ -383,7 +393,20 @@ module churn_eac_tb;
     if (fill_fire && inval_fire)
       fail("fill and invalidation transferred on the same edge; their order is not defined");
     if (fill_fire) begin
+      // The array write of a fill is captured at its S3 edge, three edges after the transfer, and its tag read
+      // at the first edge. scan_mode covers the two edges after the read.
+      if (test_mode_next_fill) begin
+        test_mode_first = cycle + 2;
+        test_mode_last = cycle + 3;
+        test_mode_next_fill = 0;
+        model.arrays_frozen = 1;
+      end
       model.fill_taken(fill_data);
+      model.arrays_frozen = 0;
+      if (lookups_after_fill.size() > 0 && fill_data[35:0] == fill_trigger_key) begin
+        foreach (lookups_after_fill[index]) lk_script.push_back(lookups_after_fill[index]);
+        lookups_after_fill.delete();
+      end
       host_fill_done(cycle);
       host_op_cycles.push_back(cycle);
     end

@@ -339,6 +339,7 @@ package eac_ref_pkg;
     int               entries;  // PENDING_ENTRIES, as CONFIG gives it
     int               fill_serial;
     longint           use_count;
+    bit               arrays_frozen;  // scan_mode high at the array write of the fill being taken
 
     // per-key send order and owed requests
     eac_key_queue     queues[key_t];
@@ -389,6 +390,7 @@ package eac_ref_pkg;
       end
       fill_serial = 0;
       use_count = 0;
+      arrays_frozen = 0;
       queues.delete();
       requests.delete();
       hits_waiting.delete();
@@ -756,7 +758,7 @@ package eac_ref_pkg;
         end
         return;
       end
-      begin
+      if (!arrays_frozen) begin
         key_t evicted;
         bit did_evict;
         void'(cache.write(key, value, seed_active, inject != 0, evicted, did_evict));

@@ -138,6 +138,27 @@
     end
   endtask
 
+  // Offer one fill word ahead of every host fill and wait for its transfer
+  task automatic offer_fill(bit [95:0] data, int limit = 400);
+    host_fill_t fill;
+    longint     previous = last_fill_cycle;
+    int         waited = 0;
+    fill.key = data[35:0];
+    fill.id = data[89:84];
+    fill.gen = data[95:90];
+    fill.due = 0;
+    fill.fixed = 1;
+    fill.data = data;
+    host_fills.push_front(fill);
+    forced_keys[fill.key] = 1;
+    while (last_fill_cycle == previous && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    forced_keys.delete(fill.key);
+    if (last_fill_cycle == previous) fail($sformatf("fill %024h not transferred within %0d cycles", data, limit));
+  endtask
+
   task automatic watch(key_t keys[$]);
     watched.delete();
     foreach (keys[index]) watched[keys[index]] = 1;
@@ -304,6 +325,23 @@
     lk_pct = 90;
     wait_script();
     core_wait(1500);
+    lk_enable = 0;
+    settle();
+
+    // every entry again, now that each has been used and freed
+    host_hold = 1;
+    lk_hot_pct = 0;
+    lk_script_only = 1;
+    lk_enable = 1;
+    for (int index = 0; index < model.entries + 4; index++) script_key(make_key(), 1);
+    core_wait(500);
+    if (model.waiting_count() != model.entries)
+      fail($sformatf("%0d pending fills open in the second round of distinct misses; expected all %0d in use again",
+                     model.waiting_count(), model.entries));
+    if (lookup_ready === 1'b1) fail("lookup_ready high with every pending-fill entry in use for the second time");
+    host_hold = 0;
+    wait_script();
+    lk_script_only = 0;
     lk_enable = 0;
     settle();
 
@@ -521,6 +559,91 @@
     lk_script_only = 0;
     drain();
 
+    // the key and generation of one waiting fill under the ID of another waiting fill, of a free entry
+    // and of no entry: all three are dropped and release nothing
+    begin
+      key_t            first = make_key();
+      key_t            second = make_key();
+      eac_pending_fill target, other;
+      int              free_id = -1;
+      host_hold = 1;
+      lk_enable = 1;
+      lk_script_only = 1;
+      script_key(first, 2);
+      script_key(second, 3);
+      wait_script();
+      wait_request_for(first);
+      wait_request_for(second);
+      core_wait(20);
+      other = model.open_fill_of(first);
+      target = model.open_fill_of(second);
+      for (int id = model.entries - 1; id >= 0; id--)
+        if (model.owner[id] == null && model.fill_id_decidable(id)) free_id = id;
+      if (target == null || other == null || target.id < 0 || other.id < 0 || free_id < 0)
+        fail("bench: the two pending fills or a free entry are not known");
+      else begin
+        bit [63:0] value;
+        int        ids[$] = '{other.id, free_id};
+        if (model.entries < MAX_ENTRIES) ids.push_back(MAX_ENTRIES - 1);
+        foreach (ids[index]) begin
+          value = rng.next();
+          offer_fill({target.gen, 6'(ids[index]), value[47:32], value[31:0], second});
+        end
+        core_wait(30);
+      end
+      forced_keys[first] = 1;
+      forced_keys[second] = 1;
+      wait_key_sent(first);
+      wait_key_sent(second);
+      forced_keys.delete();
+      host_hold = 0;
+      lk_script_only = 0;
+      lk_enable = 0;
+      settle();
+      check_registers();
+    end
+
+    // scan_mode high at the array write of a fill whose victim is each way in turn: the arrays keep
+    // what they held, so the four keys of the set still hit with their own mappings
+    quiet_host();
+    for (int way = 0; way < 4; way++) begin
+      int   set = rng.below(256);
+      key_t held[$];
+      key_t one[$];
+      key_t newcomer;
+      csr_write_wait(A_CONTROL, 32'h1);
+      core_wait(400);
+      for (int index = 0; index < 4; index++) held.push_back(key_in_set(set));
+      cache_keys(held);
+      // a hit in the victim's pair, then one in the other half, points the victim at this way
+      one.push_back(model.cache.holder[set][way ^ 1]);
+      cache_keys(one);
+      one[0] = model.cache.holder[set][way ^ 2];
+      cache_keys(one);
+      if (model.cache.victim(8'(set)) != way) fail($sformatf("bench: the victim of set %0d is way %0d, not %0d", set, model.cache.victim(8'(set)), way));
+      newcomer = key_in_set(set);
+      host_hold = 1;
+      lk_enable = 1;
+      lk_script_only = 1;
+      script_key(newcomer, 1);
+      wait_script();
+      wait_request_for(newcomer);
+      core_wait(30);
+      test_mode_next_fill = 1;
+      forced_keys[newcomer] = 1;
+      wait_key_sent(newcomer);
+      forced_keys.delete();
+      host_hold = 0;
+      settle();
+      cache_keys(held);
+      one[0] = newcomer;
+      cache_keys(one);
+      lk_script_only = 0;
+      lk_enable = 0;
+    end
+    drain();
+    check_registers();
+
     // evictions in the highest sets, the last pseudo-LRU group
     traffic_defaults();
     set_base = 248;
@@ -634,6 +757,48 @@
         fail($sformatf("%0d sends of key %s still wait behind a stream of key %s, whose entry was never freed",
                        model.queues[second].sends.size(), key_text(second), key_text(key)));
       lk_enable = 0;
+      settle();
+    end
+
+    // a lookup of the releasing key waits in the tail behind its list, while another key hits in every
+    // cycle it may: lookups and released sends still take alternate cycles
+    begin
+      key_t   listed = make_key();
+      key_t   hot = make_key();
+      key_t   one[$] = '{hot};
+      longint span, lookups;
+      cache_keys(one);
+      host_hold = 1;
+      lk_enable = 1;
+      lk_hot_pct = 0;
+      lk_script_only = 1;
+      script_key(listed, 60);
+      wait_script();
+      lk_enable = 0;
+      core_wait(16);
+      one[0] = listed;
+      watch(one);
+      forced_keys[listed] = 1;
+      wait_first_send(listed);
+      script_key(listed, 1);
+      lk_script_only = 0;
+      lk_hot_key = hot;
+      lk_hot_pct = 100;
+      lk_pct = 100;
+      lk_rekey_pct = 0;
+      lk_enable = 1;
+      wait_key_sent(listed);
+      lk_enable = 0;
+      forced_keys.delete();
+      watched.delete();
+      host_hold = 0;
+      span = figure_last - figure_first + 1;
+      lookups = figure_lookups_last - figure_lookups_first;
+      // the tail lookup leaves after the list, while lookup_ready may stay low for up to twelve cycles
+      if (figure_sends != 61 || 2 * lookups < span - 20)
+        fail($sformatf("with a lookup of the releasing key in its tail and hits offered in every cycle, %0d released sends and %0d lookups shared %0d cycles; they take alternate cycles",
+                       figure_sends, lookups, span));
+      note($sformatf("%0d released sends and %0d lookups in %0d cycles, one of them in the tail", figure_sends, lookups, span));
       settle();
     end
     drain();
@@ -753,6 +918,42 @@
       ready_check_exempt = 0;
       lk_enable = 1;
       core_wait(150);
+    end
+
+    // After a core reset, the first key parked is joined in the first slot after the fill of a second list,
+    // and a miss follows in the next slot while that list starts its release. The second list is 4 to 11
+    // sends long, so that the join takes each of the eight places of the write buffer in turn.
+    quiet_host();
+    for (int length = 4; length < 12; length++) begin
+      key_t joined = make_key();
+      key_t releasing = make_key();
+      key_t fresh = make_key();
+      lk_enable = 0;
+      settle();
+      random_phase(core_period);
+      pulse_core_reset(8.0 * core_period);
+      wait_until_ready(400);
+      host_hold = 1;
+      lk_enable = 1;
+      lk_script_only = 1;
+      script_key(joined, 1);
+      wait_script();
+      wait_request_for(joined);
+      script_key(releasing, length);
+      wait_script();
+      wait_request_for(releasing);
+      core_wait(20);
+      fill_trigger_key = releasing;
+      lookups_after_fill.push_back(make_word(joined));
+      lookups_after_fill.push_back(make_word(fresh));
+      forced_keys[releasing] = 1;
+      wait_key_sent(releasing);
+      wait_script();
+      forced_keys.delete();
+      host_hold = 0;
+      lk_script_only = 0;
+      lk_enable = 0;
+      settle();
     end
     drain();
     check_registers();
