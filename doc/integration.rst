@@ -8,9 +8,12 @@ below. Ports, handshakes and registers are in the interface specification.
 The two instances are identical and use the same views. Each needs its own
 clocks, resets, supply connections and neighbours as described below.
 
-Figures marked handoff-1 were read from the views of run handoff-1, the
-hand-off of the post-ECO layout of run signoff-2, and from its read-back
-(run records, "Hand-off read-back").
+Figures marked handoff-2 were read from the views of release 1.0 (run
+handoff-2) and from their read-back. Figures marked handoff-1 were read from
+the views of run handoff-1, the hand-off of the earlier layout of run
+signoff-2. The outline, pins, supply pins and obstructions come from the
+same floorplan script and are the same in both (run records, "Hand-off
+read-back").
 
 Outline and pins
 ----------------
@@ -132,7 +135,7 @@ The outer rows lie 7.2 um inside the north and south core edges. The chip's
 grid must connect at each of those pins. Feeding the block over the whole
 length of its straps instead is allowed, but the block's IR figures assume
 the feed rows. Fed there, sign-off read 1.62% of drop per rail (run
-signoff-2), against the block's own share of 3%. The chip's drop down to the
+release-1.0), against the block's own share of 3%. The chip's drop down to the
 feed points adds to it.
 
 Clocks and modes
@@ -326,9 +329,9 @@ sourced. The constraints in the repository count each port budget from a
 register of the clock tree, which only the block's own timing can resolve.
 The hand-off files write each port delay against the clock port instead,
 with the tree's arrival at that register added in. That arrival differs by
-corner. For core_clk it is 211.6 ps (early) and 252.2 ps (late) at SS, and
-125.0 and 145.9 ps at FF (handoff-1). One file with the SS figures would give
-the inputs 86.5 ps of hold margin at FF that they do not have, so there is one
+corner. For core_clk it is 214.7 ps (early) and 251.3 ps (late) at SS, and
+124.5 and 147.5 ps at FF (handoff-2). One file with the SS figures would give
+the inputs 90.2 ps of hold margin at FF that they do not have, so there is one
 file for each mode and corner, and each corner must be timed with its own.
 An input's late delay takes the late arrival and its early delay the early
 one. An output's late delay takes the early arrival and its early delay the
@@ -339,10 +342,10 @@ slack at SS than sign-off reports. Inputs agree within 2 ps (handoff-1).
 
 The models were read back under a one-instance top and compared with the
 flat netlist and SPEF under the same constraints. At SS they agree within
-2.1 ps at every output and at most inputs, and read up to 18.7 ps
+2.3 ps at every output and at most inputs, and read up to 19.0 ps
 pessimistic at some host and register inputs (fill_data bits, inval_valid,
 miss_ready and csr_req). At no port and corner do they read more than
-1.2 ps optimistic (handoff-1). Apply the chip's usual derates to the
+1.2 ps optimistic (handoff-2). Apply the chip's usual derates to the
 instances as to any cell. The models' clock-to-output arcs carry none of the
 block's derates, and without them the outputs read 10 to 31 ps fast at SS. Their setup and hold arcs already hold the block's derated tree, and
 cell derates do not touch them.
@@ -355,7 +358,7 @@ constraints derate by 10% at every corner. Every timing figure of a path
 that starts or ends at an SRAM pin is therefore an estimate. These are the
 block's internal setup and hold slack on the SRAM paths (the S2 read path
 among them), the SRAMs' 50 ps of hold, the models' minimum period of
-core_clk (1113.9 ps at SS, 779.0 at TT and 627.8 at FF, handoff-1), and any
+core_clk (1089.3 ps at SS, 770.1 at TT and 624.5 at FF, handoff-2), and any
 arc of a model that runs through an SRAM. No port arc does so today, since
 every port has a register between it and the SRAMs (no SRAM pin among the
 607 start and end points of the port paths, handoff-1), but an arc that

@@ -1,6 +1,52 @@
 Hand-off read-back
 ==================
 
+Release 1.0
+-----------
+
+Run handoff-2: ``make handoff`` as part of ``make signoff`` in the fresh
+clone of run release-1.0 (commit 49c076c, build/ empty), then
+``make handoff-readback`` (13 minutes, beside the sign-off command) and
+``make handoff-readback-fails`` on that folder. The manifest lists the 18
+views at 49c076c with no uncommitted change.
+
+.. code-block:: text
+
+   verdict pass platform
+   handoff_gds top_cells churn_eac
+   handoff_gds gds_box_um 0.000 0.000 167.238 120.690
+   handoff_gds lef_box_um 0.000 0.000 167.238 120.690
+   handoff_gds verdict pass
+   lvs_netlist ports 487, lef_pins 487, supply_pins_off_rail 0, verdict pass
+   handoff_compare: 461 ports, 0 outside the tolerance, 0 timed in one reading only, verdict pass   (SS, TT and FF)
+   FAIL send_valid setup: model +19.4 ps optimistic, over 5
+   handoff-readback-fails: the altered model was rejected
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model less block, over every port (ps)
+     - Flat block, worst setup and hold slack (ps)
+   * - SS
+     - -19.0 to +1.0
+     - +82.8, +31.2
+   * - TT
+     - -13.5 to +1.2
+     - +200.3, +19.6
+   * - FF
+     - -10.4 to +1.1
+     - +264.4, +10.2
+
+A positive difference is a model that reads better than the block, which
+the tolerance holds to 5 ps. The flat figures are for port paths only,
+under the hand-off SDC. The readings below, of run handoff-1 on the layout
+of signoff-2, describe the method and the views in detail. Apart from the
+figures, the release's views read the same.
+
+Run handoff-1
+-------------
+
 Run handoff-1: ``make handoff FLOW_DIR=build/flow_handoff`` with
 build/handoff empty, at commit d82bc7b with uncommitted changes in the
 checkout, on a copy of build/flow that holds the post-ECO layout of run

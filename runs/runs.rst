@@ -88,3 +88,13 @@ ideal and hold is not judged.
      - 0
      - 6,332
      - signoff_3.rst, hold_repair.rst
+   * - release-1.0
+     - 49c076c
+     - full sign-off, SIGNOFF PASS, also with --release
+     - +103 (SS)
+     - 0
+     - +10 (FF)
+     - 0
+     - 0
+     - 6,332
+     - release_1_0.rst, handoff_readback.rst
