@@ -19,11 +19,18 @@ with it:
          macros, routing, rtl, gatesim, drc, mutants, power, ir, clocks,
          constrained, sdc, goals
    SIGNOFF PASS churn_eac: 28 passed; not applicable: frozen, antenna,
-   rebuilt, levels, faults, record
+   rebuilt, levels, faults, record          (the --record run)
    figures: setup_slack_ns=0.10297 hold_slack_ns=0.010359 power_mw=64.981
    die_area_um2=20184 cell_area_um2=6332.3 wire_length_um=3.2523e+05
 
-RELEASE_RESULT
+The ``--release`` run (14 minutes) read the same, with the record check
+added:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS churn_eac: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
 
 The own checks of the same make all passed and each rejected its bad input
 (8 of 8): SLVT 0.37% of cells, straps on 15.7% of the M6 and 15.0% of the M7
