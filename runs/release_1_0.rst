@@ -89,6 +89,11 @@ at 1), 19 (u_way0.u_data_ram.ce stuck at 1) and 102 (u_csr.access_done
 inverted as the condition that clears u_csr.pending_q). The testbench
 documentation gives what each changes and what was tried.
 
+CI (``.ci/run`` with an empty HOME, in a fresh clone at 3628e2e) passed in
+9.2 minutes: bench, coverage and mutants by sign-off, the flow through scan
+stitching, equivalence of its netlist, the early sign-off and the
+floorplan check on its bad inputs.
+
 Not checked: the SRAMs are black boxes in DRC and LVS, since the kit has no
 layout for them, and their timing and power rest on typical-only models.
 The DRC deck ran on the windows that the command samples. The hand-off's
