@@ -2,53 +2,75 @@
 """Run each model once on a broken rule and require the checker to catch it."""
 
 import concurrent.futures
+import os
 import pathlib
 import subprocess
 import sys
 
-# name, model, text to replace, replacement, times it occurs, expected error
+SRAM_LINK_ONLY = ("link_next.valid := !isundefined(old.link[slot]);\n"
+                  "    if link_next.valid then link_next.slot := old.link[slot]; endif;")
+
+# name, model, edits (text, replacement, times it occurs), expected error
 MUTANTS = [
     ("msg_inval_ignores_waiting_entry", "eac_msg.m",
-     "    entry[e].stale := true;\n", "    entry[e].stale := false;\n", 1,
+     [("    entry[e].stale := true;\n", "    entry[e].stale := false;\n", 1)],
      "send carries a mapping removed"),
     ("msg_hit_ahead_of_parked", "eac_msg.m",
-     "      if matches(m, k) then\n", "      if matches(m, k) & !cache[k].valid then\n", 1,
+     [("      if matches(m, k) then\n", "      if matches(m, k) & !cache[k].valid then\n", 1)],
      "ahead of an older send"),
     ("msg_splice_from_tail", "eac_msg.m",
-     "  free_head.slot := entry[e].head;\n", "  free_head.slot := entry[e].tail;\n", 1,
+     [("    link[free_tail].slot := released_head;\n", "    link[free_tail].slot := released_tail;\n", 1)],
      "every park slot is on exactly one list"),
     ("msg_entry_never_freed", "eac_msg.m",
-     "  & !entry[replay_queue[0]].next_send.valid & tail_count = 0\n==>",
-     "  & !entry[replay_queue[0]].next_send.valid & tail_count = 0 & false\n==>", 1,
+     [("& tail_count = 0 & !released\n==>", "& tail_count = 0 & !released & false\n==>", 1)],
      "deadlock"),
     ("pipe_replay_ignores_reserved_places", "eac_pipe.m",
-     "st.egress_count + egress_reserved(old) < EGRESS_PLACES",
-     "st.egress_count < EGRESS_PLACES", 2,
+     [("& !old.replay_read_q & free_places > inflight;", "& !old.replay_read_q & free_places > 0;", 1),
+      ("& free_places > inflight + (old.replay_read_q ? 1 : 0) + (slot_now ? 1 : 0);",
+       "& free_places > (old.replay_read_q ? 1 : 0) + (slot_now ? 1 : 0);", 1)],
      "egress queue overflow"),
     ("pipe_one_bubble", "eac_pipe.m",
-     "    st.bubbles := 2;\n  elsif", "    st.bubbles := 1;\n  elsif", 1,
-     "send carries a mapping removed"),
+     [("    st.host_wait := 2;\n", "    st.host_wait := 1;\n", 1)],
+     "array read in the slot of an array write"),
     ("pipe_inval_ignores_waiting_entry", "eac_pipe.m",
-     "    st.entry[e].stale := true;\n", "    st.entry[e].stale := false;\n", 1,
+     [("        st.entry[match_entry].stale := true;\n", "        st.entry[match_entry].stale := false;\n", 1)],
      "send carries a mapping removed"),
     ("pipe_no_link_bypass", "eac_pipe.m",
-     "          if old.wb[i].link_from = slot then\n", "          if false then\n", 1,
+     [("      cover \"replay takes a buffered link\" buffered_links(old, slot) = 1;\n"
+       "      link_next := forwarded_link(old, slot);",
+       "      " + SRAM_LINK_ONLY.replace("\n    ", "\n      "), 1)],
      "replay followed a link that was never written"),
     ("pipe_free_ignores_s3_join", "eac_pipe.m",
-     "        freeing := false;\n", "        freeing := true;\n", 1,
+     [("old.tail_count = 0 & !tail_push;", "old.tail_count = 0;", 1)],
      "every entry is in exactly one state"),
     ("pipe_entry_never_freed", "eac_pipe.m",
-     "& old.tail_count = 0 then\n    e := old.replay_queue[0];\n    freeing := true;",
-     "& old.tail_count = 0 & false then\n    e := old.replay_queue[0];\n    freeing := true;", 1,
+     [("old.tail_count = 0 & !tail_push;", "old.tail_count = 0 & !tail_push & false;", 1)],
      "accepted lookups not sent within the drain bound"),
     ("pipe_splice_from_tail", "eac_pipe.m",
-     "      st.free_head.slot := old.entry[e].head;\n",
-     "      st.free_head.slot := old.entry[e].tail;\n", 1,
+     [("      st.link[old.free_tail] := old.replay_head;\n", "      st.link[old.free_tail] := old.replay_tail;\n", 1)],
      "every park slot is on exactly one list"),
     ("pipe_hit_ahead_of_parked", "eac_pipe.m",
-     "    if exists m: EntryId do matched_in(old, m, o.send.key) endexists then\n",
-     "    if !o.hit & exists m: EntryId do matched_in(old, m, o.send.key) endexists then\n", 1,
+     [("  if o.kind = LOOKUP | o.kind = INVAL then\n", "  if o.kind = LOOKUP & !o.hit | o.kind = INVAL then\n", 1)],
      "ahead of an older send"),
+    # rules new with the RTL as built
+    ("pipe_prefetch_ignores_buffered_link", "eac_pipe.m",
+     [("    cover \"prefetch read takes a buffered link\" buffered_links(old, slot) = 1;\n"
+       "    link_next := forwarded_link(old, slot);", "    " + SRAM_LINK_ONLY, 1)],
+     "free list link read before it was written"),
+    ("pipe_list_taken_at_start", "eac_pipe.m",
+     [("    st.entry[e].state := REPLAYING;\n    st.replay_state := LOAD;\n",
+       "    st.entry[e].state := REPLAYING;\n    st.replay_state := RUN;\n"
+       "    st.replay_head := old.entry[e].head;\n    st.replay_tail := old.entry[e].tail;\n"
+       "    st.replay_mapping := old.entry[e].mapping;\n    st.replay_address := old.entry[e].head;\n"
+       "    st.replay_more := true;\n", 1)],
+     "every entry is in exactly one state"),
+    ("pipe_seed_loaded_at_flush_write", "eac_pipe.m",
+     [("    for k: Key do st.home[k] := KEYS - 1 - old.home[k]; endfor;\n", "", 1),
+      ("  st.flush_req := true;\n", "  st.flush_req := true;\n  for k: Key do st.home[k] := KEYS - 1 - st.home[k]; endfor;\n", 1)],
+     "hit on a line that another key filled"),
+    ("pipe_grant_leaves_lookup_ready_open", "eac_pipe.m",
+     [("  ready_next := open & !grant & credit_ok", "  ready_next := open & credit_ok", 1)],
+     "two ops in one S1 slot"),
 ]
 
 
@@ -57,28 +79,39 @@ def main():
         sys.exit("usage: check_fails.py OUT_DIR")
     out = pathlib.Path(sys.argv[1])
     here = pathlib.Path(__file__).resolve().parent
+    runner = str(here / "run_model.sh")
 
-    def check(mutant):
-        name, model, old, new, count, expect = mutant
+    def prepare(mutant):
+        name, model, edits, _ = mutant
         text = (here / model).read_text()
-        if text.count(old) != count:
-            return f"{name}: FAIL: rule text found {text.count(old)} times, expected {count}", False
+        for old, new, count in edits:
+            if text.count(old) != count:
+                return f"{name}: FAIL: rule text found {text.count(old)} times, expected {count}"
+            text = text.replace(old, new)
         work = out / name
         work.mkdir(parents=True, exist_ok=True)
-        broken = work / model
-        broken.write_text(text.replace(old, new))
-        run = subprocess.run([str(here / "run_model.sh"), "--expect-error", expect, str(work), str(broken)],
+        (work / model).write_text(text)
+        run = subprocess.run([runner, "--build-only", str(work), str(work / model)],
                              capture_output=True, text=True)
-        return f"{name}: {run.stdout.strip()}", run.returncode == 0
+        return run.stdout.strip() if run.returncode else ""
 
-    # Generating and compiling a verifier takes most of the time, so three
-    # mutants run at once (4 checker threads each).
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-        results = list(pool.map(check, MUTANTS))
-    for line, _ in results:
-        print(line)
-    caught = sum(1 for _, ok in results if ok)
-    missed = len(results) - caught
+    # Each compile takes one core, so four verifiers are built at once. The
+    # checks then run one at a time on the model's own threads.
+    with concurrent.futures.ThreadPoolExecutor(max_workers=int(os.environ.get("MODEL_BUILDS", "4"))) as pool:
+        problems = list(pool.map(prepare, MUTANTS))
+
+    caught = 0
+    for mutant, problem in zip(MUTANTS, problems):
+        name, model, _, expect = mutant
+        if problem:
+            print(f"{name}: {problem}")
+            continue
+        work = out / name
+        run = subprocess.run([runner, "--check-only", "--expect-error", expect, str(work), str(work / model)],
+                             capture_output=True, text=True)
+        print(f"{name}: {run.stdout.strip()}", flush=True)
+        caught += run.returncode == 0
+    missed = len(MUTANTS) - caught
     print(f"{caught} passed, {missed} failed")
     sys.exit(1 if missed else 0)
 

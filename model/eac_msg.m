@@ -68,12 +68,21 @@ type
     watched: boolean;
   end;
 
+  Owners: array [SlotId] of 0..ENTRIES+1;
+
 var
   entry: array [EntryId] of Entry;
   parked: array [SlotId] of Send;
   link: array [SlotId] of SlotPtr;
-  free_head: SlotPtr;
+  free_head: SlotId;
+  free_tail: SlotId;
+  free_empty: boolean;
   cache: array [Key] of CacheLine;
+
+  -- a freed entry's list on its way back to the free list
+  released: boolean;
+  released_head: SlotId;
+  released_tail: SlotId;
 
   replay_queue: array [0..ENTRIES-1] of EntryId;
   replay_count: 0..ENTRIES;
@@ -186,7 +195,7 @@ begin
 end;
 
 
--- Block helpers
+-- Block functions
 
 function fill_count(): 0..2*ENTRIES*FILL_PLACES;
 var n: 0..2*ENTRIES*FILL_PLACES;
@@ -246,17 +255,25 @@ end;
 function pop_free(): SlotId;
 var s: SlotId;
 begin
-  assert free_head.valid "free list empty";
-  s := free_head.slot;
-  free_head := link[s];
+  assert !free_empty "free list empty";
+  s := free_head;
+  if s = free_tail then
+    free_empty := true;
+    undefine free_head;
+    undefine free_tail;
+  else
+    assert link[s].valid "free list ends before its tail";
+    free_head := link[s].slot;
+  endif;
   return s;
 end;
 
+-- The list goes back to the free list one step later, in its own rule.
 procedure free_entry(e: EntryId);
 begin
-  link[entry[e].tail] := free_head;
-  free_head.valid := true;
-  free_head.slot := entry[e].head;
+  released := true;
+  released_head := entry[e].head;
+  released_tail := entry[e].tail;
   undefine entry[e];
   entry[e].state := FREE;
   entry[e].stale := false;
@@ -294,8 +311,7 @@ begin
   first := true;
   for s: SlotId do
     if first then
-      free_head.valid := true;
-      free_head.slot := s;
+      free_head := s;
       first := false;
     else
       link[previous].valid := true;
@@ -305,6 +321,11 @@ begin
   endfor;
   link[previous].valid := false;
   undefine link[previous].slot;
+  free_tail := previous;
+  free_empty := false;
+  released := false;
+  undefine released_head;
+  undefine released_tail;
   undefine cache;
   for k: Key do
     cache[k].valid := false;
@@ -359,7 +380,7 @@ end;
 function measure(): 0..255;
 var n: 0..255;
 begin
-  n := 5 * inval_count + egress_count + 3 * tail_count + fill_count();
+  n := 5 * inval_count + egress_count + 3 * tail_count + fill_count() + (released ? 1 : 0);
   for e: EntryId do
     n := n + entry_weight(e);
   endfor;
@@ -391,6 +412,15 @@ end;
 
 -- Lookups
 
+-- Once the replaying entry's list has left, ingress takes no lookup until
+-- its tail FIFO is empty.
+function tail_draining(): boolean;
+begin
+  if replay_count = 0 then return false; endif;
+  return entry[replay_queue[0]].state = REPLAYING
+    & !entry[replay_queue[0]].next_send.valid & tail_count > 0;
+end;
+
 -- The lookup takes its credits before acceptance: a free entry (named e,
 -- used only if it allocates), a free park slot, a tail FIFO place and an
 -- egress place.
@@ -399,9 +429,10 @@ ruleset k: Key; e: EntryId; watch: boolean do
     !quiet
     & (!watch | !watching)
     & entry[e].state = FREE
-    & free_head.valid
+    & !free_empty
     & tail_count < TAIL_PLACES
     & egress_count < EGRESS_PLACES
+    & !tail_draining()
   ==>
   var s: Send; joined: boolean; slot: SlotId;
   begin
@@ -681,10 +712,32 @@ end;
 
 rule "replayed entry freed"
   replay_count > 0 & entry[replay_queue[0]].state = REPLAYING
-  & !entry[replay_queue[0]].next_send.valid & tail_count = 0
+  & !entry[replay_queue[0]].next_send.valid & tail_count = 0 & !released
 ==>
 begin
   free_entry(replay_queue[0]);
+  drain_step();
+end;
+
+-- The released list joins the free list at its tail. With the free list
+-- empty it becomes the free list by its head and tail alone.
+rule "released list returned"
+  released
+==>
+begin
+  if free_empty then
+    cover "released list becomes the whole free list" true;
+    free_head := released_head;
+    free_empty := false;
+  else
+    cover "released list joins the free list behind a free slot" true;
+    link[free_tail].valid := true;
+    link[free_tail].slot := released_head;
+  endif;
+  free_tail := released_tail;
+  released := false;
+  undefine released_head;
+  undefine released_tail;
   drain_step();
 end;
 
@@ -741,7 +794,7 @@ begin
   for e: EntryId do
     if entry[e].state != FREE then return false; endif;
   endfor;
-  return tail_count = 0 & egress_count = 0;
+  return tail_count = 0 & egress_count = 0 & !released;
 end;
 
 rule "traffic stops"
@@ -762,28 +815,27 @@ end;
 
 -- Ownership
 
-function lists_own_each_slot_once(): boolean;
-var owners: array [SlotId] of 0..ENTRIES+1; p: SlotPtr; steps: 0..SLOTS+1;
+procedure own_list(var owners: Owners; head: SlotId; tail: SlotId);
+var p: SlotPtr; steps: 0..SLOTS+1;
 begin
-  for s: SlotId do owners[s] := 0; endfor;
-  p := free_head;
+  p.valid := true;
+  p.slot := head;
   steps := 0;
   while p.valid & steps <= SLOTS do
     if owners[p.slot] <= ENTRIES then owners[p.slot] := owners[p.slot] + 1; endif;
-    p := link[p.slot];
+    if p.slot = tail then p.valid := false; else p := link[p.slot]; endif;
     steps := steps + 1;
   end;
+end;
+
+function lists_own_each_slot_once(): boolean;
+var owners: Owners;
+begin
+  for s: SlotId do owners[s] := 0; endfor;
+  if !free_empty then own_list(owners, free_head, free_tail); endif;
+  if released then own_list(owners, released_head, released_tail); endif;
   for e: EntryId do
-    if entry[e].state != FREE then
-      p.valid := true;
-      p.slot := entry[e].head;
-      steps := 0;
-      while p.valid & steps <= SLOTS do
-        if owners[p.slot] <= ENTRIES then owners[p.slot] := owners[p.slot] + 1; endif;
-        if p.slot = entry[e].tail then p.valid := false; else p := link[p.slot]; endif;
-        steps := steps + 1;
-      end;
-    endif;
+    if entry[e].state != FREE then own_list(owners, entry[e].head, entry[e].tail); endif;
   endfor;
   for s: SlotId do
     if owners[s] != 1 then return false; endif;
@@ -817,4 +869,7 @@ cover "two miss requests held back"
   request_count = ENTRIES;
 
 cover "full table and empty free list"
-  !free_head.valid & forall e: EntryId do entry[e].state != FREE endforall;
+  free_empty & forall e: EntryId do entry[e].state != FREE endforall;
+
+cover "tail FIFO drains with lookups held off"
+  tail_draining();

@@ -1,44 +1,48 @@
--- churn_eac lookup pipeline and miss tracker, cycle by cycle
+-- churn_eac lookup pipeline and miss tracker, register by register
 
 const
   KEYS: 2;
   -- Admission holds a free entry for every lookup in flight, so with two
   -- entries no lookup ever reaches a filled entry. Three is the smallest
-  -- table that shows joins to filled entries and the write buffer bypass.
+  -- table that shows joins to filled entries.
   ENTRIES: 3;
   SLOTS: 3;
-  PREFETCH: 3;
+  PREFETCH: 2;
   WB_PLACES: 2;
   TAIL_PLACES: 2;
-  EGRESS_PLACES: 2;
-  FILL_PLACES: 2;
+  -- A list read waits for one place more than the lookups, the read in
+  -- flight and a possible tail FIFO send. With two places and lookup_ready
+  -- held high no read is ever issued.
+  EGRESS_PLACES: 3;
   INVAL_PLACES: 1;
-  SWEEPS: 2;
   OUT_MAX: 15;
+  -- lookups outstanding at the transmit engine, in each mode
+  HOST_OPS_LOOKUPS: 3;
+  STREAM_LOOKUPS: 5;
   DRAIN_CYCLES: 64;
 
 type
   Key: scalarset(KEYS);
+  -- All keys share one tag, so a line hits every key that hashes to its set.
+  -- Under one seed each key has a set of its own.
+  SetId: 0..KEYS-1;
   SlotId: scalarset(SLOTS);
   EntryId: scalarset(ENTRIES);
   Count: 0..OUT_MAX;
   EntryState: enum { FREE, WAITING, FILLED, REPLAYING };
-  OpKind: enum { NONE, LOOKUP, FILL, INVAL, SWEEP };
-  Ingress: enum { OPEN, FLUSH_START, SWEEPING };
-  CopyAction: enum { AGE, FLUSH, MARK, UNMARK };
+  OpKind: enum { NONE, LOOKUP, FILL, INVAL, FLUSH, SWEEP };
+  ReplayState: enum { IDLE, LOAD, RUN };
+  Mode: enum { HOST_OPS, STREAMS };
+  CopyAction: enum { MARK, UNMARK };
 
   SlotPtr: record
     valid: boolean;
     slot: SlotId;
   end;
 
-  -- One copy of a host mapping. older counts the invalidations of its key
-  -- that were queued before the copy was made, removed is set once a later
-  -- invalidation (or a flush) is accepted, and bad marks a copy that had
-  -- been removed when the watched lookup was accepted.
+  -- One copy of a host mapping. bad marks a copy that a watched
+  -- invalidation or flush removed.
   Copy: record
-    older: 0..INVAL_PLACES;
-    removed: boolean;
     bad: boolean;
   end;
 
@@ -56,18 +60,14 @@ type
 
   Op: record
     kind: OpKind;
-    send: Send;       -- lookup
-    hit: boolean;     -- lookup, from S2 on
-    mapping: Copy;    -- lookup hit, or fill
+    send: Send;        -- lookup
+    hit: boolean;      -- lookup, from S2 on
+    foreign: boolean;  -- lookup hit on a line that another key filled
+    mapping: Copy;     -- lookup hit
     fill: Fill;
-    key: Key;         -- invalidation
-    first: boolean;   -- sweep
-  end;
-
-  Stage4: record
-    lookup: boolean;
-    send: boolean;
-    payload: Send;
+    key: Key;          -- invalidation
+    hold: boolean;     -- invalidation, from S2 on
+    set: SetId;        -- array write of a used fill, invalidation or sweep
   end;
 
   Entry: record
@@ -81,15 +81,19 @@ type
     queued: boolean;
   end;
 
-  WbEntry: record
+  WbPlace: record
     slot: SlotId;
     payload: Send;
-    has_link: boolean;
-    link_from: SlotId;
+    park_valid: boolean;
+    link_valid: boolean;
+    link_address: SlotId;
   end;
 
-  CacheLine: record
+  Owners: array [SlotId] of 0..3;
+
+  Line: record
     valid: boolean;
+    owner: Key;
     mapping: Copy;
   end;
 
@@ -99,51 +103,77 @@ type
   end;
 
   State: record
+    mode: Mode;
+
     -- ingress
     lookup_ready: boolean;
-    host_ready: boolean;
-    ingress: Ingress;
-    bubbles: 0..2;
-    sweeps_left: 0..SWEEPS;
+    port: Op;
+    host_wait: 0..2;
+    sweep_active: boolean;
+    sweep_set: SetId;
+    flush_req: boolean;
+    home: array [Key] of SetId;
 
-    -- S1 to S4
-    s1: Op;
+    -- host ports
+    fill_seen: boolean;
+    inval_seen: boolean;
+    fill_ready: boolean;
+    inval_ready: boolean;
+    hop: Op;
+
+    -- S2 and S3
     s2: Op;
     s3: Op;
-    s4: Stage4;
 
-    -- arrays and tables
-    cache: array [Key] of CacheLine;
+    -- cache and pending-fill table
+    line: array [SetId] of Line;
     entry: array [EntryId] of Entry;
-    park: array [SlotId] of Send;
-    link: array [SlotId] of SlotPtr;
-    free_head: SlotPtr;
-    prefetched: array [0..PREFETCH-1] of SlotId;
-    prefetch_count: 0..PREFETCH;
-    wb: array [0..WB_PLACES-1] of WbEntry;
-    wb_count: 0..WB_PLACES;
     free_entry: array [0..ENTRIES-1] of EntryId;
     free_entry_count: 0..ENTRIES;
     request_queue: array [0..ENTRIES-1] of EntryId;
     request_count: 0..ENTRIES;
-
-    -- replay engine
     replay_queue: array [0..ENTRIES-1] of EntryId;
     replay_count: 0..ENTRIES;
-    list_done: boolean;
-    next_read: SlotId;
-    read_valid: boolean;
-    read_slot: SlotId;
+
+    -- park and link SRAMs, write buffer, free list
+    park: array [SlotId] of Send;
+    link: array [SlotId] of SlotId;
+    wb: array [0..WB_PLACES-1] of WbPlace;
+    wb_count: 0..WB_PLACES;
+    wb_fresh: boolean;
+    prefetched: array [0..PREFETCH-1] of SlotId;
+    prefetch_count: 0..PREFETCH;
+    free_head: SlotId;
+    free_tail: SlotId;
+    free_empty: boolean;
+    prefetch_read_q: boolean;
+    read_address_q: SlotId;
+    splice_pending: boolean;
+
+    -- replay engine
+    replay_state: ReplayState;
+    replay_head: SlotId;
+    replay_tail: SlotId;
+    replay_mapping: Copy;
+    replay_address: SlotId;
+    replay_more: boolean;
+    replay_read_q: boolean;
+    tail_read_q: boolean;
     tail_fifo: array [0..TAIL_PLACES-1] of Send;
     tail_count: 0..TAIL_PLACES;
 
+    -- egress queue and send register
     egress: array [0..EGRESS_PLACES-1] of Send;
     egress_count: 0..EGRESS_PLACES;
+    send_valid: boolean;
+    send_payload: Send;
 
     -- host
     host_request: array [EntryId] of HostRequest;
-    fill_fifo: array [0..FILL_PLACES-1] of Fill;
-    fill_count: 0..FILL_PLACES;
+    fill_valid: boolean;
+    fill_data: Fill;
+    fill_repeat: boolean;
+    host_acted: boolean;
     inval_fifo: array [0..INVAL_PLACES-1] of Key;
     inval_count: 0..INVAL_PLACES;
 
@@ -160,35 +190,14 @@ var
 
 -- Mapping copies
 
-procedure age_copy(var c: Copy);
+procedure visit_copy(var c: Copy; action: CopyAction);
 begin
-  if c.older > 0 then
-    c.older := c.older - 1;
-  else
-    c.removed := true;
-  endif;
-end;
-
-procedure flush_copy(var c: Copy);
-begin
-  c.older := 0;
-  c.removed := true;
+  c.bad := action = MARK;
 end;
 
 function holds_mapping(e: EntryId): boolean;
 begin
   return st.entry[e].state = FILLED | st.entry[e].state = REPLAYING;
-end;
-
--- every live copy of key k, or of all keys
-procedure visit_copy(var c: Copy; action: CopyAction);
-begin
-  switch action
-  case AGE: age_copy(c);
-  case FLUSH: flush_copy(c);
-  case MARK: c.bad := c.removed;
-  case UNMARK: c.bad := false;
-  endswitch;
 end;
 
 procedure visit_op(var o: Op; k: Key; every_key: boolean; action: CopyAction);
@@ -204,41 +213,75 @@ begin
   endif;
 end;
 
+-- every live copy of key k, or of all keys
 procedure visit_copies(k: Key; every_key: boolean; action: CopyAction);
 begin
-  for j: Key do
-    if st.cache[j].valid & (every_key | j = k) then visit_copy(st.cache[j].mapping, action); endif;
+  for s: SetId do
+    if st.line[s].valid then
+      if every_key | st.line[s].owner = k then visit_copy(st.line[s].mapping, action); endif;
+    endif;
   endfor;
   for e: EntryId do
     if holds_mapping(e) then
       if every_key | st.entry[e].key = k then visit_copy(st.entry[e].mapping, action); endif;
     endif;
   endfor;
-  for i: 0..FILL_PLACES-1 do
-    if i < st.fill_count then
-      if st.fill_fifo[i].current then
-        if every_key | st.fill_fifo[i].key = k then
-          visit_copy(st.fill_fifo[i].mapping, action);
-        endif;
-      endif;
+  if st.replay_state = RUN then
+    if every_key | st.entry[st.replay_queue[0]].key = k then
+      visit_copy(st.replay_mapping, action);
     endif;
-  endfor;
-  visit_op(st.s1, k, every_key, action);
+  endif;
+  if st.fill_valid then
+    if st.fill_data.current then
+      if every_key | st.fill_data.key = k then visit_copy(st.fill_data.mapping, action); endif;
+    endif;
+  endif;
+  visit_op(st.hop, k, every_key, action);
   visit_op(st.s2, k, every_key, action);
   visit_op(st.s3, k, every_key, action);
 end;
 
-function fresh_copy(k: Key): Copy;
-var c: Copy; n: 0..INVAL_PLACES;
+function op_marked(var o: Op; k: Key): boolean;
 begin
-  n := 0;
-  for i: 0..INVAL_PLACES-1 do
-    if i < st.inval_count then
-      if st.inval_fifo[i] = k then n := n + 1; endif;
+  if o.kind = LOOKUP then
+    if !isundefined(o.hit) then
+      if o.hit & o.send.key = k then return o.mapping.bad; endif;
+    endif;
+  elsif o.kind = FILL then
+    if o.fill.current then
+      if o.fill.key = k then return o.fill.mapping.bad; endif;
+    endif;
+  endif;
+  return false;
+end;
+
+-- some copy of key k is marked
+function key_marked(k: Key): boolean;
+begin
+  for s: SetId do
+    if st.line[s].valid then
+      if st.line[s].owner = k & st.line[s].mapping.bad then return true; endif;
     endif;
   endfor;
-  c.older := n;
-  c.removed := false;
+  for e: EntryId do
+    if holds_mapping(e) then
+      if st.entry[e].key = k & st.entry[e].mapping.bad then return true; endif;
+    endif;
+  endfor;
+  if st.replay_state = RUN then
+    if st.entry[st.replay_queue[0]].key = k & st.replay_mapping.bad then return true; endif;
+  endif;
+  if st.fill_valid then
+    if st.fill_data.current then
+      if st.fill_data.key = k & st.fill_data.mapping.bad then return true; endif;
+    endif;
+  endif;
+  return op_marked(st.hop, k) | op_marked(st.s2, k) | op_marked(st.s3, k);
+end;
+
+function fresh_copy(): Copy;
+var c: Copy;
+begin
   c.bad := false;
   return c;
 end;
@@ -260,7 +303,7 @@ begin
 end;
 
 
--- Small helpers
+-- Small functions
 
 procedure clear_op(var o: Op);
 begin
@@ -268,45 +311,30 @@ begin
   o.kind := NONE;
 end;
 
-procedure age_fills(e: EntryId);
+procedure age_fill(var f: Fill; e: EntryId);
 begin
-  for i: 0..FILL_PLACES-1 do
-    if i < st.fill_count then
-      if st.fill_fifo[i].id = e & st.fill_fifo[i].current then
-        st.fill_fifo[i].current := false;
-        undefine st.fill_fifo[i].key;
-        undefine st.fill_fifo[i].mapping;
-      endif;
-    endif;
-  endfor;
-end;
-
-procedure age_fill_op(var o: Op; e: EntryId);
-begin
-  if o.kind = FILL then
-    if o.fill.id = e & o.fill.current then
-      o.fill.current := false;
-      undefine o.fill.key;
-      undefine o.fill.mapping;
-    endif;
+  if f.id = e & f.current then
+    f.current := false;
+    undefine f.key;
+    undefine f.mapping;
   endif;
 end;
 
--- a new generation turns every fill in flight for the entry into a late one
+-- A new generation turns every fill in flight for the entry into a late one.
 procedure request_fill(e: EntryId);
 begin
   assert !st.entry[e].queued "second miss request queued for one entry";
   assert st.request_count < ENTRIES "miss request queue overflow";
-  age_fills(e);
-  age_fill_op(st.s2, e);
-  age_fill_op(st.s3, e);
+  if st.fill_valid then age_fill(st.fill_data, e); endif;
+  if st.hop.kind = FILL then age_fill(st.hop.fill, e); endif;
+  if st.s2.kind = FILL then age_fill(st.s2.fill, e); endif;
+  if st.s3.kind = FILL then age_fill(st.s3.fill, e); endif;
   st.request_queue[st.request_count] := e;
   st.request_count := st.request_count + 1;
   st.entry[e].queued := true;
 end;
 
--- S3 decides on the table as it stands in its cycle
-function matched_in(o: State; e: EntryId; k: Key): boolean;
+function matched_in(var o: State; e: EntryId; k: Key): boolean;
 begin
   if o.entry[e].state = FREE | o.entry[e].closed then return false; endif;
   return o.entry[e].key = k;
@@ -340,35 +368,6 @@ begin
   st.free_entry_count := st.free_entry_count + 1;
 end;
 
-function take_prefetched(): SlotId;
-var s: SlotId;
-begin
-  assert st.prefetch_count > 0 "no prefetched park slot at S3";
-  s := st.prefetched[0];
-  for i: 0..PREFETCH-1 do
-    if i + 1 < st.prefetch_count then
-      st.prefetched[i] := st.prefetched[i + 1];
-    endif;
-  endfor;
-  st.prefetch_count := st.prefetch_count - 1;
-  undefine st.prefetched[st.prefetch_count];
-  return s;
-end;
-
-procedure wb_push(slot: SlotId; payload: Send; has_link: boolean; from: SlotId);
-begin
-  assert st.wb_count < WB_PLACES "write buffer overflow";
-  st.wb[st.wb_count].slot := slot;
-  st.wb[st.wb_count].payload := payload;
-  st.wb[st.wb_count].has_link := has_link;
-  if has_link then
-    st.wb[st.wb_count].link_from := from;
-  else
-    undefine st.wb[st.wb_count].link_from;
-  endif;
-  st.wb_count := st.wb_count + 1;
-end;
-
 procedure egress_push(s: Send);
 begin
   assert st.egress_count < EGRESS_PLACES "egress queue overflow";
@@ -376,133 +375,247 @@ begin
   st.egress_count := st.egress_count + 1;
 end;
 
-procedure replay_pop();
+function lookups_in_flight(var o: State): 0..3;
+var n: 0..3;
 begin
-  for i: 0..ENTRIES-1 do
-    if i + 1 < st.replay_count then
-      st.replay_queue[i] := st.replay_queue[i + 1];
-    endif;
-  endfor;
-  st.replay_count := st.replay_count - 1;
-  undefine st.replay_queue[st.replay_count];
+  n := 0;
+  if o.port.kind = LOOKUP then n := n + 1; endif;
+  if o.s2.kind = LOOKUP then n := n + 1; endif;
+  if o.s3.kind = LOOKUP then n := n + 1; endif;
+  return n;
 end;
 
 function head_replaying(): boolean;
 begin
-  if st.replay_count = 0 then return false; endif;
-  return st.entry[st.replay_queue[0]].state = REPLAYING;
+  return st.replay_state != IDLE;
 end;
 
-function replay_waiting(): boolean;
-var e: EntryId;
+-- Link of a slot as a read sees it: the youngest live buffered write, else
+-- the SRAM. A read checks on its own that at most one buffered write matches,
+-- because the RTL ORs every match together.
+function forwarded_link(var o: State; s: SlotId): SlotPtr;
+var p: SlotPtr; hits: 0..WB_PLACES;
 begin
-  if st.replay_count = 0 then return false; endif;
-  e := st.replay_queue[0];
-  if st.entry[e].state = FILLED then return true; endif;
-  return st.entry[e].state = REPLAYING & (!st.list_done | st.tail_count > 0);
-end;
-
-procedure remove_entry_mapping(e: EntryId);
-begin
-  if st.entry[e].state = WAITING then
-    st.entry[e].stale := true;
-  elsif st.entry[e].state != FREE then
-    st.entry[e].closed := true;
+  p.valid := false;
+  hits := 0;
+  for i: 0..WB_PLACES-1 do
+    if i < o.wb_count then
+      if o.wb[i].link_valid then
+        if o.wb[i].link_address = s then
+          p.valid := true;
+          p.slot := o.wb[i].slot;
+          hits := hits + 1;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if hits = 0 & !isundefined(o.link[s]) then
+    p.valid := true;
+    p.slot := o.link[s];
   endif;
+  return p;
 end;
 
-function lookups_in_flight(): 0..3;
-var n: 0..3;
+function buffered_links(var o: State; s: SlotId): 0..WB_PLACES;
+var hits: 0..WB_PLACES;
 begin
-  n := 0;
-  if st.s1.kind = LOOKUP then n := n + 1; endif;
-  if st.s2.kind = LOOKUP then n := n + 1; endif;
-  if st.s3.kind = LOOKUP then n := n + 1; endif;
-  return n;
+  hits := 0;
+  for i: 0..WB_PLACES-1 do
+    if i < o.wb_count then
+      if o.wb[i].link_valid then
+        if o.wb[i].link_address = s then hits := hits + 1; endif;
+      endif;
+    endif;
+  endfor;
+  return hits;
 end;
 
--- Egress places that accepted lookups may still need. A replay write must
--- leave these free, otherwise a hit reaching S4 finds the queue full.
-function egress_reserved(o: State): 0..4;
-var n: 0..4;
+function buffered_parks(var o: State; s: SlotId): 0..WB_PLACES;
+var hits: 0..WB_PLACES;
 begin
-  n := 0;
-  if o.s1.kind = LOOKUP then n := n + 1; endif;
-  if o.s2.kind = LOOKUP then n := n + 1; endif;
-  if o.s3.kind = LOOKUP then n := n + 1; endif;
-  if o.lookup_ready then n := n + 1; endif;
-  return n;
+  hits := 0;
+  for i: 0..WB_PLACES-1 do
+    if i < o.wb_count then
+      if o.wb[i].park_valid then
+        if o.wb[i].slot = s then hits := hits + 1; endif;
+      endif;
+    endif;
+  endfor;
+  return hits;
 end;
 
--- lookup_ready: credits for the new lookup and every lookup in S1 to S3
-function credits_ok(): boolean;
-var n: 0..4; egress_free: -2..EGRESS_PLACES;
+
+-- Dead SRAM words are made undefined after every edge, so states that
+-- differ only in them are merged. A read of a dead word is then an error.
+
+procedure normalize();
+var
+  live_link: array [SlotId] of boolean;
+  live_park: array [SlotId] of boolean;
+  p: SlotPtr;
+  e: EntryId;
+  steps: 0..SLOTS;
+  unread: boolean;
+  first_unread: SlotPtr;
 begin
-  n := lookups_in_flight() + 1;
-  egress_free := EGRESS_PLACES - st.egress_count;
-  if st.s4.send then egress_free := egress_free - 1; endif;
-  if st.read_valid then egress_free := egress_free - 1; endif;
-  return st.free_entry_count >= n
-    & st.prefetch_count >= n
-    & WB_PLACES - st.wb_count >= n
-    & TAIL_PLACES - st.tail_count >= n
-    & egress_free >= n;
+  for s: SlotId do
+    live_link[s] := false;
+    live_park[s] := false;
+  endfor;
+
+  -- the next read of the replay, if any
+  first_unread.valid := false;
+  if st.replay_state = RUN then
+    if st.replay_read_q then
+      first_unread.valid := true;
+      first_unread.slot := st.read_address_q;
+    elsif st.replay_more then
+      first_unread.valid := true;
+      first_unread.slot := st.replay_address;
+    endif;
+  endif;
+
+  -- entry lists
+  for f: EntryId do
+    if st.entry[f].state != FREE then
+      unread := !(st.entry[f].state = REPLAYING & st.replay_state = RUN);
+      p.valid := true;
+      p.slot := st.entry[f].head;
+      steps := 0;
+      while p.valid & steps < SLOTS do
+        if !unread & first_unread.valid then
+          if first_unread.slot = p.slot then unread := true; endif;
+        endif;
+        if unread then live_park[p.slot] := true; endif;
+        if p.slot = st.entry[f].tail then
+          p.valid := false;
+        else
+          live_link[p.slot] := true;
+          p := forwarded_link(st, p.slot);
+          steps := steps + 1;
+        endif;
+      end;
+    endif;
+  endfor;
+
+  -- released list and free chain
+  if st.splice_pending then
+    p.valid := true;
+    p.slot := st.replay_head;
+    steps := 0;
+    while p.valid & steps < SLOTS do
+      if p.slot = st.replay_tail then
+        p.valid := false;
+      else
+        live_link[p.slot] := true;
+        p := forwarded_link(st, p.slot);
+        steps := steps + 1;
+      endif;
+    end;
+  endif;
+  if !st.free_empty then
+    p.valid := true;
+    p.slot := st.free_head;
+    steps := 0;
+    while p.valid & steps < SLOTS do
+      if p.slot = st.free_tail then
+        p.valid := false;
+      else
+        live_link[p.slot] := true;
+        p := forwarded_link(st, p.slot);
+        steps := steps + 1;
+      endif;
+    end;
+  endif;
+
+  for s: SlotId do
+    if !live_link[s] | buffered_links(st, s) > 0 then undefine st.link[s]; endif;
+    if !live_park[s] | buffered_parks(st, s) > 0 then undefine st.park[s]; endif;
+  endfor;
+  for i: 0..WB_PLACES-1 do
+    if i < st.wb_count then
+      if !st.wb[i].park_valid | !live_park[st.wb[i].slot] then
+        undefine st.wb[i].payload;
+      endif;
+    endif;
+  endfor;
 end;
 
 
 -- Reset
 
 procedure reset_block();
-var first: boolean; previous: SlotId;
+var first: boolean; previous: SlotId; n: 0..KEYS;
 begin
   st.lookup_ready := false;
-  st.host_ready := false;
-  st.ingress := OPEN;
-  st.bubbles := 0;
-  st.sweeps_left := 0;
-  clear_op(st.s1);
+  clear_op(st.port);
+  st.host_wait := 0;
+  st.sweep_active := false;
+  st.sweep_set := 0;
+  st.flush_req := false;
+  n := 0;
+  for k: Key do
+    st.home[k] := n;
+    n := n + 1;
+  endfor;
+  st.fill_seen := false;
+  st.inval_seen := false;
+  st.fill_ready := false;
+  st.inval_ready := false;
+  clear_op(st.hop);
   clear_op(st.s2);
   clear_op(st.s3);
-  undefine st.s4;
-  st.s4.lookup := false;
-  st.s4.send := false;
-  undefine st.cache;
-  for k: Key do st.cache[k].valid := false; endfor;
+
+  undefine st.line;
+  for s: SetId do st.line[s].valid := false; endfor;
   undefine st.entry;
   undefine st.free_entry;
   st.free_entry_count := 0;
   for e: EntryId do release_entry(e); endfor;
+  undefine st.request_queue;
+  st.request_count := 0;
+  undefine st.replay_queue;
+  st.replay_count := 0;
+
   undefine st.park;
   undefine st.link;
   first := true;
   for s: SlotId do
     if first then
-      st.free_head.valid := true;
-      st.free_head.slot := s;
+      st.free_head := s;
       first := false;
     else
-      st.link[previous].valid := true;
-      st.link[previous].slot := s;
+      st.link[previous] := s;
     endif;
     previous := s;
   endfor;
-  st.link[previous].valid := false;
-  undefine st.prefetched;
-  st.prefetch_count := 0;
+  st.free_tail := previous;
+  st.free_empty := false;
   undefine st.wb;
   st.wb_count := 0;
-  undefine st.request_queue;
-  st.request_count := 0;
-  undefine st.replay_queue;
-  st.replay_count := 0;
-  st.list_done := false;
-  undefine st.next_read;
-  st.read_valid := false;
-  undefine st.read_slot;
+  st.wb_fresh := false;
+  undefine st.prefetched;
+  st.prefetch_count := 0;
+  st.prefetch_read_q := false;
+  undefine st.read_address_q;
+  st.splice_pending := false;
+
+  st.replay_state := IDLE;
+  undefine st.replay_head;
+  undefine st.replay_tail;
+  undefine st.replay_mapping;
+  undefine st.replay_address;
+  undefine st.replay_more;
+  st.replay_read_q := false;
+  undefine st.tail_read_q;
   undefine st.tail_fifo;
   st.tail_count := 0;
+
   undefine st.egress;
   st.egress_count := 0;
+  st.send_valid := false;
+  undefine st.send_payload;
+
   for k: Key do st.outstanding[k] := 0; endfor;
   st.watching := false;
   undefine st.watched_key;
@@ -515,51 +628,200 @@ procedure reset_host_side();
 begin
   undefine st.host_request;
   for e: EntryId do st.host_request[e].pending := false; endfor;
-  undefine st.fill_fifo;
-  st.fill_count := 0;
+  st.fill_valid := false;
+  undefine st.fill_data;
+  undefine st.fill_repeat;
+  st.host_acted := false;
 end;
 
 
--- One clock edge. The inputs are sampled at the edge, every register takes
--- its next value from the state of the cycle before.
+-- One clock edge. Every signal of the cycle before the edge is worked out
+-- from old, the registers as they stood, and the inputs of that cycle.
 
-procedure clock(lookup: boolean; key: Key; watch: boolean; flush: boolean;
-                send_ready: boolean; miss_ready: boolean);
+procedure clock(lookup_valid: boolean; key: Key; watch: boolean;
+                send_ready: boolean; fill_first: boolean; mark: boolean; hold: boolean);
 var
   old: State;
   o: Op;
+  slot_op: Op;
   e: EntryId;
+  match_entry: EntryId;
+  matched: boolean;
   slot: SlotId;
-  replay_write: boolean;
-  link_busy: boolean;
-  park_busy: boolean;
-  freeing: boolean;
   payload: Send;
-  nxt: SlotPtr;
-  new_s1: Op;
-  accepted_lookup: boolean;
-  buffered: boolean;
-  bypass_index: 0..WB_PLACES-1;
+  link_next: SlotPtr;
+  list_address: SlotId;
+  k3: Key;
+
+  -- S1 slot and flush
+  write_ahead: boolean;
+  flush_start: boolean;
+  reads: boolean;
+
+  -- S3 outcome
+  s2_lookup: boolean;
+  s3_lookup: boolean;
+  tail_push: boolean;
+  join: boolean;
+  send_hit: boolean;
+  alloc: boolean;
+
+  -- replay engine and egress slots
+  running: boolean;
+  list_pending: boolean;
+  inflight: 0..4;
+  free_places: 0..EGRESS_PLACES;
+  slot_now: boolean;
+  slot_next: boolean;
+  rp_read: boolean;
+  tail_release: boolean;
+  rp_free: boolean;
+  rp_drain: boolean;
+  rp_busy: boolean;
+  rp_start: boolean;
+  egress_credit: boolean;
+
+  -- park and link ports
+  splice_write: boolean;
+  park_idle: boolean;
+  link_idle: boolean;
+  head_park: boolean;
+  head_link: boolean;
+  wb_drain: boolean;
+  free_last: boolean;
+  prefetch_take: boolean;
+  prefetch_read: boolean;
+  insert: boolean;
+
+  -- admission and grants
+  needed: 0..5;
+  credit_ok: boolean;
+  open: boolean;
+  lookup_owed: boolean;
+  grant: boolean;
+  grant_fill: boolean;
+  ready_next: boolean;
+  fill_valid: boolean;
+  inval_valid: boolean;
+  inval_accepted: boolean;
+  accepted: boolean;
+  pop: boolean;
+  fresh: 0..WB_PLACES-1;
+  watch_done: boolean;
 begin
   old := st;
-  replay_write := false;
-  link_busy := false;
-  park_busy := false;
-  freeing := false;
+  watch_done := false;
+  st.host_acted := false;
 
-  -- egress and send
-  if send_ready & old.egress_count > 0 then
-    payload := st.egress[0];
-    for i: 0..EGRESS_PLACES-1 do
-      if i + 1 < st.egress_count then st.egress[i] := st.egress[i + 1]; endif;
+  -- S1 slot
+  write_ahead := old.s2.kind = FILL | old.s2.kind = INVAL | old.s3.kind = FILL | old.s3.kind = INVAL;
+  flush_start := old.flush_req & !old.sweep_active & !old.lookup_ready & old.port.kind = NONE
+                 & old.host_wait = 0 & !write_ahead;
+  clear_op(slot_op);
+  if old.sweep_active | flush_start then
+    assert old.port.kind = NONE & old.hop.kind = NONE "two ops in one S1 slot";
+    if flush_start then slot_op.kind := FLUSH; else slot_op.kind := SWEEP; endif;
+    slot_op.set := old.sweep_set;
+  elsif old.port.kind = LOOKUP then
+    assert old.hop.kind = NONE "two ops in one S1 slot";
+    slot_op := old.port;
+  else
+    slot_op := old.hop;
+  endif;
+  reads := old.port.kind = LOOKUP | old.hop.kind != NONE;
+  assert !(reads & (old.s3.kind = FILL | old.s3.kind = INVAL | old.s3.kind = FLUSH | old.s3.kind = SWEEP))
+    "array read in the slot of an array write";
+
+  -- S3 search, one port for every op
+  o := old.s3;
+  matched := false;
+  if o.kind = LOOKUP | o.kind = INVAL then
+    if o.kind = LOOKUP then k3 := o.send.key; else k3 := o.key; endif;
+    for m: EntryId do
+      if matched_in(old, m, k3) then
+        assert !matched "two open entries for one key";
+        matched := true;
+        match_entry := m;
+      endif;
     endfor;
-    st.egress_count := st.egress_count - 1;
-    undefine st.egress[st.egress_count];
+  endif;
+  s2_lookup := old.s2.kind = LOOKUP;
+  s3_lookup := o.kind = LOOKUP;
+  tail_push := false;
+  if s3_lookup & matched then
+    tail_push := old.entry[match_entry].state = REPLAYING;
+  endif;
+  join := s3_lookup & matched & !tail_push;
+  send_hit := s3_lookup & !matched & o.hit;
+  alloc := s3_lookup & !matched & !o.hit;
+
+  -- replay engine and egress slots
+  running := old.replay_state = RUN;
+  if old.replay_read_q then
+    list_pending := !old.tail_read_q;
+  else
+    list_pending := running & old.replay_more;
+  endif;
+  inflight := lookups_in_flight(old) + (old.lookup_ready ? 1 : 0);
+  free_places := EGRESS_PLACES - old.egress_count;
+  slot_now := !s3_lookup & !old.replay_read_q & free_places > inflight;
+  slot_next := !s2_lookup
+               & free_places > inflight + (old.replay_read_q ? 1 : 0) + (slot_now ? 1 : 0);
+  rp_read := running & list_pending & slot_next;
+  tail_release := running & !list_pending & !old.replay_read_q & slot_now & old.tail_count > 0;
+  rp_free := running & !list_pending & old.tail_count = 0 & !tail_push;
+  rp_drain := running & !list_pending & old.tail_count > 0;
+  rp_busy := (old.replay_state = IDLE & old.replay_count > 0) | old.replay_state = LOAD
+             | (running & (list_pending | old.tail_count > 0));
+  rp_start := old.replay_state = IDLE & old.replay_count > 0;
+  egress_credit := free_places > inflight + (old.replay_read_q ? 1 : 0)
+                   + (tail_release ? 1 : 0) + (rp_read ? 1 : 0);
+
+  -- park and link ports
+  splice_write := old.splice_pending & !old.free_empty;
+  park_idle := !rp_read;
+  link_idle := park_idle & !splice_write;
+  head_park := false;
+  head_link := false;
+  if old.wb_count > 0 then
+    head_park := old.wb[0].park_valid;
+    head_link := old.wb[0].link_valid;
+  endif;
+  wb_drain := old.wb_count > 0 & (!head_park | park_idle) & (!head_link | link_idle) & !hold;
+  free_last := false;
+  if !old.free_empty then free_last := old.free_head = old.free_tail; endif;
+  prefetch_take := !old.prefetch_read_q & !old.free_empty & !old.splice_pending & !hold
+                   & old.prefetch_count < PREFETCH & (free_last | (link_idle & !head_link));
+  prefetch_read := prefetch_take & !free_last;
+  insert := alloc | join;
+
+  -- admission and host grants
+  needed := inflight + 1;
+  credit_ok := old.prefetch_count >= needed & WB_PLACES - old.wb_count >= needed
+               & TAIL_PLACES - old.tail_count >= needed
+               & (ENTRIES - old.free_entry_count) + needed <= ENTRIES
+               & egress_credit;
+  open := !old.sweep_active & !old.flush_req & old.host_wait = 0;
+  lookup_owed := lookup_valid & !old.lookup_ready & credit_ok;
+  grant := open & (old.fill_seen | old.inval_seen) & !lookup_owed;
+  grant_fill := old.fill_seen & (!old.inval_seen | fill_first);
+  ready_next := open & !grant & credit_ok & !rp_drain & !(rp_busy & lookup_valid & old.lookup_ready);
+  cover "host grant held back for a lookup that found the port closed"
+    open & (old.fill_seen | old.inval_seen) & lookup_owed;
+  cover "invalidation granted while a fill waits"
+    grant & !grant_fill & old.fill_seen;
+  cover "lookup_ready closed while the tail FIFO drains"
+    rp_drain & open & credit_ok & !grant;
+
+
+  -- send port
+  if old.send_valid & send_ready then
+    payload := old.send_payload;
     st.outstanding[payload.key] := st.outstanding[payload.key] - 1;
     if payload.watched then
       cover "watched send leaves after an older send of its key" st.outstanding[payload.key] > 0;
       assert st.watched_rank = 0 "send left ahead of an older send of its key";
-      clear_watch();
+      watch_done := true;
     elsif st.watching then
       if payload.key = st.watched_key then
         assert st.watched_rank > 0 "send left ahead of an older send of its key";
@@ -567,144 +829,167 @@ begin
       endif;
     endif;
   endif;
-
-  -- S4 holds the egress write slot of its lookup
-  if old.s4.send then
-    egress_push(old.s4.payload);
+  pop := old.egress_count > 0 & (!old.send_valid | send_ready);
+  if pop then
+    st.send_valid := true;
+    st.send_payload := old.egress[0];
+    for i: 0..EGRESS_PLACES-1 do
+      if i + 1 < old.egress_count then st.egress[i] := old.egress[i + 1]; endif;
+    endfor;
+    st.egress_count := old.egress_count - 1;
+    undefine st.egress[st.egress_count];
+  elsif send_ready then
+    st.send_valid := false;
+    undefine st.send_payload;
   endif;
 
-  -- replay read data, with the write buffer bypass
-  if old.read_valid then
-    assert !old.s4.lookup "replay write in a slot held by a lookup";
+  -- egress writes: a hit from S3, a list read or a tail FIFO send
+  assert !(send_hit & (old.replay_read_q | tail_release)) "two egress writes in one cycle";
+  if old.replay_read_q then
     e := old.replay_queue[0];
-    slot := old.read_slot;
-    buffered := false;
-    undefine nxt;
-    for i: 0..WB_PLACES-1 do
-      if i < old.wb_count then
-        if old.wb[i].slot = slot then
-          buffered := true;
-          bypass_index := i;
-        endif;
-        if old.wb[i].has_link then
-          if old.wb[i].link_from = slot then
-            cover "replay takes a buffered link" true;
-            nxt.valid := true;
-            nxt.slot := old.wb[i].slot;
-          endif;
-        endif;
-      endif;
-    endfor;
-    if buffered then
+    slot := old.read_address_q;
+    assert buffered_parks(old, slot) <= 1 "park read matches two buffered writes";
+    if buffered_parks(old, slot) = 1 then
       cover "replay takes a buffered send" true;
-      assert !isundefined(old.wb[bypass_index].payload.key) "replay read a park slot that holds no send";
-      payload := old.wb[bypass_index].payload;
-      undefine st.wb[bypass_index].payload;
+      for i: 0..WB_PLACES-1 do
+        if i < old.wb_count then
+          if old.wb[i].park_valid & old.wb[i].slot = slot then payload := old.wb[i].payload; endif;
+        endif;
+      endfor;
     else
       assert !isundefined(old.park[slot].key) "replay read a park slot that holds no send";
       payload := old.park[slot];
     endif;
+    assert !isundefined(payload.key) "replay read a park slot that holds no send";
     assert payload.key = old.entry[e].key "replay read a send of another key";
-    check_data(payload, old.entry[e].mapping);
+    check_data(payload, old.replay_mapping);
     egress_push(payload);
-    replay_write := true;
-    undefine st.park[slot];
-    st.read_valid := false;
-    undefine st.read_slot;
-    if slot = old.entry[e].tail then
-      st.list_done := true;
-      undefine st.next_read;
-    else
-      if isundefined(nxt.valid) then
-        assert !isundefined(old.link[slot].valid) "replay followed a link that was never written";
-        nxt := old.link[slot];
-      endif;
-      assert nxt.valid "list ends before its tail";
-      st.next_read := nxt.slot;
+    undefine link_next;
+    if !old.tail_read_q then
+      assert buffered_links(old, slot) <= 1 "link read matches two buffered writes";
+      cover "replay takes a buffered link" buffered_links(old, slot) = 1;
+      link_next := forwarded_link(old, slot);
+      assert link_next.valid "replay followed a link that was never written";
     endif;
-  endif;
-
-  -- replay from the tail FIFO, in a free egress slot
-  if !replay_write & head_replaying() & old.list_done & !old.read_valid
-     & old.tail_count > 0 & !old.s4.lookup
-     & st.egress_count + egress_reserved(old) < EGRESS_PLACES then
+  elsif tail_release then
     e := old.replay_queue[0];
-    payload := st.tail_fifo[0];
+    payload := old.tail_fifo[0];
     assert payload.key = old.entry[e].key "tail FIFO holds a send of another key";
-    check_data(payload, old.entry[e].mapping);
+    check_data(payload, old.replay_mapping);
     egress_push(payload);
-    replay_write := true;
     for i: 0..TAIL_PLACES-1 do
-      if i + 1 < st.tail_count then st.tail_fifo[i] := st.tail_fifo[i + 1]; endif;
+      if i + 1 < old.tail_count then st.tail_fifo[i] := old.tail_fifo[i + 1]; endif;
     endfor;
-    st.tail_count := st.tail_count - 1;
+    st.tail_count := old.tail_count - 1;
     undefine st.tail_fifo[st.tail_count];
   endif;
 
-  -- freeing: list and tail FIFO empty, and no lookup at S3 joins the entry
-  if head_replaying() & old.list_done & !old.read_valid & old.tail_count = 0 then
-    e := old.replay_queue[0];
-    freeing := true;
-    if old.s3.kind = LOOKUP then
-      if old.s3.send.key = old.entry[e].key & !old.entry[e].closed then
-        freeing := false;
-      endif;
+  -- host ports: sample, grant, transfer
+  fill_valid := old.fill_valid;
+  inval_valid := old.inval_count > 0;
+  assert !(old.fill_ready & old.inval_ready) "two host ports ready at once";
+  st.fill_seen := fill_valid & !old.fill_ready & !(grant & grant_fill);
+  st.inval_seen := inval_valid & !old.inval_ready & !(grant & !grant_fill);
+  st.fill_ready := grant & grant_fill;
+  st.inval_ready := grant & !grant_fill;
+  clear_op(st.hop);
+  inval_accepted := false;
+  if old.fill_ready & fill_valid then
+    st.hop.kind := FILL;
+    st.hop.fill := old.fill_data;
+    if old.fill_repeat then
+      st.fill_repeat := false;
+    else
+      st.fill_valid := false;
+      undefine st.fill_data;
+      undefine st.fill_repeat;
     endif;
-    if freeing then
-      st.link[old.entry[e].tail] := old.free_head;
-      st.free_head.valid := true;
-      st.free_head.slot := old.entry[e].head;
-      link_busy := true;
-      release_entry(e);
-      replay_pop();
-      st.list_done := false;
-      undefine st.next_read;
-    endif;
+  elsif old.inval_ready & inval_valid then
+    st.hop.kind := INVAL;
+    st.hop.key := old.inval_fifo[0];
+    for i: 0..INVAL_PLACES-1 do
+      if i + 1 < old.inval_count then st.inval_fifo[i] := old.inval_fifo[i + 1]; endif;
+    endfor;
+    st.inval_count := old.inval_count - 1;
+    undefine st.inval_fifo[st.inval_count];
+    inval_accepted := true;
+  endif;
+  if grant then
+    st.host_wait := 2;
+  elsif old.host_wait > 0 then
+    st.host_wait := old.host_wait - 1;
+  endif;
+
+  cover "invalidation accepted as a fill of its key writes the array"
+    st.hop.kind = INVAL & o.kind = FILL & o.fill.current & o.fill.key = st.hop.key;
+  cover "invalidation one slot after a lookup of its key as its entry replays"
+    st.hop.kind = INVAL & old.port.kind = LOOKUP & old.port.send.key = st.hop.key
+    & head_replaying() & st.entry[st.replay_queue[0]].key = st.hop.key;
+  cover "fill accepted three slots after another fill"
+    st.hop.kind = FILL & o.kind = FILL;
+
+  -- lookup port
+  accepted := old.lookup_ready & lookup_valid;
+  clear_op(st.port);
+  if accepted then
+    st.port.kind := LOOKUP;
+    st.port.send.key := key;
+    st.port.send.watched := watch;
+  endif;
+  st.lookup_ready := ready_next;
+  cover "lookup right behind an invalidation of its key"
+    accepted & o.kind = INVAL & o.key = key;
+
+  -- sweep sequencer and seed
+  if old.sweep_active | flush_start then
+    st.sweep_active := old.sweep_set != KEYS - 1;
+    st.sweep_set := (old.sweep_set + 1) % KEYS;
+  endif;
+  if flush_start then
+    cover "flush starts with a lookup at S2 or S3" old.s2.kind = LOOKUP | old.s3.kind = LOOKUP;
+    cover "flush starts while a key is cached" exists s: SetId do old.line[s].valid endexists;
+    for k: Key do st.home[k] := KEYS - 1 - old.home[k]; endfor;
+    st.flush_req := false;
   endif;
 
   -- S1 to S2 with the array read, S2 to S3
-  o := old.s3;
   st.s3 := old.s2;
-  st.s2 := old.s1;
-  if old.s1.kind = LOOKUP then
-    st.s2.hit := old.cache[old.s1.send.key].valid;
-    if st.s2.hit then st.s2.mapping := old.cache[old.s1.send.key].mapping; endif;
-  endif;
+  st.s2 := slot_op;
+  switch slot_op.kind
+  case LOOKUP:
+    st.s2.hit := old.line[old.home[slot_op.send.key]].valid;
+    if st.s2.hit then
+      st.s2.mapping := old.line[old.home[slot_op.send.key]].mapping;
+      st.s2.foreign := old.line[old.home[slot_op.send.key]].owner != slot_op.send.key;
+    endif;
+  case FILL:
+    if slot_op.fill.current then st.s2.set := old.home[slot_op.fill.key]; endif;
+  case INVAL:
+    st.s2.set := old.home[slot_op.key];
+    st.s2.hold := old.line[st.s2.set].valid;
+  endswitch;
 
-  -- S3
-  undefine st.s4;
-  st.s4.lookup := false;
-  st.s4.send := false;
+  -- S3 decisions on the table as it stood
   switch o.kind
   case LOOKUP:
-    st.s4.lookup := true;
-    if exists m: EntryId do matched_in(old, m, o.send.key) endexists then
-      for m: EntryId do
-        if matched_in(old, m, o.send.key) then
-          e := m;
-        endif;
-      endfor;
-      if old.entry[e].state = REPLAYING then
-        cover "lookup joins the tail FIFO behind another" old.tail_count > 0;
-        cover "lookup into the tail FIFO as its list is read" !old.list_done;
-        assert st.tail_count < TAIL_PLACES "tail FIFO overflow";
-        st.tail_fifo[st.tail_count] := o.send;
-        st.tail_count := st.tail_count + 1;
-      else
-        cover "join to a stale entry" old.entry[e].stale;
-        cover "join to a filled entry" old.entry[e].state = FILLED;
-        slot := take_prefetched();
-        wb_push(slot, o.send, true, st.entry[e].tail);
-        st.entry[e].tail := slot;
-      endif;
-    elsif o.hit then
-      cover "hit while a replayed entry waits to be freed"
-        old.replay_count > 0 & old.list_done & old.tail_count = 0
-        & old.entry[old.replay_queue[0]].key != o.send.key;
+    if tail_push then
+      cover "lookup joins the tail FIFO behind another" old.tail_count > 0;
+      cover "lookup into the tail FIFO as its list is read" list_pending | old.replay_state = LOAD;
+      assert st.tail_count < TAIL_PLACES "tail FIFO overflow";
+      st.tail_fifo[st.tail_count] := o.send;
+      st.tail_count := st.tail_count + 1;
+    elsif join then
+      cover "join to a stale entry" old.entry[match_entry].stale;
+      cover "join to a filled entry" old.entry[match_entry].state = FILLED;
+      cover "join at the edge its entry starts replaying"
+        rp_start & old.replay_queue[0] = match_entry & !old.entry[match_entry].closed;
+      st.entry[match_entry].tail := old.prefetched[0];
+    elsif send_hit then
+      cover "hit while a replayed entry waits to be freed" rp_free;
       cover "watched hit" o.send.watched;
+      assert !o.foreign "hit on a line that another key filled";
       check_data(o.send, o.mapping);
-      st.s4.send := true;
-      st.s4.payload := o.send;
+      egress_push(o.send);
     else
       cover "back-to-back misses to one key"
         old.s2.kind = LOOKUP & old.s2.send.key = o.send.key & !old.s2.hit;
@@ -713,31 +998,31 @@ begin
           old.entry[f].state != FREE & old.entry[f].closed & old.entry[f].key = o.send.key
         endexists;
       e := take_free_entry();
-      slot := take_prefetched();
-      wb_push(slot, o.send, false, slot);
       st.entry[e].state := WAITING;
       st.entry[e].key := o.send.key;
       st.entry[e].stale := false;
       st.entry[e].closed := false;
-      st.entry[e].head := slot;
-      st.entry[e].tail := slot;
+      st.entry[e].head := old.prefetched[0];
+      st.entry[e].tail := old.prefetched[0];
       request_fill(e);
     endif;
   case FILL:
     e := o.fill.id;
-    cover "late fill while the entry waits again" st.entry[e].state = WAITING & !o.fill.current;
-    cover "duplicate fill for a filled or replaying entry" holds_mapping(e) & o.fill.current;
-    cover "fill for a free entry" st.entry[e].state = FREE;
-    if st.entry[e].state = WAITING & o.fill.current then
-      assert st.entry[e].key = o.fill.key "fill of the current generation for another key";
-      cover "fill while another entry replays" head_replaying();
-      if st.entry[e].stale then
+    cover "late fill while the entry waits again" old.entry[e].state = WAITING & !o.fill.current;
+    cover "duplicate fill for a filled or replaying entry"
+      (old.entry[e].state = FILLED | old.entry[e].state = REPLAYING) & o.fill.current;
+    cover "fill for a free entry" old.entry[e].state = FREE;
+    if old.entry[e].state = WAITING & o.fill.current then
+      assert old.entry[e].key = o.fill.key "fill of the current generation for another key";
+      cover "fill while another entry replays" old.replay_state != IDLE;
+      st.entry[e].stale := false;
+      if old.entry[e].stale then
         cover "fill for a stale entry" true;
-        st.entry[e].stale := false;
         request_fill(e);
       else
-        st.cache[o.fill.key].valid := true;
-        st.cache[o.fill.key].mapping := o.fill.mapping;
+        st.line[o.set].valid := true;
+        st.line[o.set].owner := o.fill.key;
+        st.line[o.set].mapping := o.fill.mapping;
         st.entry[e].state := FILLED;
         st.entry[e].mapping := o.fill.mapping;
         st.replay_queue[st.replay_count] := e;
@@ -745,228 +1030,326 @@ begin
       endif;
     endif;
   case INVAL:
-    for m: EntryId do
-      if matched_in(old, m, o.key) then
-        cover "invalidation closes the replaying entry" old.entry[m].state = REPLAYING;
-        remove_entry_mapping(m);
+    if matched then
+      cover "invalidation closes the replaying entry" old.entry[match_entry].state = REPLAYING;
+      if old.entry[match_entry].state = WAITING then
+        st.entry[match_entry].stale := true;
+      else
+        st.entry[match_entry].closed := true;
+      endif;
+    endif;
+    if o.hold then
+      st.line[o.set].valid := false;
+      undefine st.line[o.set].owner;
+      undefine st.line[o.set].mapping;
+    endif;
+  case FLUSH:
+    cover "flush with an entry waiting" exists f: EntryId do old.entry[f].state = WAITING endexists;
+    for f: EntryId do
+      if old.entry[f].state = WAITING then
+        st.entry[f].stale := true;
+      elsif old.entry[f].state != FREE then
+        st.entry[f].closed := true;
       endif;
     endfor;
-    st.cache[o.key].valid := false;
-    undefine st.cache[o.key].mapping;
+    undefine st.line[o.set];
+    st.line[o.set].valid := false;
   case SWEEP:
-    if o.first then
-      cover "flush with an entry waiting" exists f: EntryId do old.entry[f].state = WAITING endexists;
-      for f: EntryId do
-        if !st.entry[f].closed then remove_entry_mapping(f); endif;
-      endfor;
-    endif;
-    undefine st.cache;
-    for k: Key do st.cache[k].valid := false; endfor;
+    undefine st.line[o.set];
+    st.line[o.set].valid := false;
   endswitch;
 
-  -- replay start and list reads; a read holds the egress slot of the next edge
-  if !freeing & st.replay_count > 0 & !head_replaying() then
-    e := st.replay_queue[0];
-    if old.replay_count > 0 then
-      if old.replay_queue[0] = e & old.entry[e].state = FILLED then
-        st.entry[e].state := REPLAYING;
-        st.list_done := false;
-        st.next_read := old.entry[e].head;
-        cover "join at the edge its entry starts replaying"
-          old.s3.kind = LOOKUP & old.s3.send.key = old.entry[e].key & !old.entry[e].closed;
+  -- replay engine
+  if rp_start then
+    e := old.replay_queue[0];
+    st.entry[e].state := REPLAYING;
+    st.replay_state := LOAD;
+  elsif old.replay_state = LOAD then
+    -- head, tail and mapping are taken one edge after the start, once no
+    -- lookup at S3 can join the list any more
+    e := old.replay_queue[0];
+    st.replay_state := RUN;
+    st.replay_head := old.entry[e].head;
+    st.replay_tail := old.entry[e].tail;
+    st.replay_mapping := old.entry[e].mapping;
+    st.replay_address := old.entry[e].head;
+    st.replay_more := true;
+  elsif running then
+    if old.replay_read_q then
+      if list_pending then list_address := link_next.slot; endif;
+    elsif list_pending then
+      list_address := old.replay_address;
+    endif;
+    if rp_read then
+      undefine st.replay_address;
+    else
+      st.replay_more := list_pending;
+      if list_pending then
+        st.replay_address := list_address;
+      else
+        undefine st.replay_address;
       endif;
     endif;
+    if rp_free then
+      e := old.replay_queue[0];
+      cover "entry freed as its last list read returns" old.replay_read_q;
+      cover "entry freed with a lookup of another key at S3" s3_lookup;
+      release_entry(e);
+      for i: 0..ENTRIES-1 do
+        if i + 1 < st.replay_count then st.replay_queue[i] := st.replay_queue[i + 1]; endif;
+      endfor;
+      st.replay_count := st.replay_count - 1;
+      undefine st.replay_queue[st.replay_count];
+      st.replay_state := IDLE;
+      undefine st.replay_mapping;
+      undefine st.replay_address;
+      undefine st.replay_more;
+    endif;
   endif;
-  if head_replaying() & !st.list_done & !st.read_valid & !isundefined(st.next_read)
-     & old.s3.kind != LOOKUP & !freeing
-     & st.egress_count + egress_reserved(old) < EGRESS_PLACES then
-    st.read_valid := true;
-    st.read_slot := st.next_read;
-    undefine st.next_read;
-    link_busy := true;
-    park_busy := true;
+  st.replay_read_q := rp_read;
+  undefine st.tail_read_q;
+  undefine st.read_address_q;
+  if rp_read then
+    st.tail_read_q := list_address = old.replay_tail;
+    st.read_address_q := list_address;
+  elsif prefetch_read then
+    st.read_address_q := old.free_head;
   endif;
 
-  -- write buffer drain in a free port cycle
-  if !link_busy & !park_busy & old.wb_count > 0 then
-    if isundefined(st.wb[0].payload.key) then
-      undefine st.park[st.wb[0].slot];
-    else
-      st.park[st.wb[0].slot] := st.wb[0].payload;
+  -- write buffer: supersede, splice cancel, drain, insert
+  if old.wb_fresh then
+    fresh := old.wb_count - 1;
+    for i: 0..WB_PLACES-1 do
+      if i < fresh then
+        if st.wb[i].slot = old.wb[fresh].slot & st.wb[i].park_valid then
+          st.wb[i].park_valid := false;
+        endif;
+        if old.wb[fresh].link_valid & st.wb[i].link_valid then
+          if st.wb[i].link_address = old.wb[fresh].link_address then
+            st.wb[i].link_valid := false;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endif;
+  if splice_write then
+    for i: 0..WB_PLACES-1 do
+      if i < old.wb_count then
+        if st.wb[i].link_valid & st.wb[i].link_address = old.free_tail then
+          st.wb[i].link_valid := false;
+        endif;
+      endif;
+    endfor;
+  endif;
+  if wb_drain then
+    if head_park then
+      if isundefined(old.wb[0].payload.key) then
+        undefine st.park[old.wb[0].slot];
+      else
+        st.park[old.wb[0].slot] := old.wb[0].payload;
+      endif;
     endif;
-    if st.wb[0].has_link then
-      st.link[st.wb[0].link_from].valid := true;
-      st.link[st.wb[0].link_from].slot := st.wb[0].slot;
+    if head_link then
+      st.link[old.wb[0].link_address] := old.wb[0].slot;
     endif;
     for i: 0..WB_PLACES-1 do
-      if i + 1 < st.wb_count then st.wb[i] := st.wb[i + 1]; endif;
+      if i + 1 < old.wb_count then st.wb[i] := st.wb[i + 1]; endif;
     endfor;
     st.wb_count := st.wb_count - 1;
     undefine st.wb[st.wb_count];
-    link_busy := true;
-    park_busy := true;
   endif;
-
-  -- free list prefetch, a plain link read
-  if !link_busy & old.free_head.valid & st.free_head.valid & st.prefetch_count < PREFETCH then
-    slot := st.free_head.slot;
-    assert !isundefined(st.link[slot].valid) "free list link read before it was written";
-    st.prefetched[st.prefetch_count] := slot;
-    st.prefetch_count := st.prefetch_count + 1;
-    st.free_head := st.link[slot];
-    undefine st.link[slot];
+  if insert then
+    assert old.prefetch_count > 0 "no prefetched park slot at S3";
+    assert st.wb_count < WB_PLACES "write buffer overflow";
+    undefine st.wb[st.wb_count];
+    st.wb[st.wb_count].slot := old.prefetched[0];
+    st.wb[st.wb_count].payload := o.send;
+    st.wb[st.wb_count].park_valid := true;
+    st.wb[st.wb_count].link_valid := join;
+    if join then st.wb[st.wb_count].link_address := old.entry[match_entry].tail; endif;
+    st.wb_count := st.wb_count + 1;
   endif;
+  st.wb_fresh := insert;
 
-  -- miss requests to the host
-  if miss_ready & old.request_count > 0 then
-    e := st.request_queue[0];
-    assert !st.host_request[e].pending "host received a second miss request for an outstanding fill ID";
-    st.host_request[e].pending := true;
-    st.host_request[e].key := st.entry[e].key;
-    st.entry[e].queued := false;
-    for i: 0..ENTRIES-1 do
-      if i + 1 < st.request_count then st.request_queue[i] := st.request_queue[i + 1]; endif;
+  -- prefetch registers and free list
+  if insert then
+    for i: 0..PREFETCH-1 do
+      if i + 1 < old.prefetch_count then st.prefetched[i] := old.prefetched[i + 1]; endif;
     endfor;
-    st.request_count := st.request_count - 1;
-    undefine st.request_queue[st.request_count];
+    st.prefetch_count := old.prefetch_count - 1;
+    undefine st.prefetched[st.prefetch_count];
   endif;
-
-  -- ingress: acceptance at this edge
-  clear_op(new_s1);
-  accepted_lookup := false;
-  if old.lookup_ready & lookup then
-    new_s1.kind := LOOKUP;
-    new_s1.send.key := key;
-    new_s1.send.watched := watch;
-    accepted_lookup := true;
-  elsif old.host_ready then
-    if st.inval_count > 0 then
-      new_s1.kind := INVAL;
-      new_s1.key := st.inval_fifo[0];
-      for i: 0..INVAL_PLACES-1 do
-        if i + 1 < st.inval_count then st.inval_fifo[i] := st.inval_fifo[i + 1]; endif;
-      endfor;
-      st.inval_count := st.inval_count - 1;
-      undefine st.inval_fifo[st.inval_count];
-    else
-      assert st.fill_count > 0 "host ready raised with no host op";
-      new_s1.kind := FILL;
-      new_s1.fill := st.fill_fifo[0];
-      for i: 0..FILL_PLACES-1 do
-        if i + 1 < st.fill_count then st.fill_fifo[i] := st.fill_fifo[i + 1]; endif;
-      endfor;
-      st.fill_count := st.fill_count - 1;
-      undefine st.fill_fifo[st.fill_count];
+  if prefetch_take then
+    st.prefetched[st.prefetch_count] := old.free_head;
+    st.prefetch_count := st.prefetch_count + 1;
+    if free_last then
+      st.free_empty := true;
+      undefine st.free_head;
+      undefine st.free_tail;
     endif;
-    st.bubbles := 2;
-  elsif old.ingress = FLUSH_START | old.ingress = SWEEPING then
-    new_s1.kind := SWEEP;
-    new_s1.first := old.ingress = FLUSH_START;
-    if new_s1.first then
-      st.sweeps_left := SWEEPS - 1;
+  endif;
+  if old.prefetch_read_q then
+    slot := old.read_address_q;
+    assert buffered_links(old, slot) <= 1 "link read matches two buffered writes";
+    cover "prefetch read takes a buffered link" buffered_links(old, slot) = 1;
+    link_next := forwarded_link(old, slot);
+    assert link_next.valid "free list link read before it was written";
+    assert !(old.splice_pending & old.free_empty) "splice into an empty free list with a prefetch read in flight";
+    st.free_head := link_next.slot;
+  endif;
+  st.prefetch_read_q := prefetch_read;
+
+  -- released list back at the tail of the free list, one edge after the free
+  if old.splice_pending then
+    if old.free_empty then
+      cover "released list becomes the whole free list" true;
+      st.free_head := old.replay_head;
+      st.free_empty := false;
     else
-      st.sweeps_left := st.sweeps_left - 1;
+      cover "released list of two slots joins the free list behind a free slot"
+        old.replay_head != old.replay_tail;
+      st.link[old.free_tail] := old.replay_head;
     endif;
-    if st.sweeps_left = 0 then st.bubbles := 2; endif;
+    st.free_tail := old.replay_tail;
+    if st.replay_state != RUN then
+      undefine st.replay_head;
+      undefine st.replay_tail;
+    endif;
   endif;
-  st.s1 := new_s1;
+  st.splice_pending := rp_free;
 
-  cover "invalidation accepted as a fill of its key writes the array"
-    new_s1.kind = INVAL & old.s3.kind = FILL & old.s3.fill.current
-    & old.s3.fill.key = new_s1.key;
-  cover "lookup right behind an invalidation of its key"
-    new_s1.kind = LOOKUP & old.s3.kind = INVAL & old.s3.key = key;
-  cover "invalidation one slot after a lookup of its key as its entry replays"
-    new_s1.kind = INVAL & old.s1.kind = LOOKUP & old.s1.send.key = new_s1.key
-    & head_replaying() & st.entry[st.replay_queue[0]].key = new_s1.key;
-  cover "fill accepted three slots after another fill"
-    new_s1.kind = FILL & old.s3.kind = FILL;
-
-  -- copies of the mapping are removed when the host op or flush is accepted
-  if new_s1.kind = INVAL then
-    visit_copies(new_s1.key, false, AGE);
-  elsif new_s1.kind = SWEEP & new_s1.first then
-    visit_copies(key, true, FLUSH);
+  -- checker: a watched invalidation or flush marks the copies it removes
+  if watch_done then clear_watch(); endif;
+  if mark then
+    assert !st.watching "copies marked while a lookup is watched";
+    if inval_accepted then
+      visit_copies(st.hop.key, false, MARK);
+    elsif flush_start then
+      visit_copies(key, true, MARK);
+    endif;
   endif;
-  if accepted_lookup then
+  if accepted then
     if watch then
       st.watching := true;
       st.watched_key := key;
       st.watched_rank := st.outstanding[key];
-      visit_copies(key, false, MARK);
     endif;
     assert st.outstanding[key] < OUT_MAX "too many lookups outstanding";
     st.outstanding[key] := st.outstanding[key] + 1;
   endif;
 
-  -- ingress: ready for the next edge (sample first for host ops)
-  st.host_ready := false;
-  st.lookup_ready := false;
-  if new_s1.kind = SWEEP then
-    if st.sweeps_left > 0 then
-      st.ingress := SWEEPING;
-    else
-      st.ingress := OPEN;
-    endif;
-  else
-    st.ingress := OPEN;
-  endif;
-  if st.ingress = OPEN then
-    if new_s1.kind = FILL | new_s1.kind = INVAL | new_s1.kind = SWEEP then
-      -- first bubble follows
-    elsif st.bubbles = 2 then
-      st.bubbles := 1;
-    else
-      st.bubbles := 0;
-      if flush then
-        st.ingress := FLUSH_START;
-      elsif st.inval_count > 0 | st.fill_count > 0 then
-        st.host_ready := true;
-      else
-        st.lookup_ready := credits_ok() & !(accepted_lookup & replay_waiting());
-      endif;
-    endif;
-  endif;
+  normalize();
 end;
 
 
-startstate "reset"
+-- Two modes keep the run short. Host ops: invalidations, repeated fills and
+-- flushes with few lookups outstanding. Streams: no invalidation or
+-- repeated fill, more lookups outstanding, and write buffer drains that can
+-- be held back.
+ruleset mode: Mode do
+  startstate "reset"
+  begin
+    undefine st;
+    st.mode := mode;
+    reset_block();
+    reset_host_side();
+    undefine st.inval_fifo;
+    st.inval_count := 0;
+  end;
+endruleset;
+
+
+-- Clock edges. An input is given a choice only where the block can see it:
+-- send_ready while send_valid is high, and lookup_valid with lookup_ready low
+-- only while a host grant could follow. The host takes miss requests between
+-- edges.
+-- The RTL takes fills and invalidations by turns when both wait. The model
+-- lets either go first, which keeps the turn out of the state.
+
+function lookups_outstanding(): 0..2*OUT_MAX;
+var n: 0..2*OUT_MAX;
 begin
-  undefine st;
-  reset_block();
-  reset_host_side();
-  undefine st.inval_fifo;
-  st.inval_count := 0;
+  n := 0;
+  for k: Key do n := n + st.outstanding[k]; endfor;
+  return n;
 end;
 
-
--- Clock edges
-
--- A flush write is only seen when ingress starts the flush, so the write is
--- modelled as an input at the edges where ingress can start it.
-function flush_can_start(): boolean;
+function both_seen(): boolean;
 begin
-  return st.ingress = OPEN & !st.host_ready & st.bubbles < 2;
+  return st.fill_seen & st.inval_seen;
 end;
 
-ruleset send_ready: boolean; miss_ready: boolean; flush: boolean do
+-- An invalidation or flush is watched by marking every copy that it removes
+-- when it is transferred or starts. Copies are only marked while no lookup
+-- is watched, so the next watched lookup was accepted after the marking.
+function can_mark(): boolean;
+begin
+  if st.watching then return false; endif;
+  if st.inval_ready & st.inval_count > 0 then return true; endif;
+  return st.flush_req & !st.sweep_active & !st.lookup_ready & st.port.kind = NONE
+    & st.host_wait = 0
+    & st.s2.kind != FILL & st.s2.kind != INVAL & st.s3.kind != FILL & st.s3.kind != INVAL;
+end;
+
+function lookup_limit(): 0..STREAM_LOOKUPS;
+begin
+  if st.mode = HOST_OPS then return HOST_OPS_LOOKUPS; endif;
+  return STREAM_LOOKUPS;
+end;
+
+-- In the stream mode the write buffer drain and the prefetch can be held
+-- back, as they are in a larger table while a long list is read or the
+-- prefetch registers are full. Reads then find their writes still buffered,
+-- and a released list finds free slots left in the SRAM. A hold is offered
+-- while a replay is queued or its list is on its way back, and while the
+-- buffer holds a write that is already dead.
+function can_hold(): boolean;
+begin
+  if st.mode != STREAMS then return false; endif;
+  if st.wb_count = 0 & (st.free_empty | st.prefetch_count = PREFETCH) then return false; endif;
+  if st.replay_count > 0 | st.splice_pending | st.prefetch_read_q then return true; endif;
+  for i: 0..WB_PLACES-1 do
+    if i < st.wb_count then
+      if st.wb[i].park_valid & isundefined(st.wb[i].payload.key) then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+ruleset send_ready: boolean; fill_first: boolean; mark: boolean; hold: boolean do
   rule "edge, no lookup"
-    (st.egress_count > 0 | !send_ready) & (st.request_count > 0 | !miss_ready)
-    & (flush_can_start() | !flush)
+    (!send_ready | st.send_valid)
+    & (fill_first | both_seen()) & (!mark | can_mark()) & (!hold | can_hold())
   ==>
   var any: Key;
   begin
-    clock(false, any, false, flush, send_ready, miss_ready);
+    clock(false, any, false, send_ready, fill_first, mark, hold);
   end;
 
+  rule "edge, lookup offered while lookup_ready is low"
+    !st.lookup_ready & (st.fill_seen | st.inval_seen) & st.host_wait = 0
+    & !st.sweep_active & !st.flush_req
+    & (!send_ready | st.send_valid)
+    & (fill_first | both_seen()) & (!mark | can_mark()) & (!hold | can_hold())
+  ==>
+  var any: Key;
+  begin
+    clock(true, any, false, send_ready, fill_first, mark, hold);
+  end;
+
+  -- A lookup is only worth watching with an older send of its key
+  -- outstanding or a marked copy of its key. A lookup that overtakes an older
+  -- one is caught by watching the younger.
   ruleset key: Key; watch: boolean do
     rule "edge with a lookup"
-      st.lookup_ready & (!watch | !st.watching)
-      & (st.egress_count > 0 | !send_ready) & (st.request_count > 0 | !miss_ready)
-      & (flush_can_start() | !flush)
+      st.lookup_ready
+      & (!watch | (!st.watching & (st.outstanding[key] > 0 | key_marked(key))))
+      & lookups_outstanding() < lookup_limit()
+      & (!send_ready | st.send_valid)
+      & (fill_first | both_seen()) & (!mark | can_mark()) & (!hold | can_hold())
     ==>
     begin
-      clock(true, key, watch, flush, send_ready, miss_ready);
+      clock(true, key, watch, send_ready, fill_first, mark, hold);
     end;
   endruleset;
 endruleset;
@@ -974,48 +1357,103 @@ endruleset;
 
 -- Host and software, between edges
 
-ruleset e: EntryId do
-  rule "host answers a miss request"
-    st.host_request[e].pending & st.fill_count < FILL_PLACES
-  ==>
-  begin
-    st.fill_fifo[st.fill_count].id := e;
-    st.fill_fifo[st.fill_count].current := true;
-    st.fill_fifo[st.fill_count].key := st.host_request[e].key;
-    st.fill_fifo[st.fill_count].mapping := fresh_copy(st.host_request[e].key);
-    st.fill_count := st.fill_count + 1;
-    st.host_request[e].pending := false;
-    undefine st.host_request[e].key;
-  end;
-endruleset;
+-- The host answers only into an empty fill port, because a second fill is
+-- not seen before the first is transferred. A repeated fill follows its
+-- first copy at once.
+procedure host_answers(e: EntryId; repeat: boolean);
+begin
+  st.fill_valid := true;
+  st.fill_data.id := e;
+  st.fill_data.current := true;
+  st.fill_data.key := st.host_request[e].key;
+  st.fill_data.mapping := fresh_copy();
+  st.fill_repeat := repeat;
+  st.host_request[e].pending := false;
+  undefine st.host_request[e].key;
+end;
 
-ruleset i: 0..FILL_PLACES-1 do
-  rule "host sends a fill again"
-    i < st.fill_count & st.fill_count < FILL_PLACES
+procedure host_takes_request();
+var e: EntryId;
+begin
+  e := st.request_queue[0];
+  assert !st.host_request[e].pending "host received a second miss request for an outstanding fill ID";
+  st.host_request[e].pending := true;
+  st.host_request[e].key := st.entry[e].key;
+  st.entry[e].queued := false;
+  for i: 0..ENTRIES-1 do
+    if i + 1 < st.request_count then st.request_queue[i] := st.request_queue[i + 1]; endif;
+  endfor;
+  st.request_count := st.request_count - 1;
+  undefine st.request_queue[st.request_count];
+end;
+
+-- The host and the register port act at most once between two edges.
+
+rule "host takes a miss request"
+  !st.host_acted & st.request_count > 0
+==>
+begin
+  host_takes_request();
+  st.host_acted := true;
+end;
+
+ruleset e: EntryId; repeat: boolean do
+  rule "host answers a miss request"
+    !st.host_acted & st.host_request[e].pending & !st.fill_valid
+    & (!repeat | st.mode = HOST_OPS & !st.watching)
   ==>
   begin
-    st.fill_fifo[st.fill_count] := st.fill_fifo[i];
-    st.fill_count := st.fill_count + 1;
+    host_answers(e, repeat);
+    st.host_acted := true;
   end;
 endruleset;
 
 -- The host changes its mapping first, so every copy made before this point
--- is superseded once the invalidation is accepted.
+-- is superseded once the invalidation is accepted. It only invalidates a
+-- key that the block holds in an entry or a line, since any other
+-- invalidation does no more than a dropped fill.
+function key_present(k: Key): boolean;
+begin
+  for e: EntryId do
+    if st.entry[e].state != FREE then
+      if st.entry[e].key = k then return true; endif;
+    endif;
+  endfor;
+  for s: SetId do
+    if st.line[s].valid then
+      if st.line[s].owner = k then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 ruleset k: Key do
   rule "host changes a mapping and invalidates it"
-    st.inval_count < INVAL_PLACES
+    !st.host_acted & st.inval_count < INVAL_PLACES & st.mode = HOST_OPS & key_present(k)
   ==>
   begin
     st.inval_fifo[st.inval_count] := k;
     st.inval_count := st.inval_count + 1;
+    st.host_acted := true;
   end;
 endruleset;
+
+-- Every flush is a seed write that moves each key to the other set. A line
+-- read under the wrong seed then hits for another key, which is caught on
+-- every lookup, watched or not.
+rule "flush written"
+  !st.host_acted & !st.flush_req & !st.watching
+==>
+begin
+  st.flush_req := true;
+  st.host_acted := true;
+end;
 
 rule "core reset"
   true
 ==>
 begin
-  cover "core reset with lookups in S1 to S3" lookups_in_flight() > 0;
+  cover "core reset with lookups in S1 to S3" lookups_in_flight(st) > 0;
   cover "core reset with a replay running" head_replaying();
   reset_block();
   reset_host_side();
@@ -1038,7 +1476,7 @@ begin
 end;
 
 rule "drain check"
-  !idle() & st.s1.kind = NONE & st.s2.kind = NONE & st.s3.kind = NONE
+  !idle() & st.port.kind = NONE & st.hop.kind = NONE & st.s2.kind = NONE & st.s3.kind = NONE
 ==>
 var saved: State; cycles: 0..DRAIN_CYCLES; any: Key;
 begin
@@ -1046,17 +1484,10 @@ begin
   cycles := 0;
   while !idle() & cycles < DRAIN_CYCLES do
     for e: EntryId do
-      if st.host_request[e].pending & st.fill_count < FILL_PLACES then
-        st.fill_fifo[st.fill_count].id := e;
-        st.fill_fifo[st.fill_count].current := true;
-        st.fill_fifo[st.fill_count].key := st.host_request[e].key;
-        st.fill_fifo[st.fill_count].mapping := fresh_copy(st.host_request[e].key);
-        st.fill_count := st.fill_count + 1;
-        st.host_request[e].pending := false;
-        undefine st.host_request[e].key;
-      endif;
+      if st.host_request[e].pending & !st.fill_valid then host_answers(e, false); endif;
     endfor;
-    clock(false, any, false, false, st.egress_count > 0, st.request_count > 0);
+    if st.request_count > 0 then host_takes_request(); endif;
+    clock(false, any, false, true, true, false, false);
     cycles := cycles + 1;
   end;
   assert idle() "accepted lookups not sent within the drain bound";
@@ -1065,7 +1496,7 @@ end;
 
 
 cover "full table and empty free list"
-  !st.free_head.valid & st.prefetch_count = 0
+  st.free_empty & st.prefetch_count = 0
   & forall e: EntryId do st.entry[e].state != FREE endforall;
 
 cover "two miss requests held back"
@@ -1078,59 +1509,62 @@ cover "filled entry waits behind a replaying entry"
 
 -- Ownership
 
--- Links are followed as the replay sees them, the write buffer ahead of the
--- link SRAM.
+-- Links are followed as a read sees them, the write buffer ahead of the
+-- link SRAM. The slot of a prefetch read in flight is already in the
+-- prefetch registers.
+procedure own_list(var owners: Owners; head: SlotId; tail: SlotId; var broken: boolean);
+var p: SlotPtr; steps: 0..SLOTS;
+begin
+  p.valid := true;
+  p.slot := head;
+  steps := 0;
+  while p.valid do
+    if owners[p.slot] < 3 then owners[p.slot] := owners[p.slot] + 1; endif;
+    if p.slot = tail then
+      p.valid := false;
+    elsif steps = SLOTS - 1 then
+      broken := true;
+      p.valid := false;
+    else
+      p := forwarded_link(st, p.slot);
+      if !p.valid then broken := true; endif;
+      steps := steps + 1;
+    endif;
+  end;
+end;
+
 function slots_owned_once(): boolean;
 var
-  owners: array [SlotId] of 0..3;
-  next: array [SlotId] of SlotPtr;
+  owners: Owners;
+  broken: boolean;
   p: SlotPtr;
-  steps: 0..SLOTS+1;
 begin
-  for s: SlotId do
-    owners[s] := 0;
-    if isundefined(st.link[s].valid) then
-      next[s].valid := false;
-    else
-      next[s] := st.link[s];
-    endif;
-  endfor;
-  for i: 0..WB_PLACES-1 do
-    if i < st.wb_count then
-      if st.wb[i].has_link then
-        next[st.wb[i].link_from].valid := true;
-        next[st.wb[i].link_from].slot := st.wb[i].slot;
-      endif;
-    endif;
-  endfor;
+  broken := false;
+  for s: SlotId do owners[s] := 0; endfor;
   for i: 0..PREFETCH-1 do
     if i < st.prefetch_count then
       owners[st.prefetched[i]] := owners[st.prefetched[i]] + 1;
     endif;
   endfor;
-  p := st.free_head;
-  steps := 0;
-  while p.valid & steps < SLOTS do
-    if owners[p.slot] < 3 then owners[p.slot] := owners[p.slot] + 1; endif;
-    p := next[p.slot];
-    steps := steps + 1;
-  end;
+  if !st.free_empty then
+    if st.prefetch_read_q then
+      if st.free_head = st.free_tail then return false; endif;
+      p := forwarded_link(st, st.free_head);
+      if !p.valid then return false; endif;
+      own_list(owners, p.slot, st.free_tail, broken);
+    else
+      own_list(owners, st.free_head, st.free_tail, broken);
+    endif;
+  endif;
+  if st.splice_pending then
+    own_list(owners, st.replay_head, st.replay_tail, broken);
+  endif;
   for e: EntryId do
     if st.entry[e].state != FREE then
-      p.valid := true;
-      p.slot := st.entry[e].head;
-      steps := 0;
-      while p.valid & steps < SLOTS do
-        if owners[p.slot] < 3 then owners[p.slot] := owners[p.slot] + 1; endif;
-        if p.slot = st.entry[e].tail then
-          p.valid := false;
-        else
-          p := next[p.slot];
-          steps := steps + 1;
-        endif;
-      end;
+      own_list(owners, st.entry[e].head, st.entry[e].tail, broken);
     endif;
   endfor;
+  if broken then return false; endif;
   for s: SlotId do
     if owners[s] != 1 then return false; endif;
   endfor;
@@ -1143,12 +1577,10 @@ invariant "every park slot is on exactly one list, the free list or a prefetch r
 function request_out(e: EntryId): boolean;
 begin
   if st.entry[e].queued | st.host_request[e].pending then return true; endif;
-  for i: 0..FILL_PLACES-1 do
-    if i < st.fill_count then
-      if st.fill_fifo[i].id = e & st.fill_fifo[i].current then return true; endif;
-    endif;
-  endfor;
-  return (st.s1.kind = FILL & st.s1.fill.id = e & st.s1.fill.current)
+  if st.fill_valid then
+    if st.fill_data.id = e & st.fill_data.current then return true; endif;
+  endif;
+  return (st.hop.kind = FILL & st.hop.fill.id = e & st.hop.fill.current)
     | (st.s2.kind = FILL & st.s2.fill.id = e & st.s2.fill.current)
     | (st.s3.kind = FILL & st.s3.fill.id = e & st.s3.fill.current);
 end;
@@ -1172,13 +1604,19 @@ begin
     if st.entry[e].closed & !holds_mapping(e) then return false; endif;
     if st.entry[e].queued & st.entry[e].state != WAITING then return false; endif;
     if st.entry[e].state = WAITING & !request_out(e) then return false; endif;
-    if st.entry[e].state = REPLAYING & st.replay_queue[0] != e then return false; endif;
-    if st.entry[e].state = REPLAYING & st.list_done & st.read_valid then return false; endif;
+    if st.entry[e].state = REPLAYING & (st.replay_queue[0] != e | st.replay_state = IDLE) then return false; endif;
     if st.entry[e].state != FREE & !st.entry[e].closed then
       if open_key[st.entry[e].key] then return false; endif;
       open_key[st.entry[e].key] := true;
     endif;
   endfor;
+  if st.replay_state != IDLE then
+    if st.entry[st.replay_queue[0]].state != REPLAYING then return false; endif;
+  endif;
+  if st.replay_state = RUN then
+    if st.replay_head != st.entry[st.replay_queue[0]].head
+       | st.replay_tail != st.entry[st.replay_queue[0]].tail then return false; endif;
+  endif;
   if st.tail_count > 0 & !head_replaying() then return false; endif;
   return true;
 end;
