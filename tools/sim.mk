@@ -1,6 +1,6 @@
 # Simulator command lines. The top Makefile includes this file and calls its test rule.
 
-SIM_OUT  ?= build/tb/sim
+SIM_OUT  ?= $(GRADE_BUILD)/tb/sim
 SIM_SEED ?= 1
 
 # One run of design.json's bench: the file list, top and plusargs come from tb/run_bench.py.

@@ -1,6 +1,6 @@
 # Synthesis of churn_eac at the slow corner, run from tools.mk
 
-set settings {out build/synth sdc constraints/func.sdc libs {} rtl {} lefs {} rc {} threads 4 parameter {} stages 1}
+set settings {out build/synth sdc constraints/func.sdc design design.json libs {} rtl {} lefs {} rc {} threads 4 parameter {} stages 1}
 foreach word $argv {
   set split [string first = $word]
   if {$split < 1} {
@@ -53,7 +53,10 @@ set_register_policy keep
 set_keep_registers
 
 # Constraints
-read_sdc -read_dir /opt/signoff $sdc
+# They source the sign-off helper and read the clock periods from the
+# grade's design description.
+set ::env(EAC_DESIGN) $design
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file normalize $design]] $sdc
 
 if {$stages} {
   synthesize -stages $out/stages

@@ -12,11 +12,11 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TH
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit
 
 TOP := churn_eac
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(GRADE_BUILD)/synth
 PLATFORM_DIR ?= $(or $(FLOW_PLATFORM),build/platform)
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EAC_DESIGN)"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/periods.tcl
 
 # Slow-corner Liberty
 # Macros come last, since the first library sets the units.
@@ -39,7 +39,7 @@ SYNTH_LEFS = $(PLATFORM_DIR)/asap7_tech_7lm.lef \
   $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
 
-synth_words = out=$(1) sdc=constraints/func.sdc threads=$(THREADS) \
+synth_words = out=$(1) sdc=constraints/func.sdc design=$(EAC_DESIGN) threads=$(THREADS) \
   "libs=$(strip $(SYNTH_LIBS))" "rtl=$(strip $(RTL_FILES))" "lefs=$(strip $(SYNTH_LEFS))" rc=$(SYNTH_RC)
 
 .PHONY: synth synth-count eq
@@ -47,16 +47,18 @@ synth_words = out=$(1) sdc=constraints/func.sdc threads=$(THREADS) \
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(PLATFORM_DIR)/platform.stamp
+$(SYNTH_DIR)/$(TOP).v: $(EAC_DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(PLATFORM_DIR)/platform.stamp
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	$(GATESYN) tools/synth.tcl $(call synth_words,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'SDC-002' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/reports/sdc_warnings.txt || true
+	@test ! -s $(SYNTH_DIR)/reports/sdc_warnings.txt \
+	  || { cat $(SYNTH_DIR)/reports/sdc_warnings.txt; rm -f $@; echo "synthesis: a constraint was not applied"; exit 1; }
 	cat $(SYNTH_DIR)/reports/summary.txt
 
 # Cell count at another pending-fill table size, in a folder of its own
-synth-count: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(PLATFORM_DIR)/platform.stamp
+synth-count: $(EAC_DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(PLATFORM_DIR)/platform.stamp
 	$(if $(PENDING_ENTRIES),,$(error synth-count needs PENDING_ENTRIES=N))
 	rm -rf $(SYNTH_DIR)/pending_$(PENDING_ENTRIES)
 	mkdir -p $(SYNTH_DIR)/pending_$(PENDING_ENTRIES)
@@ -71,9 +73,9 @@ synth-count: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(PLATFORM_
 # its own folder, so it runs in the real folder with its inputs one level down.
 # The last of the layout's netlists after scan stitching that exists is
 # proved, or the synthesized one before the layout has any.
-FLOW_NETLISTS ?= build/flow/scan_stitch.v build/flow/detail_place.v
+FLOW_NETLISTS ?= $(FLOW_DIR)/scan_stitch.v $(FLOW_DIR)/detail_place.v
 EQ_NETLIST ?= $(lastword $(SYNTH_DIR)/$(TOP).v $(wildcard $(FLOW_NETLISTS)))
-EQ_WORK = $(or $(realpath build),$(error build is missing))/eq
+EQ_WORK = $(or $(realpath $(GRADE_BUILD)),$(error $(GRADE_BUILD) is missing))/eq
 EQ_LIBS := $(call vt_libs,RVT LVT SLVT,SS) $(SRAM_LIBS)
 
 eq: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
