@@ -7,6 +7,21 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
+# Speed grade: churn_eac closes core_clk at 850 MHz, churn_eac_1ghz at
+# 1.0 GHz. Each grade has its own design description, which gives the
+# clock periods to every constraint, its own build folder and its own
+# sign-off configuration. make GRADE=churn_eac_1ghz builds the faster one.
+GRADES := churn_eac churn_eac_1ghz
+GRADE ?= churn_eac
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+DESIGN_churn_eac      := design.json
+DESIGN_churn_eac_1ghz := designs/churn_eac_1ghz.json
+export EAC_DESIGN := $(DESIGN_$(GRADE))
+export FLOW_GRADE := $(GRADE)
+GRADE_BUILD := build/$(GRADE)
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
@@ -14,7 +29,7 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
 
-SIGNOFF_CONFIG := signoff/churn_eac.toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_OUT    := build/signoff
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
@@ -24,11 +39,14 @@ all: synth flow
 
 # Continuous integration: bench and lock by sign-off, the flow through
 # scan stitching with its own checks, equivalence of that netlist, the
-# early sign-off run on the placed design, and the floorplan check on bad inputs
+# early sign-off run on the placed design, and the floorplan check on bad
+# inputs. The 1.0 GHz grade then gets its lock, bench, flow through scan
+# stitching, equivalence and early sign-off.
 ci: ci-signoff ci-flow ci-eq ci-early check-floorplan-fails
+	$(MAKE) --no-print-directory GRADE=churn_eac_1ghz CI_CHECKS=lock,design,bench ci-signoff ci-flow ci-eq ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_$(GRADE)
 
 ci-eq: ci-flow
 	$(MAKE) eq EQ_NETLIST=$(FLOW_CI_DIR)/scan_stitch.v
@@ -49,4 +67,4 @@ signoff: synth route eco handoff
 	exit $$status
 
 clean:
-	rm -rf build/*
+	rm -rf $(GRADE_BUILD)

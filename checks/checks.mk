@@ -6,14 +6,14 @@ include tools/checks.mk
 
 # Inputs, from the final layout unless CHECK_STAGE names another stage
 CHECK_STAGE     ?= final
-CHECK_DEF       ?= build/flow/$(CHECK_STAGE).def
-CHECK_GDS       ?= build/flow/$(CHECK_STAGE).gds
-CHECK_NETLIST   ?= build/flow/$(CHECK_STAGE).v
-CHECK_CHAINS    ?= build/flow/reports/scan_stitch.chains
+CHECK_DEF       ?= $(FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_GDS       ?= $(FLOW_DIR)/$(CHECK_STAGE).gds
+CHECK_NETLIST   ?= $(FLOW_DIR)/$(CHECK_STAGE).v
+CHECK_CHAINS    ?= $(FLOW_DIR)/reports/scan_stitch.chains
 CHECK_SPEF      ?=
 CHECK_SDCS      ?= constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 CHECK_PLATFORM  ?= build/platform
-CHECK_DIR       ?= build/checks
+CHECK_DIR       ?= $(GRADE_BUILD)/checks
 CHECK_SEED      ?= 1
 CHECK_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 KIT_LAYER_MAP   := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -1,8 +1,10 @@
 # churn_eac functional mode, in ps and fF
 
 # Clocks
-create_clock -name core_clk -period 1176 [get_ports core_clk]
-create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+# The periods are the grade's, from its design description.
+source [file join [file dirname [info script]] periods.tcl]
+create_clock -name core_clk -period [design_period_ps core_clk] [get_ports core_clk]
+create_clock -name reg_clk -period [design_period_ps reg_clk] [get_ports reg_clk]
 
 # Test controls
 # scan_en is low in functional mode, so every flop takes its functional data

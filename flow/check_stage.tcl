@@ -1,4 +1,4 @@
-# Port buffers, SLVT share and router report of a saved stage
+# Unconstrained endpoints, port buffers, SLVT share and router report of a saved stage
 source [file join [file dirname [info script]] common.tcl]
 set check_stage [setting_from_env FLOW_CHECK_STAGE final]
 set slvt_share_max [setting_from_env FLOW_SLVT_SHARE_MAX $slvt_share_max]
@@ -7,6 +7,7 @@ set stage check_$check_stage
 file delete -force $report_dir/$stage.checks
 
 load_stage $check_stage
+report_stage $stage
 check_port_buffers $stage
 check_slvt_share $stage
 router_violations $stage $drc_file

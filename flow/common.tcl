@@ -183,6 +183,32 @@ proc check_macros {stage} {
   }
 }
 
+# Reserved inputs that the design leaves unread, by name, from the
+# allowance of the sign-off configuration, so that the flow and sign-off
+# excuse the same bits and no others
+proc reserved_inputs {} {
+  global unread_inputs_config
+  set handle [open $unread_inputs_config r]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach table [lrange [split [string map {"\[\[" \x01} $text] \x01] 1 end] {
+    if {![regexp {^allow\]\]} $table] || ![regexp {\nwhat = "unread_input"} $table]} {
+      continue
+    }
+    if {![regexp {\nnames = \[(.*?)\]\s*\n} $table -> list]} {
+      error "no names in an unread_input allowance of $unread_inputs_config"
+    }
+    foreach {whole name} [regexp -all -inline {"([^"]+)"} $list] {
+      lappend names $name
+    }
+  }
+  if {$names eq {}} {
+    error "no unread_input allowance in $unread_inputs_config"
+  }
+  return $names
+}
+
 # Timing and size figures of a stage, and the checks that strict mode enforces
 proc report_stage {stage} {
   global report_dir
@@ -211,7 +237,13 @@ proc report_stage {stage} {
   set endpoints {}
   set bound_only 0
   set open_scan_inputs 0
+  set reserved [reserved_inputs]
+  set reserved_unread 0
   foreach name [unconstrained_endpoints $stage] {
+    if {$name in $reserved} {
+      incr reserved_unread
+      continue
+    }
     set pins [get_pins -quiet $name]
     if {[llength $pins] == 1 && [get_property $pins slack_max] ne "INF"} {
       incr bound_only
@@ -246,6 +278,7 @@ proc report_stage {stage} {
   puts $handle "unconstrained_endpoints [llength $endpoints]"
   puts $handle "bound_only_endpoints $bound_only"
   puts $handle "open_scan_inputs $open_scan_inputs"
+  puts $handle "reserved_unread_inputs $reserved_unread"
   close $handle
 
   report_design_area >> $path
@@ -608,6 +641,19 @@ proc buffer_all_ports {} {
     }
     set bterm [$block findBTerm $name]
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer
+  }
+
+  # Timing repair may remove a port buffer or turn it into an inverter pair,
+  # so the nets between the ports and their buffers are held as they are. The
+  # buffers themselves can still be resized.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 0} {
+      set_dont_touch [get_nets [$net getName]]
+    }
   }
 }
 

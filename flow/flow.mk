@@ -2,11 +2,14 @@
 # The place-and-route commands (PNR, and OPENROAD for pictures) come from tools/tools.mk.
 
 FLOW_PLATFORM ?= build/platform
-FLOW_DIR      ?= build/flow
-FLOW_NETLIST  ?= build/synth/churn_eac.v
+FLOW_DIR      ?= $(GRADE_BUILD)/flow
+FLOW_NETLIST  ?= $(GRADE_BUILD)/synth/churn_eac.v
 FLOW_SDC      ?= constraints/func.sdc
 FLOW_THREADS  ?= 4
-export FLOW_PLATFORM FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_THREADS
+# A stage that fails one of its own checks stops the flow. FLOW_STRICT=0
+# only lists the failures, for exploration.
+FLOW_STRICT   ?= 1
+export FLOW_PLATFORM FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_STRICT
 
 FLOW_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/plan.tcl flow/scan.tcl
@@ -43,7 +46,7 @@ $(1)/$(2).odb: flow/$(2).tcl $(FLOW_COMMON) $(3) | flow-tools
 	@grep -h '^FLOW-CHECK' $(1)/logs/$(2).log || true
 endef
 
-FLOW_INPUTS := $(FLOW_PLATFORM)/platform.stamp $(FLOW_NETLIST) $(FLOW_SDC)
+FLOW_INPUTS := $(FLOW_PLATFORM)/platform.stamp $(FLOW_NETLIST) $(FLOW_SDC) constraints/periods.tcl $(EAC_DESIGN)
 
 $(eval $(call flow_stage,$(FLOW_DIR),floorplan,$(FLOW_INPUTS),))
 $(eval $(call flow_stage,$(FLOW_DIR),scan_swap,$(FLOW_DIR)/floorplan.odb,))
@@ -99,7 +102,8 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds_merge.py
 
 # The back end's own checks, each on an input that must fail it: the placed
 # design, which has no tree and no port buffers, the final layout against an
-# SLVT limit it cannot meet, and a router report with one violation
+# SLVT limit it cannot meet, a router report with one violation, and an
+# allowance of reserved inputs that leaves one bit out
 BACKEND_CASES := $(FLOW_DIR)/cases/backend
 COMMA := ,
 
@@ -117,7 +121,8 @@ check-backend-fails: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/final.odb | flow-t
 	$(call expect_backend_fail,ports,ports without a buffer,FLOW_CHECK_STAGE=detail_place,check_stage.tcl)
 	$(call expect_backend_fail,slvt,of the cells$(COMMA) over 0.01%,FLOW_CHECK_STAGE=final FLOW_SLVT_SHARE_MAX=0.0001,check_stage.tcl)
 	$(call expect_backend_fail,router,1 router violations,FLOW_CHECK_STAGE=final FLOW_CHECK_DRC=$(BACKEND_CASES)/one_violation.drc,check_stage.tcl)
-	@echo "check-backend-fails: 4 bad inputs rejected"
+	$(call expect_backend_fail,reserved,1 unconstrained timing endpoints$(COMMA) first: {inval_data[47]},FLOW_CHECK_STAGE=final FLOW_UNREAD_INPUTS_CONFIG=tests/cases/unread_inputs_short.toml,check_stage.tcl)
+	@echo "check-backend-fails: 5 bad inputs rejected"
 
 # CI: the same stages through stitching, in a folder of their own, where
 # any check failure stops the run

@@ -1,6 +1,6 @@
 # Hand-off views of the post-ECO layout and their read-back, with the commands of tools/tools.mk
 
-HANDOFF_DIR     ?= build/handoff
+HANDOFF_DIR     ?= $(GRADE_BUILD)/handoff
 HANDOFF_STAGE   := eco
 HANDOFF_DB      := $(FLOW_DIR)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS := ss tt ff
@@ -99,7 +99,7 @@ $(HANDOFF_DIR)/platform/%.tcl: flow/%.tcl
 # one-instance top against the flat netlist with its SPEF, the LVS netlist
 # links against the kit's LEFs, and the GDS opens in the layout viewer. The
 # folder is read as it stands, so nothing here remakes a view.
-READBACK_DIR      ?= build/handoff_readback
+READBACK_DIR      ?= $(GRADE_BUILD)/handoff_readback
 READBACK_PLATFORM  = $(READBACK_DIR)/platform
 READBACK_TIMING    = $(READBACK_DIR)/timing
 READBACK_CASES     = $(READBACK_DIR)/cases
@@ -114,8 +114,9 @@ readback_compare = python3 scripts/handoff_compare.py --model $(1) --flat $(2) -
   --optimistic-ps $(READBACK_OPTIMISTIC_PS) --pessimistic-ps $(READBACK_PESSIMISTIC_PS)
 
 READBACK_RESULTS := $(READBACK_DIR)/platform.txt $(READBACK_DIR)/gds.txt $(READBACK_DIR)/lvs_netlist.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/compare_$(corner).txt $(READBACK_TIMING)/flat_shift_$(corner).txt) \
-  $(READBACK_DIR)/constraints_ss.txt $(READBACK_DIR)/model_derates_ss.txt
+  $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/compare_$(corner).txt $(READBACK_DIR)/port_slack_$(corner).txt \
+    $(READBACK_TIMING)/flat_shift_$(corner).txt) \
+  $(READBACK_DIR)/constraints_ss.txt $(READBACK_DIR)/model_derates_ss.txt $(READBACK_DIR)/min_period.txt
 READBACK_PORT_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_TIMING)/model_$(corner).csv $(READBACK_TIMING)/flat_func_$(corner).csv)
 
 .PHONY: handoff-readback handoff-readback-views handoff-readback-fails
@@ -126,7 +127,8 @@ handoff-readback:
 	rm -rf $(READBACK_DIR)
 	@mkdir -p $(READBACK_TIMING)
 	@status=0; $(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) handoff-readback-views || status=1; \
-	  grep -H 'verdict\|worst_\|sram_pins' $(READBACK_RESULTS) $(READBACK_TIMING)/*.txt 2>/dev/null; exit $$status
+	  grep -H 'verdict\|worst_\|sram_pins\|^port_slack\|^min_period\|^FAIL' $(READBACK_RESULTS) $(READBACK_TIMING)/*.txt 2>/dev/null; \
+	  exit $$status
 
 # The port timing is kept for the bad-input case
 handoff-readback-views: $(READBACK_RESULTS) $(READBACK_PORT_TIMING)
@@ -201,10 +203,26 @@ $(READBACK_DIR)/compare_%.txt: $(READBACK_TIMING)/model_%.csv $(READBACK_TIMING)
 	$(call readback_compare,$<,$(READBACK_TIMING)/flat_func_$*.csv,$(HANDOFF_DIR)/$(FLOW_TOP)_func_$*.sdc) > $@.part; \
 	  status=$$?; tail -n 3 $@.part; mv $@.part $@; exit $$status
 
+# Every port path must meet setup and hold in both readings, whatever the
+# comparison of the two allows
+$(READBACK_DIR)/port_slack_%.txt: $(READBACK_TIMING)/flat_func_%.csv $(READBACK_TIMING)/model_%.csv scripts/handoff_port_slack.py
+	python3 scripts/handoff_port_slack.py --corner $* --reading "hand-off files" $< \
+	  --reading model $(READBACK_TIMING)/model_$*.csv > $@.part; status=$$?; cat $@.part; mv $@.part $@; exit $$status
+
+# The chip checks core_clk against the minimum period of the model, so no
+# corner's model may ask for more than the grade's period
+$(READBACK_DIR)/min_period.txt: $(EAC_DESIGN) scripts/handoff_min_period.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_min_period.py --design $(EAC_DESIGN) $(HANDOFF_LIBS) > $@.part; \
+	  status=$$?; cat $@.part; mv $@.part $@; exit $$status
+
 # The comparison must fail on a model whose late clock-to-output arc of
-# send_valid reads 20 ps fast
+# send_valid reads 20 ps fast, the period check on an SS model whose core_clk
+# minimum period is raised by a whole period, and the port check on an SS
+# SDC whose lookup_ready output delay leaves -10 ps of setup slack
 handoff-readback-fails:
-	@test -s $(READBACK_TIMING)/flat_func_ss.csv || { echo "handoff-readback-fails: run make handoff-readback first"; exit 1; }
+	@test -s $(READBACK_TIMING)/flat_func_ss.csv && test -s $(READBACK_TIMING)/model_ss.csv \
+	  || { echo "handoff-readback-fails: run make handoff-readback first"; exit 1; }
 	@rm -rf $(READBACK_CASES)
 	@mkdir -p $(READBACK_CASES)
 	python3 scripts/handoff_bad_liberty.py --liberty $(HANDOFF_DIR)/$(FLOW_TOP)_ss.lib --pin send_valid \
@@ -218,4 +236,26 @@ handoff-readback-fails:
 	  if [ $$status -ne 1 ]; then echo "case send_valid_fast: exit $$status, expected 1"; exit 1; fi; \
 	  grep -E '^FAIL send_valid setup: model \+[0-9.]+ ps optimistic' $(READBACK_CASES)/compare_ss.txt \
 	    || { echo "case send_valid_fast: fault not reported"; tail -n 5 $(READBACK_CASES)/compare_ss.txt; exit 1; }
-	@echo "handoff-readback-fails: the altered model was rejected"
+
+	period=$$(python3 scripts/handoff_min_period.py --design $(EAC_DESIGN) --print-period core_clk) || { echo "$$period"; exit 1; }; \
+	  python3 scripts/handoff_bad_liberty.py --liberty $(HANDOFF_DIR)/$(FLOW_TOP)_ss.lib --pin core_clk \
+	    --timing-type minimum_period --arc late --shift-ps $$period --out $(READBACK_CASES)/core_clk_slow_ss.lib
+	@python3 scripts/handoff_min_period.py --design $(EAC_DESIGN) $(READBACK_CASES)/core_clk_slow_ss.lib \
+	  > $(READBACK_CASES)/min_period.txt; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "case core_clk_slow: exit $$status, expected 1"; exit 1; fi; \
+	  grep -E '^FAIL core_clk_slow_ss core_clk: minimum period [0-9.]+ ps is above the period' $(READBACK_CASES)/min_period.txt \
+	    || { echo "case core_clk_slow: fault not reported"; cat $(READBACK_CASES)/min_period.txt; exit 1; }
+
+	@mkdir -p $(READBACK_CASES)/lookup_ready
+	python3 scripts/handoff_bad_sdc.py --sdc $(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.sdc --ports $(READBACK_TIMING)/model_ss.csv \
+	  --port lookup_ready --slack-ps -10 --out $(READBACK_CASES)/lookup_ready/$(FLOW_TOP)_func_ss.sdc
+	$(READBACK_ENV) READBACK_SIDE=model READBACK_CORNER=ss READBACK_SDC=$(READBACK_CASES)/lookup_ready/$(FLOW_TOP)_func_ss.sdc \
+	  READBACK_SUMMARY=$(READBACK_CASES)/lookup_ready/model_ss.txt READBACK_PORTS_CSV=$(READBACK_CASES)/lookup_ready/model_ss.csv \
+	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_CASES)/lookup_ready/model_ss.log 2>&1 \
+	  || { tail -n 5 $(READBACK_CASES)/lookup_ready/model_ss.log; exit 1; }
+	@python3 scripts/handoff_port_slack.py --corner ss --reading model $(READBACK_CASES)/lookup_ready/model_ss.csv \
+	  > $(READBACK_CASES)/lookup_ready/port_slack_ss.txt; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "case lookup_ready_late: exit $$status, expected 1"; exit 1; fi; \
+	  grep -E '^FAIL SS model lookup_ready setup slack -[0-9.]+ ps' $(READBACK_CASES)/lookup_ready/port_slack_ss.txt \
+	    || { echo "case lookup_ready_late: fault not reported"; cat $(READBACK_CASES)/lookup_ready/port_slack_ss.txt; exit 1; }
+	@echo "handoff-readback-fails: the altered model, the slow model and the late SDC were rejected"

@@ -9,11 +9,16 @@ proc setting_from_env {name default} {
 
 # Files
 set design_top churn_eac
+set grade [setting_from_env FLOW_GRADE churn_eac]
 set platform_dir [setting_from_env FLOW_PLATFORM build/platform]
-set flow_dir [setting_from_env FLOW_DIR build/flow]
-set netlist [setting_from_env FLOW_NETLIST build/synth/churn_eac.v]
+set flow_dir [setting_from_env FLOW_DIR build/$grade/flow]
+set netlist [setting_from_env FLOW_NETLIST build/$grade/synth/churn_eac.v]
 set sdc_file [setting_from_env FLOW_SDC constraints/func.sdc]
 set thread_count [setting_from_env FLOW_THREADS 4]
+
+# Inputs that the design reserves and leaves unread are named once, in the
+# sign-off configuration's allowance
+set unread_inputs_config [setting_from_env FLOW_UNREAD_INPUTS_CONFIG signoff/churn_eac_common.toml]
 
 # Platform
 set kit_tech_lef_name asap7_tech_1x_201209.lef

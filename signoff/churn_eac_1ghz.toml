@@ -1,0 +1,18 @@
+include = ["signoff/churn_eac_1ghz.limits.toml", "signoff/churn_eac_common.toml"]
+design = "designs/churn_eac_1ghz.json"
+
+[files]
+synth = "build/churn_eac_1ghz/synth/churn_eac.v"
+def = "build/churn_eac_1ghz/flow/eco.def"
+gds = "build/churn_eac_1ghz/flow/eco.gds"
+
+# The constraints read the clock periods from the grade's design description
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { EAC_DESIGN = "designs/churn_eac_1ghz.json" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { EAC_DESIGN = "designs/churn_eac_1ghz.json" }
