@@ -6,7 +6,13 @@ set drc_file [setting_from_env FLOW_CHECK_DRC $report_dir/$check_stage.drc]
 set stage check_$check_stage
 file delete -force $report_dir/$stage.checks
 
-load_stage $check_stage
+# Stages from the tree on are read as they were checked, with the port
+# budgets counted from the tree's mean arrival
+if {$check_stage in {cts global_route detail_route final eco}} {
+  load_stage_corners $check_stage
+} else {
+  load_stage $check_stage
+}
 report_stage $stage
 check_port_buffers $stage
 check_slvt_share $stage
