@@ -94,7 +94,8 @@ Handshake rules:
   valid high, because the block first reserves a pipeline slot for the
   operation. The host must keep fill_valid or inval_valid high, with the data
   unchanged, until the transfer. If the host drops valid early, nothing is
-  transferred and the slot is lost.
+  transferred and the slot is lost. How long the block takes to raise ready
+  is given in section "Timing at the ports".
 - lookup_ready can fall for internal reasons at any time. lookup_valid may be
   driven freely, since only transfers count.
 
@@ -231,6 +232,20 @@ Timing at the ports
 - When a released list is followed by lookups of its own key, lookup_ready
   is low for up to twelve cycles while those lookups leave, with send_ready
   high.
+- A lookup that is offered while lookup_ready is low, and kept offered, is
+  accepted no later than the edge at which fill_ready or inval_ready next
+  rises, unless the block runs out of room for the lookup first.
+- fill_ready and inval_ready rise at the earliest one edge after the first
+  edge at which the block samples the matching valid high, and at the latest
+  6 edges after it, since a waiting lookup and the other host port can go
+  first. While a released list is followed by lookups of its own key, the
+  latest is 15 edges. These bounds hold whatever send_ready does, outside
+  flushes and the clearing after a core reset.
+- A flush holds both host ports from the time the block takes the register
+  write until its sweep of the 256 sets has ended, and the clearing of the
+  cache after a core reset holds them in the same way. A flush written while
+  another one sweeps starts right after it, so flushes written back to back
+  hold the host ports for as long as they go on.
 - A miss request is offered within 8 cycles after the missing lookup was
   accepted, when no earlier request is queued.
 

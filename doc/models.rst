@@ -1,5 +1,5 @@
 Miss tracker models
-==================
+===================
 
 We check the miss tracker's protocol with two Murphi models and the rumur
 model checker. The message model holds the pending-fill table, the park
@@ -440,40 +440,44 @@ The models as they stand find no counterexample against the RTL as built.
    each time lookup_ready rises during the replay. No send may be lost or
    refused.
 
-Where the RTL and the specification differ
-------------------------------------------
+The specification and the RTL
+-----------------------------
 
-The model follows the RTL in each case below. None of them breaks a check.
+The models follow the RTL. The design specification used to differ from it
+in three places, none of which breaks a check, and now describes the RTL as
+built: a flush can start with lookups still at S2 and S3 (section "Miss
+tracker"), a list read counts an egress place for a tail FIFO send whether
+or not one can leave (section "Egress"), and host grants wait for an owed
+lookup and for the tail FIFO drain (section "Host operations"). The
+pipeline model reaches the first (cover "flush starts with a lookup at S2 or
+S3"), and the second is why it needs three egress places.
 
-* The specification starts a flush only when no lookup is in the port
-  register or at S2 and S3. ``eac_ingress`` checks lookup_ready and the
-  port register, but only fills and invalidations at S2 and S3
-  (``write_ahead``), so a flush starts with lookups still in S2 and S3.
-  Those lookups hashed and read the array before the seed changes, and
-  they resolve ahead of the first sweep op. The model reaches this case
-  (cover "flush starts with a lookup at S2 or S3") and finds no error.
-* The specification issues a list read when the free egress places exceed
-  the lookups in flight and the reads in flight. ``eac_egress`` also counts
-  ``rp_slot_now``, a tail FIFO send that may be released in the same cycle,
-  whether or not the FIFO holds a send. The list read therefore waits for
-  one more free place than the specification asks, which is why the model
-  needs three egress places.
-* The specification grants a seen fill or invalidation at the next edge.
-  ``eac_ingress`` first gives a lookup that found lookup_ready low (with
-  credits available) one slot (``lookup_owed``), so a grant can come later,
-  and while the tail FIFO drains it waits until the drain ends.
-
-Open question
--------------
+Starvation of a waiting fill
+----------------------------
 
 A stream of lookups of the replaying entry's key could keep that entry from
 being freed, with the filled entries behind it waiting as long as the
 stream lasts. The RTL closes lookup_ready while the tail FIFO drains after
 the list (``rp_drain``), and both models have that rule. They cannot show
 the starvation without it, since the drain check offers no new lookups and
-the small table lets only one lookup be in flight next to a replay. A bench
-case should stream one key through a fill and its replay with a second
-key's fill waiting, and require the second key's sends to leave.
+the small table lets only one lookup be in flight next to a replay.
+
+The testbench has the case in ``test=races`` ("one key streaming through its
+own release while a second used fill waits behind it"). It runs two rounds.
+With the host holding its fills, 20 lookups of a key A and then 3 of a key B
+are accepted, so A and B each have a waiting entry with a list. Lookups of A
+are then offered in every cycle, and the host returns A's fill and then
+B's. This is meant to leave B's filled entry in the replay queue behind A's
+while A's lookups go on joining A's list and then its tail FIFO. 1,500
+cycles after the fills are let go, the case fails if any send of B has not
+left, and it then stops the lookups and lets the block settle. Every send is
+checked as in any run, for its mapping and its place in its key's order.
+The case does not check how soon B's sends leave, nor that A's entry is
+freed as such, only that B's sends are out within the 1,500 cycles.
+
+The run passes. With ``rp_drain`` held low in a copy of the RTL, both rounds
+fail with "3 sends of key ... still wait behind a stream of key ..., whose
+entry was never freed".
 
 Decisions the rules leave open
 ------------------------------

@@ -23,9 +23,9 @@ endpoint number. The upper 28 key bits form the tag, and the set index comes
 from the hash in the interface specification (section "Cache
 organization"). The hash result depends only on the tag and the seed, so set
 and tag give the key back exactly under one seed. The seed only changes at
-the start of a flush, with no lookup in the pipeline, and every set is
-cleared before the next lookup, so no line ever outlives the seed that placed
-it.
+the start of a flush, when no lookup is left to hash under the old seed, and
+every set is cleared before the next lookup, so no line ever outlives the
+seed that placed it.
 
 Each way has one tag SRAM (256x34) and one data SRAM (256x64):
 
@@ -125,18 +125,84 @@ Ingress cannot tell hits from misses before S2, so every lookup holds one of
 each credit until it resolves. The pools are eight deep (entries aside), so
 the count of at most five never limits a stream of hits.
 
+Ingress also closes lookup_ready for the replay engine in two cases. While
+the engine has work, lookup_ready falls for one cycle after each accepted
+lookup (section "Replay slots"). While the tail FIFO drains after a released
+list, lookup_ready stays low until the FIFO is empty (section "Miss
+tracker").
+
 Host operations
 ~~~~~~~~~~~~~~~
 
 fill_valid and inval_valid are sampled into port registers every cycle. When
 ingress sees one, it closes lookup_ready for the operation's S1 slot and the
 two bubbles behind it, and only then raises the port's ready for one cycle.
-A fill seen at edge e0 is granted at e1, transferred at e2 and enters S1 at
-e3. The samples taken at e1 and e2 still show that fill's valid, so they are
-ignored. The last lookup that can be accepted ahead of it is accepted at e1, and
-the next one at e5. Because the grant follows lookup_ready, no lookup accepted
-after a host operation can need a slot ahead of it. When fills and
-invalidations both wait, ingress alternates between them.
+A fill seen at edge e0 is granted at e1 when nothing else waits, transferred
+at e2 and enters S1 at e3. The samples taken at e1 and e2 still show that
+fill's valid, so they are ignored. The last lookup that can be accepted
+ahead of it is accepted at e1, and the next one at e5. Because the grant
+follows lookup_ready, no lookup accepted after a host operation can need a
+slot ahead of it.
+
+Ingress grants only while it is open, with no sweep running, no flush
+requested and no earlier host op whose bubbles are still to come. When fills
+and invalidations both wait, it alternates between them. A lookup that finds
+lookup_ready low while the credits would admit it is owed a slot
+(``lookup_owed``). Ingress then holds the grant back for that cycle and opens
+lookup_ready for the next one, in which the grant is made and the lookup is
+accepted. This keeps a stream of host ops from holding off the lookups. While
+the tail FIFO drains after a released list, lookup_ready stays low, so an
+owed lookup stays owed and the grant waits for the end of the drain.
+
+A fill or invalidation seen at e0 is therefore granted between e1 and e15,
+as long as no flush is requested and the post-reset sweeps have ended. The
+longest wait comes when the op is seen in the cycle in which the last list
+read of a replay returns, with a lookup owed and an op of the other port
+waiting as well. The cycles after e0 then go as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycles
+     - Wait
+   * - 9
+     - The tail FIFO drains: the cycle in which the last list read returns,
+       seven tail FIFO sends, and one cycle in which a lookup at S3 holds the
+       egress write.
+   * - 1
+     - lookup_ready is still low in the first cycle after the drain, so the
+       lookup is owed its slot.
+   * - 1
+     - lookup_ready is high, and the other port's op is granted, since the
+       last grant went to this port.
+   * - 2
+     - The bubbles of the other port's op.
+   * - 1
+     - lookup_ready is low after the bubbles, so a lookup is owed a slot
+       again.
+
+The grant is made in the next cycle, and ready rises at e15. Without a drain
+the first row goes and the second is a plain owed cycle, so ready rises by
+e6.
+
+The drain term rests on the eight places of the tail FIFO. A lookup is only
+owed while the credits admit one more lookup, so when the drain starts to
+hold a grant, a tail FIFO place is still free and at most seven sends are in
+the FIFO or on their way into it. The same credit leaves an egress place
+beyond the lookups in flight, so every owed cycle of the drain releases a
+send, except the cycle in which the last list read returns and cycles in
+which S3 holds a lookup. lookup_ready alternates before the drain and is low
+from its start, so at most two such cycles fall in the part of the drain
+that holds the grant, which therefore lasts at most nine cycles. The bound
+holds whatever send_ready does. When the egress queue fills up, the credit
+fails, no lookup is owed and the grant goes ahead.
+
+A flush holds every grant from its request until its sweep of the 256 sets
+has ended, and the post-reset sweeps hold them in the same way. A flush
+written during the sweep of the one before starts as soon as that sweep
+ends, so flushes written back to back hold the grants for as long as they go
+on, with no bound.
 
 Replay slots
 ~~~~~~~~~~~~
@@ -146,9 +212,12 @@ accepted at a holds the egress write at edge a+3, from which the send
 register is loaded at a+4. A replay read of the park buffer captured at edge
 r writes the egress queue at r+1, so it is issued only when the lookup in S2
 during that cycle (if any) holds no write at r+1, which is true when S2 is
-empty or holds a host op. While the replay engine has work and lookup_valid
-is high, ingress sets lookup_ready only on every other cycle, so lookups and
-replays each get half. Either alone runs at one per cycle.
+empty or holds a host op. A tail FIFO send is written in the cycle it is
+released, so it needs a cycle in which S3 holds no lookup and no list read is
+in flight. While the replay engine has work and lookup_valid is high,
+ingress sets lookup_ready only on every other cycle, so lookups and replays
+each get half. Either alone runs at one per cycle. Once the list has been
+read, lookup_ready stays low until the tail FIFO is empty.
 
 Miss tracker
 ------------
@@ -196,9 +265,12 @@ Every table decision is taken when the op is at S3, in slot order:
    the key, as read at S2.
 4. Flush. The first sweep op does to every entry what an invalidation does
    to a match. The sweep then clears all 256 sets and their PLRU bits. A
-   flush starts only when no lookup, fill or invalidation is granted, in the
-   port registers or at S2 and S3, and the seed is loaded as its first op
-   enters S1.
+   flush starts when lookup_ready is low, the lookup port register is empty,
+   no host op is granted or has bubbles to come, and no fill or
+   invalidation is at S2 or S3. Lookups can still be at S2 and S3. They
+   hashed and read the array under the old seed, and they resolve at S3
+   ahead of the first sweep op, so they count before the flush. The seed is
+   loaded as the first sweep op enters S1.
 5. Replay. The replay queue holds filled entries in the order their fills
    were used. The head entry replays: its list leaves at up to one send per
    cycle, then its tail FIFO. It is freed when both are empty and the lookup
@@ -206,7 +278,9 @@ Every table decision is taken when the op is at S3, in slot order:
    released, ingress closes lookup_ready while the tail FIFO is not empty,
    so that a stream of lookups of the same key cannot keep the FIFO filled
    for ever. The FIFO then drains at one per cycle, and the entry is freed
-   within about twelve cycles. The next entry then replays.
+   within about twelve cycles. A host grant waits for the drain while a
+   lookup is owed a slot (section "Host operations"). The next entry then
+   replays.
 
 A used fill's entry starts to replay two cycles after it reaches the head of
 the replay queue (the head, tail and mapping are copied in the second), so
@@ -258,8 +332,11 @@ Replay engine
 The replaying entry's list is read head first, one slot per cycle: the park
 buffer gives the lookup word and the link SRAM the next slot, which is used
 as the next read address. The send is the lookup word with the entry's
-mapping. When the list is empty, the tail FIFO drains in the same way. The
-engine asks ingress for alternate slots while it has sends to release.
+mapping. When the whole list has been read, the tail FIFO drains with the
+same mapping, one send in every cycle in which S3 holds no lookup, no list
+read is in flight and the egress queue has a place beyond the lookups in
+flight. The engine asks ingress for alternate slots while it reads the list,
+and ingress keeps lookup_ready low while the FIFO drains.
 
 Egress
 ------
@@ -267,11 +344,19 @@ Egress
 The egress queue holds eight sends and feeds the send register, which is
 clocked without a gate, so rst_early always clears it. It takes at
 most one write per cycle: a hit from S3 or a released send. A lookup holds a
-place from acceptance, and a replay from the cycle its read is issued. A
-replay read is issued only when the free places exceed the lookups in S0 to
-S3 (the one that the current lookup_ready may accept included) plus the
-replays in flight, and admission counts the replays in flight and the read
-issued in the same cycle as well. The queue therefore never overflows and never refuses a write, also
+place from acceptance, and a list read from the cycle it is issued.
+
+A tail FIFO send may be released when S3 holds no lookup, no list read is in
+flight and the free places exceed the lookups in S0 to S3 (the one that the
+current lookup_ready may accept included). This condition is
+``rp_slot_now``. A list read is issued only when S2 holds no lookup and the
+free places exceed the lookups in S0 to S3, the read in flight, and one more
+place whenever rp_slot_now holds. That place is counted for a tail FIFO send
+although none leaves before the whole list has been read, so a list read
+waits for one free place more than it uses. This only slows a list when
+sends back up in the queue with send_ready low. Admission counts the read in
+flight, the read issued and a tail FIFO send written in the same cycle as
+well. The queue therefore never overflows and never refuses a write, also
 with send_ready held low during a long replay.
 
 Register block
@@ -561,7 +646,9 @@ Changes from the architecture plan
      - Without it, two fills used back to back either deadlocked on the single tail FIFO or let an invalidation mark a consumed fill stale.
    * - An entry is freed when its list and tail FIFO are empty and the lookup at S3 does not match it. Lookups in S1 and S2 no longer hold it.
      - Steady hit traffic kept a lookup in S1 to S3 at every cycle, so a replayed entry was never freed and later replays starved.
-   * - The hash seed changes only at the first op of a flush, when no lookup is in the pipeline.
+   * - lookup_ready stays low while the tail FIFO drains after a released list. A lookup that finds lookup_ready low with credits available gets one slot before the next host grant. A host grant can therefore wait for both, and ready rises at most 15 edges after valid is first seen.
+     - A stream of lookups of the replaying key kept the tail FIFO filled, so the entry was never freed and the filled entries behind it waited as long as the stream lasted. Without the owed slot, back-to-back host ops would keep lookup_ready low.
+   * - The hash seed changes only at the first op of a flush, when no lookup is left to hash under the old seed.
      - A seed that changed under an accepted lookup could read another key's line in a set not yet swept, with a matching tag.
    * - Resets are synchronized on assertion too. Port registers are cleared by the first synchronized stage, the rest of the logic one edge later. No output is gated asynchronously, and the timing exception for that gating is gone.
      - An asynchronously gated ready or acknowledge could change inside the setup window of a neighbour that was still running.
