@@ -209,8 +209,8 @@ $(READBACK_DIR)/port_slack_%.txt: $(READBACK_TIMING)/flat_func_%.csv $(READBACK_
 	python3 scripts/handoff_port_slack.py --corner $* --reading "hand-off files" $< \
 	  --reading model $(READBACK_TIMING)/model_$*.csv > $@.part; status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
-# The chip checks core_clk against the minimum period of the model, so no
-# corner's model may ask for more than the grade's period
+# The chip checks each clock against the model's minimum period, so no
+# corner's model may ask for more than the grade's periods
 $(READBACK_DIR)/min_period.txt: $(EAC_DESIGN) scripts/handoff_min_period.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_min_period.py --design $(EAC_DESIGN) $(HANDOFF_LIBS) > $@.part; \
