@@ -35,12 +35,14 @@ module eac_host
   output logic              ev_inval
 );
 
+  logic fill_open;
+  logic inval_open;
   logic fill_taken;
   logic inval_taken;
   logic hop_inval;
 
-  assign fill_taken  = fill_valid & fill_ready;
-  assign inval_taken = inval_valid & inval_ready;
+  assign fill_taken  = fill_valid & fill_open;
+  assign inval_taken = inval_valid & inval_open;
 
   // Valid sampling
   // A valid sampled while the port is granted or ready belongs to the op
@@ -50,19 +52,24 @@ module eac_host
       fill_seen  <= 1'b0;
       inval_seen <= 1'b0;
     end else begin
-      fill_seen  <= fill_valid & ~fill_ready & ~fill_grant;
-      inval_seen <= inval_valid & ~inval_ready & ~inval_grant;
+      fill_seen  <= fill_valid & ~fill_open & ~fill_grant;
+      inval_seen <= inval_valid & ~inval_open & ~inval_grant;
     end
   end
 
   // Port readies
+  // The port registers drive only their pins, so that the path to each pin stays short at 1.0 GHz.
   always_ff @(posedge clk) begin
     if (rst_early) begin
       fill_ready  <= 1'b0;
       inval_ready <= 1'b0;
+      fill_open   <= 1'b0;
+      inval_open  <= 1'b0;
     end else begin
       fill_ready  <= fill_grant;
       inval_ready <= inval_grant;
+      fill_open   <= fill_grant;
+      inval_open  <= inval_grant;
     end
   end
 
@@ -78,7 +85,7 @@ module eac_host
   end
 
   always_ff @(posedge clk) begin
-    hop_data <= inval_ready ? {{(FILL_W - KEY_W){1'b0}}, inval_data[KEY_W-1:0]} : fill_data;
+    hop_data <= inval_open ? {{(FILL_W - KEY_W){1'b0}}, inval_data[KEY_W-1:0]} : fill_data;
   end
 
   assign hop_kind = !hop_valid ? OP_NONE : hop_inval ? OP_INVAL : OP_FILL;

@@ -57,6 +57,7 @@ module eac_ingress
   output logic        ev_lookup
 );
 
+  logic        lookup_open;
   logic        port_valid;
   logic [63:0] port_data;
   logic [1:0]  host_wait;
@@ -80,7 +81,7 @@ module eac_ingress
     if (rst) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= lookup_valid & lookup_ready;
+      port_valid <= lookup_valid & lookup_open;
     end
   end
 
@@ -91,7 +92,7 @@ module eac_ingress
   assign ev_lookup = port_valid;
 
   // admission credits
-  assign inflight = {2'b0, lookup_ready} + {2'b0, port_valid}
+  assign inflight = {2'b0, lookup_open} + {2'b0, port_valid}
                   + {2'b0, s2_kind == OP_LOOKUP} + {2'b0, s3_kind == OP_LOOKUP};
   assign credit_ok = mt_credit_ok & egress_credit_ok;
   assign core_up = init_done;
@@ -100,7 +101,7 @@ module eac_ingress
   // host grants
   // A lookup that found the port closed gets one slot before the next grant,
   // so that a stream of host ops cannot starve the lookups.
-  assign lookup_owed = lookup_valid & ~lookup_ready & credit_ok;
+  assign lookup_owed = lookup_valid & ~lookup_open & credit_ok;
   assign grant = open & (fill_seen | inval_seen) & ~lookup_owed;
   assign grant_fill = fill_seen & (~inval_seen | ~last_fill);
   assign fill_grant = grant & grant_fill;
@@ -123,13 +124,16 @@ module eac_ingress
   // lookup_ready
   // While the replay engine has sends, a lookup accepted now closes the next
   // cycle, which leaves S2 free for a park read every other cycle.
-  assign ready_next = open & ~grant & credit_ok & ~rp_drain & ~(rp_busy & lookup_valid & lookup_ready);
+  assign ready_next = open & ~grant & credit_ok & ~rp_drain & ~(rp_busy & lookup_valid & lookup_open);
 
+  // The port register drives only the pin, so that its path to the pin stays short at 1.0 GHz.
   always_ff @(posedge clk) begin
     if (rst_early) begin
       lookup_ready <= 1'b0;
+      lookup_open  <= 1'b0;
     end else begin
       lookup_ready <= ready_next;
+      lookup_open  <= ready_next;
     end
   end
 
@@ -139,7 +143,7 @@ module eac_ingress
   // has its bubbles to come.
   assign write_ahead = s2_kind == OP_FILL || s2_kind == OP_INVAL
                     || s3_kind == OP_FILL || s3_kind == OP_INVAL;
-  assign flush_start = flush_req & init_done & ~sweep_active & ~lookup_ready & ~port_valid
+  assign flush_start = flush_req & init_done & ~sweep_active & ~lookup_open & ~port_valid
                      & (host_wait == 2'd0) & ~write_ahead;
   assign slot_sweep = sweep_active | flush_start;
 

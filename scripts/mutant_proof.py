@@ -253,7 +253,10 @@ def main():
     if code == "timeout":
         print(f"mutant proof: UNDECIDED, no answer within {arguments.seconds} s")
         return 2
-    if re.search(r"Networks are equivalent|Property proved", text):
+    # Where signal correspondence leaves no register, the check is combinational,
+    # and an unsatisfiable miter is the proof
+    cec_proof = re.search(r"The network has no latches\. Running CEC\.\s*\n\s*UNSATISFIABLE\b", text)
+    if re.search(r"Networks are equivalent|Property proved", text) or cec_proof:
         print(f"mutant proof: EQUIVALENT in {seconds:.0f} s ({', '.join(f'{k}={v}' for k, v in holds.items()) or 'no input held'})")
         return 0
     found = re.search(r"Output (\d+) of miter \S+ was asserted in frame (\d+)", text)
