@@ -78,13 +78,13 @@ $(HANDOFF_LEF): $(HANDOFF_DB) flow/abstract.tcl | flow-tools
 
 # One session a corner writes its SPEF and Liberty model
 $(HANDOFF_DIR)/$(FLOW_TOP)_%.lib $(HANDOFF_DIR)/$(FLOW_TOP)_%.spef: $(HANDOFF_DB) flow/views.tcl \
-  $(FLOW_SDC) constraints/common.sdc | flow-tools
+  $(FLOW_SDC) constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN) | flow-tools
 	$(call handoff_session,flow/views.tcl,views_$*,$(HANDOFF_DIR)/$(FLOW_TOP)_$*.lib $(HANDOFF_DIR)/$(FLOW_TOP)_$*.spef,FLOW_VIEW_CORNER=$*)
 
 # One session a mode and corner writes its constraints, on that corner's SPEF
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$(FLOW_TOP)_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(FLOW_TOP)_$(2).spef flow/handoff_sdc.tcl \
-  constraints/$(1).sdc constraints/common.sdc | flow-tools
+  constraints/$(1).sdc constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN) | flow-tools
 	$$(call handoff_session,flow/handoff_sdc.tcl,sdc_$(1)_$(2),$$@,FLOW_VIEW_CORNER=$(2) FLOW_SDC_MODE=$(1))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))

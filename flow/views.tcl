@@ -45,6 +45,10 @@ if {$removed == 0} {
   puts stderr "views: no set_driving_cell line in [file dirname $sdc_file], so the model would carry the drivers"
   exit 1
 }
+# The helper that reads the clock periods goes along unchanged
+foreach path [glob [file dirname $sdc_file]/*.tcl] {
+  file copy $path $sdc_dir
+}
 set sdc_file $sdc_dir/[file tail $sdc_file]
 set ::clock_tree_built 1
 set_timing_setup
