@@ -8,6 +8,10 @@ proc setting_from_env {name default} {
 }
 
 # Files
+# The speed grade (churn_eac or churn_eac_1ghz) picks the build folder. The
+# constraints take its clock periods from its design description, and every
+# setting below serves both grades, since the 1.0 GHz grade closed without
+# one of its own.
 set design_top churn_eac
 set grade [setting_from_env FLOW_GRADE churn_eac]
 set platform_dir [setting_from_env FLOW_PLATFORM build/platform]
