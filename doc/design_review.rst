@@ -242,3 +242,43 @@ checked by the scan shift simulation on the routed netlist.
      - minor
      - Stated: it joins a chain beside a register of its own leaf.
      - not exercised; no ECO has added a register
+
+Review of the 1.0 GHz grade
+---------------------------
+
+A sixth reading took the requirements, the plan with its section on the
+1.0 GHz grade, the limits of both grades and the release-1.0 reports. It
+checked the grade's plan against its budgets and limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. Release 1.0 timed at 1.000 ns fails port paths beyond miss_ready: inval_ready -46.7 ps, miss_ready into the miss request register -35.7 ps, inval_valid -3.6 ps, with fill_data, send_ready and fill_ready close. inval_ready's flop also selects the 96-bit host operation multiplexer.
+     - serious
+     - Port paths are budgeted as a class of their own (315, 435 and 495 ps inside). Each ready output comes from a register that drives only its pin, with a second register for the logic inside. Data inputs go into registers at their pins, and ready inputs keep a small fan-out, buffered from the pin.
+     - the proof of eac_host and eac_ingress against the release-1.0 RTL; the port classes of runs grade-1 and grade-2 (specification, "Speed grades"); sign-off ``slack`` at SS of the 1.0 GHz grade
+   * - 2. The hand-off SDC gives outputs about 39 ps less slack at SS than sign-off's reading, and the models read up to 19 ps pessimistic at some host inputs, so a port path could fail at the chip while sign-off passes. Nothing checked it.
+     - serious
+     - The hand-off read-back fails on any negative port-path slack under the hand-off files or the models at SS, TT or FF, and prints each corner's worst.
+     - ``make handoff-readback`` of both grades; ``make handoff-readback-fails`` rejects an SDC that leaves lookup_ready at -10 ps
+   * - 3. The flow's reading of release 1.0 is 16 ps worse than sign-off's, and its SS model states a core_clk minimum period of 1089.3 ps. A model over the period fails the chip's minimum-period check where sign-off passes.
+     - serious
+     - Close to the worse reading. The read-back fails when a model's minimum period exceeds the grade's period, taken from its design description.
+     - ``make handoff-readback``; ``make handoff-readback-fails`` rejects a model whose minimum period is raised; the release-1.0 models fail against 1.000 ns (1089.3 ps)
+   * - 4. The skew limit of 5% of the period is 50 ps at 1.000 ns, against 40.9 ps at release 1.0, so useful skew has little room.
+     - minor
+     - The limit is stated. The spread is narrowed before any useful skew is used. The 1.0 GHz grade needed neither.
+     - own check ``clock_tree`` on the grade's routed layout
+   * - 5. The bench and the power workload would still run at 1.176 ns, and sign-off fails a workload slower than the mode.
+     - serious
+     - The grade's design description gives 1.0 ns, which sign-off passes to every bench run and to the power workload. The locked bench was run at 1.000 ns before closure started. With reg_clk exactly five periods, each run sees one phase relation, set by its seed.
+     - sign-off ``bench`` and ``power`` of churn_eac_1ghz
+   * - 6. The SRAM write data has +14.2 ps of hold at FF in release 1.0, from the same S3 registers that start the worst setup paths, so faster cells there could use it up (noted as a risk, not shown).
+     - minor
+     - Hold cells are counted by endpoint class for the grade as for release 1.0.
+     - ``make hold-classes`` (run grade-2: 899 cells, 107 on SRAM inputs)

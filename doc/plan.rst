@@ -623,12 +623,154 @@ RTL freeze
 
 The RTL is frozen at the commit that removed the reset synchronizers' scan
 bypass, which the first full sign-off run called for (run records, "First
-full sign-off"). From then on every RTL change names its reason. The outline
+full sign-off"). From then on every RTL change names its reason. The one
+change since is the split of the ready port registers for the 1.0 GHz
+grade (section "Speed grades"). The outline
 is fixed from 56% utilization of the frozen design's standard cells and
 SRAMs: a core of 431 rows by 3,017 sites, 162.918 by 116.370 um
 (18,959 um2), in a die of 167.238 by 120.690 um (20,184 um2), 1.40:1 with
 the wide edges north and south. The 431-row minimum sets the height, and
 the synthesized cells and SRAMs fill 55.3% of that core.
+
+Speed grades
+------------
+
+The same block is closed twice. churn_eac runs core_clk at 1.176 ns
+(850 MHz) and churn_eac_1ghz at 1.000 ns, for a faster SKU that drops into
+the same place on the chip. Both grades share the RTL, pins and pin order,
+outline, SRAM columns, power grid and flow. A grade differs only in its
+design description (design.json or designs/churn_eac_1ghz.json), which
+gives the clock periods to the constraints, the bench and the power
+workload, in the SRAM power counted for IR (the 850 MHz figures scaled by
+1000/850), and in its build folder, sign-off configuration and hand-off
+folder. ``make GRADE=churn_eac_1ghz`` selects the faster grade. The flow's
+settings are the same for both grades, because the faster one closed without
+a setting of its own.
+
+At 1.000 ns the budget is 1000 ps, less 35 ps of setup uncertainty and
+about 50 ps of derate, so about 915 ps are usable. Port budgets stay in ps,
+because the neighbours' paths do not shrink with the clock. Inside the block
+a host port keeps 1000 - 650 - 35 = 315 ps from the mean clock arrival, a
+send port 435 ps and a lookup port 495 ps.
+
+Where the time came from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing the release-1.0 layout at 1.000 ns showed what was missing: 1,646
+endpoints failed, with the S3 key search into the queue counters, the link
+SRAM's write data and four host port paths worst. We then synthesized and
+laid out the same RTL at 1.000 ns (run grade-1) and, after the port register
+change below, again (run grade-2). All figures are the flow's timing at SS on
+extracted wires after the ECO stage, worst slack in ps of each class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - release-1.0 layout at 1.000 ns
+     - grade-1, RTL of release 1.0
+     - grade-2, port registers split
+   * - S3 key search into the queue counters (core_clk, register to register)
+     - -89.3
+     - +30.5
+     - +58.3
+   * - S2 read bus: SRAM output through compare and select
+     - -9.7
+     - +67.5
+     - +115.1
+   * - write data into the link SRAM
+     - -72.3
+     - +48.0
+     - +102.1
+   * - inval_ready, flop to pin
+     - -84.2
+     - +93.1
+     - +109.0
+   * - fill_ready, flop to pin
+     - -21.6
+     - +94.4
+     - +95.8
+   * - miss_ready into the miss request register
+     - -52.6
+     - +32.5
+     - +55.2
+   * - inval_valid and inval_data into the host registers
+     - -27.2
+     - +26.7
+     - +57.7
+   * - send_ready into the egress queue
+     - -5.1
+     - +38.7
+     - +52.7
+   * - fill_data into hop_data
+     - -2.3
+     - +33.7
+     - +68.1
+   * - endpoints failing, endpoints within 176 ps
+     - 1,646, 4,166
+     - 0, 3,728
+     - 0, 3,201
+
+The release-1.0 netlist was mapped for 1.176 ns. Synthesized for 1.000 ns,
+the same RTL maps its deep cones to faster structures, and the flow's repair
+finishes the job with the levers in the order of the plan: LVT as the main
+library of the critical cones, SLVT only where LVT is not enough, then
+sizing and buffering. Run grade-2 used 4,142 LVT and 796 SLVT cells (2.3% of
+the cells, against 0.37% at 850 MHz) and 1% more cell area than release 1.0.
+Placement was left as it is, and so was the clock tree, whose spread at SS
+(41.6 ps on the routed layout of grade-2) is inside the skew limit of 5% of
+the period, 50 ps. No useful skew is used. The two grade runs differ by more
+than the port register change explains on paths that it does not touch (the
+queue counters, the link SRAM), because a changed netlist takes another path
+through placement and repair. So only the port rows are read as its effect.
+
+Port paths
+~~~~~~~~~~
+
+Port paths are a class of their own, since their budgets stay in ps while
+the period shrinks. At 1.000 ns synthesis estimated inval_ready at -5.7 ps
+and fill_ready at -0.7 ps, its two worst paths, because each ready register
+also drove logic inside: inval_ready selected the 96-bit host operation
+multiplexer. Each ready output (lookup_ready, fill_ready, inval_ready) is now
+driven by a register whose only load is its pin, and a second register with
+the same reset and next state (lookup_open, fill_open, inval_open) drives
+the logic inside. No cycle changes at any port. A proof of eac_host and
+eac_ingress, each against its release-1.0 RTL with every input free, shows
+equal outputs in every cycle (tb/README.rst, "Proofs"), and the bench passes
+unchanged. Both grades are built from this RTL, so release 1.1 signs off the
+850 MHz grade again on it.
+
+Data inputs go into registers at their pins, except that fill_data and the
+key of inval_data pass one 2:1 multiplexer in front of hop_data. Ready
+inputs act in the cycle they arrive: miss_ready steers the enables of the
+miss request register and its spare, and send_ready those of the egress
+queue. The flow buffers both from the pin. They are the worst paths of the
+1.000 ns layout in sign-off's timing, with about 55 ps to spare.
+
+The chip reads the hand-off SDC and the Liberty models, not our constraints.
+The hand-off SDC counts output delays from the early reference arrival and
+gives outputs about 39 ps less slack at SS than sign-off's reading, and the
+models read up to 19 ps pessimistic at some host inputs. The hand-off
+read-back therefore fails when any port path has negative slack under the
+hand-off files or under the models at SS, TT or FF, and when a model's
+core_clk minimum period exceeds the grade's period. That minimum period is
+the period less the worst register-to-register setup slack, uncertainty and
+derates included.
+
+Hold and the bench
+~~~~~~~~~~~~~~~~~~
+
+Faster cells thin the hold margin. The hold delay cells are counted by
+endpoint class (``make hold-classes``): 899 in run grade-2 against 933 in
+release 1.0, most of them on scan shift paths (470), then register paths
+(223), SRAM inputs (107) and input ports (97).
+
+The bench is the one released with 1.0 and passes at either period. It
+takes the period of the grade's design description, so every run and the
+power workload of the faster grade run at 1.000 ns. reg_clk is then exactly
+five core_clk periods, so each run sees one phase relation between the
+clocks, set by its seed. The figures at 1.000 ns are the same as at
+1.176 ns: one lookup per cycle, one replay per cycle, and a hit latency of 4.
 
 Changes from the architecture plan
 ----------------------------------
