@@ -270,7 +270,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view of the post-ECO layout into
-build/handoff, with a manifest that gives each file's corner or mode, the
+build/GRADE/handoff (GRADE is churn_eac or churn_eac_1ghz), with a manifest that gives each file's corner or mode, the
 stage and script that wrote it, its size and checksum, the layout database
 and its time, and the commit (marked dirty when the checkout had changes).
 It takes the ECO layout as it stands and runs the ECO first only when the
