@@ -8,6 +8,13 @@ below. Ports, handshakes and registers are in the interface specification.
 The two instances are identical and use the same views. Each needs its own
 clocks, resets, supply connections and neighbours as described below.
 
+The block comes in two speed grades of the same RTL: churn_eac with core_clk
+at 850 MHz and churn_eac_1ghz at 1.0 GHz. Both have the same outline, pins,
+supply pins and obstructions, so either drops into the same place. Their
+layouts, netlists, models, SPEF and SDC differ, and each grade has its own
+hand-off folder. Figures below are those of the 850 MHz grade unless they
+name the other one.
+
 Figures marked handoff-2 were read from the views of release 1.0 (run
 handoff-2) and from their read-back. Figures marked handoff-1 were read from
 the views of run handoff-1, the hand-off of the earlier layout of run
@@ -148,7 +155,7 @@ Clocks and modes
      - Functional mode
      - Scan shift mode
    * - core_clk
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz) in churn_eac, 1.000 ns (1.0 GHz) in churn_eac_1ghz
      - 10 ns
    * - reg_clk
      - 5.0 ns (200 MHz), asynchronous to core_clk
@@ -350,6 +357,20 @@ instances as to any cell. The models' clock-to-output arcs carry none of the
 block's derates, and without them the outputs read 10 to 31 ps fast at SS. Their setup and hold arcs already hold the block's derated tree, and
 cell derates do not touch them.
 
+Reading the views of a grade
+----------------------------
+
+The chip must time each grade with that grade's views and its own core_clk
+period, and the port budgets in ps are the same for both. ``make
+handoff-readback`` fails when any port path of the views has negative slack
+at SS, TT or FF, under the hand-off files or under the models, and when a
+model's minimum period of a clock exceeds the grade's period. For release
+1.1 (run handoff-3) the worst port path at SS is +71.6 ps at churn_eac
+(send_ready) and +54.2 ps at churn_eac_1ghz (miss_data[42], under the
+model). The SS models' core_clk minimum periods are 1104.4 ps against
+1.176 ns and 941.7 ps against 1.000 ns. The models of churn_eac must not be
+used at 1.0 GHz: their minimum period is over 1 ns.
+
 Estimates
 ---------
 
@@ -358,7 +379,8 @@ constraints derate by 10% at every corner. Every timing figure of a path
 that starts or ends at an SRAM pin is therefore an estimate. These are the
 block's internal setup and hold slack on the SRAM paths (the S2 read path
 among them), the SRAMs' 50 ps of hold, the models' minimum period of
-core_clk (1089.3 ps at SS, 770.1 at TT and 624.5 at FF, handoff-2), and any
+core_clk (1104.4 ps at SS, 771.4 at TT and 627.3 at FF for churn_eac, and
+941.7, 687.5 and 581.8 ps for churn_eac_1ghz, handoff-3), and any
 arc of a model that runs through an SRAM. No port arc does so today, since
 every port has a register between it and the SRAMs (no SRAM pin among the
 607 start and end points of the port paths, handoff-1), but an arc that

@@ -1,6 +1,72 @@
 Hand-off read-back
 ==================
 
+Release 1.1
+-----------
+
+Run handoff-3: ``make handoff`` of both grades in the fresh clone of run
+release-1.1 (commit a3a3550, build/ empty), then ``make
+GRADE=GRADE handoff-readback`` and ``handoff-readback-fails`` for each. Both
+manifests list 18 views at a3a3550 with no uncommitted change. The read-back
+now also fails on a negative port-path slack under the hand-off files or the
+models, and on a model's minimum period above the grade's period.
+
+.. code-block:: text
+
+   churn_eac_1ghz
+   port_slack SS hand-off files: setup +55.12 ps at miss_data[42], hold +39.26 ps at csr_addr[14] (461 ports, 12 without a path)
+   port_slack SS model: setup +54.22 ps at miss_data[42], hold +38.04 ps at csr_addr[14] (461 ports, 12 without a path)
+   port_slack TT hand-off files: setup +137.86 ps at miss_ready, hold +20.15 ps at csr_wdata[31] (461 ports, 12 without a path)
+   port_slack FF hand-off files: setup +178.73 ps at miss_ready, hold +10.98 ps at csr_wdata[31] (461 ports, 12 without a path)
+   port_slack FF model: setup +175.08 ps at miss_ready, hold +10.31 ps at csr_wdata[31] (461 ports, 12 without a path)
+   min_period churn_eac_ss core_clk 941.7 ps, period 1000.0 ps, margin +58.3 ps
+   min_period churn_eac_tt core_clk 687.5 ps, period 1000.0 ps, margin +312.5 ps
+   min_period churn_eac_ff core_clk 581.8 ps, period 1000.0 ps, margin +418.2 ps
+   handoff_compare: 461 ports, 0 outside the tolerance, 0 timed in one reading only, verdict pass   (SS, TT and FF)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - churn_eac
+     - churn_eac_1ghz
+   * - worst port path at SS, hand-off files and model, setup
+     - +71.6 ps and +72.3 ps (send_ready)
+     - +55.1 ps and +54.2 ps (miss_data[42])
+   * - worst port path at FF, hand-off files and model, hold
+     - +8.8 ps and +8.1 ps (csr_wdata[4])
+     - +11.0 ps and +10.3 ps (csr_wdata[31])
+   * - core_clk minimum period of the SS, TT and FF models
+     - 1104.4, 771.4 and 627.3 ps against 1176
+     - 941.7, 687.5 and 581.8 ps against 1000
+   * - reg_clk minimum period of the SS model
+     - 478.0 ps against 5000
+     - 510.7 ps against 5000
+   * - model less block, every port, SS
+     - -9.3 to +0.9 ps
+     - -6.9 to +4.2 ps
+   * - platform, GDS, LVS netlist
+     - pass
+     - pass
+
+For both grades ``handoff-readback-fails`` rejected its three bad views:
+
+.. code-block:: text
+
+   FAIL send_valid setup: model +19.4 ps optimistic, over 5
+   FAIL core_clk_slow_ss core_clk: minimum period ... ps is above the period of ... ps
+   FAIL SS model lookup_ready setup slack -10.00 ps
+   handoff-readback-fails: the altered model, the slow model and the late SDC were rejected
+
+The minimum period of a model is the grade's period less the worst setup
+slack between registers, uncertainty and derates included: at SS the
+1.0 GHz model's 941.7 ps leaves 58.3 ps, the flow's worst core_clk path
+between registers. Against 1.000 ns, release 1.0's SS model fails at
+1089.3 ps. The check covers the interface ports. The scan ports and the
+reset pins, which the functional SDC also constrains, are not among them,
+and neither are the shift-mode port paths.
+
+
 Release 1.0
 -----------
 
@@ -30,7 +96,7 @@ views at 49c076c with no uncommitted change.
      - Flat block, worst setup and hold slack (ps)
    * - SS
      - -19.0 to +1.0
-     - +82.8, +31.2
+     - +82.8, +31.2 (the hold figure is the whole block's, a scan path; the worst port-path hold at SS is +38.5)
    * - TT
      - -13.5 to +1.2
      - +200.3, +19.6
