@@ -716,7 +716,9 @@ the same RTL maps its deep cones to faster structures, and the flow's repair
 finishes the job with the levers in the order of the plan: LVT as the main
 library of the critical cones, SLVT only where LVT is not enough, then
 sizing and buffering. Run grade-2 used 4,142 LVT and 796 SLVT cells (2.3% of
-the cells, against 0.37% at 850 MHz) and 1% more cell area than release 1.0.
+the cells, against 0.37% in release 1.0) and about 1% more cell area than
+release 1.0. Its layout is the one that release 1.1 signs off, rebuilt
+exactly from the same inputs.
 Placement was left as it is, and so was the clock tree, whose spread at SS
 (41.6 ps on the routed layout of grade-2) is inside the skew limit of 5% of
 the period, 50 ps. No useful skew is used. The two grade runs differ by more
@@ -745,7 +747,8 @@ key of inval_data pass one 2:1 multiplexer in front of hop_data. Ready
 inputs act in the cycle they arrive: miss_ready steers the enables of the
 miss request register and its spare, and send_ready those of the egress
 queue. The flow buffers both from the pin. They are the worst paths of the
-1.000 ns layout in sign-off's timing, with about 55 ps to spare.
+1.000 ns layout in sign-off's timing, with 57.5 ps (send_ready) and 60.7 ps
+(miss_ready) to spare in run release-1.1.
 
 The chip reads the hand-off SDC and the Liberty models, not our constraints.
 The hand-off SDC counts output delays from the early reference arrival and
