@@ -3,7 +3,8 @@ Runs
 
 Every layout run that decided something, newest last. Slack is at SS with
 5% OCV and the specification's uncertainty. Before the clock tree, clocks are
-ideal and hold is not judged.
+ideal and hold is not judged. Runs from grade-1 on name their grade's
+period; the earlier ones are all at 1.176 ns.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,43 @@ ideal and hold is not judged.
      - 0
      - 6,332
      - release_1_0.rst, handoff_readback.rst
+   * - grade-1 (1.000 ns)
+     - f4fd8a7
+     - routed, ECO
+     - +27 (flow)
+     - 0
+     - +9 (FF, flow)
+     - 0
+     - 0
+     - 6,418
+     - grade_1ghz.rst
+   * - grade-2 (1.000 ns)
+     - a095b05 on the flow of f4fd8a7
+     - routed, ECO, sign-off timing only
+     - +57.5 (sign-off)
+     - 0
+     - +9.9 (FF, sign-off)
+     - 0
+     - 0
+     - 6,385
+     - grade_1ghz.rst
+   * - release-1.1 (1.176 ns)
+     - a3a3550
+     - full sign-off, SIGNOFF PASS, also with --release
+     - +87.0
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,331
+     - release_1_1.rst, handoff_readback.rst
+   * - release-1.1 (1.000 ns)
+     - a3a3550
+     - full sign-off, SIGNOFF PASS, also with --release
+     - +57.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 6,385
+     - release_1_1.rst, handoff_readback.rst
