@@ -220,9 +220,10 @@ What failed or went unchecked
   commit. Their logs were not used.
 - The whole-block proof of the port register change gave no answer within
   20 minutes. The module proofs of eac_host and eac_ingress passed.
-- ``make ci`` in a fresh clone with an empty HOME passed in 21 minutes at
-  daa5198, on a machine that also ran the release build, against the aim of
-  20 minutes.
+- ``.ci/run`` in a fresh clone with an empty HOME passed in 21 minutes at
+  daa5198, on a machine that also ran the release build, over the aim of 20
+  minutes. At d3570e9, with nothing else running, it passed in 14.3
+  minutes.
 - SRAM timing and power rest on typical-only models, and DRC and LVS see
   the SRAMs as black boxes. The DRC deck ran on the windows that the command
   samples (45 of 221).
