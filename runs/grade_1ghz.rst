@@ -115,4 +115,6 @@ Not tried
 No setting of the flow differs between the grades, since none was needed.
 The clock tree was not narrowed and no useful skew was used. The whole
 block's proof of the port register change gave no answer within 20
-minutes; the module proofs of eac_host and eac_ingress passed.
+minutes. The module proofs of eac_host and eac_ingress passed, and so did
+the block's proof with every register outside ingress and the host ports
+cut.

@@ -219,7 +219,9 @@ What failed or went unchecked
   Both were stopped within 20 seconds and run again after the clone took the
   commit. Their logs were not used.
 - The whole-block proof of the port register change gave no answer within
-  20 minutes. The module proofs of eac_host and eac_ingress passed.
+  20 minutes. The module proofs of eac_host and eac_ingress passed, and so
+  did the block's proof with every register outside ingress and the host
+  ports cut.
 - ``.ci/run`` in a fresh clone with an empty HOME passed in 21 minutes at
   daa5198, on a machine that also ran the release build, over the aim of 20
   minutes. At d3570e9, with nothing else running, it passed in 14.3
