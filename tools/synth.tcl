@@ -1,6 +1,6 @@
 # Synthesis of churn_eac at the slow corner, run from tools.mk
 
-set settings {out build/synth sdc constraints/func.sdc design design.json libs {} rtl {} lefs {} rc {} threads 4 parameter {} stages 1}
+set settings {out build/synth sdc constraints/func.sdc design design.json libs {} rtl {} lefs {} rc {} threads 4 parameter {} defines {} stages 1}
 foreach word $argv {
   set split [string first = $word]
   if {$split < 1} {
@@ -42,6 +42,9 @@ if {$rc ne ""} {
 set rtl_options [list -top churn_eac]
 if {$parameter ne ""} {
   lappend rtl_options -parameter $parameter
+}
+foreach define $defines {
+  lappend rtl_options -define $define
 }
 read_rtl {*}$rtl_options {*}$rtl
 

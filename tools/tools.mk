@@ -39,15 +39,18 @@ SYNTH_LEFS = $(PLATFORM_DIR)/asap7_tech_7lm.lef \
   $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
 
-synth_words = out=$(1) sdc=constraints/func.sdc design=$(EAC_DESIGN) threads=$(THREADS) \
-  "libs=$(strip $(SYNTH_LIBS))" "rtl=$(strip $(RTL_FILES))" "lefs=$(strip $(SYNTH_LEFS))" rc=$(SYNTH_RC)
+RTL_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(EAC_DESIGN)")).get("defines") or {}).items()))')
 
-.PHONY: synth synth-count eq
+synth_words = out=$(1) sdc=constraints/func.sdc design=$(EAC_DESIGN) threads=$(THREADS) \
+  "libs=$(strip $(SYNTH_LIBS))" "rtl=$(strip $(RTL_FILES))" "lefs=$(strip $(SYNTH_LEFS))" rc=$(SYNTH_RC) \
+  "defines=$(strip $(RTL_DEFINES))"
+
+.PHONY: synth synth-count eq eq-release
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(EAC_DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(PLATFORM_DIR)/platform.stamp
+$(SYNTH_DIR)/$(TOP).v: $(call content,$(EAC_DESIGN) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl) | $(PLATFORM_DIR)/platform.stamp
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	$(GATESYN) tools/synth.tcl $(call synth_words,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -82,9 +85,40 @@ eq: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 	rm -rf $(EQ_WORK)
 	mkdir -p $(EQ_WORK)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --threads $(THREADS) --findings $(EQ_WORK)/in/ref.findings -o $(EQ_WORK)/in/ref.v $(RTL_FILES)
+	  --threads $(THREADS) $(addprefix -D,$(RTL_DEFINES)) --findings $(EQ_WORK)/in/ref.findings -o $(EQ_WORK)/in/ref.v $(RTL_FILES)
 	python3 tools/eq_prepare.py --work $(EQ_WORK) --netlist $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages \
 	  --top $(TOP) --clock core_clk --clock reg_clk --constant scan_en=0 --remove-port scan_out \
 	  $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS)
 	@echo "proving $(EQ_NETLIST)"
 	cd $(EQ_WORK) && $(EQCHECK) --config job.yaml
+
+# Proof that a base keeps the function of release 1.1: the RTL of the
+# release commit, taken from git, against the base grade's routed netlist.
+# It is run once for each base and recorded (runs/base_1_2.rst).
+RELEASE_COMMIT ?= 9af39cc
+RELEASE_WORK = $(or $(realpath $(GRADE_BUILD)),$(error $(GRADE_BUILD) is missing))/eq_release
+RELEASE_NETLIST ?= $(FLOW_DIR)/eco.v
+
+eq-release: $(SYNTH_DIR)/$(TOP).v $(RELEASE_NETLIST)
+	$(if $(filter %_base,$(GRADE)),,$(error eq-release proves a base grade, not $(GRADE)))
+	rm -rf $(RELEASE_WORK)
+	mkdir -p $(RELEASE_WORK)/in $(RELEASE_WORK)/rtl
+	set -e; for file in $$(git show $(RELEASE_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
+	  mkdir -p $(RELEASE_WORK)/rtl/$$(dirname $$file); git show $(RELEASE_COMMIT):$$file > $(RELEASE_WORK)/rtl/$$file; \
+	  echo $(RELEASE_WORK)/rtl/$$file >> $(RELEASE_WORK)/rtl/files.txt; done
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) --findings $(RELEASE_WORK)/in/ref.findings -o $(RELEASE_WORK)/in/ref.v $$(cat $(RELEASE_WORK)/rtl/files.txt)
+	python3 tools/eq_prepare.py --work $(RELEASE_WORK) --netlist $(RELEASE_NETLIST) --stages $(SYNTH_DIR)/stages \
+	  --top $(TOP) --clock core_clk --clock reg_clk --constant scan_en=0 --remove-port scan_out \
+	  $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS)
+	@echo "proving $(RELEASE_NETLIST) against the RTL of $(RELEASE_COMMIT)"
+	cd $(RELEASE_WORK) && $(EQCHECK) --config job.yaml
+
+# ECO patch on the spare cells' masters (flow/eco.mk maps and applies it)
+ECO_PATCH_LIBS := $(call vt_libs,LVT,SS) $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+$(GRADE_BUILD)/eco/patch.v: $(call content,$(ECO_PATCH) $(ECO_PATCH_SDC) tools/eco_patch.tcl flow/settings.tcl)
+	mkdir -p $(@D)
+	$(GATESYN) tools/eco_patch.tcl out=$@ patch=$(ECO_PATCH) top=$(ECO_PATCH_TOP) sdc=$(ECO_PATCH_SDC) \
+	  "libs=$(strip $(ECO_PATCH_LIBS))" > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; rm -f $@; exit 1; }
