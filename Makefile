@@ -11,17 +11,24 @@ export PDK_ROOT ?= /opt/pdk
 # 1.0 GHz. Each grade has its own design description, which gives the
 # clock periods to every constraint, its own build folder and its own
 # sign-off configuration. make GRADE=churn_eac_1ghz builds the faster one.
-GRADES := churn_eac churn_eac_1ghz
+# Each grade also has its base, the layout with spare cells and without
+# WAY_DISABLE, from which the grade's metal-only ECO starts.
+GRADES := churn_eac churn_eac_1ghz churn_eac_base churn_eac_1ghz_base
 GRADE ?= churn_eac
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE), not one of $(GRADES))
 endif
-DESIGN_churn_eac      := design.json
-DESIGN_churn_eac_1ghz := designs/churn_eac_1ghz.json
+DESIGN_churn_eac           := design.json
+DESIGN_churn_eac_1ghz      := designs/churn_eac_1ghz.json
+DESIGN_churn_eac_base      := designs/churn_eac_base.json
+DESIGN_churn_eac_1ghz_base := designs/churn_eac_1ghz_base.json
+BASE_churn_eac      := churn_eac_base
+BASE_churn_eac_1ghz := churn_eac_1ghz_base
 export EAC_DESIGN := $(DESIGN_$(GRADE))
 export FLOW_GRADE := $(GRADE)
 GRADE_BUILD := build/$(GRADE)
 
+include flow/content.mk
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk

@@ -11,8 +11,12 @@ FLOW_THREADS  ?= 4
 FLOW_STRICT   ?= 1
 export FLOW_PLATFORM FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_STRICT
 
-FLOW_STAGES := floorplan scan_swap pdn global_place scan_stitch detail_place
-FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/plan.tcl flow/scan.tcl
+FLOW_STAGES := floorplan scan_swap pdn global_place spares scan_stitch detail_place
+# Every stage reads the platform and the constraints itself. They are listed
+# for each stage, because a stage whose database comes out unchanged holds
+# back the stages after it.
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/plan.tcl flow/scan.tcl $(FLOW_PLATFORM)/platform.stamp \
+  $(FLOW_SDC) constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN) signoff/churn_eac_common.toml
 FLOW_CI_DIR := $(FLOW_DIR)/ci
 
 .PHONY: flow flow-platform flow-picture ci-flow check-flow-fails check-floorplan check-floorplan-fails flow-clean flow-tools
@@ -26,9 +30,12 @@ flow-tools:
 # Seven-layer platform
 flow-platform: $(FLOW_PLATFORM)/platform.stamp
 
-$(FLOW_PLATFORM)/platform.stamp: flow/platform.tcl flow/settings.tcl
+# The stamp lists the sums of the derived views and the targets of the
+# links, so a platform derived again the same leaves the stages alone
+$(FLOW_PLATFORM)/platform.stamp: $(call content,flow/platform.tcl flow/settings.tcl)
 	tclsh flow/platform.tcl $(FLOW_PLATFORM)
-	touch $@
+	cd $(FLOW_PLATFORM) && { md5sum $$(find . -type f ! -name 'platform.stamp*' | sort) \
+	  && find . -type l -printf '%p -> %l\n' | sort; } > platform.stamp.part && mv -f platform.stamp.part platform.stamp
 
 # Views that other steps name one by one come with the stamp
 $(FLOW_PLATFORM)/asap7_tech_7lm.lef $(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/make_tracks.tcl: $(FLOW_PLATFORM)/platform.stamp
@@ -39,7 +46,7 @@ $(FLOW_PLATFORM)/lef/%.lef $(FLOW_PLATFORM)/lib/%: $(FLOW_PLATFORM)/platform.sta
 
 # Stages: each reads the database that the one before it saved
 define flow_stage
-$(1)/$(2).odb: flow/$(2).tcl $(FLOW_COMMON) $(3) | flow-tools
+$(1)/$(2).odb: $(call content,flow/$(2).tcl $(FLOW_COMMON) $(3)) | flow-tools
 	@mkdir -p $(1)/logs
 	$(4) $(PNR) flow/$(2).tcl > $(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(1)/logs/$(2).log; echo "flow: $(2) failed, see $(1)/logs/$(2).log"; exit 1; }
@@ -52,7 +59,8 @@ $(eval $(call flow_stage,$(FLOW_DIR),floorplan,$(FLOW_INPUTS),))
 $(eval $(call flow_stage,$(FLOW_DIR),scan_swap,$(FLOW_DIR)/floorplan.odb,))
 $(eval $(call flow_stage,$(FLOW_DIR),pdn,$(FLOW_DIR)/scan_swap.odb,))
 $(eval $(call flow_stage,$(FLOW_DIR),global_place,$(FLOW_DIR)/pdn.odb,))
-$(eval $(call flow_stage,$(FLOW_DIR),scan_stitch,$(FLOW_DIR)/global_place.odb,))
+$(eval $(call flow_stage,$(FLOW_DIR),spares,$(FLOW_DIR)/global_place.odb,))
+$(eval $(call flow_stage,$(FLOW_DIR),scan_stitch,$(FLOW_DIR)/spares.odb,))
 $(eval $(call flow_stage,$(FLOW_DIR),detail_place,$(FLOW_DIR)/scan_stitch.odb,))
 
 # Clock tree to the routed layout
@@ -94,7 +102,7 @@ GDS_ALLOW_EMPTY := fakeram.*
 
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds_merge.py
+$(FLOW_DIR)/%.gds: $(call content,$(FLOW_DIR)/%.odb flow/gds_merge.py)
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_path=$(FLOW_DIR)/$*.def -rd out=$@ \
 	  -rd platform=$(FLOW_PLATFORM) -rd top=$(FLOW_TOP) -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
 	  > $(FLOW_DIR)/logs/gds_$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/gds_$*.log; exit 1; }
@@ -131,7 +139,8 @@ $(eval $(call flow_stage,$(FLOW_CI_DIR),floorplan,$(FLOW_INPUTS),$(CI_ENV)))
 $(eval $(call flow_stage,$(FLOW_CI_DIR),scan_swap,$(FLOW_CI_DIR)/floorplan.odb,$(CI_ENV)))
 $(eval $(call flow_stage,$(FLOW_CI_DIR),pdn,$(FLOW_CI_DIR)/scan_swap.odb,$(CI_ENV)))
 $(eval $(call flow_stage,$(FLOW_CI_DIR),global_place,$(FLOW_CI_DIR)/pdn.odb,$(CI_ENV)))
-$(eval $(call flow_stage,$(FLOW_CI_DIR),scan_stitch,$(FLOW_CI_DIR)/global_place.odb,$(CI_ENV)))
+$(eval $(call flow_stage,$(FLOW_CI_DIR),spares,$(FLOW_CI_DIR)/global_place.odb,$(CI_ENV)))
+$(eval $(call flow_stage,$(FLOW_CI_DIR),scan_stitch,$(FLOW_CI_DIR)/spares.odb,$(CI_ENV)))
 
 ci-flow: $(FLOW_CI_DIR)/scan_stitch.odb
 	tclsh scripts/check_floorplan.tcl -settings flow/settings.tcl -platform $(FLOW_PLATFORM) \
@@ -152,7 +161,7 @@ check-flow-fails: $(FLOW_INPUTS) | flow-tools
 # Picture of the placed layout
 flow-picture: $(FLOW_DIR)/reports/detail_place.png
 
-$(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.odb flow/image.tcl
+$(FLOW_DIR)/reports/%.png: $(call content,$(FLOW_DIR)/%.odb flow/image.tcl)
 	@test -n "$(OPENROAD)" || { echo "flow: OPENROAD is not set (tools/tools.mk)"; exit 1; }
 	FLOW_IMAGE_STAGE=$* $(OPENROAD) flow/image.tcl \
 	  > $(FLOW_DIR)/logs/image_$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/image_$*.log; exit 1; }

@@ -62,37 +62,37 @@ handoff-eco:
 	@echo "handoff: $(HANDOFF_DB) is missing or older than $(FLOW_DIR)/final.odb, so the ECO runs first"
 
 # GDS of the ECO stage, held to the seven-layer stack by the own check
-$(HANDOFF_GDS): $(FLOW_DIR)/$(HANDOFF_STAGE).gds scripts/check_upper_metal.py
+$(HANDOFF_GDS): $(FLOW_DIR)/$(HANDOFF_STAGE).gds $(call content,scripts/check_upper_metal.py)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	cp $< $@.part
+	cp $(FLOW_DIR)/$(HANDOFF_STAGE).gds $@.part
 	$(call upper_metal_command,$@.part) > $(HANDOFF_LOGS)/handoff_upper_metal.log 2>&1 \
 	  || { cat $(HANDOFF_LOGS)/handoff_upper_metal.log; rm -f $@.part; exit 1; }
 	@grep -h 'verdict' $(HANDOFF_LOGS)/handoff_upper_metal.log
 	mv $@.part $@
 
-$(HANDOFF_NETLISTS) &: $(HANDOFF_DB) flow/handoff_netlist.tcl | flow-tools
+$(HANDOFF_NETLISTS) &: $(call content,$(HANDOFF_DB) flow/handoff_netlist.tcl) | flow-tools
 	$(call handoff_session,flow/handoff_netlist.tcl,netlist,$(HANDOFF_NETLISTS))
 
-$(HANDOFF_LEF): $(HANDOFF_DB) flow/abstract.tcl | flow-tools
+$(HANDOFF_LEF): $(call content,$(HANDOFF_DB) flow/abstract.tcl) | flow-tools
 	$(call handoff_session,flow/abstract.tcl,abstract,$@)
 
 # One session a corner writes its SPEF and Liberty model
-$(HANDOFF_DIR)/$(FLOW_TOP)_%.lib $(HANDOFF_DIR)/$(FLOW_TOP)_%.spef: $(HANDOFF_DB) flow/views.tcl \
-  $(FLOW_SDC) constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN) | flow-tools
+$(HANDOFF_DIR)/$(FLOW_TOP)_%.lib $(HANDOFF_DIR)/$(FLOW_TOP)_%.spef: $(call content,$(HANDOFF_DB) flow/views.tcl \
+  $(FLOW_SDC) constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN)) | flow-tools
 	$(call handoff_session,flow/views.tcl,views_$*,$(HANDOFF_DIR)/$(FLOW_TOP)_$*.lib $(HANDOFF_DIR)/$(FLOW_TOP)_$*.spef,FLOW_VIEW_CORNER=$*)
 
 # One session a mode and corner writes its constraints, on that corner's SPEF
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(FLOW_TOP)_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(FLOW_TOP)_$(2).spef flow/handoff_sdc.tcl \
-  constraints/$(1).sdc constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN) | flow-tools
+$(HANDOFF_DIR)/$(FLOW_TOP)_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(FLOW_TOP)_$(2).spef $(call content,flow/handoff_sdc.tcl \
+  constraints/$(1).sdc constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN)) | flow-tools
 	$$(call handoff_session,flow/handoff_sdc.tcl,sdc_$(1)_$(2),$$@,FLOW_VIEW_CORNER=$(2) FLOW_SDC_MODE=$(1))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # The technology set-up script, beside the settings that it sources
-$(HANDOFF_DIR)/platform/%.tcl: flow/%.tcl
+$(HANDOFF_DIR)/platform/%.tcl: $(call content,flow/%.tcl)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp flow/$*.tcl $@
 
 # Read-back of the hand-off folder, once, as the chip's integrator reads it:
 # the set-up script derives the stack anew, the model times under a
