@@ -24,10 +24,23 @@ report_cts -out_file $report_dir/$stage.cts
 # Location order links registers on different leaves of the tree, and every
 # such link from QN to SI needed hold cells at the fast corner. The same
 # registers, grouped by leaf net, keep the chain lengths and ports.
+# A chain traced shorter than it was stitched would be cut at its new end,
+# so the stage stops on it.
+set stitched {}
+set report [open $report_dir/scan_stitch.chains]
+foreach line [split [read $report] \n] {
+  if {[regexp {^chain (\d+) \S+ (\d+) registers} $line -> index length]} {
+    dict set stitched $index $length
+  }
+}
+close $report
 set handle [open $report_dir/$stage.chains w]
 for {set index 0} {$index < $scan_chain_count} {incr index} {
   lassign [order_chain_by_clock_net $index] length before after
   puts $handle "chain $index $length registers, clock net changes $before before and $after after ordering"
+  if {![dict exists $stitched $index] || [dict get $stitched $index] != $length} {
+    flag $stage "chain $index traced with $length registers, not as stitched"
+  }
 }
 close $handle
 

@@ -119,34 +119,35 @@ proc trace_chain {index} {
   set chain {}
   set head_net {}
   for {set steps 0} {$steps < 100000} {incr steps} {
+    # the next SI sits on this net or behind buffers that repair put on it
     set next {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match {SDF[HL]x*} $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [list flop $inst]
-        break
-      }
-      if {[regexp {^(BUF|HB)} $master] && $chain eq {}} {
-        set next [list buffer $inst]
+    set frontier [list $net]
+    while {$next eq {} && $frontier ne {}} {
+      set current [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {SDF[HL]x*} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          set next $inst
+          break
+        }
+        if {[regexp {^(BUF|HB)} $master] && [[pin_of $inst Y] getNet] ne "NULL"} {
+          lappend frontier [[pin_of $inst Y] getNet]
+        }
       }
     }
     if {$next eq {}} {
       return [list $chain $head_net]
     }
-    lassign $next kind inst
-    if {$kind eq "buffer"} {
-      set net [[pin_of $inst Y] getNet]
-      continue
-    }
     if {$chain eq {}} {
-      set head_net $net
+      set head_net $current
     }
-    lappend chain $inst
-    set net [[pin_of $inst QN] getNet]
+    lappend chain $next
+    set net [[pin_of $next QN] getNet]
   }
   return [list $chain $head_net]
 }

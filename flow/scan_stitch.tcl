@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] scan.tcl]
 set stage scan_stitch
 file delete -force $report_dir/$stage.checks
 
-load_stage global_place
+load_stage spares
 set block [ord::get_db_block]
 set database [ord::get_db]
 

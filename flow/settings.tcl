@@ -142,6 +142,38 @@ set feed_pin_length 2.0
 set place_density 0.60
 set place_padding 1
 
+# Spare cells
+# One group as kind, master and count. Gates are LVT, since an ECO path may
+# land on the SRAM read path. The flops are the design's own scan flop, and
+# the delay cells are those of hold repair.
+set spare_group {
+  flop  SDFHx1_ASAP7_75t_R   2
+  inv   INVx1_ASAP7_75t_L    2
+  nand2 NAND2x1_ASAP7_75t_L  2
+  nor2  NOR2x1_ASAP7_75t_L   2
+  nand3 NAND3x1_ASAP7_75t_L  1
+  nor3  NOR3x1_ASAP7_75t_L   1
+  and2  AND2x2_ASAP7_75t_L   1
+  or2   OR2x2_ASAP7_75t_L    1
+  aoi21 AOI21x1_ASAP7_75t_L  1
+  oai21 OAI21x1_ASAP7_75t_L  1
+  aoi22 AOI22x1_ASAP7_75t_L  1
+  xor2  XOR2x1_ASAP7_75t_L   1
+  xnor2 XNOR2x1_ASAP7_75t_L  1
+  buf   BUFx2_ASAP7_75t_L    1
+  delay HB1xp67_ASAP7_75t_R  2
+}
+# Every input of a group, flop D pins included, is tied low by one cell
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_clock core_clk
+# Spare cells as a share of the placed standard cells, without taps
+set spare_share 0.015
+# Groups are dealt to a grid of bins over the core (columns, rows) in
+# proportion to each bin's placed cells, and each group is packed on this
+# many rows
+set spare_bins {6 4}
+set spare_group_rows 4
+
 # Clock tree
 # Corners of the stages after the tree, as name and Liberty corner. Setup is
 # repaired at the slow corner and hold at the fast one.
