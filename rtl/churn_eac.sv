@@ -1,8 +1,16 @@
 // churn_eac: endpoint address resolution cache, top level
+
+// The product carries WAY_DISABLE. The base that spare cells are laid out
+// with leaves it out, and its design description sets this to 0.
+`ifndef EAC_WAY_DISABLE_PRESENT
+`define EAC_WAY_DISABLE_PRESENT 1
+`endif
+
 module churn_eac
   import eac_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 48
+  parameter int PENDING_ENTRIES = 48,
+  parameter bit WAY_DISABLE_PRESENT = `EAC_WAY_DISABLE_PRESENT
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -66,6 +74,7 @@ module churn_eac
   logic        flush_req;
   logic        flush_start;
   logic [31:0] seed;
+  logic [3:0]  way_off;
   logic [35:0] slot_key;
   logic [7:0]  slot_hash;
   logic        tag_read;
@@ -212,6 +221,7 @@ module churn_eac
     .write_slot (write_slot),
     .tag_write  (tag_write[0]),
     .data_write (data_write[0]),
+    .in_service (~way_off[0]),
     .write_set  (s3_set),
     .tag_wdata  (tag_wdata),
     .data_wdata (data_wdata),
@@ -228,6 +238,7 @@ module churn_eac
     .write_slot (write_slot),
     .tag_write  (tag_write[1]),
     .data_write (data_write[1]),
+    .in_service (~way_off[1]),
     .write_set  (s3_set),
     .tag_wdata  (tag_wdata),
     .data_wdata (data_wdata),
@@ -244,6 +255,7 @@ module churn_eac
     .write_slot (write_slot),
     .tag_write  (tag_write[2]),
     .data_write (data_write[2]),
+    .in_service (~way_off[2]),
     .write_set  (s3_set),
     .tag_wdata  (tag_wdata),
     .data_wdata (data_wdata),
@@ -260,6 +272,7 @@ module churn_eac
     .write_slot (write_slot),
     .tag_write  (tag_write[3]),
     .data_write (data_write[3]),
+    .in_service (~way_off[3]),
     .write_set  (s3_set),
     .tag_wdata  (tag_wdata),
     .data_wdata (data_wdata),
@@ -270,6 +283,7 @@ module churn_eac
   // compare channels
   eac_compare u_compare01 (
     .tag        (s2_tag),
+    .way_off    (way_off[1:0]),
     .tag_word0  (tag_word[0]),
     .tag_word1  (tag_word[1]),
     .data_word0 (data_word[0]),
@@ -282,6 +296,7 @@ module churn_eac
 
   eac_compare u_compare23 (
     .tag        (s2_tag),
+    .way_off    (way_off[3:2]),
     .tag_word0  (tag_word[2]),
     .tag_word1  (tag_word[3]),
     .data_word0 (data_word[2]),
@@ -316,6 +331,7 @@ module churn_eac
     .hit23            (hit23),
     .mapping23        (mapping23),
     .plru_read_state  (plru_read_state),
+    .way_off          (way_off),
     .s3_kind          (s3_kind),
     .s3_data          (s3_data[83:8]),
     .s3_hit           (s3_hit),
@@ -460,7 +476,8 @@ module churn_eac
 
   // registers
   eac_csr #(
-    .PENDING_ENTRIES (PENDING_ENTRIES)
+    .PENDING_ENTRIES     (PENDING_ENTRIES),
+    .WAY_DISABLE_PRESENT (WAY_DISABLE_PRESENT)
   ) u_csr (
     .reg_clk          (reg_clk),
     .reg_rst          (reg_rst),
@@ -478,6 +495,7 @@ module churn_eac
     .flush_req        (flush_req),
     .flush_start      (flush_start),
     .seed             (seed),
+    .way_off          (way_off),
     .inject_tag       (inject_tag),
     .inject_data      (inject_data),
     .inject_tag_used  (inject_tag_used),

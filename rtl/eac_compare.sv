@@ -1,8 +1,11 @@
 // Tag match, parity checks and mapping select for one pair of ways.
 // It works on the SRAM outputs in the read cycle, so everything here is
 // combinational and the results are registered after the channel merge.
+// A way out of service shows as invalid, whatever its SRAMs return, so it
+// never holds the key, never hits and never selects the mapping.
 module eac_compare (
   input  logic [27:0] tag,
+  input  logic [1:0]  way_off,
   input  logic [33:0] tag_word0,
   input  logic [33:0] tag_word1,
   input  logic [63:0] data_word0,
@@ -17,9 +20,10 @@ module eac_compare (
   logic [1:0] data_ok;
 
   // line state
-  assign valid = {tag_word1[28], tag_word0[28]};
-  assign hold[0] = tag_word0[28] & (tag_word0[27:0] == tag);
-  assign hold[1] = tag_word1[28] & (tag_word1[27:0] == tag);
+  assign valid[0] = tag_word0[28] & ~way_off[0];
+  assign valid[1] = tag_word1[28] & ~way_off[1];
+  assign hold[0] = valid[0] & (tag_word0[27:0] == tag);
+  assign hold[1] = valid[1] & (tag_word1[27:0] == tag);
 
   // tag parity
   assign tag_ok[0] = ~(^{tag_word0[30], tag_word0[6:0]})

@@ -7,7 +7,8 @@
 module eac_csr
   import eac_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 32
+  parameter int PENDING_ENTRIES = 32,
+  parameter bit WAY_DISABLE_PRESENT = 1'b1
 ) (
   input  logic                  reg_clk,
   input  logic                  reg_rst,
@@ -26,6 +27,7 @@ module eac_csr
   output logic                  flush_req,
   input  logic                  flush_start,
   output logic [31:0]           seed,
+  output logic [3:0]            way_off,
   output logic                  inject_tag,
   output logic                  inject_data,
   input  logic                  inject_tag_used,
@@ -41,6 +43,7 @@ module eac_csr
   localparam logic [15:0] ADDR_STATUS   = 16'h000C;
   localparam logic [15:0] ADDR_INJECT   = 16'h0010;
   localparam logic [15:0] ADDR_CONFIG   = 16'h0014;
+  localparam logic [15:0] ADDR_WAY_DISABLE = 16'h0018;
   localparam logic [15:0] ADDR_COUNTERS = 16'h0100;
 
   localparam logic [31:0] ID_VALUE     = 32'h0EAC_0001;
@@ -147,6 +150,7 @@ module eac_csr
   logic select_control;
   logic select_seed;
   logic select_inject;
+  logic select_way_disable;
   logic [NUM_EVENTS-1:0] select_counter;
 
   assign access_start   = request_seen & ~busy_q & core_up;
@@ -154,7 +158,8 @@ module eac_csr
   assign select_control = address_q == ADDR_CONTROL;
   assign select_seed    = address_q == ADDR_SEED;
   assign select_inject  = address_q == ADDR_INJECT;
-  assign flush_write    = write_start & (select_seed | (select_control & write_data_q[0]));
+  assign select_way_disable = WAY_DISABLE_PRESENT && address_q == ADDR_WAY_DISABLE;
+  assign flush_write    = write_start & (select_seed | select_way_disable | (select_control & write_data_q[0]));
 
   // Handshake and flush
   // A flush waits for ingress with busy high. If the register port was reset
@@ -195,6 +200,39 @@ module eac_csr
     end else if (write_start && select_seed) begin
       seed <= write_data_q;
     end
+  end
+
+  // Way disable
+  // The ways in service change only at the start of a flush, as the seed
+  // does, so a way comes back empty. Without WAY_DISABLE_PRESENT the address
+  // is unlisted and every way stays in service.
+  logic [3:0] way_disable;
+
+  if (WAY_DISABLE_PRESENT) begin : g_way_disable
+    logic [3:0] mask_q;
+    logic [3:0] active_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mask_q <= '0;
+      end else if (write_start && select_way_disable) begin
+        mask_q <= write_data_q[3:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        active_q <= '0;
+      end else if (flush_start) begin
+        active_q <= mask_q;
+      end
+    end
+
+    assign way_disable = mask_q;
+    assign way_off = active_q;
+  end else begin : g_no_way_disable
+    assign way_disable = '0;
+    assign way_off = '0;
   end
 
   // A write of ERROR_INJECT takes precedence over a use in the same cycle,
@@ -263,7 +301,8 @@ module eac_csr
                | ({32{select_seed}} & seed)
                | ({32{address_q == ADDR_STATUS}} & {15'd0, park_used, 2'd0, entries_used})
                | ({32{select_inject}} & {30'd0, inject_data, inject_tag})
-               | ({32{address_q == ADDR_CONFIG}} & CONFIG_VALUE);
+               | ({32{address_q == ADDR_CONFIG}} & CONFIG_VALUE)
+               | ({32{select_way_disable}} & {28'd0, way_disable});
     for (int i = 0; i < NUM_EVENTS; i++) begin
       read_value = read_value | ({32{select_counter[i]}} & counter[i]);
     end

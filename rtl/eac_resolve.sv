@@ -1,8 +1,10 @@
 // Array side of S3: hit and mapping, fill way choice, array writes and the
 // PLRU update. The two compare channels are merged into registers at the S2
 // edge. At S3 a fill writes the way that holds its tag, else the lowest
-// invalid way, else the PLRU victim, and an invalidation clears every way
-// that held its key when it was read.
+// invalid way in service, else the PLRU victim, and an invalidation clears
+// every way that held its key when it was read. The PLRU bits are steered
+// away from ways out of service as they are captured, so the victim is
+// always in service while any way is.
 module eac_resolve
   import eac_pkg::*;
 (
@@ -19,6 +21,7 @@ module eac_resolve
   input  logic [1:0]  hit23,
   input  logic [47:0] mapping23,
   input  logic [2:0]  plru_read_state,
+  input  logic [3:0]  way_off,
 
   // S3 stage
   input  logic [2:0]  s3_kind,
@@ -54,6 +57,9 @@ module eac_resolve
   logic [3:0]  hold_q;
   logic [3:0]  hit_q;
   logic [2:0]  plru_q;
+  logic [2:0]  plru_steered;
+  logic [3:0]  taken;
+  logic        any_on;
   logic        fill;
   logic        inval;
   logic        sweep;
@@ -71,8 +77,15 @@ module eac_resolve
     hit_q <= {hit23, hit01} & {4{s2_kind == OP_LOOKUP}};
     s3_hit <= (|hit01 | |hit23) & (s2_kind == OP_LOOKUP);
     s3_mapping <= (|hold01) ? mapping01 : mapping23;
-    plru_q <= plru_read_state;
+    plru_q <= plru_steered;
   end
+
+  // PLRU steering
+  // Each node turns to its other side when the side it points at has no
+  // way in service.
+  assign plru_steered[0] = ~(way_off[2] & way_off[3]) & (plru_read_state[0] | (way_off[0] & way_off[1]));
+  assign plru_steered[1] = ~way_off[1] & (plru_read_state[1] | way_off[0]);
+  assign plru_steered[2] = ~way_off[3] & (plru_read_state[2] | way_off[2]);
 
   assign fill = s3_kind == OP_FILL;
   assign inval = s3_kind == OP_INVAL;
@@ -81,8 +94,9 @@ module eac_resolve
   // fill way choice
   assign victim = plru_q[0] ? (plru_q[2] ? 4'b1000 : 4'b0100)
                             : (plru_q[1] ? 4'b0010 : 4'b0001);
-  assign lowest_invalid = ~valid_q & (valid_q + 4'd1);
-  assign fill_way = (|hold_q) ? hold_q : (&valid_q) ? victim : lowest_invalid;
+  assign taken = valid_q | way_off;
+  assign lowest_invalid = ~taken & (taken + 4'd1);
+  assign fill_way = (|hold_q) ? hold_q : (&taken) ? victim : lowest_invalid;
 
   // array writes
   assign write_slot = fill | inval | sweep;
@@ -98,8 +112,11 @@ module eac_resolve
                        ^mapping[23:16], ^mapping[15:8], ^mapping[7:0] ^ inject_data,
                        mapping};
 
-  assign inject_tag_used = s3_fill_write & inject_tag;
-  assign inject_data_used = s3_fill_write & inject_data;
+  // With every way out of service a fill writes nothing, so an armed
+  // injection stays armed.
+  assign any_on = ~&way_off;
+  assign inject_tag_used = s3_fill_write & inject_tag & any_on;
+  assign inject_data_used = s3_fill_write & inject_data & any_on;
 
   // PLRU update
   assign touch = s3_fill_write ? fill_way : hit_q;

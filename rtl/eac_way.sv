@@ -8,6 +8,7 @@ module eac_way (
   input  logic        write_slot,
   input  logic        tag_write,
   input  logic        data_write,
+  input  logic        in_service,
   input  logic [7:0]  write_set,
   input  logic [33:0] tag_wdata,
   input  logic [63:0] data_wdata,
@@ -16,17 +17,24 @@ module eac_way (
 );
 
   logic [7:0] set;
+  logic       tag_we;
+  logic       data_we;
 
   // Select the address from the S3 op kind rather than the write enables,
   // which arrive late from the pending-fill search. Ingress never issues a
   // read in a write slot.
   assign set = write_slot ? write_set : read_set;
 
+  // A way out of service is never written, not even by the sweep. Its SRAMs
+  // read in such a slot instead, and nothing takes that word.
+  assign tag_we = tag_write & in_service;
+  assign data_we = data_write & in_service;
+
   eac_sram_256x34 u_tag_ram (
     .clk   (clk),
     .ce    (tag_read | tag_write),
     .test_mode(scan_mode),
-    .we    (tag_write),
+    .we    (tag_we),
     .addr  (set),
     .wdata (tag_wdata),
     .rdata (tag_rdata)
@@ -36,7 +44,7 @@ module eac_way (
     .clk   (clk),
     .ce    (data_read | data_write),
     .test_mode(scan_mode),
-    .we    (data_write),
+    .we    (data_we),
     .addr  (set),
     .wdata (data_wdata),
     .rdata (data_rdata)
