@@ -179,6 +179,14 @@ Where requests meet, the outcome is:
      - Counted in FILLS_USED, not cached. A new miss request for the same fill ID with the next generation follows.
    * - Seed write or flush while lookups stream
      - Lookups accepted before the flush resolve as before it. lookup_ready is low from the flush until the sweep of all 256 sets ends. Every key misses afterwards.
+   * - WAY_DISABLE write while lookups stream
+     - As a seed write. Lookups accepted before the flush resolve with the ways in service before it, and every lookup accepted after it sees the new ones.
+   * - WAY_DISABLE write while a flush sweeps
+     - Its own flush starts right after the running one ends. The ways change at that start.
+   * - WAY_DISABLE write next to a seed write
+     - Each write starts its own flush. The second flush starts after the first one's sweep, with both new values, so the cache after it is empty under the new seed and ways.
+   * - Lookup of a key whose line lies only in a way out of service
+     - Misses, even with a matching tag and good parity.
    * - miss_ready held low
      - Requests queue inside. Lookups are accepted while the pending-fill table has room. No request is lost.
    * - Every pending-fill entry in use, or every park slot in use
@@ -203,7 +211,7 @@ ways. A key's tag is key[35:8] and its set index is
 where seed is the SEED register as of the last flush. seed[31] is unused.
 
 A used fill writes the way of its set that already holds its key, else the
-lowest-numbered invalid way, else the pseudo-LRU victim. Each set has three
+lowest-numbered invalid way in service, else the pseudo-LRU victim. Each set has three
 pseudo-LRU bits, all 0 after a core reset and after a flush. Bit 0
 points to the half that holds the victim (0: ways 0 and 1, 1: ways 2 and 3),
 bit 1 to the victim within ways 0 and 1 (0: way 0), and bit 2 to the victim
@@ -212,6 +220,44 @@ writes way w, set bit 0 to the inverse of w[1], and bit 1 (if w < 2) or bit
 2 (if w >= 2) to the inverse of w[0]. No other operation changes them. A
 lookup that joins or waits behind a pending fill still updates them when it
 hits.
+
+Ways out of service
+~~~~~~~~~~~~~~~~~~~
+
+WAY_DISABLE takes ways out of service, for example to fence off a way whose
+SRAM misbehaves. The cache uses the ways in service as of the last flush,
+as it does the seed. A way out of service never hits, whatever its SRAMs
+hold, never counts in PARITY_ERRORS, and is never written by a fill, an
+invalidation or the sweep of a flush. A way that comes back into service
+comes back empty, because the write that returns it starts a flush.
+
+The pseudo-LRU bits of a set are steered away from ways out of service
+whenever a lookup or fill reads them. With ``off`` the ways out of service,
+the bits as read are
+
+.. code-block:: text
+
+   b0' = ~(off[2] & off[3]) & (b0 | (off[0] & off[1]))
+   b1' = ~off[1] & (b1 | off[0])
+   b2' = ~off[3] & (b2 | off[2])
+
+A lookup that hits and a fill that writes update b0', b1' and b2' as above
+and store the result. With every way in service the bits are unchanged by
+the steering. When a fill finds every way in service valid, the victim
+follows b0', b1' and b2', so it is always in service while any way is.
+
+For example, with way 0 out of service and ways 1 to 3 valid, a fill
+whose set reads b0 = 0 and b1 = 0 takes way 1 (b1' = 1). With ways 2 and 3
+out of service, b0' is 0 and every victim lies in ways 0 and 1.
+
+With every way out of service, every lookup misses. It opens or joins a
+pending fill as usual, each used fill releases its parked sends in order
+and caches nothing, an armed ERROR_INJECT bit stays armed, and the counters
+count as usual. The pseudo-LRU bits that such fills leave are never seen,
+because a way returns to service only through a flush, which clears them.
+
+A core reset clears WAY_DISABLE and the ways in service with it, so every
+way is in service when the cache has been cleared after the reset.
 
 Timing at the ports
 -------------------
@@ -287,8 +333,10 @@ Register port
 The master holds csr_req, csr_write, csr_addr and csr_wdata unchanged from
 the start of the access until the edge at which csr_ack is high. A new access
 can start on the following edge, with csr_req still high. An access takes 4
-to 16 reg_clk cycles while the core is out of reset. A flush or seed write
-also waits for a running sweep to end.
+to 16 reg_clk cycles while the core is out of reset. A flush, seed or
+WAY_DISABLE write also waits for a running sweep to end, which can add up
+to 61 reg_clk cycles at 1.176 ns, and is acknowledged once its own flush
+has started.
 
 Registers
 ---------
@@ -329,12 +377,17 @@ ignores writes and is acknowledged as usual.
      - ERROR_INJECT
      - RW
      - 0
-     - Bit 0: the next fill that writes the cache stores its tag word with tag parity bit 0 inverted. Bit 1: the same for data parity bit 0. Each bit clears when used. A write in the same cycle as a use wins.
+     - Bit 0: the next fill that writes the cache stores its tag word with tag parity bit 0 inverted. Bit 1: the same for data parity bit 0. Each bit clears when used. A write in the same cycle as a use wins. A fill that finds every way out of service writes nothing and uses neither bit.
    * - 0x0014
      - CONFIG
      - RO
      - PENDING_ENTRIES
      - [5:0] number of pending-fill entries.
+   * - 0x0018
+     - WAY_DISABLE
+     - RW
+     - 0
+     - Bit i takes way i (0 to 3) out of service, from the flush that every write starts (section "Ways out of service"). Bits [31:4] are reserved.
    * - 0x0100
      - LOOKUPS
      - RC
@@ -374,7 +427,7 @@ ignores writes and is acknowledged as usual.
      - PARITY_ERRORS
      - RC
      - 0
-     - Lookups that found their tag in a way whose tag or data parity failed. Such a way does not hit.
+     - Lookups that found their tag in a way in service whose tag or data parity failed. Such a way does not hit.
    * - 0x0120
      - REPLAYS
      - RC
@@ -397,8 +450,8 @@ counts in LOOKUPS, JOINS and REPLAYS.
 Parity
 ------
 
-Each cached line carries parity. A way whose tag matches but whose tag or data
-parity fails does not hit, and the lookup counts in PARITY_ERRORS. The fill
+Each cached line carries parity. A way in service whose tag matches but whose
+tag or data parity fails does not hit, and the lookup counts in PARITY_ERRORS. The fill
 that follows overwrites that way, so the line is repaired. ERROR_INJECT tests
 this path.
 
@@ -412,7 +465,8 @@ A core reset, alone:
   and including that edge happen as usual. Every lookup accepted and not yet
   sent is then dropped, as are every pending fill, parked send and queued
   miss request.
-- The registers return to their reset values.
+- The registers return to their reset values, so every way is in service
+  again.
 - After core_rst_n rises, the block clears its cache. lookup_ready rises
   within 300 core_clk cycles, and a lookup accepted at the first edge it
   allows is resolved as usual (it misses).

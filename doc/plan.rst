@@ -462,8 +462,8 @@ stage order (the stitch already keeps them together in one chain), keeps the
 scan ports, and takes the leaf groups in the order of their mean position
 along the stitched chain, so a chain still runs across the die as it was
 stitched. Every flop is rising-edge, so no chain needs a lockup latch. A
-register that an ECO adds joins a chain beside a register of its own leaf. scan_mode disables
-every SRAM, so that shifting and capture never write the arrays. The reset
+register that an ECO adds is a spare flop, already on a chain. scan_mode
+disables every SRAM, so that shifting and capture never write the arrays. The reset
 synchronizers' first stages never end a chain. Clock gates are the kit's
 integrated clock gate behind eac_clock_gate, with the test enable on
 scan_en. They serve the pending-fill entries, the PLRU groups of 16 sets, the
@@ -774,6 +774,103 @@ power workload of the faster grade run at 1.000 ns. reg_clk is then exactly
 five core_clk periods, so each run sees one phase relation between the
 clocks, set by its seed. The figures at 1.000 ns are the same as at
 1.176 ns: one lookup per cycle, one replay per cycle, and a hit latency of 4.
+
+Way disable
+-----------
+
+WAY_DISABLE (0x0018) lets software fence off a way whose SRAM misbehaves.
+The interface specification states what is seen at the ports. Inside, the
+register sits in eac_csr with an active copy beside it. The copy is loaded
+at the edge at which a flush starts, the same edge that loads the hash
+seed, and every unit reads only the copy (``way_off``). At that edge no fill
+or invalidation is in S2 or S3, and a lookup that read its set before it
+resolves with the old ways. Every write of WAY_DISABLE starts a flush, so a
+way that comes back into service comes back empty.
+
+A way out of service is removed at four places:
+
+- In eac_compare the way's valid bit is gated before the tag match, so the
+  way never holds the key. The hit, the mapping select, the channel merge,
+  the fill's choice of the way that holds its tag, the invalidation's write
+  and the parity event all follow from that match, and none sees the way.
+- In eac_resolve a way out of service counts as taken when the fill looks
+  for the lowest invalid way.
+- The PLRU bits are steered as eac_resolve captures them. Each node turns to
+  its other side when the side that it points at has no way in service, so
+  the victim is in service whenever any way is. The steered bits are what a
+  hit or fill updates and writes back.
+- In eac_way the SRAM write enables of a way out of service are held low,
+  for fills, invalidations and the sweep alike. With all four ways out a
+  fill therefore writes nothing, and eac_resolve then leaves ERROR_INJECT
+  armed.
+
+For example, with way 0 out of service the first fill of a set after the
+flush takes way 1, the lowest invalid way in service. Once ways 1 to 3 are
+valid, a set whose PLRU bits read 0 (victim way 0) is steered to way 1.
+
+The hit latency, the throughput and the miss tracker are unchanged. The new
+logic sits on the S2 read-bus path only as one gate on each SRAM's valid
+bit, which arrives early against the 28-bit tag compare.
+
+Base and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The base of release 1.2 is release 1.1's function laid out again with
+spare cells, and it is the layout whose base masks are made. WAY_DISABLE
+then goes in as a metal-only ECO on it, and later changes can go in the same
+way. The RTL at the head of the repository is the product, with
+WAY_DISABLE. A top-level parameter,
+WAY_DISABLE_PRESENT, which the design description sets through the define
+EAC_WAY_DISABLE_PRESENT, builds the base: with 0 the register is absent,
+0x0018 is an unlisted address and the function is release 1.1's. Each grade
+has a base design description (designs/churn_eac_base.json,
+designs/churn_eac_1ghz_base.json) that sets the define to 0 and lists only
+release 1.1's bench runs, so the base is signed off on a bench that it can
+pass.
+
+The base is laid out with spare cells by the flow's spares stage, between
+global placement and scan stitching. A spare group holds two scan flops,
+two inverters, two NAND2, two NOR2, a NAND3, a NOR3, an AND2, an OR2, an
+AOI21, an OAI21, an AOI22, an XOR2, an XNOR2, a buffer and two hold delay
+cells, with LVT gates, because an ECO gate may land on the SRAM read path.
+The groups amount to about 1.5% of the placed cells. They are dealt to a
+grid of bins over the core in proportion to each bin's placed cells, so
+they follow the logic and not any planned change, and no group lies in a
+macro halo. Every input of a group, the flops' scan inputs and scan
+enables aside, is tied low by one tie cell that the whole group shares, so
+an ECO that takes some cells of a group never leaves a tie cell driving
+nothing. Spare flops take core_clk from the tree
+and sit on the scan chains with D tied low, so a flop that an ECO takes is
+already a tree sink and on a chain. Spare gates are marked dont_touch, so
+repair never removes or resizes them. Spare flops are not, since the tree
+builder stops on a dont_touch sink.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+Synthesis of both at 1.176 ns gives 29,926 cells for the base (release
+1.1's count exactly) and 30,163 cells with 8 more flops for the product,
+12.4 um2 more standard-cell area. Most of the 237-cell difference is
+synthesis choosing other inverters and gates for unchanged logic. What the
+ECO adds is smaller: the patch (eco/way_disable/patch.sv) is the new logic
+written against nets of the base, and synthesized with the spare masters
+alone it is 8 flops and 85 gates, which fit the spares.
+
+The ECO
+~~~~~~~
+
+The ECO is a make stage on each grade's base database. The patch's ports
+name nets and pins of the base (eco/way_disable/anchors.tcl): register
+outputs and next-state nets, the SRAMs' valid outputs and write enables, and
+the flush start. A mapping script assigns each gate and flop of the
+synthesized patch to a free spare cell of the same master near the pins
+that it connects, and writes the connection list (eco/way_disable/
+connections.tcl), which is committed. The ECO stage applies that list, then
+routes only the touched nets, on M1 to M5, while every other net, the clock
+nets included, is held as special wiring in a scratch session whose new
+wiring is spliced back. Fill and decap cells stay, so the base layers are
+unchanged. Setup, hold and slew are then repaired with free spares and
+wiring only. The aim is that only M1 to M5 and their vias change.
 
 Changes from the architecture plan
 ----------------------------------
