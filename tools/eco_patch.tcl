@@ -1,6 +1,6 @@
 # Synthesis of an ECO patch onto the spare cells' masters, run from tools.mk
 
-set settings {out {} patch {} top {} libs {} sdc {} settings flow/settings.tcl}
+set settings {out {} patch {} top {} libs {} sdc {} cells spares settings flow/settings.tcl}
 foreach word $argv {
   set split [string first = $word]
   if {$split < 1} {
@@ -40,9 +40,19 @@ foreach {kind master count} $layout::spare_group {
 foreach lib $libs {
   read_liberty $lib
 }
+# With cells=all the patch may use any cell that the layout flow uses,
+# for an ECO that places new cells
 set barred {}
 foreach cell [get_lib_cells *] {
-  if {[lsearch -exact $masters [get_property $cell name]] < 0} {
+  set name [get_property $cell name]
+  if {$cells eq "all"} {
+    foreach pattern $layout::dont_use_cells {
+      if {[string match $pattern $name] && ![string match DFFHQN* $name]} {
+        lappend barred $cell
+        break
+      }
+    }
+  } elseif {[lsearch -exact $masters $name] < 0} {
     lappend barred $cell
   }
 }

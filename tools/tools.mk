@@ -120,5 +120,5 @@ ECO_PATCH_LIBS := $(call vt_libs,LVT,SS) $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_n
 
 $(GRADE_BUILD)/eco/patch.v: $(call content,$(ECO_PATCH) $(ECO_PATCH_SDC) tools/eco_patch.tcl flow/settings.tcl)
 	mkdir -p $(@D)
-	$(GATESYN) tools/eco_patch.tcl out=$@ patch=$(ECO_PATCH) top=$(ECO_PATCH_TOP) sdc=$(ECO_PATCH_SDC) \
+	$(GATESYN) tools/eco_patch.tcl out=$@ patch=$(ECO_PATCH) top=$(ECO_PATCH_TOP) sdc=$(ECO_PATCH_SDC) cells=$(ECO_CELLS) \
 	  "libs=$(strip $(ECO_PATCH_LIBS))" > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; rm -f $@; exit 1; }
