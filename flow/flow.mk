@@ -69,8 +69,11 @@ $(eval $(call flow_stage,$(FLOW_DIR),global_route,$(FLOW_DIR)/cts.odb,))
 $(eval $(call flow_stage,$(FLOW_DIR),detail_route,$(FLOW_DIR)/global_route.odb,))
 $(eval $(call flow_stage,$(FLOW_DIR),final,$(FLOW_DIR)/detail_route.odb,))
 
-# Routed layout with its picture and the clock checks
+# Routed layout with its picture and the clock checks. A speed grade
+# takes its layout from its base by a functional ECO (flow/eco.mk).
+ifeq ($(BASE_$(GRADE)),)
 route: $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/final.png flow-clocks
+endif
 
 # Clock checks at each corner in both modes. All of them run before a failure stops make.
 FLOW_CLOCK_STAGE ?= final
@@ -85,14 +88,19 @@ flow-clocks: $(FLOW_DIR)/$(FLOW_CLOCK_STAGE).odb | flow-tools
 	  grep -h '^FLOW-CHECK' $$log || true; \
 	done; done; exit $$status
 
-# ECO on the routed layout. It always starts again from final.odb, and takes
-# sign-off's parasitics from FLOW_ECO_SPEF_SS and FLOW_ECO_SPEF_FF when both are set.
+# Timing ECO on the routed layout of a base. It always starts again from
+# final.odb, and takes sign-off's parasitics from FLOW_ECO_SPEF_SS and
+# FLOW_ECO_SPEF_FF when both are set.
+ifeq ($(BASE_$(GRADE)),)
 eco: $(FLOW_DIR)/final.odb | flow-tools
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR) flow/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/logs/eco.log; echo "flow: eco failed, see $(FLOW_DIR)/logs/eco.log"; exit 1; }
 	@grep -h '^FLOW-CHECK\|^eco:' $(FLOW_DIR)/logs/eco.log || true
 	$(MAKE) --no-print-directory $(FLOW_DIR)/eco.gds
+else
+include flow/eco.mk
+endif
 
 # GDS: the routed DEF with the cell layouts. The kit has no layout for the
 # SRAMs, so their cells stay empty.

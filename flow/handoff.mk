@@ -53,10 +53,13 @@ spef: $(HANDOFF_SPEFS)
 # The ECO database stands while it is newer than final.odb. make eco reruns
 # the ECO every time, so it is called only when the database is missing or
 # older than the routed layout, and a current layout is never routed again.
+# A speed grade's ECO database is a file rule of flow/eco.mk instead.
+ifeq ($(BASE_$(GRADE)),)
 handoff_eco_stale := $(shell test $(HANDOFF_DB) -nt $(FLOW_DIR)/final.odb || echo stale)
 
 $(HANDOFF_DB): $(if $(handoff_eco_stale),handoff-eco)
 	$(MAKE) --no-print-directory eco
+endif
 
 handoff-eco:
 	@echo "handoff: $(HANDOFF_DB) is missing or older than $(FLOW_DIR)/final.odb, so the ECO runs first"

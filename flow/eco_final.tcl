@@ -1,0 +1,40 @@
+# The functional ECO's routed layout: rule check, timing on extracted wires, checks
+source [file join [file dirname [info script]] common.tcl]
+set stage eco
+file delete -force $report_dir/$stage.checks
+
+set input_def [setting_from_env FLOW_ECO_ROUTE_IN $flow_dir/eco_fixed.def]
+define_corners {*}[dict keys $analysis_corners]
+dict for {name liberty_corner} $analysis_corners {
+  foreach path [corner_libraries $liberty_corner] {
+    read_liberty -corner $name $path
+  }
+}
+read_technology
+read_def $input_def
+set ::clock_tree_built 1
+set_timing_setup
+set_layers
+
+if {[catch {check_placement -verbose} message]} {
+  flag $stage "illegal placement: $message"
+}
+set drc_file [exec realpath $report_dir]/$stage.drc
+file delete -force $drc_file
+drt::check_drc -output_file $drc_file
+set violations [router_violations $stage $drc_file]
+
+save_stage $stage
+
+extract_for_timing $stage
+check_macros $stage
+check_supply_pins $stage
+check_port_buffers $stage
+report_stage $stage
+report_corner_stage $stage
+set handle [open $report_dir/$stage.rpt a]
+puts $handle "\nrouter_violations $violations"
+puts $handle "[string trim [exec cat $report_dir/eco_function.rpt]]"
+puts $handle "[string trim [exec cat $report_dir/eco_fix.rpt]]"
+close $handle
+finish_checks $stage
