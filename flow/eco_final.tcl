@@ -32,8 +32,17 @@ check_supply_pins $stage
 check_port_buffers $stage
 report_stage $stage
 report_corner_stage $stage
+
+# New cells must meet the slew and capacitance limits, which the base met
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set limit_violations [regexp -all -line {\(VIOLATED\)} $limits]
+if {$limit_violations > 0} {
+  flag $stage "$limit_violations slew or capacitance limits missed"
+  puts $limits
+}
 set handle [open $report_dir/$stage.rpt a]
 puts $handle "\nrouter_violations $violations"
+puts $handle "limit_violations $limit_violations"
 puts $handle "[string trim [exec cat $report_dir/eco_function.rpt]]"
 puts $handle "[string trim [exec cat $report_dir/eco_fix.rpt]]"
 close $handle

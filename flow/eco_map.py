@@ -422,6 +422,38 @@ def place_new_cells(patch, args):
         patch.place[lead["name"]] = patch.place[cell["name"]]
     patch._static = None
 
+    # A register of the base that feeds new cells far away drives them through
+    # a buffer beside it, since its own flop is weak and already loaded
+    for port, anchor in sorted(patch.anchors.items()):
+        if anchor["kind"] != "net" or port not in patch.names:
+            continue
+        sinks = [(c, pin) for c in cells for pin, other in c["pins"].items()
+                 if pin not in OUTPUT_PINS and pin != "CLK" and patch.plain(other) == port]
+        if not any(distance(patch.place[c["name"]], anchor["at"]) >= FAR for c, _ in sinks):
+            continue
+        branch = f"{port}_lead"
+        lead = {"master": NEW_BUFFER, "spare_master": NEW_BUFFER, "name": f"input_{port}_lead", "pins": {"A": port, "Y": branch}}
+        for c, pin in sinks:
+            c["pins"][pin] = branch
+        cells.append(lead)
+        patch.place[lead["name"]] = anchor["at"]
+
+    # A gate with loads far away drives one buffer beside it, which drives them
+    drivers = {patch.plain(c["pins"]["Y"]): c for c in cells if "Y" in c["pins"] and not c["name"].endswith("_lead")}
+    for net, driver in sorted(drivers.items()):
+        start = patch.place[driver["name"]]
+        sinks = [(c, pin) for c in cells for pin, other in c["pins"].items()
+                 if pin not in OUTPUT_PINS and pin != "CLK" and patch.plain(other) == net]
+        if not any(distance(patch.place[c["name"]], start) >= FAR for c, _ in sinks):
+            continue
+        lead = {"master": NEW_BUFFER, "spare_master": NEW_BUFFER, "name": f"{driver['name']}_lead",
+                "pins": {"A": net, "Y": f"{net}_lead"}}
+        for c, pin in sinks:
+            c["pins"][pin] = f"{net}_lead"
+        cells.append(lead)
+        patch.place[lead["name"]] = start
+    patch._static = None
+
     # Buffers on long nets, one for each 40 um tile of far loads
     def pick(start, far):
         tiles = {}

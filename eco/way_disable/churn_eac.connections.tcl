@@ -5,22 +5,33 @@
 # Cells and their new connections
 eco_new eco_way_disable_1 INVx1_ASAP7_75t_R 94738 102904 {A eco_w10 Y eco_w9}
 eco_new eco_way_disable_10 INVx1_ASAP7_75t_R 81678 91146 {A _09908_ Y eco_w19}
-eco_new eco_way_disable_100 BUFx4_ASAP7_75t_L 116708 113529 {A eco_w31 Y eco_w33}
-eco_new eco_way_disable_101 BUFx4_ASAP7_75t_L 117747 113529 {A eco_w34 Y eco_w36}
-eco_new eco_way_disable_102 BUFx4_ASAP7_75t_L 117585 113462 {A eco_w37 Y eco_w39}
-eco_new eco_way_disable_103 BUFx4_ASAP7_75t_L 21312 39825 {A eco_w53 Y eco_w55}
-eco_new eco_way_disable_104 BUFx4_ASAP7_75t_L 21960 40095 {A eco_w53 Y eco_w59}
-eco_new eco_way_disable_105 BUFx4_ASAP7_75t_L 95998 100298 {A eco_w53 Y eco_w78}
-eco_new eco_way_disable_106 BUFx4_ASAP7_75t_L 21312 39825 {A eco_w54 Y eco_w56}
-eco_new eco_way_disable_107 BUFx4_ASAP7_75t_L 95045 100080 {A eco_w54 Y eco_w80}
-eco_new eco_way_disable_108 BUFx4_ASAP7_75t_L 19098 36855 {A eco_w60 Y eco_w62}
-eco_new eco_way_disable_109 BUFx4_ASAP7_75t_L 95979 100307 {A eco_w60 Y eco_w81}
+eco_new eco_way_disable_100 BUFx4_ASAP7_75t_L 44508 84588 {A eco_w41 Y eco_w44}
+eco_new eco_way_disable_101 BUFx4_ASAP7_75t_L 21312 39825 {A eco_w89 Y eco_w58}
+eco_new eco_way_disable_102 BUFx4_ASAP7_75t_L 29365 41709 {A eco_w89 Y eco_w51}
+eco_new eco_way_disable_103 BUFx4_ASAP7_75t_L 78692 32430 {A eco_w89 Y eco_w47}
+eco_new eco_way_disable_104 BUFx4_ASAP7_75t_L 64989 58845 {A eco_w89 Y eco_w61}
+eco_new eco_way_disable_105 BUFx4_ASAP7_75t_L 102828 42876 {A eco_w89 Y eco_w42}
+eco_new eco_way_disable_106 BUFx4_ASAP7_75t_L 20205 38340 {A eco_w67 Y eco_w57}
+eco_new eco_way_disable_107 BUFx4_ASAP7_75t_L 31399 42597 {A eco_w67 Y eco_w52}
+eco_new eco_way_disable_108 BUFx4_ASAP7_75t_L 82750 51589 {A eco_w67 Y eco_w48}
+eco_new eco_way_disable_109 BUFx4_ASAP7_75t_L 96976 85406 {A eco_w67 Y eco_w43}
 eco_new eco_way_disable_11 OA22x2_ASAP7_75t_L 83965 91438 {A1 eco_w18 A2 _09898_ B1 eco_w19 B2 _09907_ Y eco_w20}
-eco_new eco_way_disable_110 BUFx4_ASAP7_75t_L 106192 107422 {A eco_w66 Y eco_w70}
-eco_new eco_way_disable_111 BUFx4_ASAP7_75t_L 79981 89390 {A eco_w73 Y eco_w75}
-eco_new eco_way_disable_112 BUFx4_ASAP7_75t_L 61803 77355 {A eco_w74 Y eco_w2}
-eco_new eco_way_disable_113 BUFx4_ASAP7_75t_L 67689 95715 {A eco_w79 Y eco_w6}
+eco_new eco_way_disable_110 BUFx4_ASAP7_75t_L 117248 113462 {A eco_w79 Y eco_w30}
+eco_new eco_way_disable_111 BUFx4_ASAP7_75t_L 116708 113529 {A eco_w82 Y eco_w33}
+eco_new eco_way_disable_112 BUFx4_ASAP7_75t_L 117747 113529 {A eco_w84 Y eco_w36}
+eco_new eco_way_disable_113 BUFx4_ASAP7_75t_L 117585 113462 {A eco_w90 Y eco_w39}
+eco_new eco_way_disable_114 BUFx4_ASAP7_75t_L 21312 39825 {A eco_w91 Y eco_w55}
+eco_new eco_way_disable_115 BUFx4_ASAP7_75t_L 21960 40095 {A eco_w91 Y eco_w59}
+eco_new eco_way_disable_116 BUFx4_ASAP7_75t_L 95998 100298 {A eco_w91 Y eco_w78}
+eco_new eco_way_disable_117 BUFx4_ASAP7_75t_L 21312 39825 {A eco_w92 Y eco_w56}
+eco_new eco_way_disable_118 BUFx4_ASAP7_75t_L 95045 100080 {A eco_w92 Y eco_w81}
+eco_new eco_way_disable_119 BUFx4_ASAP7_75t_L 19098 36855 {A eco_w93 Y eco_w62}
 eco_new eco_way_disable_12 INVx1_ASAP7_75t_R 102025 101811 {A _10167_ Y eco_w21}
+eco_new eco_way_disable_120 BUFx4_ASAP7_75t_L 95979 100307 {A eco_w93 Y eco_w83}
+eco_new eco_way_disable_121 BUFx4_ASAP7_75t_L 106192 107422 {A eco_w94 Y eco_w70}
+eco_new eco_way_disable_122 BUFx4_ASAP7_75t_L 79981 89390 {A eco_w95 Y eco_w75}
+eco_new eco_way_disable_123 BUFx4_ASAP7_75t_L 61803 77355 {A eco_w96 Y eco_w2}
+eco_new eco_way_disable_124 BUFx4_ASAP7_75t_L 67689 95715 {A eco_w97 Y eco_w6}
 eco_new eco_way_disable_13 AND5x1_ASAP7_75t_L 94333 94947 {A eco_w17 B eco_w20 C eco_w21 D _10166_ E _10095_ Y eco_w22}
 eco_new eco_way_disable_14 INVx1_ASAP7_75t_R 93543 96856 {A eco_w22 Y eco_w23}
 eco_new eco_way_disable_15 NAND2x1_ASAP7_75t_L 96513 99700 {A _10185_ B eco_w23 Y eco_w24}
@@ -82,40 +93,40 @@ eco_new eco_way_disable_65 AO221x1_ASAP7_75t_L 99079 101401 {A1 eco_w35 A2 eco_w
 eco_new eco_way_disable_66 INVx1_ASAP7_75t_R 99935 88568 {A eco_w76 Y eco_w3}
 eco_new eco_way_disable_67 AO221x1_ASAP7_75t_L 99137 101407 {A1 eco_w38 A2 eco_w63 B1 _00435_ B2 eco_w64 C eco_w65 Y eco_w77}
 eco_new eco_way_disable_68 INVx1_ASAP7_75t_R 100072 88436 {A eco_w77 Y eco_w4}
-eco_new eco_way_disable_69 AO33x2_ASAP7_75t_L 95998 100298 {A1 _10038_ A2 eco_w23 A3 eco_w78 B1 _10038_ B2 eco_w22 B3 eco_w9 Y eco_w5}
+eco_new eco_way_disable_69 AO33x2_ASAP7_75t_L 95998 100298 {A1 _10038_ A2 eco_w23 A3 eco_w78 B1 _10038_ B2 eco_w22 B3 eco_w79 Y eco_w5}
 eco_new eco_way_disable_7 INVx1_ASAP7_75t_R 104525 97891 {A _10033_ Y eco_w16}
-eco_new eco_way_disable_70 AO33x2_ASAP7_75t_L 95045 100080 {A1 _10038_ A2 eco_w23 A3 eco_w80 B1 _10038_ B2 eco_w22 B3 eco_w31 Y eco_w79}
-eco_new eco_way_disable_71 AO33x2_ASAP7_75t_L 95979 100307 {A1 _10038_ A2 eco_w23 A3 eco_w81 B1 _10038_ B2 eco_w22 B3 eco_w34 Y eco_w7}
-eco_new eco_way_disable_72 AO221x1_ASAP7_75t_L 85274 86275 {A1 eco_w43 A2 eco_w23 B1 eco_w38 B2 eco_w22 C eco_w65 Y eco_w82}
-eco_new eco_way_disable_73 INVx1_ASAP7_75t_R 73565 81680 {A eco_w82 Y eco_w8}
-eco_new eco_way_disable_74 BUFx12f_ASAP7_75t_L 67473 95985 {A spare_g18_flop_2_scan_q Y eco_w83}
-eco_new eco_way_disable_75 BUFx12f_ASAP7_75t_L 61803 77355 {A spare_g13_flop_2_scan_q Y eco_w84}
+eco_new eco_way_disable_70 AO33x2_ASAP7_75t_L 95045 100080 {A1 _10038_ A2 eco_w23 A3 eco_w81 B1 _10038_ B2 eco_w22 B3 eco_w82 Y eco_w80}
+eco_new eco_way_disable_71 AO33x2_ASAP7_75t_L 95979 100307 {A1 _10038_ A2 eco_w23 A3 eco_w83 B1 _10038_ B2 eco_w22 B3 eco_w84 Y eco_w7}
+eco_new eco_way_disable_72 AO221x1_ASAP7_75t_L 85274 86275 {A1 eco_w43 A2 eco_w23 B1 eco_w38 B2 eco_w22 C eco_w65 Y eco_w85}
+eco_new eco_way_disable_73 INVx1_ASAP7_75t_R 73565 81680 {A eco_w85 Y eco_w8}
+eco_new eco_way_disable_74 BUFx12f_ASAP7_75t_L 67473 95985 {A spare_g18_flop_2_scan_q Y eco_w86}
+eco_new eco_way_disable_75 BUFx12f_ASAP7_75t_L 61803 77355 {A spare_g13_flop_2_scan_q Y eco_w87}
 eco_new eco_way_disable_76 BUFx12f_ASAP7_75t_L 100791 75735 {A spare_g14_flop_2_scan_q Y eco_w35}
 eco_new eco_way_disable_77 BUFx12f_ASAP7_75t_L 101007 75465 {A spare_g14_flop_1_scan_q Y eco_w38}
-eco_new eco_way_disable_78 BUFx12f_ASAP7_75t_L 97227 102465 {A spare_g20_flop_1_scan_q Y eco_w85}
+eco_new eco_way_disable_78 BUFx12f_ASAP7_75t_L 97227 102465 {A spare_g20_flop_1_scan_q Y eco_w88}
 eco_new eco_way_disable_79 BUFx12f_ASAP7_75t_L 67689 95715 {A spare_g18_flop_1_scan_q Y eco_w41}
 eco_new eco_way_disable_8 AND4x1_ASAP7_75t_L 98651 93944 {A _10011_ B _10012_ C _10094_ D eco_w16 Y eco_w17}
-eco_new eco_way_disable_80 BUFx12f_ASAP7_75t_L 96633 102735 {A spare_g20_flop_2_scan_q Y eco_w86}
+eco_new eco_way_disable_80 BUFx12f_ASAP7_75t_L 96633 102735 {A spare_g20_flop_2_scan_q Y eco_w89}
 eco_new eco_way_disable_81 BUFx12f_ASAP7_75t_L 61857 77085 {A spare_g13_flop_1_scan_q Y eco_w67}
-eco_new eco_way_disable_82 BUFx4_ASAP7_75t_L 96486 102388 {A eco_w83 Y eco_w10}
-eco_new eco_way_disable_83 BUFx4_ASAP7_75t_L 95544 99761 {A eco_w84 Y eco_w32}
-eco_new eco_way_disable_84 BUFx4_ASAP7_75t_L 28326 41580 {A eco_w85 Y eco_w49}
-eco_new eco_way_disable_85 BUFx4_ASAP7_75t_L 42584 29802 {A eco_w85 Y eco_w45}
-eco_new eco_way_disable_86 BUFx4_ASAP7_75t_L 56253 50866 {A eco_w85 Y eco_w40}
-eco_new eco_way_disable_87 BUFx4_ASAP7_75t_L 25498 41397 {A eco_w41 Y eco_w50}
-eco_new eco_way_disable_88 BUFx4_ASAP7_75t_L 51172 59932 {A eco_w41 Y eco_w46}
-eco_new eco_way_disable_89 BUFx4_ASAP7_75t_L 44508 84588 {A eco_w41 Y eco_w44}
+eco_new eco_way_disable_82 BUFx4_ASAP7_75t_L 94738 102904 {A eco_w9 Y eco_w79}
+eco_new eco_way_disable_83 BUFx4_ASAP7_75t_L 92929 98097 {A eco_w31 Y eco_w82}
+eco_new eco_way_disable_84 BUFx4_ASAP7_75t_L 103399 97743 {A eco_w34 Y eco_w84}
+eco_new eco_way_disable_85 BUFx4_ASAP7_75t_L 100750 94152 {A eco_w37 Y eco_w90}
+eco_new eco_way_disable_86 BUFx4_ASAP7_75t_L 53242 55753 {A eco_w53 Y eco_w91}
+eco_new eco_way_disable_87 BUFx4_ASAP7_75t_L 49802 66815 {A eco_w54 Y eco_w92}
+eco_new eco_way_disable_88 BUFx4_ASAP7_75t_L 67671 55730 {A eco_w60 Y eco_w93}
+eco_new eco_way_disable_89 BUFx4_ASAP7_75t_L 62308 61961 {A eco_w66 Y eco_w94}
 eco_new eco_way_disable_9 INVx1_ASAP7_75t_R 80760 89931 {A _09899_ Y eco_w18}
-eco_new eco_way_disable_90 BUFx4_ASAP7_75t_L 21312 39825 {A eco_w86 Y eco_w58}
-eco_new eco_way_disable_91 BUFx4_ASAP7_75t_L 29365 41709 {A eco_w86 Y eco_w51}
-eco_new eco_way_disable_92 BUFx4_ASAP7_75t_L 78692 32430 {A eco_w86 Y eco_w47}
-eco_new eco_way_disable_93 BUFx4_ASAP7_75t_L 64989 58845 {A eco_w86 Y eco_w61}
-eco_new eco_way_disable_94 BUFx4_ASAP7_75t_L 102828 42876 {A eco_w86 Y eco_w42}
-eco_new eco_way_disable_95 BUFx4_ASAP7_75t_L 20205 38340 {A eco_w67 Y eco_w57}
-eco_new eco_way_disable_96 BUFx4_ASAP7_75t_L 31399 42597 {A eco_w67 Y eco_w52}
-eco_new eco_way_disable_97 BUFx4_ASAP7_75t_L 82750 51589 {A eco_w67 Y eco_w48}
-eco_new eco_way_disable_98 BUFx4_ASAP7_75t_L 96976 85406 {A eco_w67 Y eco_w43}
-eco_new eco_way_disable_99 BUFx4_ASAP7_75t_L 117248 113462 {A eco_w9 Y eco_w30}
+eco_new eco_way_disable_90 BUFx4_ASAP7_75t_L 98160 101426 {A eco_w73 Y eco_w95}
+eco_new eco_way_disable_91 BUFx4_ASAP7_75t_L 79981 89390 {A eco_w74 Y eco_w96}
+eco_new eco_way_disable_92 BUFx4_ASAP7_75t_L 95045 100080 {A eco_w80 Y eco_w97}
+eco_new eco_way_disable_93 BUFx4_ASAP7_75t_L 96486 102388 {A eco_w86 Y eco_w10}
+eco_new eco_way_disable_94 BUFx4_ASAP7_75t_L 95544 99761 {A eco_w87 Y eco_w32}
+eco_new eco_way_disable_95 BUFx4_ASAP7_75t_L 28326 41580 {A eco_w88 Y eco_w49}
+eco_new eco_way_disable_96 BUFx4_ASAP7_75t_L 42584 29802 {A eco_w88 Y eco_w45}
+eco_new eco_way_disable_97 BUFx4_ASAP7_75t_L 56253 50866 {A eco_w88 Y eco_w40}
+eco_new eco_way_disable_98 BUFx4_ASAP7_75t_L 25498 41397 {A eco_w41 Y eco_w50}
+eco_new eco_way_disable_99 BUFx4_ASAP7_75t_L 51172 59932 {A eco_w41 Y eco_w46}
 eco_flop spare_g13_flop_1 {u_csr.g_way_disable.active_q\[3\]$_SDFFE_PP0P_} {D eco_w8 QN spare_g13_flop_1_scan_q}
 eco_flop spare_g13_flop_2 {u_csr.g_way_disable.mask_q\[1\]$_SDFFE_PP0P_} {D eco_w2 QN spare_g13_flop_2_scan_q}
 eco_flop spare_g14_flop_1 {u_csr.g_way_disable.mask_q\[3\]$_SDFFE_PP0P_} {D eco_w4 QN spare_g14_flop_1_scan_q}
