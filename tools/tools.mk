@@ -97,7 +97,7 @@ eq: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 # It is run once for each base and recorded (runs/base_1_2.rst).
 RELEASE_COMMIT ?= 9af39cc
 RELEASE_WORK = $(or $(realpath $(GRADE_BUILD)),$(error $(GRADE_BUILD) is missing))/eq_release
-RELEASE_NETLIST ?= $(FLOW_DIR)/eco.v
+RELEASE_NETLIST ?= $(GRADE_BUILD)/flow/eco.v
 
 eq-release: $(SYNTH_DIR)/$(TOP).v $(RELEASE_NETLIST)
 	$(if $(filter %_base,$(GRADE)),,$(error eq-release proves a base grade, not $(GRADE)))
