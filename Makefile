@@ -40,7 +40,7 @@ SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_OUT    := build/signoff
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
-.PHONY: all ci ci-signoff ci-eq ci-early signoff clean
+.PHONY: all ci ci-signoff ci-eq ci-early signoff signoff-base clean
 
 all: synth flow
 
@@ -48,9 +48,11 @@ all: synth flow
 # scan stitching with its own checks, equivalence of that netlist, the
 # early sign-off run on the placed design, and the floorplan check on bad
 # inputs. The 1.0 GHz grade then gets its lock, bench, flow through scan
-# stitching, equivalence and early sign-off.
+# stitching, equivalence and early sign-off, and the base of release 1.2
+# its lock and release 1.1's bench.
 ci: ci-signoff ci-flow ci-eq ci-early check-floorplan-fails
 	$(MAKE) --no-print-directory GRADE=churn_eac_1ghz CI_CHECKS=lock,design,bench ci-signoff ci-flow ci-eq ci-early
+	$(MAKE) --no-print-directory GRADE=churn_eac_base CI_CHECKS=lock,design,bench ci-signoff
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_$(GRADE)
@@ -63,15 +65,22 @@ ci-early: ci-flow
 
 # Full sign-off from a clean checkout: every stage to the routed layout and
 # its ECO, the hand-off folder, the own checks and their bad inputs, then the
-# sign-off command. Every part runs before a failure is reported.
+# sign-off command. Every part runs before a failure is reported. A speed
+# grade first signs off its base, from which its ECO starts, and a base
+# builds no hand-off folder.
 SIGNOFF_STAGE := eco
+SIGNOFF_BUILD := synth route eco $(if $(BASE_$(GRADE)),handoff)
 
-signoff: synth route eco handoff
+signoff: $(if $(BASE_$(GRADE)),signoff-base)
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	$(MAKE) --no-print-directory own-checks-fail CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+signoff-base:
+	$(MAKE) --no-print-directory GRADE=$(BASE_$(GRADE)) signoff
 
 clean:
 	rm -rf $(GRADE_BUILD)

@@ -282,3 +282,72 @@ checked the grade's plan against its budgets and limits.
      - minor
      - Hold cells are counted by endpoint class for the grade as for release 1.0.
      - ``make hold-classes`` (run grade-2: 899 cells, 107 on SRAM inputs)
+
+Review of the way-disable ECO plan
+----------------------------------
+
+The first reader was given the requirements, the whole plan with its section
+on the way-disable ECO, and the released design's interface, RTL, run
+records and sign-off configuration. The second was given only the
+requirements and the changed specification (this repository's plan and
+interface specification), after the function and the base were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17. Gating hit and parity alone leaves the raw tag match in charge of the mapping select, the channel merge, the fill way, the invalidation's write and the parity event. After the mask write's flush the first fill of a set takes way 0 even when way 0 is out; a planted line in way 0 counts a parity error and draws the fill there; a hit in way 1 leaves with way 0's mapping; with all ways out a fill consumes an armed ERROR_INJECT bit.
+     - serious
+     - The mask gates each way's valid bit ahead of the tag match in eac_compare, so no later use sees the way. eac_resolve counts a way out of service as taken, the PLRU bits are steered away from ways out of service, the write enables of such a way are held low, and an injection is used only while some way is in service. The interface specification names the edge at which the mask applies.
+     - bench run with ``+then=ways`` (each of the four cases, directed), in RTL and in sign-off's gate-level runs of both grades
+   * - 18. A base built from history would be signed off on the new bench and fail it, and a copy without history could not build the release.
+     - serious
+     - The head RTL is the product. WAY_DISABLE_PRESENT = 0, set through the define EAC_WAY_DISABLE_PRESENT by each base's design description, builds release 1.1's function, and those descriptions list release 1.1's runs only. The equivalence checker proves each base's routed netlist equal to release 1.1's RTL (commit 9af39cc).
+     - ``make eq-release`` of both bases (EQUIVALENT); the bases' sign-off runs
+   * - 19. A back-door plant through the RTL hierarchy breaks the netlist runs.
+     - serious
+     - Our SRAM models plant the word themselves, from a plusarg that names the instance, set and word (tb/README.rst), in RTL and netlist runs alike.
+     - the planted-line case in sign-off ``gatesim`` of both grades
+   * - 20. Hold is budgeted only on the touched nets, while the ECO's route moves neighbouring wires and clock trunks.
+     - serious
+     - Every net that the ECO does not touch is held as special wiring while the touched ones are routed, and the splice fails if a held shape changed. Clock nets are never routed again. A repair pass puts a new delay cell before any pin that then misses hold.
+     - ``make eco`` logs (held shapes compared, 0 changed); frozen ``nets_rerouted``; hold at FF in sign-off of both grades
+   * - 21. A freed tie cell stops the hand-off, because the hand-off netlist script exits on a tie cell that drives nothing.
+     - serious
+     - Each spare group is tied from one tie cell shared by all its inputs. The ECO takes only spare flops, so every tie cell keeps its loads.
+     - ``make handoff`` and its read-back on the ECO layout of both grades
+   * - 22. The base with spares differs from release 1.1 in every base layer, so the claim of no new base masks holds only against the new base.
+     - serious
+     - The specification now says that the base of release 1.2 is the layout whose base masks are made, and that later changes go in on it.
+     - specification, "Base and spare cells"
+   * - 23. One anchor file and one connection list cannot serve two grades whose bases differ.
+     - serious
+     - Anchors name registers and SRAM pins, which both bases share. Each grade has its own connection list, written from its own base.
+     - eco/way_disable/churn_eac.connections.tcl and churn_eac_1ghz.connections.tcl; ``make eco`` of both grades
+   * - 24. A write-enable gate behind the base's hold cells makes a short path from the mask flop into an SRAM pin that needs 50 ps of hold.
+     - minor
+     - The mask reaches every gate through a buffer beside its flop and, over 30 um, a second buffer, which is longer than the hold need.
+     - hold at FF in sign-off of both grades
+   * - 25. Gating the SRAM's valid output for all its loads also puts the gate on the tag parity tree, which is as deep as the tag compare.
+     - minor
+     - Kept, since the parity result matters only where the way holds the key. The gate is placed at the SRAM pin and sized up.
+     - sign-off ``slack`` at SS of both grades
+   * - 26. Touched nets routed again can change M6 and M7.
+     - minor
+     - The metal-only aim was checked by the frozen layers in the metal-only attempts. The fallback that closed lets touched nets use M6 and M7, and says so.
+     - runs/eco_1_2.rst
+   * - 27. A WAY_DISABLE write during a sweep waits up to 61 reg_clk cycles, beyond the stated 4 to 16, and the rows on a lookup of a key held in a way out of service and on PARITY_ERRORS were loose.
+     - minor
+     - The interface specification states the wait and the acknowledge after the flush starts, says that a way out of service never hits and the lookup resolves as if it were empty, and scopes PARITY_ERRORS to ways in service.
+     - interface specification, "Register port", "Where requests meet", "Registers"
+
+The second reader also asked whether a core reset clears the ways out of
+service (it does, with WAY_DISABLE), and whether a fill with every way out
+updates the PLRU bits, which the ports cannot show because a way returns only
+through a flush. Both answers are in the interface specification. The
+steering formula was checked by the reader over all 16 masks and 8 states,
+and the victim is in service whenever any way is.

@@ -185,8 +185,8 @@ Where requests meet, the outcome is:
      - Its own flush starts right after the running one ends. The ways change at that start.
    * - WAY_DISABLE write next to a seed write
      - Each write starts its own flush. The second flush starts after the first one's sweep, with both new values, so the cache after it is empty under the new seed and ways.
-   * - Lookup of a key whose line lies only in a way out of service
-     - Misses, even with a matching tag and good parity.
+   * - Lookup of a key whose line lies in a way out of service
+     - That way never hits, even with a matching tag and good parity. The lookup resolves as if the way were empty.
    * - miss_ready held low
      - Requests queue inside. Lookups are accepted while the pending-fill table has room. No request is lost.
    * - Every pending-fill entry in use, or every park slot in use

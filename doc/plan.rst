@@ -850,27 +850,49 @@ Size of the change
 
 Synthesis of both at 1.176 ns gives 29,926 cells for the base (release
 1.1's count exactly) and 30,163 cells with 8 more flops for the product,
-12.4 um2 more standard-cell area. Most of the 237-cell difference is
-synthesis choosing other inverters and gates for unchanged logic. What the
-ECO adds is smaller: the patch (eco/way_disable/patch.sv) is the new logic
-written against nets of the base, and synthesized with the spare masters
-alone it is 8 flops and 85 gates, which fit the spares.
+12.4 um2 more standard-cell area. At 1.000 ns the figures are 30,007 and
+30,240. Most of the 237-cell difference is synthesis choosing other
+inverters and gates for unchanged logic. What the ECO adds is smaller: the
+patch (eco/way_disable/patch.sv) is the new logic written against nets of
+the base, 8 flops and 95 gates when synthesized onto the spare masters alone
+(eco/way_disable/patch.sdc gives it a 400 ps clock, so that its logic stays
+shallow), and 8 flops and 75 gates on every cell that the flow uses. The
+first fits the spares in count, 95 of 437 spare gates, but not in place (see
+below).
 
 The ECO
 ~~~~~~~
 
-The ECO is a make stage on each grade's base database. The patch's ports
-name nets and pins of the base (eco/way_disable/anchors.tcl): register
-outputs and next-state nets, the SRAMs' valid outputs and write enables, and
-the flush start. A mapping script assigns each gate and flop of the
-synthesized patch to a free spare cell of the same master near the pins
-that it connects, and writes the connection list (eco/way_disable/
-connections.tcl), which is committed. The ECO stage applies that list, then
-routes only the touched nets, on M1 to M5, while every other net, the clock
-nets included, is held as special wiring in a scratch session whose new
-wiring is spliced back. Fill and decap cells stay, so the base layers are
-unchanged. Setup, hold and slew are then repaired with free spares and
-wiring only. The aim is that only M1 to M5 and their vias change.
+The ECO is a make stage on each grade's base database (flow/eco.mk). The
+patch's ports name nets and pins of the base (eco/way_disable/anchors.txt):
+register outputs and next-state pins, the SRAMs' valid outputs and write
+enables. Registers are found by their RTL names, so one anchor table serves
+both grades. The patch also rebuilds the flush start from the ingress
+registers, since that net has no name of its own in the base. A mapping
+script writes each grade's connection list from its own base
+(eco/way_disable/GRADE.connections.tcl), which is committed and read like
+RTL, and the stage applies it. Then only the touched nets are routed: every
+other net, the clock nets included, is held as special wiring in a scratch
+session, and the new wiring is spliced back into the layout, which fails if
+any held shape changed. A repair pass then puts a new delay cell before any
+pin that misses hold at the fast corner, and routes what that changed in the
+same way.
+
+The aim was a metal-only change on the spares. Three attempts missed setup
+by 300 ps or more (runs/eco_1_2.rst): the spares follow cell density, so the
+register block and the two compare channels, where the change lands, hold
+only two or three groups each, and a mask that must reach four places on the
+die through x1 spare cells cannot make the cycle. As the plan allows, both
+grades therefore take the change as an ECO that places new cells and moves
+no base cell. The gates are new cells placed where their pins pull them,
+the eight registers are spare flops (already tree sinks on the chains), and
+each mask flop drives a strong buffer beside it. The new cells are legalized
+with every base cell locked, and nets whose M1 or M2 wires lie over a new
+cell are routed again, clock nets aside. Touched nets may use M2 to M7, since
+a rewired write enable that lost its M6 route came back 50 ps slower.
+Sign-off's frozen check holds ports, pins and their order, the outline, the
+placement of every base cell and the clock tree; the spare flops that became
+registers are listed with a reason, because they were renamed.
 
 Changes from the architecture plan
 ----------------------------------
