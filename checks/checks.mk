@@ -9,7 +9,8 @@ CHECK_STAGE     ?= final
 CHECK_DEF       ?= $(FLOW_DIR)/$(CHECK_STAGE).def
 CHECK_GDS       ?= $(FLOW_DIR)/$(CHECK_STAGE).gds
 CHECK_NETLIST   ?= $(FLOW_DIR)/$(CHECK_STAGE).v
-CHECK_CHAINS    ?= $(FLOW_DIR)/reports/scan_stitch.chains
+# A speed grade's chains were stitched in its base, and its ECO adds no flop
+CHECK_CHAINS    ?= $(if $(BASE_$(GRADE)),build/$(BASE_$(GRADE))/flow,$(FLOW_DIR))/reports/scan_stitch.chains
 CHECK_SPEF      ?=
 CHECK_SDCS      ?= constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 CHECK_PLATFORM  ?= build/platform
