@@ -63,14 +63,14 @@
       "+test=workload",
       "+test=overflow",
       "+test=backpressure",
-      "+test=fills",
+      "+test=fills +then=way_lines +plant=17000:u_way0.u_tag_ram:201:151badcab,17000:u_way0.u_tag_ram:37:0d2c0ffee,17000:u_way0.u_data_ram:37:001512340a0b0c0d,19000:u_way0.u_tag_ram:201:151badcab,19000:u_way0.u_tag_ram:37:0d2c0ffee,19000:u_way0.u_data_ram:37:001512340a0b0c0d",
       "+test=races",
-      "+test=flush",
+      "+test=flush +then=way_flush",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_resets +verilator+rand+reset+2",
-      "+test=registers",
-      "+test=random +seed=11",
+      "+test=registers +then=ways",
+      "+test=random +seed=11 +then=way_random",
       "+test=random +seed=12"
     ]
   },

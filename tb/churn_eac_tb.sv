@@ -1,4 +1,7 @@
 `timescale 1ns/1ps
+`ifndef EAC_WAY_DISABLE_PRESENT
+`define EAC_WAY_DISABLE_PRESENT 1
+`endif
 // Self-checking testbench of churn_eac. Every port is driven and sampled at the falling edge of its clock, half
 // a cycle away from the block's edges, so no result depends on the order of processes within a time step.
 // Each run is chosen with +test=NAME (and +seed=N); eac_tb_tests.svh holds the runs.
@@ -88,6 +91,7 @@ module churn_eac_tb;
 
   // ------------------------------------------------------------------ run state
   string    test_name   = "workload";
+  string    then_name   = "";
   int       seed        = 1;
   eac_model model;
   eac_rng   rng;
@@ -301,6 +305,7 @@ module churn_eac_tb;
   // figures and snapshots from before a core reset
   bit [31:0]  pre_reset_seed = 0;
   bit [1:0]   pre_reset_inject = 0;
+  bit [3:0]   pre_reset_way_disable = 0;
   longint     pre_reset_high[COUNTERS] = '{default: 0};
 
   always @(negedge core_clk) core_cycle();
@@ -333,6 +338,11 @@ module churn_eac_tb;
     if (core_rst_n) reset_dropped = 0;
 
     check_core_outputs(cycle);
+    begin
+      bit held = !core_rst_n || !ready_after_release || flush_may_hold();
+      check_grant(0, fill_ready === 1'b1, prev_fill_ready, held, cycle);
+      check_grant(1, inval_ready === 1'b1, prev_inval_ready, held, cycle);
+    end
 
     // lookup_ready within 300 cycles of the release
     if (core_rst_n && !ready_after_release) begin
@@ -416,6 +426,11 @@ module churn_eac_tb;
       host_op_cycles.push_back(cycle);
     end
     check_host_slots(cycle);
+    begin
+      bit held = !core_rst_n || !ready_after_release || flush_may_hold();
+      note_grant_offer(0, fill_valid, fill_fire, held, cycle);
+      note_grant_offer(1, inval_valid, inval_fire, held, cycle);
+    end
     model.end_of_cycle();
 
     prev_send_valid  = send_valid === 1'b1;
@@ -487,7 +502,10 @@ module churn_eac_tb;
     end
     pre_reset_seed = model.seed_register;
     pre_reset_inject = model.inject;
+    pre_reset_way_disable = model.way_disable;
     model.core_reset();
+    grant_forget(0);
+    grant_forget(1);
     host_fills.delete();
     inval_script.delete();
     fill_valid = 0;
@@ -719,9 +737,15 @@ module churn_eac_tb;
   bit        csr_abandoned[int];
   // the access after a flush that a register port reset cut waits for that flush's sweep
   bit        csr_after_cut_flush = 0;
+  // a flush may hold the host ports: after the acknowledge until its sweep ends, and after a cut one
+  bit        flush_after_ack = 0;
+  bit        flush_cut = 0;
   bit [31:0] unknown_value[bit [15:0]][$];
   int        csr_latency_min = 1000;
   int        csr_latency_max = 0;
+  int        csr_flush_latency_max = 0;
+  // The interface specification gives the wait at 1.176 ns, and a faster core_clk only shortens it.
+  localparam int FLUSH_WAIT_MAX = 61;
   int        csr_slow_or_fast = 0;
   bit        config_learnt = 0;
 
@@ -789,7 +813,10 @@ module churn_eac_tb;
     if (!reg_rst_n && reg_reset_edges >= 4 && csr_busy && !csr_ending) begin
       if (verbose) note($sformatf("register access to 0x%04h abandoned at the reg reset", csr_current.addr));
       csr_abandoned[csr_current.tag] = 1;
-      if (csr_current.write && model.is_flush(csr_current.addr, csr_current.data)) csr_after_cut_flush = 1;
+      if (csr_current.write && model.is_flush(csr_current.addr, csr_current.data)) begin
+        csr_after_cut_flush = 1;
+        flush_cut = 1;
+      end
       csr_done_tag = csr_current.tag;
       csr_busy = 0;
     end
@@ -827,22 +854,31 @@ module churn_eac_tb;
       note($sformatf("register %s: data 0x%08h, %0d reg_clk cycles%s", what, csr_current.write ? csr_current.data : data,
                      latency, near_reset ? ", near a core reset" : ""));
     csr_after_cut_flush = 0;
+    if (flush_cut) begin
+      flush_cut = 0;
+      flush_after_ack = 1;
+    end
     if (!near_reset && !waits_for_cut_flush) begin
       bit sweep_may_run = core_edges - last_sweep_cycle < 420;
       if (latency < csr_latency_min) csr_latency_min = latency;
       if (latency > csr_latency_max && !flush_op) csr_latency_max = latency;
-      if (latency < 4 || latency > 16 && !(flush_op && sweep_may_run) || latency > 110) begin
+      if (latency > csr_flush_latency_max && flush_op) csr_flush_latency_max = latency;
+      if (latency < 4 || latency > 16 && !(flush_op && sweep_may_run) || latency > 16 + FLUSH_WAIT_MAX) begin
         // reported once, and counted, so that one timing fault does not hide the others
         if (csr_slow_or_fast++ == 0)
-          fail($sformatf("register %s took %0d reg_clk cycles; an access takes 4 to 16", what, latency));
+          fail($sformatf("register %s took %0d reg_clk cycles; an access takes 4 to 16, and a flush write waits at most %0d more for a running sweep",
+                         what, latency, FLUSH_WAIT_MAX));
       end
     end
 
     if (csr_current.write) begin
-      if (near_reset && (csr_current.addr == A_SEED || csr_current.addr == A_ERROR_INJECT)) begin
+      if (near_reset && (csr_current.addr == A_SEED || csr_current.addr == A_ERROR_INJECT ||
+                         model.ways_present && csr_current.addr == A_WAY_DISABLE)) begin
         // counted before the reset (then cleared by it) or once after it; a read-back decides
         unknown_value[csr_current.addr].delete();
-        unknown_value[csr_current.addr].push_back(csr_current.addr == A_SEED ? csr_current.data : {30'b0, csr_current.data[1:0]});
+        unknown_value[csr_current.addr].push_back(csr_current.addr == A_SEED ? csr_current.data :
+                                                  csr_current.addr == A_WAY_DISABLE ? {28'b0, csr_current.data[3:0]} :
+                                                  {30'b0, csr_current.data[1:0]});
         unknown_value[csr_current.addr].push_back(32'h0);
         ready_check_exempt = 1;
       end
@@ -850,6 +886,7 @@ module churn_eac_tb;
       if (flush_op) begin
         no_lookup_until = core_edges + 64;
         last_sweep_cycle = core_edges;
+        flush_after_ack = 1;
       end
     end else begin
       csr_check_read(data, near_reset, what);
@@ -883,6 +920,9 @@ module churn_eac_tb;
       else if (addr == A_SEED) begin
         model.seed_register = data & 32'h7FFF_FFFF;
         model.seed_active = model.seed_register;
+      end else if (addr == A_WAY_DISABLE) begin
+        model.way_disable = data[3:0];
+        model.cache.off = data[3:0];
       end else model.inject = data[1:0];
       unknown_value.delete(addr);
       return;
@@ -907,6 +947,11 @@ module churn_eac_tb;
           fail($sformatf("register %s returned 0x%08h across a core reset", what, data));
         return;
       end
+      if (addr == A_WAY_DISABLE && model.ways_present) begin
+        if (data != {28'b0, pre_reset_way_disable} && data != {28'b0, model.way_disable})
+          fail($sformatf("register %s returned 0x%08h across a core reset", what, data));
+        return;
+      end
       if (addr == A_STATUS) begin
         expected = new();
         expected.loose_status = 1;
@@ -919,6 +964,85 @@ module churn_eac_tb;
     if (!expected.accepts(data))
       fail($sformatf("register %s returned 0x%08h (%0d), expected %s", what, data, data, expected.text()));
     else if (index >= 0) model.settle_counter(index, data);
+  endfunction
+
+  // Host grant bound, for the fill port (0) and the invalidation port (1). first_seen is the first edge at
+  // which the block sampled valid since the port's last transfer, offer_first the first edge of the offer
+  // still held. A flush or the clearing after a core reset within the window lifts the bound, and a
+  // released list followed by lookups of its own key stretches it to 15 edges.
+  longint grant_first_seen[2] = '{-1, -1};
+  longint grant_offer_first[2] = '{-1, -1};
+  bit     grant_seen_exempt[2] = '{0, 0};
+  bit     grant_offer_exempt[2] = '{0, 0};
+  bit     grant_offer_long[2] = '{0, 0};
+  bit     grant_reported[2] = '{0, 0};
+  int     grant_longest[2][2] = '{'{0, 0}, '{0, 0}};
+  int     grant_offers[2][2] = '{'{0, 0}, '{0, 0}};
+
+  // Whether a flush may hold the host ports: from the edge that starts a flush write until lookup_ready
+  // shows that its sweep has ended
+  function automatic bit flush_may_hold();
+    bit writing = csr_busy && csr_current.write && model.is_flush(csr_current.addr, csr_current.data) &&
+                  $realtime >= csr_start_time + reg_period / 2.0;
+    if (flush_after_ack && !writing && !flush_cut && lookup_ready === 1'b1) flush_after_ack = 0;
+    return writing || flush_after_ack || flush_cut;
+  endfunction
+
+  function automatic void grant_forget(int port);
+    grant_first_seen[port] = -1;
+    grant_offer_first[port] = -1;
+    grant_seen_exempt[port] = 0;
+    grant_offer_exempt[port] = 0;
+    grant_offer_long[port] = 0;
+    grant_reported[port] = 0;
+  endfunction
+
+  function automatic void check_grant(int port, bit ready, bit was_ready, bit held, longint cycle);
+    string  name = port == 0 ? "fill" : "inval";
+    longint edge_index = cycle - 1;
+    int     limit;
+    if (held && grant_first_seen[port] >= 0) grant_seen_exempt[port] = 1;
+    if (held && grant_offer_first[port] >= 0) grant_offer_exempt[port] = 1;
+    if (grant_offer_first[port] >= 0 && model.list_followed()) grant_offer_long[port] = 1;
+    if (ready && !was_ready && grant_first_seen[port] >= 0 && !grant_seen_exempt[port] &&
+        edge_index < grant_first_seen[port] + 1)
+      fail($sformatf("%s_ready rose at edge %0d, and the block first sampled %s_valid at edge %0d; it rises one edge after at the earliest",
+                     name, edge_index, name, grant_first_seen[port]));
+    if (ready && !was_ready && grant_offer_first[port] >= 0 && !grant_offer_exempt[port]) begin
+      int wait_edges = int'(edge_index - grant_offer_first[port]);
+      grant_offers[port][grant_offer_long[port]]++;
+      if (wait_edges > grant_longest[port][grant_offer_long[port]]) grant_longest[port][grant_offer_long[port]] = wait_edges;
+    end
+    limit = grant_offer_long[port] ? 15 : 6;
+    if (grant_offer_first[port] >= 0 && !ready && !grant_offer_exempt[port] && !grant_reported[port] &&
+        edge_index >= grant_offer_first[port] + limit) begin
+      fail($sformatf("%s_ready still low at edge %0d, %0d edges after the block first sampled %s_valid high at edge %0d; the latest is %0d",
+                     name, edge_index, edge_index - grant_offer_first[port], name, grant_offer_first[port], limit));
+      grant_reported[port] = 1;
+    end
+  endfunction
+
+  // After the drivers: the offers that the next edge samples
+  function automatic void note_grant_offer(int port, bit valid, bit fire, bit held, longint cycle);
+    if (fire) begin
+      grant_forget(port);
+      return;
+    end
+    if (!valid) begin
+      grant_offer_first[port] = -1;
+      grant_offer_exempt[port] = 0;
+      grant_offer_long[port] = 0;
+      grant_reported[port] = 0;
+      return;
+    end
+    if (grant_first_seen[port] < 0) begin
+      grant_first_seen[port] = cycle;
+      grant_seen_exempt[port] = held;
+    end
+    if (grant_offer_first[port] < 0) begin
+      grant_offer_first[port] = cycle;
+      grant_offer_exempt[port] = held;
+    end
   endfunction
 
   // ------------------------------------------------------------------ tasks for the runs
@@ -1036,6 +1160,12 @@ module churn_eac_tb;
 
   task automatic finish_run();
     finishing = 1;
+    note($sformatf("register accesses took %0d to %0d reg_clk cycles, flush writes up to %0d", csr_latency_min,
+                   csr_latency_max, csr_flush_latency_max));
+    for (int port = 0; port < 2; port++)
+      note($sformatf("%s grants outside flushes and resets: %0d within 6 edges, the latest after %0d; %0d beside a followed list, the latest after %0d",
+                     port == 0 ? "fill" : "invalidation", grant_offers[port][0], grant_longest[port][0],
+                     grant_offers[port][1], grant_longest[port][1]));
     if (csr_slow_or_fast > 0)
       $display("ERROR: %0d register accesses outside 4 to 16 reg_clk cycles (seen %0d to %0d away from resets)",
                csr_slow_or_fast, csr_latency_min, csr_latency_max);
@@ -1056,7 +1186,7 @@ module churn_eac_tb;
     verbose = $test$plusargs("verbose");
     rng = new(64'(seed) * 64'h1000_0000_01B3 + 64'(test_name.len()));
     for (int index = 0; index < test_name.len(); index++) rng.state ^= 64'(test_name[index]) << (8 * (index % 8));
-    model = new();
+    model = new(`EAC_WAY_DISABLE_PRESENT);
     reg_phase = 0.1 + rng.below(4800) / 1000.0;
     $display("run %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, core_period, reg_period);
 

@@ -33,6 +33,7 @@ package eac_ref_pkg;
   localparam bit [15:0] A_STATUS       = 16'h000C;
   localparam bit [15:0] A_ERROR_INJECT = 16'h0010;
   localparam bit [15:0] A_CONFIG       = 16'h0014;
+  localparam bit [15:0] A_WAY_DISABLE  = 16'h0018;
   localparam bit [15:0] A_COUNTERS     = 16'h0100;
   localparam bit [15:0] A_LOOKUPS      = 16'h0100;
   localparam bit [15:0] A_HITS         = 16'h0104;
@@ -79,6 +80,15 @@ package eac_ref_pkg;
     return set ^ set_index({tag, 8'h00}, seed);
   endfunction
 
+  // Pseudo-LRU bits as read, steered away from ways out of service
+  function automatic bit [2:0] steer(bit [2:0] bits, bit [3:0] off);
+    bit [2:0] steered;
+    steered[0] = ~(off[2] & off[3]) & (bits[0] | (off[0] & off[1]));
+    steered[1] = ~off[1] & (bits[1] | off[0]);
+    steered[2] = ~off[3] & (bits[2] | off[2]);
+    return steered;
+  endfunction
+
   function automatic string key_text(key_t key);
     return $sformatf("%09h", key);
   endfunction
@@ -117,59 +127,73 @@ package eac_ref_pkg;
     endfunction
   endclass
 
-  // Four-way set-associative array with tree pseudo-LRU
+  // Four-way set-associative array with tree pseudo-LRU. A way out of service keeps what it holds, but it
+  // is never read, written or swept.
   class eac_cache;
     bit       valid[SETS][WAYS];
     key_t     holder[SETS][WAYS];
     map_t     mapping[SETS][WAYS];
     bit       bad_parity[SETS][WAYS];
     bit [2:0] plru[SETS];
+    bit [3:0] off;
 
     function new();
       reset();
     endfunction
 
     function void reset();
+      off = 0;
       clear();
-      foreach (plru[set]) plru[set] = 3'b000;
     endfunction
 
+    // Sweep of the ways in service
     function void clear();
       foreach (valid[set, way]) begin
+        if (off[way]) continue;
         valid[set][way] = 0;
         bad_parity[set][way] = 0;
         holder[set][way] = '0;
         mapping[set][way] = '0;
       end
+      foreach (plru[set]) plru[set] = 3'b000;
+    endfunction
+
+    function bit all_off();
+      return off == 4'hF;
     endfunction
 
     function int find(key_t key, bit [31:0] seed);
       bit [7:0] set = set_index(key, seed);
       for (int way = 0; way < WAYS; way++)
-        if (valid[set][way] && holder[set][way] == key) return way;
+        if (!off[way] && valid[set][way] && holder[set][way] == key) return way;
       return -1;
     endfunction
 
     function void touch(bit [7:0] set, int way);
-      plru[set][0] = ~way[1];
-      if (way < 2) plru[set][1] = ~way[0];
-      else plru[set][2] = ~way[0];
+      bit [2:0] bits = steer(plru[set], off);
+      bits[0] = ~way[1];
+      if (way < 2) bits[1] = ~way[0];
+      else bits[2] = ~way[0];
+      plru[set] = bits;
     endfunction
 
     function int victim(bit [7:0] set);
-      if (plru[set][0]) return plru[set][2] ? 3 : 2;
-      return plru[set][1] ? 1 : 0;
+      bit [2:0] bits = steer(plru[set], off);
+      if (bits[0]) return bits[2] ? 3 : 2;
+      return bits[1] ? 1 : 0;
     endfunction
 
-    // Way choice of a used fill: the way holding the key, else the lowest invalid way, else the victim
+    // Way choice of a used fill: the way holding the key, else the lowest invalid way in service, else the
+    // victim. With every way out of service nothing is written and -1 is returned.
     function int write(key_t key, map_t value, bit [31:0] seed, bit corrupt, output key_t evicted, output bit did_evict);
       bit [7:0] set = set_index(key, seed);
       int way = find(key, seed);
       did_evict = 0;
       evicted = '0;
+      if (all_off()) return -1;
       if (way < 0)
         for (int candidate = 0; candidate < WAYS && way < 0; candidate++)
-          if (!valid[set][candidate]) way = candidate;
+          if (!off[candidate] && !valid[set][candidate]) way = candidate;
       if (way < 0) begin
         way = victim(set);
         did_evict = 1;
@@ -186,6 +210,18 @@ package eac_ref_pkg;
     function void remove(key_t key, bit [31:0] seed);
       int way = find(key, seed);
       if (way >= 0) valid[set_index(key, seed)][way] = 0;
+    endfunction
+
+    // Line planted by an SRAM model
+    function void plant(bit [7:0] set, int way, key_t key, map_t value, bit good);
+      valid[set][way] = 1;
+      holder[set][way] = key;
+      mapping[set][way] = value;
+      bad_parity[set][way] = !good;
+    endfunction
+
+    function void unplant(bit [7:0] set, int way);
+      valid[set][way] = 0;
     endfunction
 
     function bit hits(key_t key, bit [31:0] seed);
@@ -213,6 +249,7 @@ package eac_ref_pkg;
     longint      use_order;
     bit [63:0]   may_take;     // entries it may have been given, while id is -1
     longint      opened;
+    bit          followed;     // a lookup of its key came while it was used and open
 
     function new(int serial, key_t key, longint now);
       this.serial = serial;
@@ -230,6 +267,7 @@ package eac_ref_pkg;
       use_order = 0;
       may_take = 0;
       opened = now;
+      followed = 0;
     endfunction
 
     function string text();
@@ -331,6 +369,8 @@ package eac_ref_pkg;
     bit [31:0]        seed_register;
     bit [31:0]        seed_active;
     bit [1:0]         inject;
+    bit               ways_present;   // whether the design has WAY_DISABLE, or leaves 0x0018 unlisted
+    bit [3:0]         way_disable;    // the register; the ways out of service are cache.off
 
     // pending-fill table
     eac_pending_fill  open_fills[$];
@@ -339,6 +379,7 @@ package eac_ref_pkg;
     int               entries;  // PENDING_ENTRIES, as CONFIG gives it
     int               fill_serial;
     longint           use_count;
+    longint           evictions;
     bit               arrays_frozen;  // scan_mode high at the array write of the fill being taken
 
     // per-key send order and owed requests
@@ -366,10 +407,11 @@ package eac_ref_pkg;
     string            errors[$];
     string            notes[$];
 
-    function new();
+    function new(bit ways_present = 1);
       cache = new();
       now = 0;
       entries = 48;
+      this.ways_present = ways_present;
       core_reset();
     endfunction
 
@@ -383,6 +425,7 @@ package eac_ref_pkg;
       seed_register = 0;
       seed_active = 0;
       inject = 0;
+      way_disable = 0;
       open_fills.delete();
       foreach (owner[index]) begin
         owner[index] = null;
@@ -390,6 +433,7 @@ package eac_ref_pkg;
       end
       fill_serial = 0;
       use_count = 0;
+      evictions = 0;
       arrays_frozen = 0;
       queues.delete();
       requests.delete();
@@ -463,6 +507,13 @@ package eac_ref_pkg;
       foreach (open_fills[index])
         if (open_fills[index].state == USED || open_fills[index].id < 0) return 0;
       return sends_outstanding == parked_count() && now - last_event >= COUNTER_LAG;
+    endfunction
+
+    // A released list followed by lookups of its own key, with sends still to leave
+    function bit list_followed();
+      foreach (open_fills[index])
+        if (open_fills[index].followed && open_fills[index].outstanding > 0) return 1;
+      return 0;
     endfunction
 
     function int replaying_count();
@@ -550,6 +601,7 @@ package eac_ref_pkg;
         end
         // rule 1 or rule 2, which give the same mapping and order; only the counters tell
         either_count++;
+        fill.followed = 1;
         fill.outstanding++;
         fill.last_activity = now;
         if (cache.mapping[set][way] != fill.mapping)
@@ -758,12 +810,15 @@ package eac_ref_pkg;
         end
         return;
       end
-      if (!arrays_frozen) begin
-        key_t evicted;
-        bit did_evict;
-        void'(cache.write(key, value, seed_active, inject != 0, evicted, did_evict));
+      if (!cache.all_off()) begin
+        if (!arrays_frozen) begin
+          key_t evicted;
+          bit did_evict;
+          void'(cache.write(key, value, seed_active, inject != 0, evicted, did_evict));
+          evictions += did_evict;
+        end
+        inject = 0;
       end
-      inject = 0;
       entry.state = USED;
       entry.mapping = value;
       entry.use_order = ++use_count;
@@ -783,6 +838,7 @@ package eac_ref_pkg;
 
     function void flush();
       last_event = now;
+      cache.off = way_disable;
       cache.clear();
       seed_active = seed_register;
       foreach (open_fills[index]) begin
@@ -834,6 +890,7 @@ package eac_ref_pkg;
         end
         A_ERROR_INJECT: expect_value.value = {30'b0, inject};
         A_CONFIG:       expect_value.value = entries;
+        A_WAY_DISABLE:  expect_value.value = ways_present ? {28'b0, way_disable} : 0;
         default:        expect_value.value = 0;
       endcase
       return expect_value;
@@ -881,12 +938,18 @@ package eac_ref_pkg;
           flush();
         end
         A_ERROR_INJECT: inject = data[1:0];
+        A_WAY_DISABLE: begin
+          if (ways_present) begin
+            way_disable = data[3:0];
+            flush();
+          end
+        end
         default: ;
       endcase
     endfunction
 
     function bit is_flush(bit [15:0] addr, bit [31:0] data);
-      return addr == A_SEED || addr == A_CONTROL && data[0];
+      return addr == A_SEED || addr == A_CONTROL && data[0] || ways_present && addr == A_WAY_DISABLE;
     endfunction
   endclass
 

@@ -1160,6 +1160,399 @@
     check_registers();
   endtask
 
+  // ------------------------------------------------------------------ ways out of service
+  task automatic need_way_disable();
+    if (!model.ways_present) begin
+      fail($sformatf("run %s needs WAY_DISABLE, which this build leaves out", then_name));
+      finish_run();
+    end
+  endtask
+
+  // A quiet block, then a WAY_DISABLE write and its read-back
+  task automatic write_ways(bit [3:0] off, bit [31:0] upper = 0);
+    lk_enable = 0;
+    settle();
+    csr_write_wait(A_WAY_DISABLE, upper & 32'hFFFF_FFF0 | 32'(off));
+    read_quietly(A_WAY_DISABLE);
+    wait_until_ready(1000);
+  endtask
+
+  task automatic cache_one(key_t key);
+    key_t one[$] = '{key};
+    cache_keys(one);
+  endtask
+
+  // The host answers the next misses of these keys with new mappings
+  function automatic void remap(key_t keys[$]);
+    foreach (keys[index]) host_map[keys[index]] = 48'(rng.next());
+  endfunction
+
+  // Every way holds a key of the set. Then the mask leaves some of them in ways out of service, which keep
+  // their lines but must never hit. The keys are looked up again one at a time with new mappings, and more
+  // keys follow, so that every fill chooses among the ways in service and evictions follow the steering.
+  task automatic ways_round(bit [3:0] off);
+    int     set = rng.below(256);
+    key_t   held[$];
+    key_t   extra[$];
+    longint evicted = model.evictions;
+    write_ways(0);
+    for (int way = 0; way < WAYS; way++) held.push_back(key_in_set(set));
+    cache_keys(held);
+    write_ways(off, 32'(rng.next()));
+    remap(held);
+    foreach (held[index]) cache_one(held[index]);
+    for (int index = 0; index < 3; index++) begin
+      extra.push_back(key_in_set(set));
+      // the first newcomer takes a damaged line, which must still be in service
+      if (index == 0) csr_write_wait(A_ERROR_INJECT, 32'(rng.range(1, 3)));
+      cache_one(extra[index]);
+      cache_one(held[rng.below(held.size())]);
+    end
+    foreach (extra[index]) held.push_back(extra[index]);
+    for (int index = 0; index < held.size(); index++) cache_one(held[rng.below(held.size())]);
+
+    // a burst over two sets with fills in any order
+    traffic_defaults();
+    set_base = set < 255 ? set : 254;
+    set_span = 2;
+    pool.delete();
+    pool_limit = 12;
+    lk_new_pct = 10;
+    inval_permille = 10;
+    core_wait(400);
+    lk_enable = 0;
+    quiet_host();
+    settle();
+    note($sformatf("ways out of service %b: %0d evictions", off, model.evictions - evicted));
+  endtask
+
+  // With every way out of service: every lookup misses, lists still leave in order, nothing is cached and
+  // an armed ERROR_INJECT stays armed
+  task automatic ways_all_off();
+    key_t keys[$];
+    write_ways(4'hF);
+    csr_write_wait(A_ERROR_INJECT, 32'h3);
+    for (int index = 0; index < 6; index++) keys.push_back(key_in_set(rng.below(4)));
+    cache_keys(keys);
+    cache_keys(keys);
+    read_quietly(A_ERROR_INJECT);
+    traffic_defaults();
+    set_span = 4;
+    pool_limit = 24;
+    core_wait(800);
+    lk_enable = 0;
+    quiet_host();
+    settle();
+    core_wait(20);
+    read_quietly(A_ERROR_INJECT);
+    for (int index = 0; index < COUNTERS; index++) read_quietly(A_COUNTERS + 16'(4 * index));
+
+    // back in service, the armed bits go with the next fill
+    write_ways(0);
+    keys.delete();
+    keys.push_back(make_key());
+    cache_keys(keys);
+    read_quietly(A_ERROR_INJECT);
+    cache_keys(keys);
+    core_wait(20);
+    read_quietly(A_PARITY_ERRORS);
+  endtask
+
+  task automatic test_ways();
+    bit [3:0] masks[$] = '{4'h1, 4'h2, 4'h4, 4'h8, 4'h3, 4'h5, 4'h6, 4'h9, 4'hA, 4'hC, 4'hF, 4'h7, 4'hB, 4'hD, 4'hE};
+    need_way_disable();
+    quiet_host();
+    lk_enable = 0;
+
+    // the register: reset value, reserved bits, back-to-back accesses
+    settle();
+    read_quietly(A_WAY_DISABLE);
+    write_ways(4'hA, 32'hFFFF_FFF0);
+    write_ways(4'h0, 32'h1234_5670);
+    for (int index = 0; index < 4; index++) void'(csr_post(index % 2, A_WAY_DISABLE, 32'(index + 5)));
+    read_quietly(A_WAY_DISABLE);
+    wait_until_ready(1000);
+
+    // each way alone, each pair, three at a time, all four
+    foreach (masks[index]) ways_round(masks[index]);
+    ways_all_off();
+
+    // a core reset puts every way back in service
+    write_ways(4'h6);
+    begin
+      key_t keys[$];
+      int   set = rng.below(256);
+      for (int way = 0; way < WAYS; way++) keys.push_back(key_in_set(set));
+      cache_keys(keys);
+      random_phase(core_period);
+      pulse_core_reset(8.0 * core_period);
+      wait_until_ready(400);
+      read_quietly(A_WAY_DISABLE);
+      cache_keys(keys);
+      cache_keys(keys);
+    end
+    drain();
+    check_registers();
+    read_quietly(A_WAY_DISABLE);
+  endtask
+
+  // Mask writes while lookups stream, while a flush sweeps and next to seed writes
+  task automatic test_way_flush();
+    bit [3:0] masks[$] = '{4'h5, 4'h8, 4'h3, 4'h0};
+    int       last;
+    need_way_disable();
+    traffic_defaults();
+    lk_pct = 100;
+    lk_new_pct = 20;
+    set_span = 4;
+    foreach (masks[index]) begin
+      core_wait(600);
+      csr_write_wait(A_WAY_DISABLE, 32'(masks[index]));
+    end
+
+    // a flush already sweeping, then a mask write, and the other way round
+    core_wait(500);
+    void'(csr_post(1, A_CONTROL, 32'h1));
+    last = csr_post(1, A_WAY_DISABLE, 32'h9);
+    csr_wait(last);
+    core_wait(600);
+    void'(csr_post(1, A_WAY_DISABLE, 32'h4));
+    last = csr_post(1, A_CONTROL, 32'h1);
+    csr_wait(last);
+    core_wait(600);
+
+    // a seed write and a mask write back to back, in both orders
+    void'(csr_post(1, A_SEED, 32'(rng.next())));
+    last = csr_post(1, A_WAY_DISABLE, 32'h6);
+    csr_wait(last);
+    core_wait(600);
+    void'(csr_post(1, A_WAY_DISABLE, 32'h1));
+    last = csr_post(1, A_SEED, 32'(rng.next()));
+    csr_wait(last);
+    core_wait(600);
+    lk_enable = 0;
+    drain();
+    check_registers();
+    read_quietly(A_WAY_DISABLE);
+  endtask
+
+  // Random traffic with masks drawn among the other register actions
+  task automatic test_way_random();
+    need_way_disable();
+    traffic_defaults();
+    for (int phase = 0; phase < 10; phase++) begin
+      random_knobs();
+      core_wait(rng.range(300, 600));
+      case (rng.below(6))
+        0: csr_write_wait(A_CONTROL, 32'h1);
+        1: csr_write_wait(A_SEED, 32'(rng.next()));
+        2: read_quietly(A_WAY_DISABLE);
+        default: csr_write_wait(A_WAY_DISABLE, 32'(rng.below(16)));
+      endcase
+    end
+    drain();
+    check_registers();
+    read_quietly(A_WAY_DISABLE);
+  endtask
+
+  // ------------------------------------------------------------------ planted lines
+  typedef struct {
+    longint    ns;
+    string     name;
+    int        way;
+    bit        tag_ram;
+    int        set;
+    bit [63:0] word;
+  } plant_t;
+
+  plant_t plants[$];
+
+  function automatic bit [63:0] hex_value(string text, output bit bad);
+    bit [63:0] value = 0;
+    bad = text.len() == 0 || text.len() > 16;
+    for (int index = 0; index < text.len(); index++) begin
+      byte c = text.getc(index);
+      if (c >= "0" && c <= "9") value = {value[59:0], 4'(c - "0")};
+      else if (c >= "a" && c <= "f") value = {value[59:0], 4'(c - "a" + 10)};
+      else if (c >= "A" && c <= "F") value = {value[59:0], 4'(c - "A" + 10)};
+      else bad = 1;
+    end
+    return value;
+  endfunction
+
+  function automatic bit decimal(string text);
+    if (text.len() == 0) return 0;
+    for (int index = 0; index < text.len(); index++)
+      if (text.getc(index) < "0" || text.getc(index) > "9") return 0;
+    return 1;
+  endfunction
+
+  // +plant=NS:INSTANCE:SET:WORD,... as the SRAM models read it
+  function automatic void read_plants();
+    string text;
+    string fields[$];
+    string field = "";
+    if (!$value$plusargs("plant=%s", text)) return;
+    if (text.len() > 1024) fail("+plant is longer than the 1024 characters that the SRAM models read");
+    for (int index = 0; index <= text.len(); index++) begin
+      byte c = index < text.len() ? text.getc(index) : ",";
+      if (c == ":" || c == ",") begin
+        fields.push_back(field);
+        field = "";
+      end else field = $sformatf("%s%c", field, c);
+      if (c == ",") begin
+        plant_t entry;
+        bit     bad = fields.size() != 4;
+        if (!bad) begin
+          entry.ns = fields[0].atoi();
+          entry.name = fields[1];
+          entry.set = fields[2].atoi();
+          entry.word = hex_value(fields[3], bad);
+          bad |= !decimal(fields[0]) || !decimal(fields[2]) || entry.set > 255;
+          bad |= entry.name.len() != 16 && entry.name.len() != 17 || entry.name.substr(0, 4) != "u_way" ||
+                 entry.name.getc(5) < "0" || entry.name.getc(5) > "3";
+          if (!bad) begin
+            entry.way = entry.name.getc(5) - "0";
+            entry.tag_ram = entry.name.substr(6, entry.name.len() - 1) == ".u_tag_ram";
+            bad = !entry.tag_ram && entry.name.substr(6, entry.name.len() - 1) != ".u_data_ram";
+          end
+          if (!bad && plants.size() > 0 && entry.ns < plants[plants.size() - 1].ns) bad = 1;
+        end
+        if (bad) fail($sformatf("+plant entry %0d is not NS:u_wayN.u_tag_ram|u_data_ram:SET:HEX in order of time", plants.size() + 1));
+        else plants.push_back(entry);
+        fields.delete();
+      end
+    end
+  endfunction
+
+  function automatic bit tag_parity_good(bit [33:0] word);
+    return word[30] == ^word[6:0] && word[31] == ^word[13:7] && word[32] == ^word[20:14] &&
+           word[33] == ^{word[27:21], word[28]};
+  endfunction
+
+  function automatic bit data_parity_good(bit [63:0] word);
+    for (int index = 0; index < 6; index++)
+      if (word[48 + index] != ^word[8 * index +: 8]) return 0;
+    return 1;
+  endfunction
+
+  // Wait for the time of the plants, which the SRAM models make on their own, and tell the model about them.
+  // The keys and ways of the planted lines are returned.
+  task automatic plant_lines(longint ns, output key_t keys[$], output int ways[$]);
+    keys.delete();
+    ways.delete();
+    if ($realtime > real'(ns)) begin
+      fail($sformatf("the plants of %0d ns come too late: the bench was ready at %0.1f ns", ns, $realtime));
+      return;
+    end
+    note($sformatf("ready for the plants of %0d ns at %0.1f ns", ns, $realtime));
+    #(real'(ns) - $realtime);
+    core_wait(2);
+    foreach (plants[index]) begin
+      plant_t    tag;
+      bit [63:0] data;
+      bit        have_data = 0;
+      bit        good;
+      key_t      key;
+      if (plants[index].ns != ns || !plants[index].tag_ram) continue;
+      tag = plants[index];
+      foreach (plants[other])
+        if (plants[other].ns == ns && !plants[other].tag_ram && plants[other].way == tag.way && plants[other].set == tag.set) begin
+          data = plants[other].word;
+          have_data = 1;
+        end
+      good = tag_parity_good(tag.word[33:0]) && (!have_data || data_parity_good(data));
+      if (good && !have_data && !model.cache.off[tag.way])
+        fail($sformatf("bench: the line planted in set %0d of way %0d has good tag parity and needs its data word", tag.set, tag.way));
+      key = {tag.word[27:0], low_byte_for_set(tag.word[27:0], 8'(tag.set), model.seed_active)};
+      if (tag.word[28]) model.cache.plant(8'(tag.set), tag.way, key, have_data ? data[47:0] : '0, good);
+      else model.cache.unplant(8'(tag.set), tag.way);
+      keys.push_back(key);
+      ways.push_back(tag.way);
+    end
+  endtask
+
+  // Look a planted key up twice, with the parity errors read when quiet
+  task automatic check_planted(key_t key);
+    key_t one[$] = '{key};
+    remap(one);
+    cache_one(key);
+    core_wait(20);
+    read_quietly(A_PARITY_ERRORS);
+    cache_one(key);
+    core_wait(20);
+    read_quietly(A_HITS);
+    read_quietly(A_MISSES);
+  endtask
+
+  // Planted lines: way 0 is out of service at the first time and in service at the second, with the same
+  // plants both times. Then the four faults of the design review, the two without plants directed here.
+  task automatic test_way_lines();
+    longint times[$];
+    key_t   keys[$];
+    int     ways[$];
+    bit     out_good = 0, out_bad = 0, in_good = 0, in_bad = 0;
+    need_way_disable();
+    read_plants();
+    foreach (plants[index])
+      if (times.size() == 0 || times[times.size() - 1] != plants[index].ns) times.push_back(plants[index].ns);
+    if (times.size() != 2) begin
+      fail($sformatf("run %s needs plants at two times; +plant gives %0d", then_name, times.size()));
+      return;
+    end
+    quiet_host();
+    lk_enable = 0;
+
+    // after the mask write's flush, the first fill of a fresh set must not take way 0
+    write_ways(4'h1);
+    for (int index = 0; index < 4; index++) begin
+      key_t key = key_in_set(rng.below(256));
+      cache_one(key);
+      cache_one(key);
+    end
+    settle();
+
+    plant_lines(times[0], keys, ways);
+    foreach (keys[index]) begin
+      int  set = set_index(keys[index], model.seed_active);
+      bit  good = !model.cache.bad_parity[set][ways[index]];
+      if (ways[index] != 0) fail("bench: the first plants must be in way 0, which is out of service");
+      out_good |= good;
+      out_bad |= !good;
+      check_planted(keys[index]);
+    end
+
+    write_ways(4'h0);
+    plant_lines(times[1], keys, ways);
+    foreach (keys[index]) begin
+      int  set = set_index(keys[index], model.seed_active);
+      bit  good = !model.cache.bad_parity[set][ways[index]];
+      in_good |= good;
+      in_bad |= !good;
+      check_planted(keys[index]);
+    end
+    if (!(out_good && out_bad && in_good && in_bad))
+      fail("bench: the plants must give a line with good and one with bad parity at each time");
+
+    // every way out of service: a fill leaves both ERROR_INJECT bits armed
+    write_ways(4'hF);
+    csr_write_wait(A_ERROR_INJECT, 32'h3);
+    begin
+      key_t key = make_key();
+      cache_one(key);
+      read_quietly(A_ERROR_INJECT);
+      write_ways(4'h0);
+      cache_one(key);
+      read_quietly(A_ERROR_INJECT);
+      cache_one(key);
+      core_wait(20);
+      read_quietly(A_PARITY_ERRORS);
+    end
+    drain();
+    check_registers();
+    read_quietly(A_WAY_DISABLE);
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -1175,4 +1568,16 @@
       "random":      test_random();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
+
+    // a second case may go on from where the first one ended
+    if ($value$plusargs("then=%s", then_name)) begin
+      watchdog_us = $realtime / 1000.0 + 60.0;
+      case (then_name)
+        "ways":       test_ways();
+        "way_flush":  test_way_flush();
+        "way_lines":  test_way_lines();
+        "way_random": test_way_random();
+        default:      fail($sformatf("no case named %s", then_name));
+      endcase
+    end
   endtask

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Build the testbench of design.json and run each of its runs, as the sign-off does.
+"""Build the testbench of a design description and run each of its runs, as the sign-off does.
 
 By default Verilator builds the bench. With --command, each run is one call of the given command line instead,
-in which {files}, {top}, {plusargs} and {start} are replaced (see tools/sim.mk).
+in which {files}, {top}, {defines}, {plusargs} and {start} are replaced (see tools/sim.mk).
 """
 
 import argparse
@@ -25,11 +25,28 @@ def runs_of(design):
     """(name, plusargs) for each run, named as the sign-off names them."""
     period = design["clocks"][0]["period_ns"]
     runs = []
+    names = set()
     for entry in design["bench"]["plusargs"]:
         words = shlex.split(entry)
-        name = ",".join(word[1:] for word in words)
+        name = ",".join(re.sub(r"(?<==).*/", "", word[1:]) for word in words) or "default"
+        name = re.sub(r"[^\w.,=+-]", "_", name)[:100]
+        if name in names:
+            name = f"{name}#{len(runs) + 1}"
+        names.add(name)
         runs.append((name, words + [f"+period_ns={period:g}"]))
     return runs
+
+
+def defines_of(design):
+    """NAME=VALUE for each define of the design and of its bench."""
+    words = []
+    for table in (design, design["bench"]):
+        defines = table.get("defines") or {}
+        if isinstance(defines, dict):
+            words += [f"{name}={value}" for name, value in defines.items()]
+        else:
+            words += list(defines)
+    return words
 
 
 def sources(design):
@@ -59,6 +76,7 @@ def build_verilator(design, folder):
             "-Wno-SPECIFYIGN", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
             "--top-module", design["bench"]["top"], "--Mdir", str(obj), "-j", "4", "-Itb",
             "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0"]
+    argv += [f"-D{define}" for define in defines_of(design)]
     argv += sources(design)
     started = time.time()
     with open(folder / "build.log", "w") as log:
@@ -81,6 +99,7 @@ def run_one(argv, name, folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     parser.add_argument("--command", help="command line of one run, in place of the Verilator build")
     parser.add_argument("--start", default="", help="words that replace +verilator+rand+reset+2 under --command")
     parser.add_argument("--out", default="build/tb/verilator", help="folder for the build and the logs")
@@ -88,20 +107,24 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / arguments.design).read_text())
     folder = ROOT / arguments.out
     folder.mkdir(parents=True, exist_ok=True)
     runs = [(name, words) for name, words in runs_of(design) if not arguments.only or name in arguments.only]
 
     commands = {}
     if arguments.command:
+        if defines_of(design) and "{defines}" not in arguments.command:
+            sys.exit(f"{arguments.design} gives defines, and the command line has no {{defines}} for them")
         filelist = folder / "files.f"
         filelist.write_text("\n".join(["+incdir+tb"] + sources(design)) + "\n")
         for name, words in runs:
             start = arguments.start if RANDOM_START in words else ""
             plain = [word for word in words if word != RANDOM_START]
+            defines = " ".join(f"+define+{define}" for define in defines_of(design))
             commands[name] = shlex.split(arguments.command.format(files=filelist, top=design["bench"]["top"],
-                                                                  plusargs=" ".join(plain), start=start))
+                                                                  defines=defines, plusargs=" ".join(plain),
+                                                                  start=start))
     else:
         program = build_verilator(design, folder)
         commands = {name: program + words for name, words in runs}
