@@ -2,8 +2,10 @@
 # The place-and-route commands (PNR, and OPENROAD for pictures) come from tools/tools.mk.
 
 FLOW_PLATFORM ?= build/platform
-FLOW_DIR      ?= $(GRADE_BUILD)/flow
-FLOW_NETLIST  ?= $(GRADE_BUILD)/synth/churn_eac.v
+# The grade's folders are set here and not taken from the environment,
+# since a speed grade's make calls its base's with these exported
+FLOW_DIR      := $(GRADE_BUILD)/flow
+FLOW_NETLIST  := $(GRADE_BUILD)/synth/churn_eac.v
 FLOW_SDC      ?= constraints/func.sdc
 FLOW_THREADS  ?= 4
 # A stage that fails one of its own checks stops the flow. FLOW_STRICT=0
