@@ -371,6 +371,23 @@ model). The SS models' core_clk minimum periods are 1104.4 ps against
 1.176 ns and 941.7 ps against 1.000 ns. The models of churn_eac must not be
 used at 1.0 GHz: their minimum period is over 1 ns.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the WAY_DISABLE register (0x0018), which takes cache ways
+out of service, so that software can fence off a way whose SRAM misbehaves.
+Its reset value keeps every way in service, so software that never writes it
+sees release 1.1's block. A write starts a flush, like a SEED write, and is
+acknowledged once the flush has started, so the access can take up to about
+61 more reg_clk cycles while a sweep runs. The interface specification gives
+the rules.
+
+The layouts of release 1.2 are those of the base of release 1.2, the layout
+of release 1.1's function with spare cells, and an ECO on it that placed new
+cells without moving any base cell. Outline, pins, supply pins, obstructions
+and the SRAM places are release 1.1's. Later changes are meant to go in on
+the same base.
+
 Estimates
 ---------
 
