@@ -64,32 +64,53 @@ pass on the new bench files.
 Figures
 -------
 
-Sign-off of the 850 MHz base with ``--only timing,layout,logic,decks`` at
-ad01c58's layout (the bases were built from 3ab47bd's RTL and 88b319c's
-flow):
+Both bases ended in SIGNOFF PASS in run release-1.2 (``make signoff`` of
+each grade in a fresh clone at 5c9f9f6, which signs off the base first).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (850 MHz)
-     - Base 1.2 (850 MHz)
+     - 850 MHz: release 1.1
+     - 850 MHz: base
+     - 1.0 GHz: release 1.1
+     - 1.0 GHz: base
    * - Setup at SS
      - +87.0 ps
      - +63.7 ps
+     - +57.5 ps
+     - +25.8 ps
    * - Hold at FF
      - +8.9 ps
      - +8.6 ps
-   * - Cell area
-     - 6,331 um2
-     - 6,383 um2
+     - +9.9 ps
+     - +9.5 ps
+   * - Cells placed
+     - 34,209
+     - 34,660
+     - 34,485
+     - 35,015
+   * - Cell area (um2)
+     - 6,331
+     - 6,383
+     - 6,385
+     - 6,490
    * - Power at the workload, TT (estimate)
      - 64.9 mW
      - 64.9 mW
-   * - Wire length
-     - 313,720 um
-     - 311,250 um
+     - 76.4 mW
+     - 76.6 mW
+   * - IR drop (estimate)
+     - 1.62%
+     - 1.63%
+     - 1.91%
+     - 1.91%
 
-The base loses 23 ps of setup against release 1.1, with 1.5% more cells in
-the same outline. The whole sign-off of both bases is part of the release run
-(runs/release_1_2.rst).
+The spares cost 23 ps of setup at 850 MHz and 32 ps at 1.0 GHz: 1.5% more
+cells in the same outline push the logic apart. The worst path of the
+850 MHz base is still send_ready into the egress count. At 1.0 GHz it is now
+a port path, fill_data[60] into the host operation register (+25.8 ps
+against 650 ps outside), where release 1.1 had send_ready too. Both stay
+met. A rebuilt base equals the one signed off: the
+1.0 GHz base rebuilt in the release clone gave a DEF byte for byte equal to
+the one built before in the working tree, and so did its ECO.

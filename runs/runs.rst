@@ -139,3 +139,53 @@ period; the earlier ones are all at 1.176 ns.
      - 0
      - 6,385
      - release_1_1.rst, handoff_readback.rst
+   * - base-1.2 (1.176 ns)
+     - 5c9f9f6
+     - full sign-off of the base with spares, SIGNOFF PASS
+     - +63.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,383
+     - base_1_2.rst
+   * - eco metal-only attempts 1 to 3 (1.176 ns)
+     - before ca4ec20, trial base
+     - ECO on spares, routed
+     - -459, -866, -300
+     - n/a
+     - +8 (FF, flow)
+     - 0
+     - 0
+     - n/a
+     - eco_1_2.rst
+   * - release-1.2 (1.176 ns)
+     - 5c9f9f6
+     - ECO with new cells on the base, full sign-off, SIGNOFF PASS
+     - +63.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,396
+     - release_1_2.rst
+   * - base-1.2 (1.000 ns)
+     - 5c9f9f6
+     - full sign-off of the base with spares, SIGNOFF PASS
+     - +25.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 6,490
+     - base_1_2.rst
+   * - release-1.2 (1.000 ns)
+     - 5c9f9f6
+     - ECO with new cells on the base, full sign-off, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 6,502
+     - release_1_2.rst

@@ -2,32 +2,64 @@ name,figure,value
 churn_eac,bench_hit_latency_cycles,4
 churn_eac,bench_hit_lookups_per_cycle,1
 churn_eac,bench_replay_sends_per_cycle,1
-churn_eac,cell_area_um2,6331.32
+churn_eac,cell_area_um2,6395.87
 churn_eac,core_area_um2,18958.8
 churn_eac,die_area_um2,20184
-churn_eac,excepted_endpoints,1744
+churn_eac,excepted_endpoints,1760
 churn_eac,exceptions,15
-churn_eac,hold_slack_ns,0.008908
+churn_eac,hold_slack_ns,0.008647
 churn_eac,max_delays_ns,16.176
 churn_eac,period_ns,1.176
-churn_eac,power_mw,64.8669
-churn_eac,setup_slack_ns,0.087027
-churn_eac,synth_cells,29926
-churn_eac,timed_endpoints,42526
-churn_eac,wire_length_um,313724
+churn_eac,power_mw,64.93
+churn_eac,setup_slack_ns,0.063676
+churn_eac,synth_cells,30163
+churn_eac,timed_endpoints,42634
+churn_eac,wire_length_um,313877
 churn_eac_1ghz,bench_hit_latency_cycles,4
 churn_eac_1ghz,bench_hit_lookups_per_cycle,1
 churn_eac_1ghz,bench_replay_sends_per_cycle,1
-churn_eac_1ghz,cell_area_um2,6384.87
+churn_eac_1ghz,cell_area_um2,6501.56
 churn_eac_1ghz,core_area_um2,18958.8
 churn_eac_1ghz,die_area_um2,20184
-churn_eac_1ghz,excepted_endpoints,1744
+churn_eac_1ghz,excepted_endpoints,1760
 churn_eac_1ghz,exceptions,15
-churn_eac_1ghz,hold_slack_ns,0.009873
+churn_eac_1ghz,hold_slack_ns,0.009562
 churn_eac_1ghz,max_delays_ns,16
 churn_eac_1ghz,period_ns,1
-churn_eac_1ghz,power_mw,76.4405
-churn_eac_1ghz,setup_slack_ns,0.057478
-churn_eac_1ghz,synth_cells,30007
-churn_eac_1ghz,timed_endpoints,42526
-churn_eac_1ghz,wire_length_um,324236
+churn_eac_1ghz,power_mw,76.5731
+churn_eac_1ghz,setup_slack_ns,0.024858
+churn_eac_1ghz,synth_cells,30240
+churn_eac_1ghz,timed_endpoints,42634
+churn_eac_1ghz,wire_length_um,327012
+churn_eac_1ghz_base,bench_hit_latency_cycles,4
+churn_eac_1ghz_base,bench_hit_lookups_per_cycle,1
+churn_eac_1ghz_base,bench_replay_sends_per_cycle,1
+churn_eac_1ghz_base,cell_area_um2,6489.78
+churn_eac_1ghz_base,core_area_um2,18958.8
+churn_eac_1ghz_base,die_area_um2,20184
+churn_eac_1ghz_base,excepted_endpoints,1744
+churn_eac_1ghz_base,exceptions,15
+churn_eac_1ghz_base,hold_slack_ns,0.00947
+churn_eac_1ghz_base,max_delays_ns,16
+churn_eac_1ghz_base,period_ns,1
+churn_eac_1ghz_base,power_mw,76.5615
+churn_eac_1ghz_base,setup_slack_ns,0.025769
+churn_eac_1ghz_base,synth_cells,30007
+churn_eac_1ghz_base,timed_endpoints,42618
+churn_eac_1ghz_base,wire_length_um,324460
+churn_eac_base,bench_hit_latency_cycles,4
+churn_eac_base,bench_hit_lookups_per_cycle,1
+churn_eac_base,bench_replay_sends_per_cycle,1
+churn_eac_base,cell_area_um2,6382.86
+churn_eac_base,core_area_um2,18958.8
+churn_eac_base,die_area_um2,20184
+churn_eac_base,excepted_endpoints,1744
+churn_eac_base,exceptions,15
+churn_eac_base,hold_slack_ns,0.008607
+churn_eac_base,max_delays_ns,16.176
+churn_eac_base,period_ns,1.176
+churn_eac_base,power_mw,64.9202
+churn_eac_base,setup_slack_ns,0.06371
+churn_eac_base,synth_cells,29926
+churn_eac_base,timed_endpoints,42618
+churn_eac_base,wire_length_um,311250
