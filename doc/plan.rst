@@ -623,9 +623,10 @@ RTL freeze
 
 The RTL is frozen at the commit that removed the reset synchronizers' scan
 bypass, which the first full sign-off run called for (run records, "First
-full sign-off"). From then on every RTL change names its reason. The one
-change since is the split of the ready port registers for the 1.0 GHz
-grade (section "Speed grades"). The outline
+full sign-off"). From then on every RTL change names its reason. The changes
+since are the split of the ready port registers for the 1.0 GHz grade
+(section "Speed grades") and WAY_DISABLE, which WAY_DISABLE_PRESENT = 0
+leaves out of the base (section "Way disable"). The outline
 is fixed from 56% utilization of the frozen design's standard cells and
 SRAMs: a core of 431 rows by 3,017 sites, 162.918 by 116.370 um
 (18,959 um2), in a die of 167.238 by 120.690 um (20,184 um2), 1.40:1 with
