@@ -386,7 +386,9 @@ The layouts of release 1.2 are those of the base of release 1.2, the layout
 of release 1.1's function with spare cells, and an ECO on it that placed new
 cells without moving any base cell. Outline, pins, supply pins, obstructions
 and the SRAM places are release 1.1's. Later changes are meant to go in on
-the same base.
+the same base. In run handoff-4 the worst port path at SS is +47.8 ps at
+churn_eac (send_ready) and +26.6 ps at churn_eac_1ghz (fill_data[60]), and
+the SS models' core_clk minimum periods are 1133.1 ps and 960.5 ps.
 
 Estimates
 ---------

@@ -355,3 +355,31 @@ Not checked
   timing figures here hold for signoff-2's layout only. Pins, outline and
   supply pins do not depend on the chain order.
 - ``make signoff`` was not run with the hand-off folder as its views.
+
+Release 1.2 (run handoff-4)
+---------------------------
+
+``make handoff-readback`` of both grades on the hand-off folders that run
+release-1.2 built in its clone at 5c9f9f6, from the ECO layouts. Both passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - churn_eac
+     - churn_eac_1ghz
+   * - worst port path at SS, hand-off files
+     - +47.8 ps at send_ready
+     - +26.6 ps at fill_data[60]
+   * - worst port path at SS, model
+     - +48.5 ps at send_ready
+     - +27.0 ps at fill_data[60]
+   * - port hold at SS, model
+     - +36.1 ps at csr_wdata[31]
+     - +37.9 ps at csr_wdata[31]
+   * - SS core_clk minimum period of the model
+     - 1133.1 ps of 1176.0
+     - 960.5 ps of 1000.0
+
+Both are closer to their limits than release 1.1's (+71.6 and +54.2 ps),
+since the base with spares lost setup on the same port paths.
