@@ -382,4 +382,4 @@ release-1.2 built in its clone at 5c9f9f6, from the ECO layouts. Both passed.
      - 960.5 ps of 1000.0
 
 Both are closer to their limits than release 1.1's (+71.6 and +54.2 ps),
-since the base with spares lost setup on the same port paths.
+since the base with spares has less setup slack.
