@@ -8,7 +8,10 @@ base, then applies the ECO to the base, builds the hand-off folder, runs the
 own checks with their bad inputs, and signs off the grade. All four levels
 ended in SIGNOFF PASS and every own check passed and rejected its bad
 inputs. The lock check was not applicable in that clone, since it lay apart
-from the locked files; the ``--release`` runs (below) compared it.
+from the locked files. After runs/signoff.csv took the recorded figures
+(d87b4e2), ``signoff run --release`` of each grade ran on the same build in
+a clone beside the locked files: SIGNOFF PASS, 30 checks each, lock and
+record (16 of 16 figures) among them.
 
 The ECO places new cells and moves no base cell, after three metal-only
 attempts on the spares missed setup by 300 ps or more (runs/eco_1_2.rst).
