@@ -11,7 +11,7 @@ inputs. The lock check was not applicable in that clone, since it lay apart
 from the locked files. After runs/signoff.csv took the recorded figures
 (d87b4e2), ``signoff run --release`` of each grade ran on the same build in
 a clone beside the locked files: SIGNOFF PASS, 30 checks each, lock and
-record (16 of 16 figures) among them.
+record (18 of 18 items) among them.
 
 The ECO places new cells and moves no base cell, after three metal-only
 attempts on the spares missed setup by 300 ps or more (runs/eco_1_2.rst).
