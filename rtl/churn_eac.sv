@@ -105,6 +105,7 @@ module churn_eac
   logic        s3_send_hit;
   logic        s3_fill_write;
   logic        write_slot;
+  logic        fill_slot;
   logic [3:0]  tag_write;
   logic [3:0]  data_write;
   logic [33:0] tag_wdata;
@@ -214,11 +215,13 @@ module churn_eac
   // cache ways
   eac_way u_way0 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
     .read_set   (slot_hash),
     .write_slot (write_slot),
+    .fill_slot  (fill_slot),
     .tag_write  (tag_write[0]),
     .data_write (data_write[0]),
     .in_service (~way_off[0]),
@@ -231,11 +234,13 @@ module churn_eac
 
   eac_way u_way1 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
     .read_set   (slot_hash),
     .write_slot (write_slot),
+    .fill_slot  (fill_slot),
     .tag_write  (tag_write[1]),
     .data_write (data_write[1]),
     .in_service (~way_off[1]),
@@ -248,11 +253,13 @@ module churn_eac
 
   eac_way u_way2 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
     .read_set   (slot_hash),
     .write_slot (write_slot),
+    .fill_slot  (fill_slot),
     .tag_write  (tag_write[2]),
     .data_write (data_write[2]),
     .in_service (~way_off[2]),
@@ -265,11 +272,13 @@ module churn_eac
 
   eac_way u_way3 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
     .read_set   (slot_hash),
     .write_slot (write_slot),
+    .fill_slot  (fill_slot),
     .tag_write  (tag_write[3]),
     .data_write (data_write[3]),
     .in_service (~way_off[3]),
@@ -339,6 +348,7 @@ module churn_eac
     .s3_send_hit      (s3_send_hit),
     .s3_fill_write    (s3_fill_write),
     .write_slot       (write_slot),
+    .fill_slot        (fill_slot),
     .tag_write        (tag_write),
     .data_write       (data_write),
     .tag_wdata        (tag_wdata),

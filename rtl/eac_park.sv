@@ -120,8 +120,12 @@ module eac_park
   logic [31:0]       link_wdata;
   logic [31:0]       link_rdata;
 
+  // The port decisions below come from flops a few gates back, so each
+  // SRAM's clock opens exactly in the cycles that access it.
   eac_sram_256x64 u_park_ram (
     .clk  (clk),
+    .clock_enable(park_ce),
+    .test_enable(scan_en),
     .ce   (park_ce),
     .test_mode(scan_mode),
     .we   (park_we),
@@ -132,6 +136,8 @@ module eac_park
 
   eac_sram_256x32 u_link_ram (
     .clk  (clk),
+    .clock_enable(link_ce),
+    .test_enable(scan_en),
     .ce   (link_ce),
     .test_mode(scan_mode),
     .we   (link_we),

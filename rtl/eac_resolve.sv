@@ -33,6 +33,7 @@ module eac_resolve
 
   // array writes
   output logic        write_slot,
+  output logic        fill_slot,
   output logic [3:0]  tag_write,
   output logic [3:0]  data_write,
   output logic [33:0] tag_wdata,
@@ -100,6 +101,7 @@ module eac_resolve
 
   // array writes
   assign write_slot = fill | inval | sweep;
+  assign fill_slot = fill;
   assign tag_write = ({4{s3_fill_write}} & fill_way) | ({4{inval}} & hold_q) | {4{sweep}};
   assign data_write = {4{s3_fill_write}} & fill_way;
 

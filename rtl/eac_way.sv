@@ -1,11 +1,14 @@
-// One cache way: tag and data SRAMs with their address and enable multiplexing
+// One cache way: tag and data SRAMs with their address, enable and clock
+// enable multiplexing
 module eac_way (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        tag_read,
   input  logic        data_read,
   input  logic [7:0]  read_set,
   input  logic        write_slot,
+  input  logic        fill_slot,
   input  logic        tag_write,
   input  logic        data_write,
   input  logic        in_service,
@@ -19,35 +22,48 @@ module eac_way (
   logic [7:0] set;
   logic       tag_we;
   logic       data_we;
+  logic       tag_clock_enable;
+  logic       data_clock_enable;
 
   // Select the address from the S3 op kind rather than the write enables,
   // which arrive late from the pending-fill search. Ingress never issues a
   // read in a write slot.
   assign set = write_slot ? write_set : read_set;
 
-  // A way out of service is never written, not even by the sweep. Its SRAMs
-  // read in such a slot instead, and nothing takes that word.
+  // A way out of service is never written, not even by the sweep.
   assign tag_we = tag_write & in_service;
   assign data_we = data_write & in_service;
 
+  // SRAM clock enables
+  // Built from the S1 read requests and the S3 op kind, all straight from
+  // flops, because the write enables settle too late for an ICG. A fill that
+  // turns out stale or dropped still clocks the SRAMs once, with ce low. A way
+  // out of service gets no clock at all: compare ignores its words.
+  assign tag_clock_enable = in_service & (tag_read | write_slot);
+  assign data_clock_enable = in_service & (data_read | fill_slot);
+
   eac_sram_256x34 u_tag_ram (
-    .clk   (clk),
-    .ce    (tag_read | tag_write),
-    .test_mode(scan_mode),
-    .we    (tag_we),
-    .addr  (set),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata)
+    .clk         (clk),
+    .clock_enable(tag_clock_enable),
+    .test_enable (scan_en),
+    .ce          (tag_read | tag_write),
+    .test_mode   (scan_mode),
+    .we          (tag_we),
+    .addr        (set),
+    .wdata       (tag_wdata),
+    .rdata       (tag_rdata)
   );
 
   eac_sram_256x64 u_data_ram (
-    .clk   (clk),
-    .ce    (data_read | data_write),
-    .test_mode(scan_mode),
-    .we    (data_we),
-    .addr  (set),
-    .wdata (data_wdata),
-    .rdata (data_rdata)
+    .clk         (clk),
+    .clock_enable(data_clock_enable),
+    .test_enable (scan_en),
+    .ce          (data_read | data_write),
+    .test_mode   (scan_mode),
+    .we          (data_we),
+    .addr        (set),
+    .wdata       (data_wdata),
+    .rdata       (data_rdata)
   );
 
 endmodule
