@@ -11,19 +11,15 @@ export PDK_ROOT ?= /opt/pdk
 # 1.0 GHz. Each grade has its own design description, which gives the
 # clock periods to every constraint, its own build folder and its own
 # sign-off configuration. make GRADE=churn_eac_1ghz builds the faster one.
-# Each grade also has its base, the layout with spare cells and without
-# WAY_DISABLE, from which the grade's metal-only ECO starts.
-GRADES := churn_eac churn_eac_1ghz churn_eac_base churn_eac_1ghz_base
+# A grade that takes a functional ECO adds its base to GRADES and names it
+# in BASE_<grade>, and flow/eco.mk then builds the base and the ECO on it.
+GRADES := churn_eac churn_eac_1ghz
 GRADE ?= churn_eac
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE), not one of $(GRADES))
 endif
-DESIGN_churn_eac           := design.json
-DESIGN_churn_eac_1ghz      := designs/churn_eac_1ghz.json
-DESIGN_churn_eac_base      := designs/churn_eac_base.json
-DESIGN_churn_eac_1ghz_base := designs/churn_eac_1ghz_base.json
-BASE_churn_eac      := churn_eac_base
-BASE_churn_eac_1ghz := churn_eac_1ghz_base
+DESIGN_churn_eac      := design.json
+DESIGN_churn_eac_1ghz := designs/churn_eac_1ghz.json
 export EAC_DESIGN := $(DESIGN_$(GRADE))
 export FLOW_GRADE := $(GRADE)
 GRADE_BUILD := build/$(GRADE)
@@ -48,11 +44,9 @@ all: synth flow
 # scan stitching with its own checks, equivalence of that netlist, the
 # early sign-off run on the placed design, and the floorplan check on bad
 # inputs. The 1.0 GHz grade then gets its lock, bench, flow through scan
-# stitching, equivalence and early sign-off, and the base of release 1.2
-# its lock and release 1.1's bench.
+# stitching, equivalence and early sign-off.
 ci: ci-signoff ci-flow ci-eq ci-early check-floorplan-fails
 	$(MAKE) --no-print-directory GRADE=churn_eac_1ghz CI_CHECKS=lock,design,bench ci-signoff ci-flow ci-eq ci-early
-	$(MAKE) --no-print-directory GRADE=churn_eac_base CI_CHECKS=lock,design,bench ci-signoff
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_$(GRADE)
@@ -64,12 +58,11 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_DIR)/scan_stitch.def
 
 # Full sign-off from a clean checkout: every stage to the routed layout and
-# its ECO, the hand-off folder, the own checks and their bad inputs, then the
-# sign-off command. Every part runs before a failure is reported. A speed
-# grade first signs off its base, from which its ECO starts, and a base
-# builds no hand-off folder.
+# its timing ECO, the hand-off folder, the own checks and their bad inputs,
+# then the sign-off command. Every part runs before a failure is reported.
+# A grade with a base signs off the base first.
 SIGNOFF_STAGE := eco
-SIGNOFF_BUILD := synth route eco $(if $(BASE_$(GRADE)),handoff)
+SIGNOFF_BUILD := synth route eco handoff
 
 signoff: $(if $(BASE_$(GRADE)),signoff-base)
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
