@@ -36,4 +36,8 @@ module eac_sram_256x32 (
     .rd_out (rdata)
   );
 
+  // An access in a cycle with the clock stopped would be lost
+  a_clocked_access : assert property (@(posedge clk)
+    (ce === 1'b1 && test_mode === 1'b0) |-> clock_enable === 1'b1);
+
 endmodule

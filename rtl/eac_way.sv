@@ -20,6 +20,8 @@ module eac_way (
 );
 
   logic [7:0] set;
+  logic       tag_ce;
+  logic       data_ce;
   logic       tag_we;
   logic       data_we;
   logic       tag_clock_enable;
@@ -30,15 +32,17 @@ module eac_way (
   // read in a write slot.
   assign set = write_slot ? write_set : read_set;
 
-  // A way out of service is never written, not even by the sweep.
-  assign tag_we = tag_write & in_service;
-  assign data_we = data_write & in_service;
+  // A way out of service is never read or written, not even by the sweep.
+  // Compare ignores its words.
+  assign tag_ce = (tag_read | tag_write) & in_service;
+  assign data_ce = (data_read | data_write) & in_service;
+  assign tag_we = tag_write;
+  assign data_we = data_write;
 
   // SRAM clock enables
   // Built from the S1 read requests and the S3 op kind, all straight from
   // flops, because the write enables settle too late for an ICG. A fill that
-  // turns out stale or dropped still clocks the SRAMs once, with ce low. A way
-  // out of service gets no clock at all: compare ignores its words.
+  // turns out stale or dropped still clocks the SRAMs once, with ce low.
   assign tag_clock_enable = in_service & (tag_read | write_slot);
   assign data_clock_enable = in_service & (data_read | fill_slot);
 
@@ -46,7 +50,7 @@ module eac_way (
     .clk         (clk),
     .clock_enable(tag_clock_enable),
     .test_enable (scan_en),
-    .ce          (tag_read | tag_write),
+    .ce          (tag_ce),
     .test_mode   (scan_mode),
     .we          (tag_we),
     .addr        (set),
@@ -58,7 +62,7 @@ module eac_way (
     .clk         (clk),
     .clock_enable(data_clock_enable),
     .test_enable (scan_en),
-    .ce          (data_read | data_write),
+    .ce          (data_ce),
     .test_mode   (scan_mode),
     .we          (data_we),
     .addr        (set),
