@@ -3,6 +3,7 @@
 # tools/tools.mk), and the simulations in the simulator (tools/checks.mk).
 
 include tools/checks.mk
+include tools/lockstep.mk
 
 # Inputs, from the final layout unless CHECK_STAGE names another stage
 CHECK_STAGE     ?= final
