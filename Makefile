@@ -59,8 +59,9 @@ ci-early: ci-flow
 
 # Full sign-off from a clean checkout: every stage to the routed layout and
 # its timing ECO, the hand-off folder, the own checks and their bad inputs,
-# then the sign-off command. Every part runs before a failure is reported.
-# A grade with a base signs off the base first.
+# the lockstep against release 1.2, then the sign-off command. Every part
+# runs before a failure is reported. A grade with a base signs off the base
+# first.
 SIGNOFF_STAGE := eco
 SIGNOFF_BUILD := synth route eco handoff
 
@@ -69,6 +70,8 @@ signoff: $(if $(BASE_$(GRADE)),signoff-base)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	$(MAKE) --no-print-directory own-checks-fail CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	$(MAKE) --no-print-directory lockstep || status=1; \
+	$(MAKE) --no-print-directory lockstep-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
