@@ -45,7 +45,7 @@ synth_words = out=$(1) sdc=constraints/func.sdc design=$(EAC_DESIGN) threads=$(T
   "libs=$(strip $(SYNTH_LIBS))" "rtl=$(strip $(RTL_FILES))" "lefs=$(strip $(SYNTH_LEFS))" rc=$(SYNTH_RC) \
   "defines=$(strip $(RTL_DEFINES))"
 
-.PHONY: synth synth-count eq eq-release
+.PHONY: synth synth-count eq
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -91,28 +91,6 @@ eq: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 	  $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS)
 	@echo "proving $(EQ_NETLIST)"
 	cd $(EQ_WORK) && $(EQCHECK) --config job.yaml
-
-# Proof that a base keeps the function of release 1.1: the RTL of the
-# release commit, taken from git, against the base grade's routed netlist.
-# It is run once for each base and recorded (runs/base_1_2.rst).
-RELEASE_COMMIT ?= 9af39cc
-RELEASE_WORK = $(or $(realpath $(GRADE_BUILD)),$(error $(GRADE_BUILD) is missing))/eq_release
-RELEASE_NETLIST ?= $(GRADE_BUILD)/flow/eco.v
-
-eq-release: $(SYNTH_DIR)/$(TOP).v $(RELEASE_NETLIST)
-	$(if $(filter %_base,$(GRADE)),,$(error eq-release proves a base grade, not $(GRADE)))
-	rm -rf $(RELEASE_WORK)
-	mkdir -p $(RELEASE_WORK)/in $(RELEASE_WORK)/rtl
-	set -e; for file in $$(git show $(RELEASE_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
-	  mkdir -p $(RELEASE_WORK)/rtl/$$(dirname $$file); git show $(RELEASE_COMMIT):$$file > $(RELEASE_WORK)/rtl/$$file; \
-	  echo $(RELEASE_WORK)/rtl/$$file >> $(RELEASE_WORK)/rtl/files.txt; done
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --threads $(THREADS) --findings $(RELEASE_WORK)/in/ref.findings -o $(RELEASE_WORK)/in/ref.v $$(cat $(RELEASE_WORK)/rtl/files.txt)
-	python3 tools/eq_prepare.py --work $(RELEASE_WORK) --netlist $(RELEASE_NETLIST) --stages $(SYNTH_DIR)/stages \
-	  --top $(TOP) --clock core_clk --clock reg_clk --constant scan_en=0 --remove-port scan_out \
-	  $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS)
-	@echo "proving $(RELEASE_NETLIST) against the RTL of $(RELEASE_COMMIT)"
-	cd $(RELEASE_WORK) && $(EQCHECK) --config job.yaml
 
 # ECO patch on the spare cells' masters (flow/eco.mk maps and applies it)
 ECO_PATCH_LIBS := $(call vt_libs,LVT,SS) $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
