@@ -62,7 +62,7 @@ foreach clock [all_clocks] {
       set worst_slew_pin [get_full_name $pin]
     }
     if {[dict exists $macros [get_full_name $cell]]} {
-      dict set macro_latencies [get_full_name $pin] $latency
+      dict set macro_latencies [get_full_name $pin] [list $latency $slew]
     } elseif {[clock_gate_cell $cell]} {
       dict set gate_latencies [get_full_name $pin] $latency
     } else {
@@ -115,13 +115,25 @@ foreach clock [all_clocks] {
     puts $handle [format "clock_gates %d latency_ps %.1f to %.1f" [llength $gate_values] \
       [tcl::mathfunc::min {*}$gate_values] [tcl::mathfunc::max {*}$gate_values]]
   }
-  dict for {name latency} $macro_latencies {
-    puts $handle [format "macro %s latency_ps %.1f offset_ps %+.1f" $name $latency [expr {$latency - $mean}]]
+  set sram_window [expr {$sram_skew_share * $period}]
+  set sram_outside {}
+  dict for {name figures} $macro_latencies {
+    lassign $figures latency slew
+    set offset [expr {$latency - $mean}]
+    puts $handle [format "macro %s latency_ps %.1f offset_ps %+.1f slew_ps %.1f" $name $latency $offset $slew]
+    if {abs($offset) > $sram_window} {
+      dict set sram_outside $name $offset
+    }
   }
 
   if {$port_worst > $window} {
     flag $stage [format "%s: port register %s lies %.1f ps from the mean, over %.1f" \
       $clock_name $port_worst_pin $port_worst $window]
+    incr failures
+  }
+  dict for {name offset} $sram_outside {
+    flag $stage [format "%s: SRAM clock pin %s lies %+.1f ps from the mean, over %.1f" \
+      $clock_name $name $offset $sram_window]
     incr failures
   }
   if {$slew_limit > 0 && $worst_slew > $slew_limit} {

@@ -672,3 +672,76 @@ proc router_violations {stage path} {
   }
   return $count
 }
+
+# SRAM clock gates: every clock gate whose output net reaches the clock pin
+# of a macro, as pairs of gate and macro pin
+proc sram_clock_gates {} {
+  global clock_gate_masters
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set gate 0
+    foreach pattern $clock_gate_masters {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set owner [$load getInst]
+        if {![[$owner getMaster] isBlock]} {
+          continue
+        }
+        set pin [get_pins -quiet "[$owner getName]/[[$load getMTerm] getName]"]
+        if {[llength $pin] == 1 && [get_property $pin is_register_clock]} {
+          lappend found $inst $load
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Manhattan distance in microns from a cell's centre to a pin
+proc pin_distance {inst iterm} {
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found x y
+  return [micron [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+}
+
+# Put a cell on the row site whose centre lies nearest to a pin. The rows
+# stop at the macro halos, so the site is always outside them. The cell is
+# left PLACED for the legalizer.
+proc place_near_pin {inst iterm} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set pitch [$row getSpacing]
+    set first [$box xMin]
+    set last [expr {[$box xMax] - $width}]
+    if {$last < $first} {
+      continue
+    }
+    set x [expr {$first + $pitch * round(double($pin_x - $width / 2 - $first) / $pitch)}]
+    set x [expr {min($last - ($last - $first) % $pitch, max($first, $x))}]
+    set y [$box yMin]
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y [$row getOrient]]
+    }
+  }
+  lassign $best distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}

@@ -14,10 +14,15 @@ buffer_all_ports
 detailed_placement
 estimate_parasitics -placement
 
-# One tree for each clock. The SRAM clock pins stay sinks of the register
-# tree, which this tree builder balances with the flip-flops.
+# One tree for each clock
+# Each SRAM is clocked through its own gate at the macro pin, and the
+# builder puts a buffer behind the gate. Both delays must be counted in the
+# balance, so that the gate is tapped early and the SRAM pin arrives with
+# the flip-flops. -balance_levels asks for that. -no_insertion_delay must
+# stay off, because it ignores the time behind the design's own gates: the
+# registers then spread over 170 ps and the SRAMs arrive up to 39 ps early.
 set_dont_use $slvt_cells
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels
 report_cts -out_file $report_dir/$stage.cts
 
 # Scan chains in clock-net order

@@ -145,7 +145,8 @@ set place_padding 1
 # Spare cells
 # One group as kind, master and count. Gates are LVT, since an ECO path may
 # land on the SRAM read path. The flops are the design's own scan flop, and
-# the delay cells are those of hold repair.
+# the delay cells are those of hold repair. The x4 buffer gives an ECO the
+# drive to fan a signal out over a channel, which the x1 gates cannot.
 set spare_group {
   flop  SDFHx1_ASAP7_75t_R   2
   inv   INVx1_ASAP7_75t_L    2
@@ -160,7 +161,7 @@ set spare_group {
   aoi22 AOI22x1_ASAP7_75t_L  1
   xor2  XOR2x1_ASAP7_75t_L   1
   xnor2 XNOR2x1_ASAP7_75t_L  1
-  buf   BUFx2_ASAP7_75t_L    1
+  buf   BUFx4f_ASAP7_75t_L   1
   delay HB1xp67_ASAP7_75t_R  2
 }
 # Every input of a group, flop D pins included, is tied low by one cell
@@ -168,9 +169,22 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_clock core_clk
 # Spare cells as a share of the placed standard cells, without taps
 set spare_share 0.015
-# Groups are dealt to a grid of bins over the core (columns, rows) in
-# proportion to each bin's placed cells, and each group is packed on this
-# many rows
+# Anchors, where later changes are expected to land, as name, groups, kind
+# and instance patterns. Their groups are placed first, spread over the
+# anchor's cells. The kind cells takes the matching cells themselves, and
+# sram_loads the cells that load the outputs of the matching SRAMs, because
+# synthesis flattens the compare channels and leaves their logic no
+# instance names.
+set spare_anchors {
+  csr       5 cells      {u_csr.*}
+  compare01 4 sram_loads {*u_way0*u_tag_ram* *u_way1*u_tag_ram* *u_way0*u_data_ram* *u_way1*u_data_ram*}
+  compare23 4 sram_loads {*u_way2*u_tag_ram* *u_way3*u_tag_ram* *u_way2*u_data_ram* *u_way3*u_data_ram*}
+}
+# Every anchor cell must have a group centre within this Manhattan distance (um)
+set spare_anchor_reach 20.0
+# The groups left over are dealt to a grid of bins over the core (columns,
+# rows) in proportion to each bin's placed cells, anchor cells left out, and
+# each group is packed on this many rows
 set spare_bins {6 4}
 set spare_group_rows 4
 
@@ -179,13 +193,20 @@ set spare_group_rows 4
 # repaired at the slow corner and hold at the fast one.
 set analysis_corners {ss SS ff FF}
 set clock_wire_layer M5
-set clock_gate_masters {ICG*}
+set clock_gate_masters [setting_from_env FLOW_CLOCK_GATE_MASTERS {ICG*}]
+# Longest distance from an SRAM clock gate's centre to its macro pin after
+# legalization, in microns
+set sram_gate_distance_max [setting_from_env FLOW_SRAM_GATE_DISTANCE_MAX 5.0]
 # Limits of the clock checks: registers on port paths within the smaller of
 # a share of the period and a fixed window of the mean arrival, and the
 # clock pin slew at the typical corner (0 is no limit)
 set port_skew_share 0.05
 set port_skew_floor_ps 30
 set clock_slew_limit_ps {SS 0 FF 0 TT 60}
+# SRAM clock pins within this share of the period of the registers' mean
+# arrival. Each SRAM sits behind its own clock gate, whose delay the tree
+# must make up.
+set sram_skew_share [setting_from_env FLOW_SRAM_SKEW_SHARE 0.05]
 # Tree cells: LVT buffers, BUFx12 class, with a stronger root
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L

@@ -1,4 +1,4 @@
-# Spare cell groups for metal-only ECOs, dealt over the core by cell density
+# Spare cell groups for metal-only ECOs, at the anchors and by cell density
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 set stage spares
@@ -52,24 +52,90 @@ foreach member $members {
 }
 set group_width [tcl::mathfunc::max {*}$fills]
 
-# Placed standard cells by bin, numbered west to east, row by row from the south
+# Anchor cells by query
+proc anchor_cells {kind patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set block_cell [[$inst getMaster] isBlock]
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} {
+        continue
+      }
+      if {$kind eq "cells" && !$block_cell} {
+        dict set found $name $inst
+      }
+      if {$kind ne "sram_loads" || !$block_cell} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {[$load isInputSignal] && ![[$load_inst getMaster] isBlock]} {
+            dict set found [$load_inst getName] $load_inst
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set anchor_points {}
+set anchor_names {}
+set anchor_groups 0
+foreach {anchor count kind patterns} $spare_anchors {
+  if {$kind ni {cells sram_loads}} {
+    flag $stage "anchor $anchor: unknown kind $kind"
+    continue
+  }
+  set points {}
+  foreach inst [anchor_cells $kind $patterns] {
+    if {[$inst isPlaced]} {
+      lappend points [centre $inst]
+      dict set anchor_names [$inst getName] $anchor
+    }
+  }
+  if {$points eq {}} {
+    flag $stage "anchor $anchor: no placed cell matches $patterns"
+    continue
+  }
+  dict set anchor_points $anchor $points
+  incr anchor_groups $count
+}
+
+# Placed standard cells by bin, numbered west to east, row by row from the
+# south. Anchor cells count towards the share but not towards a bin.
 lassign $spare_bins bin_columns bin_rows
 set bin_width [expr {double([$core dx]) / $bin_columns}]
 set bin_height [expr {double([$core dy]) / $bin_rows}]
 set bin_cells {}
 set placed 0
+set binned 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || ![$inst isPlaced]} {
     continue
   }
   incr placed
+  if {[dict exists $anchor_names [$inst getName]]} {
+    continue
+  }
+  incr binned
   lassign [centre $inst] x y
   set column [expr {min($bin_columns - 1, max(0, int(($x - [$core xMin]) / $bin_width)))}]
   set row [expr {min($bin_rows - 1, max(0, int(($y - [$core yMin]) / $bin_height)))}]
   dict lappend bin_cells [expr {$row * $bin_columns + $column}] [list $x $y]
 }
 set group_count [expr {max(1, round($spare_share * $placed / $group_size))}]
+set density_count [expr {$group_count - $anchor_groups}]
+if {$density_count < 0} {
+  flag $stage "anchors take $anchor_groups groups, more than the $group_count of the spare share"
+  set density_count 0
+}
 
 # Groups per bin in proportion to its cells, remainders to the largest fractions
 set quotas {}
@@ -77,38 +143,124 @@ set remainders {}
 set dealt 0
 for {set bin 0} {$bin < $bin_columns * $bin_rows} {incr bin} {
   set cells [expr {[dict exists $bin_cells $bin] ? [llength [dict get $bin_cells $bin]] : 0}]
-  set exact [expr {double($group_count) * $cells / $placed}]
+  set exact [expr {double($density_count) * $cells / max(1, $binned)}]
   dict set quotas $bin [expr {int($exact)}]
   incr dealt [expr {int($exact)}]
   lappend remainders [list $bin [expr {$exact - int($exact)}]]
 }
-foreach pair [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$group_count - $dealt - 1}]] {
+foreach pair [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$density_count - $dealt - 1}]] {
   dict incr quotas [lindex $pair 0]
 }
 
-# Targets: a bin with several groups is cut into slices of equal cell count
-# along its wider spread, and each group aims at its slice's centroid
-set targets {}
-dict for {bin quota} $quotas {
-  if {$quota == 0} {
-    continue
-  }
-  set points [dict get $bin_cells $bin]
+# Points cut into slices of equal count along their wider spread, and the
+# centroid of each slice
+proc slice_centroids {points count} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set points [lsort -integer -index $axis $points]
-  set count [llength $points]
-  for {set slice 0} {$slice < $quota} {incr slice} {
-    set part [lrange $points [expr {$slice * $count / $quota}] [expr {($slice + 1) * $count / $quota - 1}]]
+  set total [llength $points]
+  set centroids {}
+  for {set slice 0} {$slice < $count} {incr slice} {
+    set part [lrange $points [expr {$slice * $total / $count}] [expr {($slice + 1) * $total / $count - 1}]]
+    if {$part eq {}} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     foreach point $part {
       incr sum_x [lindex $point 0]
       incr sum_y [lindex $point 1]
     }
-    lappend targets [list $bin $count [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    lappend centroids [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+  }
+  return $centroids
+}
+
+# Aims of an anchor's groups. The first is the centroid of its cells and
+# each further one the cell farthest from the aims so far, so that a few
+# cells off the main run of the anchor still get a group. A few rounds of
+# k-means then move them to the middle of their cells.
+proc spread_centres {points count} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set centres [list [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]
+  while {[llength $centres] < $count} {
+    set farthest {}
+    set far_distance -1
+    foreach point $points {
+      lassign $point px py
+      set nearest {}
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $far_distance} {
+        set far_distance $nearest
+        set farthest $point
+      }
+    }
+    lappend centres $farthest
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set sums [lrepeat [llength $centres] {0 0 0}]
+    foreach point $points {
+      lassign $point px py
+      set nearest 0
+      set best {}
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {double($px - $cx) ** 2 + double($py - $cy) ** 2}]
+        if {$best eq {} || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+        incr index
+      }
+      lassign [lindex $sums $nearest] sum_x sum_y members
+      lset sums $nearest [list [expr {$sum_x + $px}] [expr {$sum_y + $py}] [expr {$members + 1}]]
+    }
+    set moved {}
+    foreach centre $centres sum $sums {
+      lassign $sum sum_x sum_y members
+      lappend moved [expr {$members ? [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]] : $centre}]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  return $centres
+}
+
+# Targets as region, its cells and the aim, anchors first so that they get
+# the free rows nearest their logic
+set targets {}
+foreach {anchor count kind patterns} $spare_anchors {
+  if {![dict exists $anchor_points $anchor]} {
+    continue
+  }
+  set points [dict get $anchor_points $anchor]
+  foreach centroid [spread_centres $points $count] {
+    lappend targets [list $anchor [llength $points] {*}$centroid]
+  }
+}
+dict for {bin quota} $quotas {
+  if {$quota == 0} {
+    continue
+  }
+  set points [dict get $bin_cells $bin]
+  foreach centroid [slice_centroids $points $quota] {
+    lappend targets [list "bin $bin" [llength $points] {*}$centroid]
   }
 }
 
@@ -216,7 +368,7 @@ set spare_insts {}
 set held {}
 set number 0
 foreach target $targets {
-  lassign $target bin bin_count cx cy
+  lassign $target region region_count cx cy
   incr number
   set prefix [format "spare_g%02d" $number]
   set spot [group_spot $cx $cy]
@@ -262,7 +414,7 @@ foreach target $targets {
     set row_y [lindex $row_ys [expr {$index + $row}]]
     dict set free $row_y [subtract [dict get $free $row_y] $x [expr {$x + $group_width}]]
   }
-  lappend group_rows [list $prefix $bin $bin_count $cx $cy $x $y]
+  lappend group_rows [list $prefix $region $region_count $cx $cy $x $y]
 }
 
 # Supply pins are joined before dont_touch, which bars every later change
@@ -291,6 +443,38 @@ foreach inst $spare_insts {
   }
 }
 
+# Reach: Manhattan distance from each anchor cell to the nearest group centre
+set centres {}
+foreach row $group_rows {
+  lassign $row prefix region region_count cx cy x y
+  lappend centres [list [expr {$x + $group_width / 2}] [expr {$y + $spare_group_rows * $row_pitch / 2}]]
+}
+set reach {}
+dict for {anchor points} $anchor_points {
+  set distances {}
+  foreach point $points {
+    lassign $point px py
+    set nearest {}
+    foreach centre $centres {
+      lassign $centre gx gy
+      set distance [expr {abs($px - $gx) + abs($py - $gy)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lappend distances [micron $nearest]
+  }
+  set distances [lsort -real $distances]
+  set count [llength $distances]
+  set worst [lindex $distances end]
+  dict set reach $anchor [list $count [expr {[tcl::mathop::+ {*}$distances] / $count}] \
+    [lindex $distances [expr {int(0.9 * ($count - 1))}]] $worst]
+  if {$worst > $spare_anchor_reach} {
+    flag $stage [format "anchor %s: a cell lies %.1f um from the nearest group, over %.1f um" \
+      $anchor $worst $spare_anchor_reach]
+  }
+}
+
 check_supply_pins $stage
 estimate_parasitics -placement
 report_stage $stage
@@ -307,15 +491,36 @@ puts $handle "placed_cells_before $placed"
 puts $handle [format "spare_share_pct %.2f (setting %.2f)" \
   [expr {100.0 * [llength $spare_insts] / $placed}] [expr {100.0 * $spare_share}]]
 puts $handle "bins $bin_columns x $bin_rows, group [format %.3f [micron $group_width]] um wide on $spare_group_rows rows"
+
+set by_region {}
+foreach row $group_rows {
+  set region [lindex $row 1]
+  dict incr by_region [expr {[string match "bin *" $region] ? "density" : $region}]
+}
+puts $handle "\nregion     groups  cells"
+foreach {anchor count kind patterns} $spare_anchors {
+  set cells [expr {[dict exists $anchor_points $anchor] ? [llength [dict get $anchor_points $anchor]] : 0}]
+  set groups [expr {[dict exists $by_region $anchor] ? [dict get $by_region $anchor] : 0}]
+  puts $handle [format "%-10s %6d  %5d" $anchor $groups $cells]
+}
+set groups [expr {[dict exists $by_region density] ? [dict get $by_region density] : 0}]
+puts $handle [format "%-10s %6d  %5d" density $groups $binned]
+
+puts $handle "\nanchor     cells  mean_um  p90_um  max_um  (to the nearest group centre, Manhattan)"
+dict for {anchor figures} $reach {
+  lassign $figures count mean p90 worst
+  puts $handle [format "%-10s %5d  %7.1f  %6.1f  %6.1f" $anchor $count $mean $p90 $worst]
+}
+
 puts $handle "\nspare cells by master"
 foreach master [lsort [dict keys $by_master]] {
   puts $handle [format "  %-24s %5d" $master [dict get $by_master $master]]
 }
-puts $handle "\ngroup      bin  bin_cells  target_x  target_y  lower_left_x  lower_left_y  (um)"
+puts $handle "\ngroup      region     cells  target_x  target_y  lower_left_x  lower_left_y  (um)"
 foreach row $group_rows {
-  lassign $row prefix bin bin_count cx cy x y
-  puts $handle [format "%-10s %3d  %9d  %8.2f  %8.2f  %12.3f  %12.3f" \
-    $prefix $bin $bin_count [micron $cx] [micron $cy] [micron $x] [micron $y]]
+  lassign $row prefix region region_count cx cy x y
+  puts $handle [format "%-10s %-9s %6d  %8.2f  %8.2f  %12.3f  %12.3f" \
+    $prefix $region $region_count [micron $cx] [micron $cy] [micron $x] [micron $y]]
 }
 close $handle
 
