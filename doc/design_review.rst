@@ -351,3 +351,66 @@ updates the PLRU bits, which the ports cannot show because a way returns only
 through a flush. Both answers are in the interface specification. The
 steering formula was checked by the reader over all 16 masks and 8 states,
 and the victim is in service whenever any way is.
+
+Review of the power-recovery plan
+---------------------------------
+
+Two rounds covered release 1.3. The first reader was given the requirements,
+the plan with its power-recovery section and the released specification,
+RTL and run records, and worked failing cases through the section before
+work began (findings 28 to 31). The second was given the requirements and
+the changed specification, with the RTL of the change to read, and worked
+cases through the measures as taken (findings 32 to 36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28. Holding the S3 key when no lookup is in S2 drops fills and misses invalidations. The one search port serves lookups, fills and invalidations, so a fill that reaches S3 with the key of an earlier lookup is dropped, and an invalidation misses the waiting entry whose fill later installs the removed mapping.
+     - serious
+     - Register clock gating was sized and not taken (specification, "Measures left"), so the S3 key loads every cycle as before. A later change that gates it must load it whenever S2 holds any op and never gate kind or valid registers.
+     - the locked bench (``test=workload``, ``test=fills``, ``test=races``) on RTL and both netlists of both grades; ``make lockstep``
+   * - 29. An SRAM gate enabled from the ce decision fails setup at 1.0 GHz, because a fill's write enable is the S3 search ORed over every entry, and the gate's enable needs more setup than ce against a clock one gate earlier.
+     - serious
+     - The way SRAMs' enables are the S1 read requests (port and host op valid flops) and the S3 op kind, ANDed with in service. The park and link SRAMs take their ce, which is a few gates from flops. ce and we keep the late decision.
+     - SS setup of every SRAM gate enable in sign-off of both grades (runs/release_1_3.rst)
+   * - 30. Gating port registers on a valid transfer puts port inputs on gate enables, which need 85 to 145 ps more than the data pin whose worst path had +24.9 ps at 1.0 GHz.
+     - serious
+     - No port register is gated in this release, and no SRAM enable depends on a port input in the cycle it arrives.
+     - port-path slack at SS in sign-off of both grades and in ``make handoff-readback``
+   * - 31. An ICGx1 cannot drive an SRAM clock pin: about 357 ps of slew at SS into 25 fF, over the 320 ps limit and outside the SRAM's characterized range, and 180 ps of delay for the tree to absorb.
+     - serious
+     - The SRAM gate is a stronger cell (eac_clock_gate with STRONG set), placed at the macro pin, with the tree balancing the macro pin behind it.
+     - sign-off ``electrical`` and ``clocks``; the flow's clock report of SRAM pin slew and offset in both grades
+   * - 32. The ICGx4 gives about 59 ps of slew at TT into 25 fF, and with any wire it passes the 60 ps that sign-off allows a clock pin. Nothing placed the gate near the pin, and nothing could repair it.
+     - serious
+     - The gate is an ICGx5 (about 50 ps at 25 fF), placed by the detailed placement stage on the row site nearest the pin, which fails if a gate ends more than 5 um away. The tree builder also buffers behind the gate, so the pins see 16 to 18 ps.
+     - detail_place report (gate distance 1.7 to 3.1 um); the flow's clock report at TT
+   * - 33. Downsizing after routing with setup kept at a margin of 0 can leave port paths negative under the hand-off files and models, which read up to 39 and 19 ps worse than sign-off.
+     - serious
+     - Downsizing was measured (0.28 and 0.49 mW, setup at sign-off down to +29.4 and +11.4 ps) and left out. The ECO stage repairs only what is left.
+     - run power-recovery (runs/release_1_3.rst); ``make handoff-readback`` of both grades
+   * - 34. The wrapper's rule that clock_enable is high whenever ce is was not checked, and an SRAM that is not clocked keeps its old word, so our models no longer show a missed read as unknown. A lost fill read of the tag array could pass the bench.
+     - minor
+     - Each wrapper asserts the rule in every cycle, and the lockstep run checks it by name in all ten SRAMs. That check found the rule broken in ways out of service, whose ce still followed the read requests while their clock stopped. The ports did not show it. ce of a way out of service is now held low too.
+     - the assertions in every bench run; ``make lockstep`` and ``make lockstep-fails``
+   * - 35. The SRAM pin's balance behind the gate was claimed but neither measured nor checked. If the tree balanced the gate's clock pin instead, the S2 read bus would lose 67 to 80 ps at SS and about 590 SRAM inputs would need more hold delay at FF.
+     - minor
+     - The flow's clock report gives each SRAM pin's offset from the flop mean and slew, and fails when an offset passes 5% of the period. The specification states the offsets.
+     - clock report of the final layout in both grades; its bad input with a limit of 0.1%
+   * - 36. Figures of the specification disagreed with each other or the RTL: every gate's enable was said to include rst, the flop counts differed, the reason for leaving register gating held only in its last part, the 1.0 GHz power was not measured, and the hit-way-only saving was low.
+     - minor
+     - Corrected in the specification, with the 1.0 GHz figure from a run.
+     - specification, "Power recovery"
+
+The second reader checked every SRAM access of the released design against
+its enable (S1 reads, fill, invalidation and sweep writes, the link sweep
+after reset, park and link reads and writes, the free-list prefetch and the
+write-buffer drain), found that every register that takes an SRAM word does
+so only in the cycle after a clocked read, and found the mask change at a
+flush, both resets, the first cycle after each, scan shift and the power
+arithmetic sound.

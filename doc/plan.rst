@@ -467,9 +467,10 @@ disables every SRAM, so that shifting and capture never write the arrays. The re
 synchronizers' first stages never end a chain. Clock gates are the kit's
 integrated clock gate behind eac_clock_gate, with the test enable on
 scan_en. They serve the pending-fill entries, the PLRU groups of 16 sets, the
-counters, the tail FIFO and the egress queue. Every gate's enable includes
+counters, the tail FIFO and the egress queue, and from release 1.3 each SRAM
+has one of its own inside its wrapper (section "Power recovery"). Every register gate's enable includes
 rst, because the resets are synchronous and a gated group must see its reset
-edge. In the shift mode both clocks run at 10 ns and scan_en is high.
+edge. The SRAM gates need no such term, since the SRAMs hold no reset state. In the shift mode both clocks run at 10 ns and scan_en is high.
 
 Units
 -----
@@ -510,8 +511,8 @@ The SRAM macros are fakeram7_256x34 (four tag arrays), fakeram_256x64 (four
 data arrays and the park buffer) and fakeram7_256x32 (links and free list).
 The kit's Verilog models OR a write into the old word and keep their output
 when idle, so we simulate the macros with models of our own, in which a write
-replaces the word and the output is unknown in every cycle after one that did
-not read.
+replaces the word and the output is unknown in every cycle after a clock
+edge that did not read.
 
 Floorplan
 ---------
@@ -625,8 +626,9 @@ The RTL is frozen at the commit that removed the reset synchronizers' scan
 bypass, which the first full sign-off run called for (run records, "First
 full sign-off"). From then on every RTL change names its reason. The changes
 since are the split of the ready port registers for the 1.0 GHz grade
-(section "Speed grades") and WAY_DISABLE, which WAY_DISABLE_PRESENT = 0
-leaves out of the base (section "Way disable"). The outline
+(section "Speed grades"), WAY_DISABLE, which WAY_DISABLE_PRESENT = 0
+leaves out of the base (section "Way disable"), and the SRAM clock gates of
+release 1.3 (section "Power recovery"). The outline
 is fixed from 56% utilization of the frozen design's standard cells and
 SRAMs: a core of 431 rows by 3,017 sites, 162.918 by 116.370 um
 (18,959 um2), in a die of 167.238 by 120.690 um (20,184 um2), 1.40:1 with
@@ -816,6 +818,9 @@ bit, which arrives early against the 28-bit tag compare.
 Base and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
+This subsection and the next describe release 1.2. Release 1.3 lays out
+the product RTL directly (section "Power recovery").
+
 The base of release 1.2 is release 1.1's function laid out again with
 spare cells, and it is the layout whose base masks are made. WAY_DISABLE
 then goes in as a metal-only ECO on it, and later changes can go in the same
@@ -894,6 +899,186 @@ a rewired write enable that lost its M6 route came back 50 ps slower.
 Sign-off's frozen check holds ports, pins and their order, the outline, the
 placement of every base cell and the clock tree; the spare flops that became
 registers are listed with a reason, because they were renamed.
+
+Power recovery
+--------------
+
+Release 1.3 takes power out of both grades and leaves every cycle at the
+ports as release 1.2 has it: hit latency 4, one lookup and one replay per
+cycle, three lookup slots per fill or invalidation, and the register timing.
+The testbench of release 1.2 runs unchanged. Levels, clocks, pins, outline,
+the SRAM columns, the power grid and every limit stay too. The release is a
+new layout of all masks in each grade, built from the head RTL with
+WAY_DISABLE in it, so it is not an ECO.
+
+The target is power_mw at the workload at most 10% under release 1.2:
+58.4 mW at 850 MHz (64.9) and 68.9 mW at 1.0 GHz (76.6). Each grade's
+sign-off configuration holds power_mw to that figure. The SRAM additions of
+the limits (32.5 mW at 850 MHz, 38.3 mW at 1.0 GHz) stay in the figure and
+nothing here moves them, so the 10% is about 20% of what the design controls.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off writes the power of every instance (power/instances.tsv), and
+scripts/power_split.py sums it by kind of cell and by unit. For release 1.2
+(run release-1.2, in mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - churn_eac
+     - churn_eac_1ghz
+   * - SRAMs, own Liberty power
+     - 24.34
+     - 28.42
+   * - flip-flops (10,243)
+     - 3.88
+     - 4.58
+   * - clock tree buffers
+     - 1.87
+     - 2.41
+   * - logic
+     - 2.15
+     - 2.63
+   * - clock gates, hold cells, port buffers
+     - 0.20
+     - 0.23
+   * - SRAM additions of the limits
+     - 32.50
+     - 38.30
+   * - power_mw
+     - 64.93
+     - 76.57
+
+Of the SRAMs' 24.3 mW, 22.9 mW is internal power of the clock pins. The
+Liberty models charge 1.345 pJ at each edge of the clock whether ce is high
+or not, and all ten SRAM clocks ran in every cycle. The workload keeps ce
+high in a much smaller share of cycles (sign-off's activity of release
+1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Cycles with ce high
+   * - tag arrays (each)
+     - 66%
+   * - data arrays (each)
+     - 57%
+   * - park buffer
+     - 19%
+   * - link SRAM
+     - 33%
+
+Stopping each SRAM clock outside those cycles was therefore worth about
+10 mW at 850 MHz, more than the target asks. The flip-flops come next at
+3.9 mW. About three in four of them (7,552 of the 10,205 that synthesis
+gives) already sit behind a clock gate. The roughly 2,650 that load every
+cycle drew 2.79 mW, and the largest groups are the pending table's tail,
+replay-queue, request-queue and generation registers (1.28 mW together), the
+S2, S3 and port data registers of ingress (0.38 mW) and the send register
+(0.16 mW).
+
+Measures taken
+~~~~~~~~~~~~~~
+
+SRAM clock gating is the one measure of this release. Each SRAM wrapper
+(eac_sram_256x34, 256x64, 256x32) clocks its macro through its own
+integrated clock gate, an ICGx5 (eac_clock_gate with STRONG set), and the
+caller gives it a clock enable that must be high in every cycle in which ce
+may be high. Each wrapper asserts that rule. The enables come from flops, not from the ce and write-enable
+decisions, because a fill's write enable is the S3 search of the pending
+table ORed over every entry and reaches ce late, and a gate's enable needs
+more setup than ce against a clock pin that sits one gate later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock enable
+     - Cycles clocked but not accessed
+   * - tag array of way i
+     - way i in service, and a lookup or host op in S1 (tag_read), or a fill, invalidation or sweep op in S3
+     - a fill that is dropped, stale or writes another way, an invalidation that finds no copy in way i
+   * - data array of way i
+     - way i in service, and a lookup in S1 (data_read), or a fill op in S3
+     - a fill that is dropped, stale or writes another way
+   * - park buffer, link SRAM
+     - ce itself (replay read, write-buffer drain, link splice, free-list prefetch, link sweep after reset)
+     - none
+
+The park and link decisions are a few gates from flops (the replay engine's
+state, the egress count and the write buffer head), so their ce serves as
+the enable unchanged. A way out of service is neither clocked nor enabled
+(release 1.2 still read it and ignored the word). Compare ignores its words
+in any case, and the active mask cannot change between a lookup's S1 and
+S2, because it is loaded only at the edge that takes a flush op out of S1. An SRAM that is not clocked keeps its last read
+word on its outputs, where release 1.2's model showed an unknown. No
+register takes a word that was not read in the cycle before, so that
+changes nothing, and the testbench's models keep the unknown for a clocked
+cycle without a read. In scan shift scan_en opens every SRAM gate, as it
+does every other gate, and scan_mode keeps ce low.
+
+The x5 gate drives 25 fF with about 50 ps of slew at TT, where the x4
+reaches about 59 ps against the 60 ps that sign-off allows a clock pin
+(kit Liberty, 30 ps input slew). In the layout each SRAM gate is placed on
+the row site nearest its macro's clock pin, 1.7 to 3.1 um away. The tree
+builder puts a BUFx16f behind each gate and taps the gate early enough that
+the macro pin arrives with the flip-flops: within 12 ps of their mean at
+SS, FF and TT in both grades (run power-2), against the 5% of the period
+that the flow's clock check allows an SRAM pin. The gate's delay therefore
+moves neither the S1 capture nor the S2 launch of the read data, and the
+SRAM clock pins see 16 to 18 ps of slew at TT.
+
+Run power-1 (the unchanged flow on the first gated RTL) gave 55.2 mW at
+850 MHz, 9.7 mW under release 1.2, and 65.0 mW at 1.0 GHz, 11.6 mW under.
+The SRAMs' own power fell from 24.3 to 14.6 mW and from 28.4 to 17.1 mW.
+
+Measures left
+~~~~~~~~~~~~~
+
+Reading only the hit way's data array would save three of every four data
+reads, about 4 mW at 850 MHz. The hit is decided at the end of S2, so the
+data array would read one edge later, the array write slots would move, and
+data parity, which is part of the hit today, would be decided inside S3.
+The target is met without it, so the pipeline stays as it is.
+
+Register clock gating of the free-running groups above could take out at
+most about 2 mW. Its hazards are known (the S3 key serves fills and
+invalidations too, so it must load whenever S2 holds any op, and no port
+input may reach a gate's enable), but the target is met without it, so
+those registers load every cycle as before, and the share of flops behind a
+gate stays at 74%.
+
+Flow
+~~~~
+
+Downsizing after routing was tried in the timing ECO stage: the router's
+power recovery on every path with slack, SLVT barred, stopping 10 ps above
+the setup margin, with hold repaired after it. It resized 2,048 and 2,589
+cells and took 0.28 and 0.49 mW off the flow's own estimate at TT (0.7% and
+1.1%), and sign-off's setup fell to +29.4 and +11.4 ps, where the hand-off
+files and models read port paths up to 39 and 19 ps worse than sign-off
+(run power-recovery, runs/release_1_3.rst). That margin is worth more than
+the power, so the ECO stage repairs only what is left, as before. Hold
+cells are counted by endpoint class as before, and the tree's own power is
+taken from sign-off's instance table.
+
+Spare cells
+~~~~~~~~~~~
+
+The layouts keep spare cells at about 1.5% of the placed cells (23
+groups), under a rule revised after the metal-only attempts of release 1.2.
+Five groups are placed at the register block and four at each compare
+channel, spread over the anchor's cells, and the other ten are dealt by
+cell density as before. Synthesis leaves the compare logic without instance
+names, so a channel's cells are found as the loads of its four SRAMs' read
+outputs. The spares stage fails if any anchor cell lies more than 20 um
+from a group. Every group holds an AND2, an OR2 and a BUFx4f, so that a
+later metal-only ECO finds drive and gates near the logic that it changes.
+No ECO is run on them in this release.
 
 Changes from the architecture plan
 ----------------------------------
