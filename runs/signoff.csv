@@ -2,35 +2,35 @@ name,figure,value
 churn_eac,bench_hit_latency_cycles,4
 churn_eac,bench_hit_lookups_per_cycle,1
 churn_eac,bench_replay_sends_per_cycle,1
-churn_eac,cell_area_um2,6395.87
+churn_eac,cell_area_um2,6435.73
 churn_eac,core_area_um2,18958.8
 churn_eac,die_area_um2,20184
 churn_eac,excepted_endpoints,1760
 churn_eac,exceptions,15
-churn_eac,hold_slack_ns,0.008647
+churn_eac,hold_slack_ns,0.007736
 churn_eac,max_delays_ns,16.176
 churn_eac,period_ns,1.176
-churn_eac,power_mw,64.93
-churn_eac,setup_slack_ns,0.063676
-churn_eac,synth_cells,30163
-churn_eac,timed_endpoints,42634
-churn_eac,wire_length_um,313877
+churn_eac,power_mw,55.2731
+churn_eac,setup_slack_ns,0.058996
+churn_eac,synth_cells,30189
+churn_eac,timed_endpoints,42670
+churn_eac,wire_length_um,317778
 churn_eac_1ghz,bench_hit_latency_cycles,4
 churn_eac_1ghz,bench_hit_lookups_per_cycle,1
 churn_eac_1ghz,bench_replay_sends_per_cycle,1
-churn_eac_1ghz,cell_area_um2,6501.56
+churn_eac_1ghz,cell_area_um2,6506.84
 churn_eac_1ghz,core_area_um2,18958.8
 churn_eac_1ghz,die_area_um2,20184
 churn_eac_1ghz,excepted_endpoints,1760
 churn_eac_1ghz,exceptions,15
-churn_eac_1ghz,hold_slack_ns,0.009562
+churn_eac_1ghz,hold_slack_ns,0.009576
 churn_eac_1ghz,max_delays_ns,16
 churn_eac_1ghz,period_ns,1
-churn_eac_1ghz,power_mw,76.5731
-churn_eac_1ghz,setup_slack_ns,0.024858
-churn_eac_1ghz,synth_cells,30240
-churn_eac_1ghz,timed_endpoints,42634
-churn_eac_1ghz,wire_length_um,327012
+churn_eac_1ghz,power_mw,65.1603
+churn_eac_1ghz,setup_slack_ns,0.040444
+churn_eac_1ghz,synth_cells,30263
+churn_eac_1ghz,timed_endpoints,42670
+churn_eac_1ghz,wire_length_um,357275
 churn_eac_1ghz_base,bench_hit_latency_cycles,4
 churn_eac_1ghz_base,bench_hit_lookups_per_cycle,1
 churn_eac_1ghz_base,bench_replay_sends_per_cycle,1
