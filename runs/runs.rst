@@ -189,3 +189,53 @@ period; the earlier ones are all at 1.176 ns.
      - 0
      - 6,502
      - release_1_2.rst
+   * - power-1 (1.176 ns)
+     - 035a3a7
+     - routed, partial and whole sign-off (record failed, figures moved)
+     - +92.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,469
+     - release_1_3.rst
+   * - power-1 (1.000 ns)
+     - 035a3a7
+     - routed, partial sign-off
+     - +33.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 6,446
+     - release_1_3.rst
+   * - power-recovery (both grades)
+     - 035a3a7 with downsizing in the ECO
+     - routed, partial sign-off
+     - +29.4 / +11.4
+     - 0
+     - +9.6 / +9.8 (FF)
+     - 0
+     - 0
+     - 6,414 / 6,439 (flow)
+     - release_1_3.rst
+   * - release-1.3 (1.176 ns)
+     - e741525
+     - full sign-off, SIGNOFF PASS
+     - +59.0
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 6,436
+     - release_1_3.rst
+   * - release-1.3 (1.000 ns)
+     - e741525
+     - full sign-off, SIGNOFF PASS
+     - +40.4
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 6,507
+     - release_1_3.rst

@@ -1,0 +1,138 @@
+Release 1.3: power recovery
+===========================
+
+Release 1.3 stops each SRAM's clock in the cycles in which it cannot be
+accessed, and lays both grades out again with a revised spare rule. Each
+grade was built from a fresh clone at e741525 with an empty build folder by
+``make signoff GRADE=... SIGNOFF_FLAGS=--record``, which builds the layout
+to its timing ECO, the hand-off folder, runs the own checks with their bad
+inputs and the lockstep against release 1.2, and signs off (run
+release-1.3). Both grades ended in SIGNOFF PASS with power_mw under the
+target, and every own check passed and rejected its bad inputs.
+
+Where the power went
+--------------------
+
+Sign-off's instance table of release 1.2 (run release-1.2), summed by
+scripts/power_split.py, showed 22.9 mW of the 850 MHz grade's 32.4 mW
+(before the SRAM additions of the limits) as internal power of the ten SRAM
+clock pins, which ran in every cycle. The workload kept ce high in 66% of
+cycles at each tag array, 57% at each data array, 19% at the park buffer
+and 33% at the link SRAM. The split by kind is in the design specification
+(section "Power recovery").
+
+Runs
+----
+
+power-1 (035a3a7, the unchanged flow on the first gated RTL, d57f308).
+Each SRAM wrapper clocked its macro through an ICGx4, enabled from the S1
+read requests and the S3 op kind. Partial sign-off (power, slack, clocks,
+electrical) passed in both grades, and a whole sign-off of the 850 MHz
+layout failed only record, because its figures had moved.
+
+.. code-block:: text
+
+   churn_eac       power_mw=55.212 setup_slack_ns=0.092652 hold_slack_ns=0.008645
+   churn_eac_1ghz  power_mw=64.987 setup_slack_ns=0.033944 hold_slack_ns=0.008817
+
+Lockstep of power-1's RTL. The new lockstep check (checks/README.rst) found
+no port difference from release 1.2 in 4 x 300,000 cycles per grade, but
+failed every seed on the enable rule: in a way out of service ce still
+followed the read requests while the clock was stopped (208,784 misses in
+seed 1 at 850 MHz). Compare ignores such a way, so no port showed it. The
+fix (3ba4f8f) holds ce of a way out of service low and adds an assertion
+of the rule to each wrapper. The same commit takes the x5 gate, because the
+x4's slew into 25 fF is about 59 ps at TT in the kit's Liberty against the
+60 ps that sign-off allows a clock pin (review finding 32).
+
+clock-gates (035a3a7 with the gate placement, both grades). Global
+placement had left the gates 2 to 28 um from their pins. Detailed placement
+now puts each on the nearest row site, 1.7 to 3.1 um away. The tree builder
+already balanced through the gate, with a BUFx16f behind it, so the tree is
+unchanged. Flow figures before and after, SS setup and FF hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz before
+     - 850 MHz after
+     - 1.0 GHz before
+     - 1.0 GHz after
+   * - Worst setup, SS
+     - +77.0 ps
+     - +68.5 ps
+     - +22.5 ps
+     - +25.6 ps
+   * - S2 read bus from a way SRAM, SS
+     - +175.9 ps
+     - +118.1 ps
+     - +113.6 ps
+     - +119.6 ps
+   * - Hold at SRAM inputs, FF
+     - +15.4 ps
+     - +20.1 ps
+     - +24.0 ps
+     - +20.6 ps
+   * - SRAM pin offset from the flop mean, SS
+     - -15.5 to +3.5 ps
+     - -11.4 to -6.6 ps
+     - -17.2 to -7.5 ps
+     - -7.1 to +5.1 ps
+   * - SRAM clock-pin slew, TT
+     - 15.6 to 21.6 ps
+     - 15.7 to 17.1 ps
+     - 15.9 to 20.5 ps
+     - 15.5 to 18.1 ps
+
+The 850 MHz S2 path lost slack with a changed placement, but it is not the
+grade's worst path.
+
+power-recovery (035a3a7 with a first spare rule of 6, 4 and 4 anchored
+groups, and the router's power recovery in the timing ECO stage, stopping
+10 ps above the setup margin, SLVT barred, hold repaired after it). Flow
+figures at TT with the flow's default activity, which are not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz before ECO
+     - 850 MHz after
+     - 1.0 GHz before ECO
+     - 1.0 GHz after
+   * - Power, TT (flow estimate)
+     - 39.821 mW
+     - 39.540 mW
+     - 46.256 mW
+     - 45.771 mW
+   * - Cells resized
+     - -
+     - 2,048
+     - -
+     - 2,589
+   * - Setup at SS, flow
+     - +22 ps
+     - +11 ps
+     - +27 ps
+     - +11 ps
+   * - Setup at SS, sign-off
+     - -
+     - +29.4 ps
+     - -
+     - +11.4 ps
+
+Recovery took 0.28 and 0.49 mW, under 1.1%, and left sign-off's setup at
+1.0 GHz at +11.4 ps, where the hand-off files and models read port paths
+up to 39 and 19 ps worse than sign-off (review finding 33). It is left out,
+and the ECO stage repairs only what is left. The same run's anchors left
+only nine density groups and none in the east column, so the release takes
+five groups at the register block and four at each channel, which still
+keeps every anchor cell within 20 um of a group.
+
+release-1.3 (e741525, both grades, fresh clone).
+
+.. code-block:: text
+
+   churn_eac       SIGNOFF PASS churn_eac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+                   power_mw=55.273 setup_slack_ns=0.058996 hold_slack_ns=0.007736
