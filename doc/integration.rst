@@ -390,6 +390,22 @@ the same base. In run handoff-4 the worst port path at SS is +47.8 ps at
 churn_eac (send_ready) and +26.6 ps at churn_eac_1ghz (fill_data[60]), and
 the SS models' core_clk minimum periods are 1133.1 ps and 960.5 ps.
 
+Release 1.3
+-----------
+
+Release 1.3 changes nothing that the chip sees at the ports: the ports,
+pins and pin order, outline, supply pins, obstructions, SRAM places, the
+registers and every cycle of every interface are release 1.2's. Inside,
+each SRAM's clock stops in cycles in which the SRAM is not accessed, which
+takes the block's power at the workload to 55.3 mW at 850 MHz and 65.2 mW at
+1.0 GHz (estimates, with the SRAM additions of the limits). Both grades are
+new layouts of every mask, so the chip must take all the hand-off views of
+this release together. In run release-1.3 the hand-off read-back passed in
+both grades. The worst port path at SS is +79.7 ps at churn_eac
+(miss_ready, under the model) and +49.2 ps at churn_eac_1ghz
+(inval_data[12], under the hand-off files), and the SS models' core_clk
+minimum periods are 1128.1 ps and 970.1 ps.
+
 Estimates
 ---------
 

@@ -136,3 +136,129 @@ release-1.3 (e741525, both grades, fresh clone).
 
    churn_eac       SIGNOFF PASS churn_eac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
                    power_mw=55.273 setup_slack_ns=0.058996 hold_slack_ns=0.007736
+   churn_eac_1ghz  SIGNOFF PASS churn_eac_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+                   power_mw=65.16 setup_slack_ns=0.040444 hold_slack_ns=0.009576
+
+Setup at SS of each SRAM gate's enable, from sign-off's timing of run
+release-1.3 (timing/func/SS, in ps). The park and link enables are their
+ce, the longest cones, and the way enables come two or three gates from
+flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate enable
+     - churn_eac
+     - churn_eac_1ghz
+   * - u_park.u_park_ram
+     - +161.9
+     - +105.5
+   * - u_park.u_link_ram
+     - +264.0
+     - +156.6
+   * - tag arrays, ways 0 to 3 (worst)
+     - +405.0
+     - +215.6
+   * - data arrays, ways 0 to 3 (worst)
+     - +489.6
+     - +363.1
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz: 1.2
+     - 850 MHz: 1.3
+     - 1.0 GHz: 1.2
+     - 1.0 GHz: 1.3
+   * - power_mw at the workload (estimate)
+     - 64.9
+     - 55.3
+     - 76.6
+     - 65.2
+   * - SRAMs' own power (estimate)
+     - 24.34 mW
+     - 14.64 mW
+     - 28.42 mW
+     - 17.04 mW
+   * - Clock tree buffers (sign-off's instance table)
+     - 1.87 mW
+     - 1.86 mW
+     - 2.41 mW
+     - 2.27 mW
+   * - Flip-flops
+     - 3.88 mW
+     - 3.88 mW
+     - 4.58 mW
+     - 4.58 mW
+   * - Setup at SS
+     - +63.7 ps
+     - +59.0 ps
+     - +24.9 ps
+     - +40.4 ps
+   * - Hold at FF
+     - +8.6 ps
+     - +7.7 ps
+     - +9.6 ps
+     - +9.6 ps
+   * - Cells placed
+     - 34,784
+     - 35,268
+     - 35,127
+     - 35,316
+   * - Delay cells (HB masters, the spares' 46 included)
+     - 1,035
+     - 1,178
+     - 1,040
+     - 1,078
+   * - IR drop (estimate)
+     - 1.63%
+     - 1.40%
+     - 1.91%
+     - 1.65%
+   * - core_clk skew at SS (own check)
+     - 39.3 of 58.8 ps
+     - 37.9 of 58.8 ps
+     - 39.8 of 50.0 ps
+     - 40.1 of 50.0 ps
+   * - SLVT share (own check)
+     - 0.64%
+     - 0.51%
+     - 0.64%
+     - 0.28%
+
+The share of flops behind a clock gate stays at 74%, since no register
+gating was added. Hold is a little thinner at 850 MHz, where hold repair
+placed 143 more delay cells than in release 1.2. Their endpoint classes
+were not counted for this run.
+
+Not run or not checked
+----------------------
+
+- The power figures are estimates: typical-only SRAM Liberty, activity
+  without cell delays, and the limits' SRAM additions, unchanged.
+- The lockstep runs the RTL only, with scan_en and scan_mode low. The
+  netlists run the locked bench in sign-off's gate-level runs.
+- The ECO stage repaired 1 cell at 850 MHz and none at 1.0 GHz. No
+  functional ECO was run on the new spares.
+
+Hand-off read-back
+------------------
+
+``make handoff-readback`` on the release-1.3 build of each grade passed:
+no negative port path at SS, TT or FF under the hand-off files or the
+models, and no model's core_clk minimum period above the grade's period.
+
+.. code-block:: text
+
+   churn_eac       port_slack SS model: setup +79.70 ps at miss_ready, hold +34.56 ps at csr_wdata[8]
+                   min_period churn_eac_ss core_clk 1128.1 ps, period 1176.0 ps, margin +47.9 ps
+   churn_eac_1ghz  port_slack SS hand-off files: setup +49.16 ps at inval_data[12], hold +37.66 ps at csr_wdata[26]
+                   min_period churn_eac_ss core_clk 970.1 ps, period 1000.0 ps, margin +29.9 ps
+
+After runs/signoff.csv took the recorded figures (89a7f75), ``signoff run
+--release`` of churn_eac on the same build, in a clone beside the locked
+files, gave SIGNOFF PASS with 29 checks, lock and record among them.
