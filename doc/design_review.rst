@@ -388,8 +388,8 @@ cases through the measures as taken (findings 32 to 36).
      - sign-off ``electrical`` and ``clocks``; the flow's clock report of SRAM pin slew and offset in both grades
    * - 32. The ICGx4 gives about 59 ps of slew at TT into 25 fF, and with any wire it passes the 60 ps that sign-off allows a clock pin. Nothing placed the gate near the pin, and nothing could repair it.
      - serious
-     - The gate is an ICGx5 (about 50 ps at 25 fF), placed by the detailed placement stage on the row site nearest the pin, which fails if a gate ends more than 5 um away. The tree builder also buffers behind the gate, so the pins see 16 to 18 ps.
-     - detail_place report (gate distance 1.7 to 3.1 um); the flow's clock report at TT
+     - The gate is an ICGx5 (about 50 ps at 25 fF), placed by the detailed placement stage on the row site nearest the pin, which fails if a gate ends more than 5 um away. The tree builder also buffers behind the gate, so the pins see 15.5 to 19.9 ps at TT.
+     - detail_place report (gate centre 1.7 to 2.0 um from its pin in run release-1.3); the flow's clock report at TT
    * - 33. Downsizing after routing with setup kept at a margin of 0 can leave port paths negative under the hand-off files and models, which read up to 39 and 19 ps worse than sign-off.
      - serious
      - Downsizing was measured (0.28 and 0.49 mW, setup at sign-off down to +29.4 and +11.4 ps) and left out. The ECO stage repairs only what is left.

@@ -1024,13 +1024,14 @@ does every other gate, and scan_mode keeps ce low.
 The x5 gate drives 25 fF with about 50 ps of slew at TT, where the x4
 reaches about 59 ps against the 60 ps that sign-off allows a clock pin
 (kit Liberty, 30 ps input slew). In the layout each SRAM gate is placed on
-the row site nearest its macro's clock pin, 1.7 to 3.1 um away. The tree
-builder puts a BUFx16f behind each gate and taps the gate early enough that
-the macro pin arrives with the flip-flops: within 12 ps of their mean at
-SS, FF and TT in both grades (run power-2), against the 5% of the period
-that the flow's clock check allows an SRAM pin. The gate's delay therefore
-moves neither the S1 capture nor the S2 launch of the read data, and the
-SRAM clock pins see 16 to 18 ps of slew at TT.
+the row site nearest its macro's clock pin, 1.7 to 2.0 um from it (cell
+centre to pin). The tree builder puts a BUFx16f behind each gate and taps
+the gate early enough that the macro pin arrives with the flip-flops:
+15.1 ps before to 4.6 ps after their mean at SS, FF and TT in both grades
+(run release-1.3), against the 5% of the period that the flow's clock check
+allows an SRAM pin. The gate's delay therefore moves neither the S1 capture
+nor the S2 launch of the read data, and the SRAM clock pins see 15.5 to
+19.9 ps of slew at TT.
 
 Run power-1 (the unchanged flow on the first gated RTL) gave 55.2 mW at
 850 MHz, 9.7 mW under release 1.2, and 65.0 mW at 1.0 GHz, 11.6 mW under.

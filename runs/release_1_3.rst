@@ -245,6 +245,34 @@ Not run or not checked
 - The ECO stage repaired 1 cell at 850 MHz and none at 1.0 GHz. No
   functional ECO was run on the new spares.
 
+Spare cells
+-----------
+
+Both grades carry 23 groups (1.48% of the placed cells): five at the
+register block, four at each compare channel and ten by density. Distance
+from each anchor's cells to the nearest group centre (Manhattan, um, mean /
+90th percentile / largest), from the spares stage of run release-1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Anchor
+     - churn_eac
+     - churn_eac_1ghz
+   * - register block (509 cells)
+     - 6.2 / 9.5 / 15.9
+     - 7.5 / 11.6 / 17.4
+   * - compare channel, ways 0 and 1
+     - 5.0 / 10.2 / 15.5
+     - 3.3 / 5.6 / 7.8
+   * - compare channel, ways 2 and 3
+     - 5.1 / 9.6 / 16.1
+     - 10.1 / 15.6 / 20.0
+
+The largest distance of the 1.0 GHz grade's second channel lies at the
+stage's 20 um limit. Where the density groups fell on the core was not
+checked for this run.
+
 Hand-off read-back
 ------------------
 
