@@ -288,5 +288,7 @@ models, and no model's core_clk minimum period above the grade's period.
                    min_period churn_eac_ss core_clk 970.1 ps, period 1000.0 ps, margin +29.9 ps
 
 After runs/signoff.csv took the recorded figures (89a7f75), ``signoff run
---release`` of churn_eac on the same build, in a clone beside the locked
-files, gave SIGNOFF PASS with 29 checks, lock and record among them.
+--release`` of each grade on the same build, in a clone beside the locked
+files, gave SIGNOFF PASS with 29 checks, lock and record among them. CI
+(``.ci/run`` with an empty HOME, in a fresh clone at f7deee2) passed in
+19.4 minutes, on a machine busy with the release runs.
