@@ -356,8 +356,8 @@ ignores writes and is acknowledged as usual.
    * - 0x0000
      - ID
      - RO
-     - 0x0EAC0001
-     - Block identifier.
+     - 0x0EAC0002
+     - Block identifier. Release 1.3 and earlier read 0x0EAC0001.
    * - 0x0004
      - CONTROL
      - WO
@@ -388,6 +388,11 @@ ignores writes and is acknowledged as usual.
      - RW
      - 0
      - Bit i takes way i (0 to 3) out of service, from the flush that every write starts (section "Ways out of service"). Bits [31:4] are reserved.
+   * - 0x001C
+     - PARITY_WAYS
+     - RW1C
+     - 0
+     - Bit i is set by every lookup that counts in PARITY_ERRORS and found its tag in way i with a failed parity (section "Parity way log"). Writing 1 to a bit clears it, and writing 0 leaves it. Bits [31:4] are reserved.
    * - 0x0100
      - LOOKUPS
      - RC
@@ -455,6 +460,37 @@ tag or data parity fails does not hit, and the lookup counts in PARITY_ERRORS. T
 that follows overwrites that way, so the line is repaired. ERROR_INJECT tests
 this path.
 
+Parity way log
+~~~~~~~~~~~~~~
+
+PARITY_WAYS tells software which way failed, so that it can take that way
+out of service with WAY_DISABLE. PARITY_ERRORS counts lookups, and
+PARITY_WAYS keeps one sticky bit for each way.
+
+- A lookup that counts in PARITY_ERRORS sets bit i for every way i that
+  is in service, holds the lookup's tag, and fails tag or data parity. A
+  single lookup can set several bits when the same tag stands in more than
+  one way. A way out of service never sets its bit.
+- A set bit stays set until software clears it. A write clears every bit
+  written as 1 and leaves the others. A write of 0 changes nothing.
+- A parity event and a clear of the same bit at the same core_clk edge
+  leave the bit set, so no event is lost. For example, if lookups keep
+  failing parity in way 2 while software writes 0x4, the bit reads 1 again
+  once the block is idle.
+- Like the counters, PARITY_WAYS is exact once the block has been idle for
+  16 core_clk cycles. A read during traffic may miss the events of the
+  last few cycles.
+- Writes of CONTROL (a flush), SEED and WAY_DISABLE leave PARITY_WAYS as it
+  is. A way that is taken out of service keeps its bit until software clears
+  it.
+
+For example, software arms tag injection (ERROR_INJECT = 0x1), and the next
+fill that writes the cache stores its line with a bad tag parity in the way
+that the fill rule picks, say way 1. The next lookup of that key misses,
+counts once in PARITY_ERRORS and sets PARITY_WAYS to 0x2. Software reads
+0x2, writes 0x2 to WAY_DISABLE to fence off way 1, and writes 0x2 to
+PARITY_WAYS to clear the log.
+
 Resets
 ------
 
@@ -466,7 +502,7 @@ A core reset, alone:
   sent is then dropped, as are every pending fill, parked send and queued
   miss request.
 - The registers return to their reset values, so every way is in service
-  again.
+  again and PARITY_WAYS reads 0.
 - After core_rst_n rises, the block clears its cache. lookup_ready rises
   within 300 core_clk cycles, and a lookup accepted at the first edge it
   allows is resolved as usual (it misses).
@@ -487,7 +523,8 @@ A register port reset, alone:
 - csr_ack is low from the third or fourth reg_clk edge after reg_rst_n falls.
   An access in progress is abandoned. A write in it may or may not take
   effect, and no acknowledge is given for it.
-- The core side is not reset. Lookups, sends and host operations go on.
+- The core side is not reset. Lookups, sends and host operations go on,
+  and the registers, PARITY_WAYS among them, keep their values.
 - An access that starts at the first reg_clk edge after reg_rst_n rises is
   served as usual. If the reset cut a flush or seed write that was waiting
   for a sweep, that flush still runs, and the next access waits until it

@@ -1081,6 +1081,58 @@ from a group. Every group holds an AND2, an OR2 and a BUFx4f, so that a
 later metal-only ECO finds drive and gates near the logic that it changes.
 No ECO is run on them in this release.
 
+Parity way log (release 1.4)
+----------------------------
+
+PARITY_WAYS (0x001C) tells software which way failed parity, so that it
+can fence that way off with WAY_DISABLE. The interface specification gives
+what is seen at the registers. The register also changes the ID to
+0x0EAC0002. Every other cycle at every port is release 1.3's. Release 1.4
+takes the change as a real block takes one after tape-out, as a metal-only
+ECO on the spare cells of release 1.3's layouts, so no base mask changes.
+
+Function
+~~~~~~~~
+
+The per-way event is the term that already forms the PARITY_ERRORS event
+in eac_resolve: way i failed when ``hold_q[i] & ~hit_q[i]`` in a lookup's
+S3 cycle. hold_q is the S3 copy of the way's tag match (valid, in service
+and the tag equal), and hit_q is the same with parity good, qualified by
+the lookup kind. eac_resolve passes the four terms to eac_csr, where four
+sticky flops capture them at the same edge as the PARITY_ERRORS event
+register:
+
+.. code-block:: text
+
+   parity_ways[i] <= core_up ? event[i] | (parity_ways[i] & ~clear[i]) : 0
+   clear[i]        = write_start & (address == 0x001C) & write_data[i]
+
+The event term is ORed after the clear, so a set and a clear at the same
+edge leave the bit set. The read value of bits 0 to 3 gains the four flops
+at 0x001C, and the ID's bits 0 and 1 swap.
+
+The flops clear while the core is not up (``core_up``, from the core reset
+until the tag sweep after it ends) rather than on the reset itself. The
+spare flops have no reset pin, so the clear is logic on D, and the core
+reset's net is a large tree that the ECO must not load. The two differ only
+while the core is down, when no lookup runs and no register access starts,
+so nothing can tell them apart at the ports. A register port reset alone
+leaves the core side running, and the log keeps its value like every other
+register.
+
+Base and patch
+~~~~~~~~~~~~~~
+
+The RTL and flow at the head of the repository are release 1.3's, and make
+builds them as each grade's base (churn_eac_base at 1.176 ns,
+churn_eac_1ghz_base at 1.000 ns), with the design descriptions
+designs/churn_eac_base.json and designs/churn_eac_1ghz_base.json and the
+bench runs of release 1.3. Each base is signed off on its own before the
+ECO. The change itself is a patch in eco/parity_ways/ (rtl.patch for the
+RTL, tb.patch for the bench), which make applies to copies of rtl/ and tb/
+in build/parity_ways. The products, churn_eac and churn_eac_1ghz, name that
+copy in their design descriptions and are the ECO layouts of their bases.
+
 Changes from the architecture plan
 ----------------------------------
 
