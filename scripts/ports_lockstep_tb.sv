@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Lockstep of churn_eac against release 1.2, with a check of the SRAM clock enables
+// Lockstep of churn_eac against release 1.3, with a check of the SRAM clock enables
 
 // xorshift64 stream, one per driving process, so the draws never depend on process order
 class lockstep_rng;
@@ -80,7 +80,7 @@ module ports_lockstep_tb;
   wire          dut_csr_ack;
   wire  [8:0]   dut_scan_out;
 
-  // Outputs of release 1.2
+  // Outputs of release 1.3
   wire          release_lookup_ready;
   wire          release_send_valid;
   wire  [111:0] release_send_data;
@@ -124,7 +124,7 @@ module ports_lockstep_tb;
     .scan_out     (dut_scan_out)
   );
 
-  release12_churn_eac release_dut (
+  release13_churn_eac release_dut (
     .core_clk     (core_clk),
     .reg_clk      (reg_clk),
     .core_rst_n   (core_rst_n),
@@ -462,10 +462,12 @@ module ports_lockstep_tb;
   end
 
   // ------------------------------------------------------------------ register master
+  localparam bit [15:0] ADDR_ID = 16'h0000;
   localparam bit [15:0] ADDR_CONTROL = 16'h0004;
   localparam bit [15:0] ADDR_SEED = 16'h0008;
   localparam bit [15:0] ADDR_ERROR_INJECT = 16'h0010;
   localparam bit [15:0] ADDR_WAY_DISABLE = 16'h0018;
+  localparam bit [15:0] ADDR_PARITY_WAYS = 16'h001C;
   localparam bit [15:0] ADDR_COUNTERS = 16'h0100;
   localparam int COUNTERS = 10;
   string counter_names[COUNTERS] = '{"LOOKUPS", "HITS", "MISSES", "JOINS", "FILLS_USED", "FILLS_DROPPED",
@@ -484,6 +486,7 @@ module ports_lockstep_tb;
   longint    ways_out_writes = 0;
   longint    inject_writes = 0;
   longint    counter_clears = 0;
+  longint    parity_ways_writes = 0;
   bit [31:0] counter_last[COUNTERS] = '{default: 0};
   longint    counter_total[COUNTERS] = '{default: 0};
 
@@ -505,10 +508,14 @@ module ports_lockstep_tb;
     int kind = reg_rng.below(1000);
     csr_write = 0;
     csr_wdata = reg_rng.next();
-    if (kind < 500) begin
+    if (kind < 420) begin
       csr_addr = ADDR_COUNTERS + 16'(4 * reg_rng.below(COUNTERS));
-    end else if (kind < 640) begin
+    end else if (kind < 560) begin
       csr_addr = 16'(4 * reg_rng.below(8));
+    end else if (kind < 590) begin
+      csr_addr = ADDR_ID;
+    end else if (kind < 640) begin
+      csr_addr = ADDR_PARITY_WAYS;
     end else if (kind < 660) begin
       csr_addr = 16'(reg_rng.next()) & 16'h0ffc;
     end else if (kind < 675) begin
@@ -534,7 +541,13 @@ module ports_lockstep_tb;
       csr_addr = ADDR_ERROR_INJECT;
       csr_wdata = 32'(reg_rng.below(4));
       inject_writes++;
-    end else if (kind < 845) begin
+    end else if (kind < 795) begin
+      csr_write = 1;
+      csr_addr = ADDR_PARITY_WAYS;
+      if (reg_rng.chance(25)) csr_wdata[3:0] = 4'hf;
+      if (!reg_rng.chance(20)) csr_wdata[31:4] = 0;
+      parity_ways_writes++;
+    end else if (kind < 875) begin
       csr_write = 1;
       csr_addr = ADDR_COUNTERS + 16'(4 * reg_rng.below(COUNTERS));
       counter_clears++;
@@ -663,17 +676,21 @@ module ports_lockstep_tb;
   longint send_idle_differences = 0;
   longint miss_idle_differences = 0;
   longint csr_idle_differences = 0;
+  longint id_reads = 0;
+  longint id_reads_differing = 0;
+  longint parity_ways_reads = 0;
+  longint parity_ways_reads_differing = 0;
   bit     stopped = 0;
 
   function automatic void differs(string clock, longint cycle, string port, string current, string previous);
     if (stopped) return;
     stopped = 1;
     $display("lockstep       port_differences 1 <=0 FAIL");
-    $display("lockstep       first difference at %s cycle %0d (%0.3f ns), %s: current 'h%s, release 1.2 'h%s",
+    $display("lockstep       first difference at %s cycle %0d (%0.3f ns), %s: current 'h%s, release 1.3 'h%s",
              clock, cycle, $realtime, port, current, previous);
     report();
     $display("lockstep       verdict FAIL (seed %0d): %s differs at %s cycle %0d", seed, port, clock, cycle);
-    $error("%s differs at %s cycle %0d: current 'h%s, release 1.2 'h%s", port, clock, cycle, current, previous);
+    $error("%s differs at %s cycle %0d: current 'h%s, release 1.3 'h%s", port, clock, cycle, current, previous);
     $finish;
   endfunction
 
@@ -718,13 +735,27 @@ module ports_lockstep_tb;
 
   endfunction
 
+  // Release 1.4 changes the ID and adds PARITY_WAYS, so the read data of those two addresses may differ in the
+  // cycle of their acknowledge, provided the current side is known. The bench holds csr_addr until after that cycle.
   function automatic void compare_reg(longint cycle);
+    bit    read_ack = dut_csr_ack === 1'b1 && csr_busy && !csr_write;
+    bit    id_read = read_ack && csr_addr == ADDR_ID;
+    bit    log_read = read_ack && csr_addr == ADDR_PARITY_WAYS;
+    bit    mismatch = dut_csr_rdata !== release_csr_rdata;
+    string port = csr_busy ? $sformatf("csr_rdata of a %s of 0x%04h", csr_write ? "write" : "read", csr_addr) : "csr_rdata";
+
     if (dut_csr_ack !== release_csr_ack)
       differs("reg", cycle, "csr_ack", $sformatf("%h", dut_csr_ack), $sformatf("%h", release_csr_ack));
-    if (dut_csr_rdata !== release_csr_rdata) begin
-      if (dut_csr_ack === 1'b1)
-        differs("reg", cycle, "csr_rdata", $sformatf("%h", dut_csr_rdata), $sformatf("%h", release_csr_rdata));
-      else csr_idle_differences++;
+
+    id_reads += id_read;
+    id_reads_differing += id_read && mismatch;
+    parity_ways_reads += log_read;
+    parity_ways_reads_differing += log_read && mismatch;
+
+    if (mismatch) begin
+      if (dut_csr_ack !== 1'b1) csr_idle_differences++;
+      else if (!(id_read || log_read) || $isunknown(dut_csr_rdata))
+        differs("reg", cycle, port, $sformatf("%h", dut_csr_rdata), $sformatf("%h", release_csr_rdata));
     end
   endfunction
 
@@ -776,6 +807,11 @@ module ports_lockstep_tb;
     $display("lockstep       way_disable_writes_with_ways_out %0d - info", ways_out_writes);
     $display("lockstep       error_inject_writes %0d - info", inject_writes);
     $display("lockstep       counter_clears %0d - info", counter_clears);
+    $display("lockstep       parity_ways_writes %0d - info", parity_ways_writes);
+    $display("lockstep       id_reads %0d - info", id_reads);
+    $display("lockstep       id_reads_differing %0d - info", id_reads_differing);
+    $display("lockstep       parity_ways_reads %0d - info", parity_ways_reads);
+    $display("lockstep       parity_ways_reads_differing %0d - info", parity_ways_reads_differing);
     $display("lockstep       core_resets_alone %0d - info", core_resets);
     $display("lockstep       reg_resets_alone %0d - info", reg_resets);
     $display("lockstep       resets_together %0d - info", both_resets);
