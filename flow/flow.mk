@@ -22,7 +22,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/plan.tcl flow/scan.tcl $(F
 FLOW_CI_DIR := $(FLOW_DIR)/ci
 
 .PHONY: flow flow-platform flow-picture ci-flow check-flow-fails check-floorplan check-floorplan-fails flow-clean flow-tools
-.PHONY: route flow-clocks eco gds check-backend-fails
+.PHONY: route flow-clocks eco gds check-backend-fails flow-spares-picture
 
 flow: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/detail_place.png
 
@@ -34,10 +34,24 @@ flow-platform: $(FLOW_PLATFORM)/platform.stamp
 
 # The stamp lists the sums of the derived views and the targets of the
 # links, so a platform derived again the same leaves the stages alone
+#
+# Two grades built side by side can both find the platform stale. The
+# derivation therefore holds a lock beside the folder and looks at the stamp
+# again once it has the lock, so the second make uses the first one's
+# platform. The stamp is removed before the views are written, so that no
+# make takes a half-written platform for a fresh one, and waits on the lock
+# instead.
+PLATFORM_LOCK := $(FLOW_PLATFORM).lock
+
 $(FLOW_PLATFORM)/platform.stamp: $(call content,flow/platform.tcl flow/settings.tcl)
-	tclsh flow/platform.tcl $(FLOW_PLATFORM)
-	cd $(FLOW_PLATFORM) && { md5sum $$(find . -type f ! -name 'platform.stamp*' | sort) \
-	  && find . -type l -printf '%p -> %l\n' | sort; } > platform.stamp.part && mv -f platform.stamp.part platform.stamp
+	@mkdir -p $(dir $(FLOW_PLATFORM))
+	@exec 9> $(PLATFORM_LOCK) && flock 9 || { echo "platform: no lock on $(PLATFORM_LOCK)"; exit 1; }; \
+	  if [ -e $@ ] && [ -z "$$(find $^ -newer $@)" ]; then echo "platform: $(FLOW_PLATFORM) derived meanwhile"; exit 0; fi; \
+	  rm -f $@; \
+	  echo "tclsh flow/platform.tcl $(FLOW_PLATFORM)"; \
+	  tclsh flow/platform.tcl $(FLOW_PLATFORM) || exit 1; \
+	  cd $(FLOW_PLATFORM) && { md5sum $$(find . -type f ! -name 'platform.stamp*' | sort) \
+	    && find . -type l -printf '%p -> %l\n' | sort; } > platform.stamp.part && mv -f platform.stamp.part platform.stamp
 
 # Views that other steps name one by one come with the stamp
 $(FLOW_PLATFORM)/asap7_tech_7lm.lef $(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/make_tracks.tcl: $(FLOW_PLATFORM)/platform.stamp
@@ -120,10 +134,18 @@ $(FLOW_DIR)/%.gds: $(call content,$(FLOW_DIR)/%.odb flow/gds_merge.py)
 
 # The back end's own checks, each on an input that must fail it: the placed
 # design, which has no tree and no port buffers, the final layout against an
-# SLVT limit it cannot meet, a router report with one violation, and an
-# allowance of reserved inputs that leaves one bit out
+# SLVT limit it cannot meet, a router report with one violation, an
+# allowance of reserved inputs that leaves one bit out, SRAM clock gates
+# against a distance they cannot meet, SRAM clock pins against a skew share
+# of 0.1%, and one SRAM clock net under a heavy load
 BACKEND_CASES := $(FLOW_DIR)/cases/backend
 COMMA := ,
+
+# Cases that run a stage, or that would write over a report of the grade,
+# run in folders of their own on copies of the databases. The copies keep
+# their dates, so the final layout's extraction is read and not redone.
+BACKEND_GATES := $(BACKEND_CASES)/detail_place
+BACKEND_FINAL := $(BACKEND_CASES)/final
 
 define expect_backend_fail
 	@echo "case $(1): expecting '$(2)'"
@@ -132,15 +154,23 @@ define expect_backend_fail
 	  grep -F -- '$(2)' $(BACKEND_CASES)/$(1).log || { echo "case $(1): fault not reported"; exit 1; }
 endef
 
-check-backend-fails: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/final.odb | flow-tools
+check-backend-fails: $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/final.odb | flow-tools
 	@mkdir -p $(BACKEND_CASES)
 	@printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(BACKEND_CASES)/one_violation.drc
-	$(call expect_backend_fail,clocks,from the mean$(COMMA) over,FLOW_CLOCK_STAGE=detail_place FLOW_CLOCK_CORNER=TT,clock_report.tcl)
+	@rm -rf $(BACKEND_GATES) $(BACKEND_FINAL)
+	@mkdir -p $(BACKEND_GATES) $(BACKEND_FINAL)/parasitics
+	@cp -p $(FLOW_DIR)/scan_stitch.odb $(BACKEND_GATES)/
+	@cp -p $(FLOW_DIR)/final.odb $(BACKEND_FINAL)/
+	@if [ -e $(FLOW_DIR)/parasitics/final.spef ]; then cp -p $(FLOW_DIR)/parasitics/final.spef $(BACKEND_FINAL)/parasitics/; fi
+	$(call expect_backend_fail,clocks,: port register ,FLOW_CLOCK_STAGE=detail_place FLOW_CLOCK_CORNER=TT,clock_report.tcl)
 	$(call expect_backend_fail,ports,ports without a buffer,FLOW_CHECK_STAGE=detail_place,check_stage.tcl)
 	$(call expect_backend_fail,slvt,of the cells$(COMMA) over 0.01%,FLOW_CHECK_STAGE=final FLOW_SLVT_SHARE_MAX=0.0001,check_stage.tcl)
 	$(call expect_backend_fail,router,1 router violations,FLOW_CHECK_STAGE=final FLOW_CHECK_DRC=$(BACKEND_CASES)/one_violation.drc,check_stage.tcl)
 	$(call expect_backend_fail,reserved,1 unconstrained timing endpoints$(COMMA) first: {inval_data[47]},FLOW_CHECK_STAGE=final FLOW_UNREAD_INPUTS_CONFIG=tests/cases/unread_inputs_short.toml,check_stage.tcl)
-	@echo "check-backend-fails: 5 bad inputs rejected"
+	$(call expect_backend_fail,sram_gates,um from its SRAM pin$(COMMA) over 0.50,FLOW_DIR=$(BACKEND_GATES) FLOW_SRAM_GATE_DISTANCE_MAX=0.5,detail_place.tcl)
+	$(call expect_backend_fail,sram_skew,: SRAM clock pin ,FLOW_DIR=$(BACKEND_FINAL) FLOW_CLOCK_STAGE=final FLOW_CLOCK_CORNER=TT FLOW_SRAM_SKEW_SHARE=0.001,clock_report.tcl)
+	$(call expect_backend_fail,sram_slew,at u_way0.u_tag_ram.u_macro/clk$(COMMA) over 60.0,FLOW_DIR=$(BACKEND_FINAL) FLOW_CLOCK_STAGE=final FLOW_CLOCK_CORNER=TT FLOW_SDC=tests/cases/sram_clock_load.sdc,clock_report.tcl)
+	@echo "check-backend-fails: 8 bad inputs rejected"
 
 # CI: the same stages through stitching, in a folder of their own, where
 # any check failure stops the run
@@ -176,6 +206,15 @@ $(FLOW_DIR)/reports/%.png: $(call content,$(FLOW_DIR)/%.odb flow/image.tcl)
 	FLOW_IMAGE_STAGE=$* $(OPENROAD) flow/image.tcl \
 	  > $(FLOW_DIR)/logs/image_$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/image_$*.log; exit 1; }
 	@test -s $@ || { echo "flow: no picture written, see $(FLOW_DIR)/logs/image_$*.log"; exit 1; }
+
+# Picture of the spare groups, anchored and dealt by density apart
+flow-spares-picture: $(FLOW_DIR)/reports/spares_groups.png
+
+$(FLOW_DIR)/reports/spares_groups.png: $(call content,$(FLOW_DIR)/spares.odb flow/spares_image.tcl)
+	@test -n "$(OPENROAD_GUI)" || { echo "flow: OPENROAD_GUI is not set (tools/tools.mk)"; exit 1; }
+	FLOW_IMAGE_STAGE=spares FLOW_IMAGE_OUT=$@ $(OPENROAD_GUI) flow/spares_image.tcl \
+	  > $(FLOW_DIR)/logs/image_spares_groups.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/image_spares_groups.log; exit 1; }
+	@test -s $@ || { echo "flow: no picture written, see $(FLOW_DIR)/logs/image_spares_groups.log"; exit 1; }
 
 # Floorplan check on the flow's own results, and on inputs that must fail it
 CHECK_FLOORPLAN := tclsh scripts/check_floorplan.tcl -platform $(FLOW_PLATFORM)
