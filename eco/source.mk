@@ -7,7 +7,7 @@ ECO_SOURCE_NAME  := parity_ways
 ECO_SOURCE_DIR   := build/$(ECO_SOURCE_NAME)
 ECO_SOURCE_STAMP := $(ECO_SOURCE_DIR)/source.stamp
 ECO_SOURCE_PATCHES := $(wildcard eco/$(ECO_SOURCE_NAME)/rtl.patch eco/$(ECO_SOURCE_NAME)/tb.patch)
-ECO_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py)) $(ECO_SOURCE_PATCHES)
+ECO_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py tb/sram/*)) $(ECO_SOURCE_PATCHES)
 
 .PHONY: eco-source
 

@@ -19,12 +19,12 @@ gds = [
 [[macro]]
 name = "fakeram7_256x34"
 lef = "build/platform/lef/fakeram7_256x34.lef"
-model = ["tb/sram/fakeram7_256x34.v"]
+model = ["tb/sram/eac_sram_fence_pkg.v", "tb/sram/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeram_256x64"
 lef = "build/platform/lef/fakeram_256x64.lef"
-model = ["tb/sram/fakeram_256x64.v"]
+model = ["tb/sram/eac_sram_fence_pkg.v", "tb/sram/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -128,6 +128,7 @@ module churn_eac_tb;
     if (verbose) note("core_rst_n falls");
     core_reset_edges = 0;
     core_reset_fall_time = $realtime;
+    eac_sram_fence_pkg::fenced = 4'b0000;
   end
 
   always @(posedge core_rst_n) begin
@@ -777,6 +778,9 @@ module churn_eac_tb;
     csr_start_core = core_edges + 1;
     csr_start_time = $realtime;
     csr_core_reset_at_start = !core_rst_n;
+    // the ways change at this write's flush, so only a way out before and after stays fenced
+    if (csr_current.write && csr_current.addr == A_WAY_DISABLE && model.ways_present)
+      eac_sram_fence_pkg::fenced &= csr_current.data[3:0];
   endfunction
 
   function automatic void reg_cycle();
@@ -883,6 +887,10 @@ module churn_eac_tb;
         ready_check_exempt = 1;
       end
       model.write(csr_current.addr, csr_current.data, near_reset ? model.reset_cycle - 1 : csr_start_core);
+      // The acknowledge comes after the write's flush has started, so from here its ways are out of service.
+      // A write near a core reset may have been lost with the reset, so it fences nothing.
+      if (csr_current.addr == A_WAY_DISABLE && model.ways_present && !near_reset)
+        eac_sram_fence_pkg::fenced = csr_current.data[3:0];
       if (flush_op) begin
         no_lookup_until = core_edges + 64;
         last_sweep_cycle = core_edges;
@@ -1166,6 +1174,8 @@ module churn_eac_tb;
       note($sformatf("%s grants outside flushes and resets: %0d within 6 edges, the latest after %0d; %0d beside a followed list, the latest after %0d",
                      port == 0 ? "fill" : "invalidation", grant_offers[port][0], grant_longest[port][0],
                      grant_offers[port][1], grant_longest[port][1]));
+    if (eac_sram_fence_pkg::faults > 0)
+      fail($sformatf("%0d SRAM writes landed in a way out of service", eac_sram_fence_pkg::faults));
     if (csr_slow_or_fast > 0)
       $display("ERROR: %0d register accesses outside 4 to 16 reg_clk cycles (seen %0d to %0d away from resets)",
                csr_slow_or_fast, csr_latency_min, csr_latency_max);

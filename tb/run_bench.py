@@ -58,6 +58,11 @@ def sources(design):
     return design["files"] + models + [cells] + design["bench"]["files"]
 
 
+def include_folders(design):
+    """The bench's include folders, so that a patched copy of the bench includes its own headers."""
+    return design["bench"].get("inc") or ["tb"]
+
+
 def verdict(output, code):
     lines = [line.strip() for line in output.splitlines() if line.strip()]
     lines = [line for line in lines if not re.match(r"FIGURE |- |SIGNOFF ", line)]
@@ -74,8 +79,9 @@ def build_verilator(design, folder):
     obj = folder / "obj"
     argv = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
             "-Wno-SPECIFYIGN", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
-            "--top-module", design["bench"]["top"], "--Mdir", str(obj), "-j", "4", "-Itb",
+            "--top-module", design["bench"]["top"], "--Mdir", str(obj), "-j", "4",
             "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0"]
+    argv += [f"-I{path}" for path in include_folders(design)]
     argv += [f"-D{define}" for define in defines_of(design)]
     argv += sources(design)
     started = time.time()
@@ -117,7 +123,7 @@ def main():
         if defines_of(design) and "{defines}" not in arguments.command:
             sys.exit(f"{arguments.design} gives defines, and the command line has no {{defines}} for them")
         filelist = folder / "files.f"
-        filelist.write_text("\n".join(["+incdir+tb"] + sources(design)) + "\n")
+        filelist.write_text("\n".join([f"+incdir+{path}" for path in include_folders(design)] + sources(design)) + "\n")
         for name, words in runs:
             start = arguments.start if RANDOM_START in words else ""
             plain = [word for word in words if word != RANDOM_START]

@@ -100,6 +100,30 @@ module fakeram7_256x34 (
     end
   end
 
+  // Write check. No write may land in the arrays of a way while eac_sram_fence_pkg marks it out of
+  // service. The way is taken from the instance path (u_wayN.u_tag_ram or u_wayN.u_data_ram), so a
+  // macro elsewhere, such as the park buffer, is never judged.
+  string  fence_path;
+  integer fence_way;
+  integer fence_index;
+
+  initial begin
+    $sformat(fence_path, "%m");
+    fence_way = -1;
+    for (fence_index = 0; fence_index + 4 < fence_path.len(); fence_index = fence_index + 1)
+      if (fence_path.substr(fence_index, fence_index + 2) == "way" && fence_path.getc(fence_index + 3) >= "0" &&
+          fence_path.getc(fence_index + 3) <= "3" && (fence_path.substr(fence_index + 4, fence_index + 13) == ".u_tag_ram" ||
+                                                      fence_path.substr(fence_index + 4, fence_index + 14) == ".u_data_ram"))
+        fence_way = fence_path.getc(fence_index + 3) - 8'd48;
+  end
+
+  always @(posedge clk)
+    if (ce_in === 1'b1 && we_in === 1'b1 && fence_way >= 0 && eac_sram_fence_pkg::fenced[fence_way]) begin
+      eac_sram_fence_pkg::faults = eac_sram_fence_pkg::faults + 1;
+      $display("ERROR: SRAM write check: %0s written at address %0d at %0.3f ns while way %0d is out of service",
+               fence_path, addr_in, $realtime, fence_way);
+    end
+
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
