@@ -119,10 +119,11 @@ readback_compare = python3 scripts/handoff_compare.py --model $(1) --flat $(2) -
 READBACK_RESULTS := $(READBACK_DIR)/platform.txt $(READBACK_DIR)/gds.txt $(READBACK_DIR)/lvs_netlist.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/compare_$(corner).txt $(READBACK_DIR)/port_slack_$(corner).txt \
     $(READBACK_TIMING)/flat_shift_$(corner).txt) \
-  $(READBACK_DIR)/constraints_ss.txt $(READBACK_DIR)/model_derates_ss.txt $(READBACK_DIR)/min_period.txt
+  $(READBACK_DIR)/constraints_ss.txt $(READBACK_DIR)/model_derates_ss.txt $(READBACK_DIR)/min_period.txt \
+  $(if $(BASE_$(GRADE)),$(READBACK_DIR)/lef_base.txt)
 READBACK_PORT_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_TIMING)/model_$(corner).csv $(READBACK_TIMING)/flat_func_$(corner).csv)
 
-.PHONY: handoff-readback handoff-readback-views handoff-readback-fails
+.PHONY: handoff-readback handoff-readback-views handoff-readback-fails handoff-lef-fails
 
 # Every read-back runs before a failure is reported
 handoff-readback:
@@ -212,6 +213,19 @@ $(READBACK_DIR)/port_slack_%.txt: $(READBACK_TIMING)/flat_func_%.csv $(READBACK_
 	python3 scripts/handoff_port_slack.py --corner $* --reading "hand-off files" $< \
 	  --reading model $(READBACK_TIMING)/model_$*.csv > $@.part; status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
+# An ECO keeps the block's outline, site and pins, so the chip's floorplan
+# takes the new LEF in place of the base's. The base's LEF is written from
+# its own layout by the same script.
+BASE_LEF = build/$(BASE_$(GRADE))/handoff/$(FLOW_TOP).lef
+
+$(BASE_LEF):
+	$(MAKE) --no-print-directory GRADE=$(BASE_$(GRADE)) lef
+
+$(READBACK_DIR)/lef_base.txt: $(BASE_LEF) scripts/handoff_lef_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_lef_compare.py --lef $(HANDOFF_LEF) --base $(BASE_LEF) > $@.part; \
+	  status=$$?; cat $@.part; mv $@.part $@; exit $$status
+
 # The chip checks each clock against the model's minimum period, so no
 # corner's model may ask for more than the grade's periods
 $(READBACK_DIR)/min_period.txt: $(EAC_DESIGN) scripts/handoff_min_period.py
@@ -261,4 +275,21 @@ handoff-readback-fails:
 	  if [ $$status -ne 1 ]; then echo "case lookup_ready_late: exit $$status, expected 1"; exit 1; fi; \
 	  grep -E '^FAIL SS model lookup_ready setup slack -[0-9.]+ ps' $(READBACK_CASES)/lookup_ready/port_slack_ss.txt \
 	    || { echo "case lookup_ready_late: fault not reported"; cat $(READBACK_CASES)/lookup_ready/port_slack_ss.txt; exit 1; }
-	@echo "handoff-readback-fails: the altered model, the slow model and the late SDC were rejected"
+	$(if $(BASE_$(GRADE)),@$(MAKE) --no-print-directory handoff-lef-fails)
+	@echo "handoff-readback-fails: the altered model, the slow model and the late SDC were rejected$(if $(BASE_$(GRADE)),$(COMMA) and the LEF with a moved pin)"
+
+# The LEF comparison must fail on the hand-off's LEF with core_clk's pin
+# moved by one M5 pitch
+handoff-lef-fails: $(BASE_LEF)
+	@mkdir -p $(READBACK_CASES)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  match = re.search(r"(PIN core_clk\n.*?RECT +)([0-9.]+)", text, re.S); \
+	  sys.exit("no core_clk pin shape in " + sys.argv[1]) if not match else None; \
+	  moved = "%.3f" % (float(match.group(2)) + 0.048); \
+	  open(sys.argv[2], "w").write(text[:match.start(2)] + moved + text[match.end(2):])' \
+	  $(HANDOFF_LEF) $(READBACK_CASES)/core_clk_moved.lef
+	@python3 scripts/handoff_lef_compare.py --lef $(READBACK_CASES)/core_clk_moved.lef --base $(BASE_LEF) \
+	  > $(READBACK_CASES)/lef_base.txt; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "case core_clk_moved: exit $$status, expected 1"; exit 1; fi; \
+	  grep -E '^FAIL pin core_clk differs' $(READBACK_CASES)/lef_base.txt \
+	    || { echo "case core_clk_moved: fault not reported"; cat $(READBACK_CASES)/lef_base.txt; exit 1; }
