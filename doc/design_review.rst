@@ -414,3 +414,67 @@ write-buffer drain), found that every register that takes an SRAM word does
 so only in the cycle after a clocked read, and found the mask change at a
 flush, both resets, the first cycle after each, scan shift and the power
 arithmetic sound.
+
+Release 1.4 was reviewed the same way. The first reader was given the
+requirements, the plan with its section on the parity way log, and the
+released specification, RTL, constraints, ECO scripts, run records and
+sign-off configuration, and worked failing cases through the section before
+work began (findings 37 to 40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37. The ECO route of release 1.2 destroys every touched net's wiring and lays it again up to M7. A new gate input on the lookup kind (``u_ingress.s3_kind``, which also feeds eac_pending and eac_egress) or on any net with shapes on V5 or above reroutes it whole, which changes M6 or M7, or, with M5 as top layer, costs the net its upper route (50 ps on a rewired net in release 1.2, more than the 1.0 GHz grade's +40.4 ps).
+     - serious
+     - Touched nets keep their wiring, and only new branches are routed, on M2 to M5, from a point of the net at M5 or below. The lookup qualifier is the PARITY_ERRORS event net itself, which already holds the lookup decode, so no load is added to the lookup kind or to the core reset.
+     - sign-off's frozen check of both products (V5, M6, V6 and M7 frozen, base_layers kept), with nets_rerouted equal to the touched nets (runs/eco_1_4.rst)
+   * - 38. The chain renames each taken spare flop after the RTL register, so placement and the clock tree see a removed and an added cell, which base_layers and clock_tree with no except fail.
+     - serious
+     - The taken spares keep their instance names. The sign-off equivalence check pairs the RTL registers with them.
+     - sign-off's frozen check (base_layers and clock_tree kept, no except) and equiv, both products
+   * - 39. The chain's hold repair puts a new delay cell before every endpoint under +5.0 ps, touched or not, and refills the rows, which base_layers rejects. The 850 MHz base has +7.7 ps, so a small loss draws a new cell.
+     - serious
+     - The metal-only chain repairs only endpoints that miss hold at FF, each with a free spare delay cell within reach, and adds no cell and no fill. It fails where no spare delay cell is in reach.
+     - hold at FF and frozen (cells_added 0) in sign-off of both products; the hold stage's bad input with no spare delay cell in reach
+   * - 40. The plan gave the hold figures to the wrong grade: +7.7 ps belongs to 850 MHz, where hold repair placed more delay cells, so that grade has the least room. The distance from eac_resolve's S3 flops to the nearest free spares, which no anchor covers, was assumed rather than measured.
+     - minor
+     - Figures corrected in the specification. The distances are measured on both bases before mapping, and every ECO path is timed with them before the route.
+     - the measured distances and each ECO path's setup and hold in runs/eco_1_4.rst, both grades
+
+A second reader was given the requirements and the changed specification,
+with the RTL patch to read, and worked failing cases through it while the
+bench, the lockstep and the ECO were being built (findings 41 to 45).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41. The lockstep still compared with release 1.2 and every read, so the products failed it at the first ID read (0x0EAC0002 against 0x0EAC0001) and at the first PARITY_WAYS read after an injected error, and its bad input no longer applied to the patched copy.
+     - serious
+     - The lockstep compares with release 1.3's RTL from the base's design description, lets csr_rdata differ only at read acknowledges of 0x0000 and 0x001C, and applies its bad inputs in the folder that holds the copy's RTL.
+     - ``make lockstep`` and ``make lockstep-fails`` of both products (a second bad input shows the log at 0x011C)
+   * - 42. The products named an unpatched bench whose model expects ID 0x0EAC0001, so their bench failed and CI with it.
+     - serious
+     - The bench's patch (eco/parity_ways/tb.patch) lands with the RTL's, with the log in the model and the new cases.
+     - sign-off ``bench`` of all four design descriptions; CI
+   * - 43. Renamed spare flops fail frozen's clock_tree and base_layers, while spare flops that keep their names leave no register of the RTL's name for the equivalence checks to pair.
+     - serious
+     - The taken spares keep their names, and [frozen] has no except. Sign-off's equivalence checks pair renamed registers by function.
+     - sign-off's frozen, equiv and rtl checks of both products
+   * - 44. The flow was still set up for release 1.2's ECO (its patch, new cells, routes up to M7 and hold repair with new delay cells), and the plan gave no procedure or budget for the four event nets from eac_resolve to the register block, about 90 to 140 um on M2 to M5 through x1 spares.
+     - serious
+     - The plan's section on the ECO gives the patch against base nets, the spares taken, the branch routes on M2 to M5 and the hold repair on spare delay cells only, with the event nets timed before the route. The flow's metal-only chain is the default for the products.
+     - runs/eco_1_4.rst (distances, paths before and after the route, frozen figures of each attempt)
+   * - 45. The specification said a set wins over a clear at the same edge, which no port shows, and "the last few cycles" left open whether a lookup accepted during a clear's access is cleared.
+     - minor
+     - The interface specification gives the window: a read or clear takes effect at one core_clk edge between the start of the access and its acknowledge. Events of lookups accepted before the start are always seen or cleared, those accepted after the acknowledge never, and either outcome is allowed in between.
+     - the bench's model, which leaves a bit open only for lookups in that window (``test=races +then=parity_log``)

@@ -477,9 +477,13 @@ PARITY_WAYS keeps one sticky bit for each way.
   leave the bit set, so no event is lost. For example, if lookups keep
   failing parity in way 2 while software writes 0x4, the bit reads 1 again
   once the block is idle.
-- Like the counters, PARITY_WAYS is exact once the block has been idle for
-  16 core_clk cycles. A read during traffic may miss the events of the
-  last few cycles.
+- A read or a write of PARITY_WAYS takes effect at one core_clk edge
+  between the reg_clk edge at which the access starts and its csr_ack.
+  The parity event of a lookup accepted before the access starts is always
+  seen by a read and cleared by a clear, and that of a lookup accepted
+  after csr_ack never is. For a lookup accepted in between, either outcome
+  is allowed. Like the counters, PARITY_WAYS is exact once the block has
+  been idle for 16 core_clk cycles.
 - Writes of CONTROL (a flush), SEED and WAY_DISABLE leave PARITY_WAYS as it
   is. A way that is taken out of service keeps its bit until software clears
   it.
