@@ -477,4 +477,4 @@ bench, the lockstep and the ECO were being built (findings 41 to 45).
    * - 45. The specification said a set wins over a clear at the same edge, which no port shows, and "the last few cycles" left open whether a lookup accepted during a clear's access is cleared.
      - minor
      - The interface specification gives the window: a read or clear takes effect at one core_clk edge between the start of the access and its acknowledge. Events of lookups accepted before the start are always seen or cleared, those accepted after the acknowledge never, and either outcome is allowed in between.
-     - the bench's model, which leaves a bit open only for lookups in that window (``test=races +then=parity_log``)
+     - the bench's model, which allows either outcome for lookups accepted within 16 cycles before the access starts or during it, a wider window than the rule (``test=races +then=parity_log``)
