@@ -42,7 +42,7 @@ SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_OUT    := build/signoff
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
-.PHONY: all ci ci-signoff ci-eq ci-early ci-early-synth signoff signoff-base clean
+.PHONY: all ci ci-signoff ci-eq ci-early ci-early-synth signoff signoff-base mask-changes clean
 
 all: synth flow
 
@@ -93,6 +93,16 @@ signoff: $(if $(BASE_$(GRADE)),$(if $(filter 1,$(SIGNOFF_BASE)),signoff-base))
 
 signoff-base:
 	$(MAKE) --no-print-directory GRADE=$(BASE_$(GRADE)) signoff
+
+# The masks that an ECO changed: every GDS layer of the product against its
+# base's, flattened and compared by XOR. A report for the release, which
+# sign-off's frozen check judges for the layers that must not change.
+mask-changes: $(FLOW_DIR)/eco.gds
+	$(if $(BASE_$(GRADE)),,$(error mask-changes compares a product with its base, and $(GRADE) has none))
+	@mkdir -p $(GRADE_BUILD)/checks
+	$(or $(PYTHON_EXE),python3) scripts/mask_changes.py --gds $(FLOW_DIR)/eco.gds --base build/$(BASE_$(GRADE))/flow/eco.gds \
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(GRADE_BUILD)/checks/mask_changes.txt
+	@grep -v ' same$$' $(GRADE_BUILD)/checks/mask_changes.txt
 
 clean:
 	rm -rf $(GRADE_BUILD)
