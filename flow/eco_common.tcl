@@ -28,9 +28,10 @@ proc net_named {name} {
   return $net
 }
 
-# Move one pin to a net, and note both nets as touched
+# Move one pin to a net, and note both nets as touched and the pin as one
+# that left its old net
 proc attach {iterm name} {
-  global touched
+  global touched left_pins
   set old [$iterm getNet]
   if {$old ne "NULL" && [$old isDoNotTouch]} {
     $old setDoNotTouch 0
@@ -40,6 +41,7 @@ proc attach {iterm name} {
       return
     }
     dict set touched [$old getName] 1
+    lappend left_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$old getName]]
     $iterm disconnect
   }
   $iterm connect [net_named $name]

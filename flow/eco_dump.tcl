@@ -4,6 +4,7 @@ set stage eco_dump
 set base_dir [setting_from_env FLOW_BASE_DIR ""]
 set anchors_file [setting_from_env FLOW_ECO_ANCHORS ""]
 set dump_file [setting_from_env FLOW_ECO_DUMP ""]
+set nets_file [setting_from_env FLOW_ECO_NETS ""]
 if {$base_dir eq "" || $anchors_file eq "" || $dump_file eq ""} {
   puts stderr "eco_dump: FLOW_BASE_DIR, FLOW_ECO_ANCHORS and FLOW_ECO_DUMP must be set"
   exit 1
@@ -49,6 +50,34 @@ proc find_anchor {name} {
 
 set out [open $dump_file w]
 
+# Wire shapes of a net on the layers that a branch may start from, so that
+# the mapping can choose where a new load taps the net
+set tap_layers {M1 M2 M3 M4 M5}
+set dumped {}
+proc dump_shapes {net} {
+  global out tap_layers dumped
+  if {[dict exists $dumped [$net getName]]} {
+    return
+  }
+  dict set dumped [$net getName] 1
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if {$layer in $tap_layers} {
+      puts $out [list shape [$net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+
 # Spare cells, with the nets on their pins
 foreach inst [$block getInsts] {
   if {![string match spare_g* [$inst getName]]} {
@@ -64,6 +93,14 @@ foreach inst [$block getInsts] {
   puts $out [list spare [$inst getName] [[$inst getMaster] getName] {*}[centre [$inst getBBox]] $pins]
 }
 
+# A spare flop's output net already runs to the next scan input, and the
+# patch's loads tap it
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_flop_* [$inst getName]]} {
+    dump_shapes [[$inst findITerm QN] getNet]
+  }
+}
+
 # Anchors: the net on each pin, and for a split the loads that move
 set handle [open $anchors_file]
 foreach line [split [read $handle] \n] {
@@ -76,6 +113,9 @@ foreach line [split [read $handle] \n] {
     continue
   }
   lassign $line port kind name pin other
+  if {[string match func* $kind]} {
+    continue
+  }
   set inst [find_anchor $name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -88,6 +128,7 @@ foreach line [split [read $handle] \n] {
     exit 1
   }
   puts $out [list anchor $port $kind [$inst getName] $pin [$net getName] {*}[pin_place $iterm] $other]
+  dump_shapes $net
   if {$kind eq "split"} {
     foreach load [$net getITerms] {
       if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI"} {
@@ -98,5 +139,36 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
+
+# Nets found by their function: each candidate with its driver's place
+if {$nets_file ne ""} {
+  set handle [open $nets_file]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] < 2} {
+      continue
+    }
+    set port [lindex $line 0]
+    foreach name [lrange $line 1 end] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts stderr "eco_dump: no net $name for $port"
+        exit 1
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        puts stderr "eco_dump: net $name of $port has no driver"
+        exit 1
+      }
+      puts $out [list candidate $port $name {*}[pin_place $driver]]
+      dump_shapes $net
+    }
+  }
+  close $handle
+}
 close $out
 puts "eco_dump: wrote $dump_file"

@@ -24,6 +24,20 @@ file delete -force $drc_file
 drt::check_drc -output_file $drc_file
 set violations [router_violations $stage $drc_file]
 
+# Wiring by metal alone: the base has no open, dead end or overlap, and the
+# ECO adds none. The check is the tool's own, so it comes from
+# FLOW_ECO_HOOKS, and without it the stage fails.
+set hooks [setting_from_env FLOW_ECO_HOOKS ""]
+if {$hooks ne "" && [file exists $hooks]} {
+  source $hooks
+  set wiring_faults [eco_wiring_faults]
+} else {
+  set wiring_faults -1
+}
+if {$wiring_faults != 0} {
+  flag $stage "$wiring_faults faults of wiring (opens, dead ends, overlaps; -1 when the check did not run)"
+}
+
 save_stage $stage
 
 extract_for_timing $stage
@@ -42,8 +56,12 @@ if {$limit_violations > 0} {
 }
 set handle [open $report_dir/$stage.rpt a]
 puts $handle "\nrouter_violations $violations"
+puts $handle "wiring_faults $wiring_faults"
 puts $handle "limit_violations $limit_violations"
-puts $handle "[string trim [exec cat $report_dir/eco_function.rpt]]"
-puts $handle "[string trim [exec cat $report_dir/eco_fix.rpt]]"
+foreach earlier {eco_function eco_fix eco_hold} {
+  if {[file exists $report_dir/$earlier.rpt]} {
+    puts $handle "[string trim [exec cat $report_dir/$earlier.rpt]]"
+  }
+}
 close $handle
 finish_checks $stage

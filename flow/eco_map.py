@@ -7,6 +7,7 @@ the pins it connects; cells on the SRAM read and write paths go first.
 """
 
 import argparse
+import copy
 import re
 import sys
 
@@ -16,6 +17,21 @@ SUBSTITUTES = {
     "OR2x2_ASAP7_75t_L": ("NOR2x1_ASAP7_75t_L", "INVx1_ASAP7_75t_L"),
 }
 OUTPUT_PINS = {"Y", "QN"}
+# A gate whose own master has no free spare within reach is built from
+# others. Pins name the cell's own pins, or inner nets (lower case).
+DECOMPOSITIONS = {
+    "AOI21x1_ASAP7_75t_L": (("NAND2x1_ASAP7_75t_L", {"A": "A1", "B": "A2", "Y": "n1"}),
+                            ("INVx1_ASAP7_75t_L", {"A": "n1", "Y": "n2"}),
+                            ("NOR2x1_ASAP7_75t_L", {"A": "n2", "B": "B", "Y": "Y"})),
+    "OAI21x1_ASAP7_75t_L": (("NOR2x1_ASAP7_75t_L", {"A": "A1", "B": "A2", "Y": "n1"}),
+                            ("INVx1_ASAP7_75t_L", {"A": "n1", "Y": "n2"}),
+                            ("NAND2x1_ASAP7_75t_L", {"A": "n2", "B": "B", "Y": "Y"})),
+    "AND2x2_ASAP7_75t_L": (("NAND2x1_ASAP7_75t_L", {"A": "A", "B": "B", "Y": "n1"}),
+                           ("INVx1_ASAP7_75t_L", {"A": "n1", "Y": "Y"})),
+    "OR2x2_ASAP7_75t_L": (("NOR2x1_ASAP7_75t_L", {"A": "A", "B": "B", "Y": "n1"}),
+                          ("INVx1_ASAP7_75t_L", {"A": "n1", "Y": "Y"})),
+    "INVx1_ASAP7_75t_L": (("NAND2x1_ASAP7_75t_L", {"A": "A", "B": "A", "Y": "Y"}),),
+}
 BUFFER = "BUFx2_ASAP7_75t_L"
 # Loads this far from their driver, in database units, get a buffer
 FAR = 30000
@@ -60,8 +76,12 @@ def tcl_quote(word):
     return "{" + word + "}" if re.search(r"[\s\[\]$\\{}\"]", word) else word
 
 
-def read_dump(path):
+def read_dump(path, extra=None):
     spares, anchors, loads, registers = {}, {}, {}, {}
+    if extra is None:
+        extra = {}
+    extra.setdefault("candidates", {})
+    extra.setdefault("shapes", {})
     for line in open(path):
         words = tcl_words(line)
         if not words:
@@ -77,6 +97,12 @@ def read_dump(path):
             loads.setdefault(port, []).append((inst, pin, (int(x), int(y))))
         elif words[0] == "register":
             registers[words[1]] = words[2]
+        elif words[0] == "candidate":
+            port, net, x, y = words[1:5]
+            extra["candidates"].setdefault(port, []).append((net, (int(x), int(y))))
+        elif words[0] == "shape":
+            net, layer, x1, y1, x2, y2 = words[1:7]
+            extra["shapes"].setdefault(net, []).append((layer, (int(x1), int(y1), int(x2), int(y2))))
         else:
             sys.exit(f"eco_map: unknown line in {path}: {line.strip()}")
     return spares, anchors, loads, registers
@@ -153,13 +179,19 @@ class Patch:
     """The patch's cells against the base: nets, fixed pins, and what each cell connects."""
 
     def __init__(self, args):
-        self.spares, self.anchors, self.loads, self.registers = read_dump(args.dump)
+        self.extra = {}
+        self.spares, self.anchors, self.loads, self.registers = read_dump(args.dump, self.extra)
         self.inputs, self.outputs, self.cells, self.aliases = read_patch(args.patch)
         if "1'b0" in self.aliases.values() or "1'b1" in self.aliases.values():
             sys.exit("eco_map: the patch drives a constant")
         base_in = {}
         for port, anchor in self.anchors.items():
             base_in[port if anchor["kind"] == "net" else anchor["other"]] = anchor
+        # A port found by its function takes its first candidate here; the
+        # metal-only mapping picks the nearest one for each load
+        for port, found in self.extra["candidates"].items():
+            net, at = found[0]
+            base_in[port] = {"kind": "func", "net": net, "at": at, "inst": "", "pin": "", "other": ""}
         missing = [port for port in self.inputs if port != "clk" and port not in base_in]
         missing += [port for port in self.outputs if port not in self.anchors]
         if missing:
@@ -476,6 +508,305 @@ def place_new_cells(patch, args):
     patch.write(args, "the flow's cells")
     print(f"eco_map: {serial} new cells, {inserted} of them buffers on long nets, {len(cells) - serial} spare flops")
 
+TAP_LAYERS = ("M2", "M3", "M4", "M5")
+# A tap sits on a wire in its layer's own direction and width, which lies
+# on a routing track; patches and via pads do not
+TRACK_WIRES = {"M2": ("H", 18), "M3": ("V", 18), "M4": ("H", 24), "M5": ("V", 24)}
+# The lowest layers are crowded with pin access next to the cells, so a tap
+# there counts this much longer (database units)
+TAP_PENALTY = {"M2": 2000, "M3": 1000}
+# A net of the patch whose loads lie this far from its driver (database
+# units) is driven through the nearest free spare buffer
+LONG_NET = 30000
+SPARE_BUFFER = "BUFx4f_ASAP7_75t_L"
+
+
+def nearest_on(box, point):
+    """The point of a box nearest to another point."""
+    x1, y1, x2, y2 = box
+    return (min(max(point[0], x1), x2), min(max(point[1], y1), y2))
+
+
+def wire_taps(shapes, point, layers=TAP_LAYERS, crowd=(), barred=()):
+    """(distance, layer, tap point) of the net's wire nearest to the point, on the tap layers. A point
+    within a micron of another net's tap counts 5 um longer, so that branches do not pile up at one
+    spot, as they do around a gate whose inputs all come in at once."""
+    best = (10 ** 12, "none", (0, 0))
+    best_cost = best[0]
+    for layer, box in shapes:
+        if layer not in layers:
+            continue
+        x1, y1, x2, y2 = box
+        direction, width = TRACK_WIRES[layer]
+        if (direction == "H" and (y2 - y1 != width or x2 - x1 <= width)) or \
+                (direction == "V" and (x2 - x1 != width or y2 - y1 <= width)):
+            continue
+        # The tap sits on the wire's centre line, far enough from its ends
+        # that a via pad fits on the wire
+        margin = 3 * width
+        if direction == "H":
+            if x2 - x1 < 2 * margin:
+                continue
+            line = (x1 + margin, (y1 + y2) // 2, x2 - margin, (y1 + y2) // 2)
+        else:
+            if y2 - y1 < 2 * margin:
+                continue
+            line = ((x1 + x2) // 2, y1 + margin, (x1 + x2) // 2, y2 - margin)
+        candidates = [nearest_on(line, point)]
+        if crowd or barred:
+            # Also the wire's ends and every micron along it
+            length = max(line[2] - line[0], line[3] - line[1])
+            for step in range(0, length + 1, 1000):
+                candidates.append((line[0] + step, line[1]) if line[2] > line[0] else (line[0], line[1] + step))
+        for at in candidates:
+            if any(max(abs(at[0] - c[0]), abs(at[1] - c[1])) < 1000 for c in barred):
+                continue
+            gap = distance(at, point)
+            cost = gap + TAP_PENALTY.get(layer, 0)
+            if any(max(abs(at[0] - c[0]), abs(at[1] - c[1])) < 1000 for c in crowd):
+                cost += 5000
+            if cost < best_cost:
+                best, best_cost = (gap, layer, at), cost
+    return best
+
+
+def decompose(patch, cell):
+    """Replace a gate by the cells of its decomposition, with inner nets of their own."""
+    parts = []
+    for number, (master, pins) in enumerate(DECOMPOSITIONS[cell["spare_master"]]):
+        wired = {pin: (cell["pins"][source] if source in cell["pins"] else f"{cell['name']}_{source}")
+                 for pin, source in pins.items()}
+        parts.append({"master": master, "spare_master": master, "name": f"{cell['name']}_part{number}", "pins": wired})
+    patch.cells.remove(cell)
+    patch.cells.extend(parts)
+    patch._static = None
+    return parts
+
+
+def map_metal_only(patch, args):
+    """Every cell onto a free spare, and every new load of a base net onto a tap of that net's wiring
+    within reach. A gate that finds no spare of its master within reach is built from others, and the
+    mapping starts again. Spare flops keep their names, so that the cells stay the base's."""
+    base_names = dict(patch.names)
+    base_cells = copy.deepcopy(patch.cells)
+    for attempt in range(12):
+        patch.names = dict(base_names)
+        patch.cells = copy.deepcopy(base_cells)
+        patch.taken.clear()
+        patch.place.clear()
+        patch._static = None
+        failed = map_metal_only_once(patch, args)
+        if failed is None:
+            return
+        cell, message = failed
+        if cell["spare_master"] not in DECOMPOSITIONS or not any(c["name"] == cell["name"] for c in base_cells):
+            sys.exit(f"eco_map: {message}")
+        print(f"eco_map: {message}; {cell['name']} ({cell['spare_master']}) is built from smaller gates")
+        patch.cells = base_cells
+        decompose(patch, next(c for c in base_cells if c["name"] == cell["name"]))
+        base_cells = patch.cells
+    sys.exit("eco_map: no mapping within reach after 12 decompositions")
+
+
+def map_metal_only_once(patch, args):
+    cells = patch.cells
+    # A base net named by --buffer-port takes one load, a spare buffer that
+    # drives the patch's loads of it, so that a weak driver of the base
+    # sees one pin and one branch
+    for port in args.buffer_port:
+        if port not in patch.inputs:
+            sys.exit(f"eco_map: --buffer-port {port} is no input of the patch")
+        if any(c["name"] == f"{port}_buffer" for c in cells):
+            continue
+        sinks = [(c, pin) for c in cells for pin, net in c["pins"].items()
+                 if pin not in OUTPUT_PINS and patch.plain(net) == port]
+        for c, pin in sinks:
+            c["pins"][pin] = f"{port}_buffered"
+        cells.append({"master": SPARE_BUFFER, "spare_master": SPARE_BUFFER, "name": f"{port}_buffer",
+                      "pins": {"A": port, "Y": f"{port}_buffered"}})
+        patch._static = None
+    shapes = patch.extra["shapes"]
+    reach = round(args.reach * 1000)
+    barred = {}
+    for entry in args.avoid_tap:
+        net, x, y = entry.split(":")
+        barred.setdefault(net, []).append((round(float(x) * 1000), round(float(y) * 1000)))
+    for name in args.avoid:
+        for names in patch.free.values():
+            if name in names:
+                names.remove(name)
+    for cell in cells:
+        if cell["spare_master"] not in patch.free:
+            sys.exit(f"eco_map: no spare of {cell['spare_master']} for {cell['name']}")
+
+    # Base nets that a port may read: every candidate of a port found by function
+    options = {}
+    for port in patch.inputs:
+        if port == "clk":
+            continue
+        if port in patch.extra["candidates"]:
+            options[port] = [net for net, _ in patch.extra["candidates"][port]]
+        else:
+            options[port] = [patch.names[port]]
+        for net in options[port]:
+            if not any(layer in TAP_LAYERS for layer, _ in shapes.get(net, [])):
+                sys.exit(f"eco_map: net {net} of {port} has no wire on {', '.join(TAP_LAYERS)} to tap")
+
+    def port_point(port, here):
+        found = [wire_taps(shapes[net], here) + (net,) for net in options[port]]
+        return min(found)[2]
+
+    # Outputs go to the pins that they drive
+    fixed_out = {port: patch.anchors[port]["at"] for port in patch.outputs}
+    flop_outputs = {patch.plain(c["pins"]["QN"]): c for c in cells if c["spare_master"].startswith("SDFH")}
+
+    def pin_points(cell, here):
+        """Places that pull the cell. A cell that reads a base net goes by the base's wires and pins alone,
+        since its branch from them must stay within reach."""
+        if args.flops_at_outputs and cell["spare_master"].startswith("SDFH"):
+            return list(fixed_out.values())
+        anchored, points = [], []
+        for pin, net in cell["pins"].items():
+            if pin == "CLK":
+                continue
+            net = patch.plain(net)
+            if net in options:
+                anchored.append(port_point(net, here))
+            elif net in flop_outputs and flop_outputs[net] is not cell:
+                # A flop's output net is one of the base's too, tapped near the flop
+                anchored.append(patch.place[flop_outputs[net]["name"]])
+            elif net in fixed_out:
+                anchored.append(fixed_out[net])
+            else:
+                for other in cells:
+                    if other is not cell and net in patch.pin_nets(other) and other["name"] in patch.place:
+                        points.append(patch.place[other["name"]])
+        return anchored or points
+
+    # Free placement by repeated averaging, then each cell onto its nearest
+    # free spare, most anchored first, and settled again on the spares
+    start = mean([at for at in fixed_out.values()])
+    for cell in cells:
+        patch.place[cell["name"]] = start
+    for round_number in range(40):
+        for cell in cells:
+            points = pin_points(cell, patch.place[cell["name"]])
+            if points:
+                patch.place[cell["name"]] = mean(points)
+    order = sorted(cells, key=lambda c: -sum(patch.plain(n) in options or patch.plain(n) in fixed_out
+                                               for p, n in c["pins"].items() if p != "CLK"))
+    for round_number in range(6):
+        for cell in order:
+            points = pin_points(cell, patch.place[cell["name"]])
+            target = mean(points) if points else patch.place[cell["name"]]
+            name = patch.nearest(cell["spare_master"], target, cell)
+            if name is None:
+                sys.exit(f"eco_map: no free {cell['spare_master']} left for {cell['name']}")
+            patch.take(cell, name)
+
+    # Long nets of the patch get a spare buffer beside their driver
+    buffered = 0
+    for driver in list(cells):
+        outputs = [pin for pin in OUTPUT_PINS if pin in driver["pins"]]
+        if not outputs or driver["spare_master"].startswith("SDFH"):
+            continue
+        net = patch.plain(driver["pins"][outputs[0]])
+        if net in patch.outputs:
+            continue
+        start = patch.spares[driver["spare"]]["at"]
+        sinks = [(c, pin) for c in cells for pin, other in c["pins"].items()
+                 if pin not in OUTPUT_PINS and pin != "CLK" and patch.plain(other) == net]
+        if not any(distance(patch.spares[c["spare"]]["at"], start) >= LONG_NET for c, _ in sinks):
+            continue
+        spare = patch.nearest(SPARE_BUFFER, start)
+        if spare is None:
+            return driver, f"no free {SPARE_BUFFER} for the long net of {driver['spare']}"
+        if args.buffer_reach is not None and distance(patch.spares[spare]["at"], start) > args.buffer_reach * 1000:
+            continue
+        buffered += 1
+        buffer = {"master": SPARE_BUFFER, "spare_master": SPARE_BUFFER, "name": f"{driver['name']}_lead",
+                  "pins": {"A": net, "Y": f"{net}_lead"}}
+        for c, pin in sinks:
+            c["pins"][pin] = f"{net}_lead"
+        cells.append(buffer)
+        patch.take(buffer, spare)
+    patch._static = None
+
+    # Nets of the patch take the spare flops' own output nets
+    for cell in cells:
+        if cell["spare_master"].startswith("SDFH"):
+            qn = patch.spares[cell["spare"]]["pins"]["QN"]
+            patch.names[patch.plain(cell["pins"]["QN"])] = qn
+            options[patch.plain(cell["pins"]["QN"])] = [qn]
+            if not any(layer in TAP_LAYERS for layer, _ in shapes.get(qn, [])):
+                sys.exit(f"eco_map: output net {qn} of {cell['spare']} has no wire to tap")
+    serial = 0
+    for cell in cells:
+        for net in patch.pin_nets(cell):
+            if net not in patch.names:
+                serial += 1
+                patch.names[net] = f"eco_parity_w{serial}"
+
+    # Taps: each load of a base net branches from the nearest wire of it,
+    # chosen again once all are known, so that none crowds another
+    taps = []
+    loads = [(cell, pin, patch.plain(net)) for cell in cells for pin, net in sorted(cell["pins"].items())
+             if pin not in OUTPUT_PINS and pin != "CLK" and patch.plain(net) in options]
+    first = {}
+    for cell, pin, net in loads:
+        here = patch.spares[cell["spare"]]["at"]
+        first[(cell["spare"], pin)] = min(wire_taps(shapes[n], here) + (n,) for n in options[net])
+    for cell, pin, net in loads:
+        here = patch.spares[cell["spare"]]["at"]
+        crowd = [tap[2] for key, tap in first.items() if tap[3] not in options[net]]
+        gap, layer, at, base_net = min(wire_taps(shapes[n], here, crowd=crowd, barred=barred.get(n, [])) + (n,)
+                                       for n in options[net])
+        first[(cell["spare"], pin)] = (gap, layer, at, base_net)
+        if gap > reach:
+            return cell, (f"{cell['spare']}/{pin} on {base_net} has no wire within "
+                          f"{args.reach:.1f} um (nearest {gap / 1000:.1f} um on {layer})")
+        taps.append((base_net, cell["spare"], pin, layer, at, gap))
+        cell.setdefault("tapped", {})[pin] = base_net
+
+    with open(args.out, "w") as out:
+        out.write(f"# Connection list of the {args.grade} ECO, written by flow/eco_map.py from\n"
+                  f"# {args.source} as synthesized onto the spare masters, and from the base\n"
+                  f"# layout's spares, anchors and wires. Regenerate it with make eco-map; do not edit.\n\n")
+        out.write("# Spares and their new connections\n")
+        for cell in sorted(cells, key=lambda c: c["spare"]):
+            pins = []
+            for pin, net in sorted(cell["pins"].items()):
+                if pin == "CLK" or (cell["spare_master"].startswith("SDFH") and pin == "QN"):
+                    continue
+                name = cell.get("tapped", {}).get(pin) or patch.names[patch.plain(net)]
+                pins += [pin, name]
+            line = " ".join(tcl_quote(word) for word in pins)
+            if cell["spare_master"].startswith("SDFH"):
+                out.write(f"eco_spare_flop {cell['spare']} {{{line}}}\n")
+            else:
+                out.write(f"eco_gate {cell['spare']} {cell['spare_master']} {{{line}}}\n")
+        out.write("\n# Pins that leave their nets\n")
+        for port in patch.outputs:
+            anchor = patch.anchors[port]
+            out.write(f"eco_repin {tcl_quote(anchor['inst'])} {tcl_quote(anchor['pin'])} {patch.names[port]}\n")
+        out.write("\n# Branches from the wiring of base nets: net, new pin, layer and point of the tap\n")
+        for base_net, spare, pin, layer, at, gap in taps:
+            out.write(f"eco_tap {tcl_quote(base_net)} {spare} {pin} {layer} {at[0]} {at[1]}\n")
+
+    used = {}
+    for cell in cells:
+        used[cell["spare_master"]] = used.get(cell["spare_master"], 0) + 1
+    print(f"eco_map: {len(cells)} spares taken, {buffered} of them buffers on long nets, {len(taps)} taps, longest "
+          f"{max(t[5] for t in taps) / 1000:.1f} um (reach {args.reach:.1f} um)")
+    for master in sorted(used):
+        print(f"eco_map: {master} {used[master]} of {len(patch.free[master])}")
+    for cell in sorted(cells, key=lambda c: c["spare"]):
+        x, y = patch.spares[cell["spare"]]["at"]
+        print(f"eco_map: {cell['spare']} ({x / 1000:.1f}, {y / 1000:.1f}) for {cell['name']}")
+    for base_net, spare, pin, layer, at, gap in taps:
+        print(f"eco_map: tap {base_net} {layer} ({at[0] / 1000:.2f}, {at[1] / 1000:.2f}) to {spare}/{pin}, {gap / 1000:.1f} um")
+    return None
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -486,9 +817,23 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--new-cells", action="store_true",
                         help="place new gates where their pins are, and take spares for the flops alone")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="spares alone, spare flops keep their names, and new loads tap the base wiring")
+    parser.add_argument("--reach", type=float, default=20.0, help="longest branch from a tap, in um")
+    parser.add_argument("--avoid", nargs="*", default=[], help="spares that the mapping must not take")
+    parser.add_argument("--flops-at-outputs", action="store_true",
+                        help="take the spare flops nearest the pins that the patch drives (the register block)")
+    parser.add_argument("--buffer-reach", type=float, default=None,
+                        help="a long net takes a spare buffer only this near its driver, in um")
+    parser.add_argument("--buffer-port", nargs="*", default=[],
+                        help="inputs of the patch whose base net takes one spare buffer for all its loads")
+    parser.add_argument("--avoid-tap", nargs="*", default=[],
+                        help="NET:X:Y, places (um) within a micron of which no branch may start on NET")
     args = parser.parse_args()
     patch = Patch(args)
-    if args.new_cells:
+    if args.metal_only:
+        map_metal_only(patch, args)
+    elif args.new_cells:
         place_new_cells(patch, args)
     else:
         map_onto_spares(patch, args)

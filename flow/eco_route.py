@@ -690,18 +690,558 @@ def compare(args):
     print(f"eco_route: untouched nets {len(before.nets.statements) - len(touched)} match, shapes compared {shapes}")
 
 
+# Metal-only ECO: touched nets keep their wiring, pins that leave a net take
+# their own stub with them, and each new load is routed as a branch from a
+# pseudo-pin on the net's wire
+
+def read_cell_pins(paths, units):
+    """M1 to M3 rectangles of every pin of every cell master, in database units, and each master's size."""
+    pins, sizes = {}, {}
+    for path in paths:
+        master = pin = layer = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master, pin = words[1], None
+            elif words[0] == "SIZE" and master:
+                sizes[master] = (round(float(words[1]) * units), round(float(words[3]) * units))
+            elif words[0] == "PIN" and master:
+                pin = words[1]
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin and layer:
+                box = tuple(round(float(value) * units) for value in words[1:5])
+                pins.setdefault((master, pin), []).append((layer, box))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = layer = None
+    return pins, sizes
+
+
+def placed_boxes(shapes, size, x, y, orient):
+    width, height = size
+    found = []
+    for layer, (x1, y1, x2, y2) in shapes:
+        if orient == "N":
+            box = (x + x1, y + y1, x + x2, y + y2)
+        elif orient == "FS":
+            box = (x + x1, y + height - y2, x + x2, y + height - y1)
+        elif orient == "S":
+            box = (x + width - x2, y + height - y2, x + width - x1, y + height - y1)
+        elif orient == "FN":
+            box = (x + width - x2, y + y1, x + width - x1, y + y2)
+        else:
+            raise RouteError(f"orientation {orient} of a cell is not converted")
+        found.append((layer, box))
+    return found
+
+
+def component_places(design):
+    section = Section(design.text, "COMPONENTS")
+    places = {}
+    for statement in section.statements:
+        tokens = statement.tokens
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED") and tokens[index - 1] == "+":
+                places[tokens[1]] = (tokens[2], int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
+    return places
+
+
+def via_boxes(design, lef_path, units):
+    """Metal rectangles of each LEF via, relative to its origin."""
+    boxes = {}
+    text = read_text(lef_path)
+    for match in re.finditer(r"(?ms)^VIA (\S+).*?^END \1", text):
+        layer = None
+        for line in match.group(0).splitlines():
+            words = line.split()
+            if words and words[0] == "LAYER":
+                layer = words[1]
+            elif words and words[0] == "RECT" and layer in design.widths:
+                boxes.setdefault(match.group(1), []).append(
+                    (layer, tuple(round(float(value) * units) for value in words[1:5])))
+    return boxes
+
+
+def touching(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+class Elements:
+    """A net's regular wiring as separate elements, each with its metal rectangles."""
+
+    def __init__(self, design, net, vias):
+        wiring = regular_wiring(design, net)
+        self.items = []
+        for layer, width, start, end in wiring.segments:
+            box = segment_box(net.name, width, start, end)
+            self.items.append((("segment", layer, width, start, end), [(layer, box)]))
+        for layer, via, x, y in wiring.vias:
+            if via not in vias:
+                raise RouteError(f"net {net.name}: via {via} has no shapes in the LEF")
+            self.items.append((("via", layer, via, x, y),
+                               [(metal, (x + b[0], y + b[1], x + b[2], y + b[3])) for metal, b in vias[via]]))
+        for layer, box in wiring.rects:
+            self.items.append((("rect", layer, box), [(layer, box)]))
+
+    def neighbours(self):
+        links = [set() for _ in self.items]
+        for first in range(len(self.items)):
+            for second in range(first + 1, len(self.items)):
+                if any(a == b and touching(p, q) for a, p in self.items[first][1] for b, q in self.items[second][1]):
+                    links[first].add(second)
+                    links[second].add(first)
+        return links
+
+
+def element_text(element):
+    kind = element[0]
+    if kind == "segment":
+        _, layer, width, start, end = element
+        return f"{layer} ( {start[0]} {start[1]} {start[2]} ) ( {end[0]} {end[1]} {end[2]} )"
+    if kind == "via":
+        _, layer, via, x, y = element
+        return f"{layer} ( {x} {y} ) {via}"
+    _, layer, (x1, y1, x2, y2) = element
+    return f"{layer} ( {x1} {y1} ) RECT ( 0 0 {x2 - x1} {y2 - y1} )"
+
+
+def wiring_text(elements):
+    if not elements:
+        return ""
+    return "\n      + ROUTED " + "\n      NEW ".join(element_text(element) for element in elements)
+
+
+def read_lines(path):
+    return [line.split() for line in read_text(path).splitlines() if line.strip() and not line.startswith("#")]
+
+
+def pin_boxes(pins_of, places, inst, pin):
+    if inst not in places:
+        raise RouteError(f"no placed cell {inst}")
+    master, x, y, orient = places[inst]
+    if (master, pin) not in pins_of:
+        raise RouteError(f"no pin {pin} of {master} in the cell LEFs")
+    return placed_boxes(pins_of[(master, pin)], pins_of["size"][master], x, y, orient)
+
+
+def trimmed(design, statement, left, tapped, pins_of, places, vias):
+    """The net's wiring without the stubs of the pins that left it; fails when a stub is not a dead end."""
+    net = Net(statement)
+    elements = Elements(design, net, vias)
+    if not left:
+        return [item for item, _ in elements.items], 0
+    links = elements.neighbours()
+    staying = [pin_boxes(pins_of, places, inst, pin) for inst, pin in net.connections
+               if inst != "PIN" and (inst, pin) not in tapped]
+    leaving = [pin_boxes(pins_of, places, inst, pin) for inst, pin in left]
+
+    def touches(index, boxes_list):
+        return any(a == b and touching(p, q) for boxes in boxes_list for a, p in elements.items[index][1] for b, q in boxes)
+
+    removed = set()
+
+    def joined_without(index, live):
+        """Whether the live neighbours of an element still meet when it goes."""
+        seen = {live[0]}
+        todo = [live[0]]
+        while todo:
+            here = todo.pop()
+            for other in links[here]:
+                if other != index and other not in removed and other not in seen:
+                    seen.add(other)
+                    todo.append(other)
+        return all(other in seen for other in live)
+
+    # An element on a leaving pin goes when the wires beside it still meet
+    # without it, and then the dead ends that it leaves go one by one
+    def one_sided(index, live):
+        """A via whose live neighbours all meet it on one of its layers is a dead end on the other."""
+        item, boxes = elements.items[index]
+        if item[0] != "via":
+            return False
+        sides = set()
+        for other in live:
+            for layer, box in boxes:
+                if any(name == layer and touching(box, other_box) for name, other_box in elements.items[other][1]):
+                    sides.add(layer)
+        return len(sides) == 1
+
+    def open_end(index, live):
+        """A wire with an end that meets nothing that stays."""
+        item, boxes = elements.items[index]
+        if item[0] != "segment":
+            return False
+        _, layer, width, start, end = item
+        for x, y, extension in (start, end):
+            half = max(extension, width // 2)
+            square = (x - half, y - half, x + half, y + half)
+            if not any(name == layer and touching(square, box) for other in live
+                       for name, box in elements.items[other][1]) and \
+                    not any(name == layer and touching(square, box) for pin in staying for name, box in pin):
+                return True
+        return False
+
+    todo = [index for index in range(len(elements.items)) if touches(index, leaving)]
+    while todo:
+        index = todo.pop()
+        if index in removed or touches(index, staying):
+            continue
+        live = [other for other in links[index] if other not in removed]
+        if len(live) > 1 and not ((touches(index, leaving) or one_sided(index, live) or open_end(index, live))
+                                  and joined_without(index, live)):
+            continue
+        removed.add(index)
+        todo.extend(live)
+    kept = [index for index in range(len(elements.items)) if index not in removed]
+    for index in kept:
+        if touches(index, leaving):
+            raise RouteError(f"net {net.name}: a kept wire still touches a pin that left the net")
+    return [elements.items[index][0] for index in kept], len(removed)
+
+
+def wiring_boxes(elements):
+    boxes = []
+    for element in elements:
+        if element[0] == "segment":
+            _, layer, width, start, end = element
+            boxes.append((layer, segment_box("", width, start, end)))
+        elif element[0] == "rect":
+            boxes.append((element[1], element[2]))
+    return boxes
+
+
+def tap_groups(taps):
+    """Loads that tap one net at the same point share one branch: ((layer, x, y), [(inst, pin)])."""
+    groups = {}
+    for inst, pin, layer, x, y in taps:
+        groups.setdefault((layer, x, y), []).append((inst, pin))
+    return sorted(groups.items())
+
+
+def kept_wiring(design, statement, left, taps, pins_of, places, vias, tap_layers=("M2", "M3", "M4", "M5")):
+    """(elements, removed) of a touched net. A net whose stubs took every wire on the tap layers, such as a
+    two-pin net whose load left, keeps nothing and is routed whole from its pins."""
+    tapped = {(inst, pin) for inst, pin, *_ in taps}
+    elements, removed = trimmed(design, statement, left, tapped, pins_of, places, vias)
+    if not taps or not elements:
+        return elements, removed
+    boxes = []
+    for element in elements:
+        if element[0] == "segment":
+            _, layer, width, start, end = element
+            boxes.append((layer, segment_box(statement.name, width, start, end)))
+        elif element[0] == "rect":
+            boxes.append((element[1], element[2]))
+    for inst, pin, layer, x, y in taps:
+        if not any(name == layer and touching(box, (x, y, x, y)) for name, box in boxes):
+            if any(name in tap_layers for name, _ in boxes):
+                raise RouteError(f"tap of {statement.name} at ({x} {y}) on {layer} lies on a wire that left with a stub")
+            return [], removed + len(elements)
+    return elements, removed
+
+
+def pseudo_pins(design, name, elements, taps, vertical):
+    """(branch net, layer, box, x, y, loads) of each tap: a stretch of the tapped wire, ten widths each way,
+    on which the branch may land anywhere."""
+    found = []
+    for number, ((layer, x, y), loads) in enumerate(tap_groups(taps), 1):
+        width = design.widths[layer]
+        reach = 10 * width
+        if layer in vertical:
+            box = (x - width // 2, y - reach, x + width // 2, y + reach)
+        else:
+            box = (x - reach, y - width // 2, x + reach, y + width // 2)
+        # The pseudo-pin stays on the wire that it taps, so that it never
+        # reaches a neighbour on the same track
+        under = [b for layer_, b in wiring_boxes(elements) if layer_ == layer and touching(b, (x, y, x, y))]
+        if not under:
+            raise RouteError(f"tap of {name} at ({x} {y}) on {layer} lies on no wire of the net")
+        wire = max(under, key=lambda b: (b[2] - b[0]) + (b[3] - b[1]))
+        box = (max(box[0], wire[0]), max(box[1], wire[1]), min(box[2], wire[2]), min(box[3], wire[3]))
+        found.append((f"{name}__eco_tap{number}", layer, box, x, y, loads))
+    return found
+
+
+def held_wiring(design, name, elements):
+    """The wiring that a touched net keeps in the scratch session. Its pseudo-pins lie on it, and the
+    router's markers between a branch and its own net are left to the graft step."""
+    wiring = Wiring(name)
+    for element in elements:
+        regular_path(design, name, {}, element_text(element).split() + [";"], wiring)
+    return wiring
+
+
+def branch(args):
+    """The scratch DEF of a metal-only ECO: every net held, touched nets with their trimmed wiring, and a
+    stub net from each new load to a pseudo-pin on its tap."""
+    design = Design(args.def_path, args.lef)
+    units = int(re.search(r"(?m)^\s*UNITS DISTANCE MICRONS (\d+) ;", design.text).group(1))
+    touched = read_touched(args.touched, design)
+    pins_of, sizes = read_cell_pins(args.cell_lef, units)
+    pins_of["size"] = sizes
+    places = component_places(design)
+    vias = via_boxes(design, args.lef, units)
+    left = {}
+    for inst, pin, net in read_lines(args.left):
+        left.setdefault(net, []).append((inst, pin))
+    taps = {}
+    for net, inst, pin, layer, x, y in read_lines(args.taps):
+        taps.setdefault(net, []).append((inst, pin, layer, int(x), int(y)))
+    for net in set(left) | set(taps):
+        if net not in touched:
+            raise RouteError(f"net {net} has a tap or a leaving pin and is not touched")
+
+    held, kept, pseudo = [], [], []
+    stubs = 0
+    trims = []
+    for statement in design.nets.statements:
+        net = Net(statement)
+        if net.name not in touched:
+            held.append(special_text(net, regular_wiring(design, net)))
+            continue
+        tapped = {(inst, pin) for inst, pin, *_ in taps.get(net.name, [])}
+        for inst, pin in tapped:
+            if (inst, pin) not in net.connections:
+                raise RouteError(f"tap of {net.name} names {inst}/{pin}, which is not on the net")
+        elements, removed = kept_wiring(design, statement, left.get(net.name, []), taps.get(net.name, []),
+                                        pins_of, places, vias)
+        trims.append((net.name, removed, len(elements)))
+        if not elements:
+            # A new net, or one whose wiring went with its stubs, is routed whole
+            kept.append(unrouted_text(net))
+            continue
+        # The net is held with its own wiring; its new loads become stub nets
+        stay = Net(statement)
+        stay.connections = [c for c in net.connections if c not in tapped]
+        ends = pseudo_pins(design, net.name, elements, taps.get(net.name, []), args.vertical)
+        held.append(special_text(stay, held_wiring(design, net.name, elements)))
+        for name, layer, box, x, y, loads in ends:
+            stubs += 1
+            pseudo.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
+                          f"      + PORT + LAYER {layer} ( {box[0] - x} {box[1] - y} ) ( {box[2] - x} {box[3] - y} )"
+                          f" + FIXED ( {x} {y} ) N ;\n")
+            kept.append(f"    - {name} ( PIN {name} ) " + " ".join(f"( {inst} {pin} )" for inst, pin in loads)
+                        + " + USE SIGNAL ;\n")
+
+    text = design.text
+    pins = Section(text, "PINS")
+    special = design.special
+    if not (pins.found and special.found and pins.start < special.start < design.nets.start):
+        raise RouteError(f"{args.def_path}: PINS, SPECIALNETS and NETS are not in that order")
+    pieces = [text[:pins.start], f"PINS {pins.count + len(pseudo)} ;\n", text[pins.body_start:pins.body_end], *pseudo,
+              text[pins.body_end:special.start], f"SPECIALNETS {special.count + len(held)} ;\n",
+              text[special.body_start:special.body_end], *held, text[special.body_end:design.nets.start],
+              f"NETS {len(kept)} ;\n", *kept, text[design.nets.body_end:]]
+    write_text(args.out, "".join(pieces))
+    with open(args.trims, "w") as handle:
+        for name, removed, count in trims:
+            handle.write(f"{name} {removed} {count}\n")
+    print(f"eco_route: touched nets {len(touched)}, branches {stubs}, held nets {len(held)}, "
+          f"stub elements removed {sum(t[1] for t in trims)} on {sum(1 for t in trims if t[1])} nets")
+
+
+def branch_markers(path):
+    """The router's markers, less those between a branch and the net whose wire it starts from."""
+    text = read_text(path)
+    markers = re.findall(r"violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)", text)
+    if text.strip() and not markers:
+        raise RouteError(f"{path}: no marker could be read")
+    faults = []
+    own = 0
+    for kind, sources, box in markers:
+        nets = sorted(set(re.findall(r"net:(\S+)", sources)))
+        parents = {re.sub(r"__eco_tap\d+$", "", net) for net in nets}
+        if len(nets) == 2 and len(parents) == 1 and any("__eco_tap" in net for net in nets):
+            own += 1
+            continue
+        faults.append(f"{kind.strip()} {' '.join(nets)} {box.strip()}")
+    return own, faults
+
+
+def graft(args):
+    """Each touched net gets its trimmed wiring and the router's branches; everything else stays."""
+    own, faults = branch_markers(args.markers)
+    print(f"eco_route: router markers {own + len(faults)}, {own} of them between a branch and its own net")
+    if faults:
+        for fault in faults[:20]:
+            print(f"eco_route: marker {fault}")
+        raise RouteError(f"{len(faults)} router markers are not between a branch and its own net")
+    design = Design(args.def_path, args.lef)
+    units = int(re.search(r"(?m)^\s*UNITS DISTANCE MICRONS (\d+) ;", design.text).group(1))
+    touched = read_touched(args.touched, design)
+    routed = Design(args.routed, args.lef)
+    routed_nets = statement_map(routed.nets)
+    routed_special = statement_map(routed.special)
+    pins_of, sizes = read_cell_pins(args.cell_lef, units)
+    pins_of["size"] = sizes
+    places = component_places(design)
+    vias = via_boxes(design, args.lef, units)
+    left = {}
+    for inst, pin, net in read_lines(args.left):
+        left.setdefault(net, []).append((inst, pin))
+    taps = {}
+    for net, inst, pin, layer, x, y in read_lines(args.taps):
+        taps.setdefault(net, []).append((inst, pin, layer, int(x), int(y)))
+
+    replacements = []
+    layer_use = collections.Counter()
+    for statement in design.nets.statements:
+        if statement.name not in touched:
+            continue
+        net = Net(statement)
+        tapped = taps.get(net.name, [])
+        elements, removed = kept_wiring(design, statement, left.get(net.name, []), tapped, pins_of, places, vias)
+        new = []
+        if elements:
+            # The held wiring must come back from the router unchanged
+            if net.name not in routed_special:
+                raise RouteError(f"held net {net.name} is missing from the routed DEF")
+            ends = pseudo_pins(design, net.name, elements, tapped, args.vertical)
+            wiring = held_wiring(design, net.name, elements)
+            if special_wiring(routed, SpecialNet(routed_special[net.name])).shapes() != wiring.shapes():
+                raise RouteError(f"held wiring of {net.name} came back changed")
+            for number in range(1, len(tap_groups(tapped)) + 1):
+                name = f"{net.name}__eco_tap{number}"
+                if name not in routed_nets:
+                    raise RouteError(f"branch {name} is not in the routed DEF")
+                branch_net = Net(routed_nets[name])
+                branch_wiring = regular_wiring(routed, branch_net)
+                if branch_wiring.empty():
+                    raise RouteError(f"branch {name} is not routed")
+                pieces, elements = joined(branch_wiring, elements, vias)
+                new += [element_text(piece) for piece in pieces]
+                for piece in pieces:
+                    if piece[0] == "segment":
+                        layer_use[piece[1]] += abs(piece[4][0] - piece[3][0]) + abs(piece[4][1] - piece[3][1])
+        else:
+            if net.name not in routed_nets:
+                raise RouteError(f"net {net.name} is not in the routed DEF")
+            routed_net = Net(routed_nets[net.name])
+            routed_wiring = regular_wiring(routed, routed_net)
+            if routed_wiring.empty() and len(net.connections) > 1:
+                raise RouteError(f"net {net.name} is not routed")
+            new += branch_words(routed_net)
+            for layer, width, start, end in routed_wiring.segments:
+                layer_use[layer] += abs(end[0] - start[0]) + abs(end[1] - start[1])
+        head = statement.text
+        span = wiring_span(statement)
+        # The held wiring is compared above before any split, so the check
+        # holds the metal, not the way it is written
+        if span is not None:
+            head = head[:span[0]] + head[span[1]:]
+        head = head.rstrip()[:-1].rstrip()
+        text = head + wiring_text(elements)
+        if new:
+            text += ("\n      NEW " if elements else "\n      + ROUTED ") + "\n      NEW ".join(new)
+        replacements.append((statement.start, statement.end, text + " ;"))
+
+    pieces = []
+    position = 0
+    for start, end, text in replacements:
+        pieces += [design.text[position:start], text]
+        position = end
+    pieces.append(design.text[position:])
+    write_text(args.out + ".unchecked", "".join(pieces))
+    spliced = Design(args.out + ".unchecked", args.lef)
+    untouched_shapes = compare_untouched(design, spliced, touched)
+    if strip_touched(design, touched) != strip_touched(spliced, touched):
+        raise RouteError("text outside the touched nets differs")
+    os.replace(args.out + ".unchecked", args.out)
+    print(f"eco_route: touched nets {len(touched)} grafted, held nets {len(design.nets.statements) - len(touched)}, "
+          f"shapes compared {untouched_shapes}")
+    print("eco_route: new wire um " + ", ".join(
+        f"{layer} {length / 1000:.1f}" for layer, length in sorted(layer_use.items())))
+
+
+def joined(branch_wiring, elements, vias):
+    """A branch's elements less the metal that lies on its net's wire already, and the net's segments
+    split where a branch via lands inside one, so that every joint lies at the ends of wires."""
+    pieces = [("segment", layer, width, start, end) for layer, width, start, end in branch_wiring.segments]
+    pieces += [("via", layer, via, x, y) for layer, via, x, y in branch_wiring.vias]
+    pieces += [("rect", layer, box) for layer, box in branch_wiring.rects]
+    owned = wiring_boxes(elements)
+
+    def covered(layer, box):
+        return any(name == layer and b[0] <= box[0] and b[1] <= box[1] and b[2] >= box[2] and b[3] >= box[3]
+                   for name, b in owned)
+
+    kept = []
+    for piece in pieces:
+        if piece[0] == "segment" and covered(piece[1], segment_box("", piece[2], piece[3], piece[4])):
+            continue
+        if piece[0] == "rect" and covered(piece[1], piece[2]):
+            continue
+        kept.append(piece)
+    split = []
+    for element in elements:
+        if element[0] != "segment":
+            split.append(element)
+            continue
+        _, layer, width, start, end = element
+        cut = None
+        for piece in kept:
+            if piece[0] != "via":
+                continue
+            _, _, via, x, y = piece
+            if layer not in {name for name, _ in vias[via]}:
+                continue
+            horizontal = start[1] == end[1]
+            if horizontal and y == start[1] and min(start[0], end[0]) < x < max(start[0], end[0]):
+                cut = (x, y)
+            elif not horizontal and x == start[0] and min(start[1], end[1]) < y < max(start[1], end[1]):
+                cut = (x, y)
+            if cut:
+                break
+        if cut is None:
+            split.append(element)
+        else:
+            middle = (cut[0], cut[1], width // 2)
+            split.append(("segment", layer, width, start, middle))
+            split.append(("segment", layer, width, middle, end))
+    return kept, split
+
+
+def branch_words(net):
+    """The router's wiring of one net as separate paths, for a NEW list."""
+    paths = []
+    for words in net.wiring():
+        path = []
+        for word in words:
+            if word == "NEW":
+                paths.append(" ".join(path))
+                path = []
+            else:
+                path.append(word)
+        paths.append(" ".join(path))
+    return [path for path in paths if path]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     modes = parser.add_subparsers(dest="mode", required=True)
     for name, helptext in (("hold", "write the scratch DEF with every untouched net held as special wiring"),
                            ("splice", "put the routed nets back into the patched DEF and check the rest"),
-                           ("compare", "compare the shapes of every untouched net of two DEFs")):
+                           ("compare", "compare the shapes of every untouched net of two DEFs"),
+                           ("branch", "metal-only: hold every wire, and route each new load as a branch"),
+                           ("graft", "metal-only: put the branches into the patched DEF and check the rest")):
         mode = modes.add_parser(name, help=helptext)
         mode.add_argument("--def", dest="def_path", required=True, help="the patched DEF")
         mode.add_argument("--touched", required=True, help="the nets that the ECO changed, one a line")
         mode.add_argument("--lef", required=True, help="the technology LEF")
-        if name == "splice":
+        if name in ("splice", "graft"):
             mode.add_argument("--routed", required=True, help="the scratch DEF after routing")
+        if name in ("branch", "graft"):
+            mode.add_argument("--left", required=True, help="pins that left their nets: instance, pin, net")
+            mode.add_argument("--taps", required=True, help="branches: net, instance, pin, layer, x, y")
+            mode.add_argument("--cell-lef", nargs="+", required=True, help="the cell LEFs, for pin shapes")
+        if name == "graft":
+            mode.add_argument("--markers", required=True, help="the router's marker report of the branches")
+        if name in ("branch", "graft"):
+            mode.add_argument("--vertical", nargs="+", default=["M1", "M3", "M5", "M7"])
+        if name == "branch":
+            mode.add_argument("--trims", required=True, help="stub elements removed, net by net")
         if name == "compare":
             mode.add_argument("--other", required=True, help="the DEF to compare with")
         if name != "compare":
@@ -713,7 +1253,7 @@ def main():
     gc.disable()
     started = time.time()
     try:
-        {"hold": hold, "splice": splice, "compare": compare}[args.mode](args)
+        {"hold": hold, "splice": splice, "compare": compare, "branch": branch, "graft": graft}[args.mode](args)
     except RouteError as error:
         print(f"eco_route: error: {error}", file=sys.stderr)
         sys.exit(1)
