@@ -92,11 +92,19 @@ eq: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 	@echo "proving $(EQ_NETLIST)"
 	cd $(EQ_WORK) && $(EQCHECK) --config job.yaml
 
-# ECO patch on the spare cells' masters (flow/eco.mk maps and applies it)
+# The ECO's steps that use the place-and-route tool's own commands
+ECO_HOOKS := tools/eco_hooks.tcl
+
+# ECO patch on the spare cells' masters (patch_spares.v) or on every cell
+# that the flow uses (patch_all.v); flow/eco.mk maps and applies it. The
+# patch's files are named in eco.mk, which is read after this file, so the
+# prerequisites are expanded a second time.
 ECO_PATCH_LIBS := $(call vt_libs,LVT,SS) $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-$(GRADE_BUILD)/eco/patch.v: $(call content,$(ECO_PATCH) $(ECO_PATCH_SDC) tools/eco_patch.tcl flow/settings.tcl)
+.SECONDEXPANSION:
+$(GRADE_BUILD)/eco/patch_%.v: $$(call content,$$(ECO_PATCH) $$(ECO_PATCH_SDC) tools/eco_patch.tcl flow/settings.tcl)
 	mkdir -p $(@D)
-	$(GATESYN) tools/eco_patch.tcl out=$@ patch=$(ECO_PATCH) top=$(ECO_PATCH_TOP) sdc=$(ECO_PATCH_SDC) cells=$(ECO_CELLS) \
-	  "libs=$(strip $(ECO_PATCH_LIBS))" > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; rm -f $@; exit 1; }
+	$(GATESYN) tools/eco_patch.tcl out=$@ patch=$(ECO_PATCH) top=$(ECO_PATCH_TOP) sdc=$(ECO_PATCH_SDC) cells=$* \
+	  "libs=$(strip $(ECO_PATCH_LIBS))" > $(@D)/patch_$*.log 2>&1 || { tail -20 $(@D)/patch_$*.log; rm -f $@; exit 1; }
+	grep -A14 '^=== ' $(@D)/patch_$*.log | grep ' cells$$\|_ASAP7_' > $(@D)/patch_$*.cells
