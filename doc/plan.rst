@@ -1133,6 +1133,65 @@ RTL, tb.patch for the bench), which make applies to copies of rtl/ and tb/
 in build/parity_ways. The products, churn_eac and churn_eac_1ghz, name that
 copy in their design descriptions and are the ECO layouts of their bases.
 
+Size of the patch
+~~~~~~~~~~~~~~~~~
+
+The patch (eco/parity_ways/patch.sv) is the new logic written against nets
+of the base, like release 1.2's. Synthesized shallow onto the spare
+masters it is 4 flops and 34 gates, and onto every cell that the flow uses
+4 flops and 29 gates (runs/eco_1_4.rst). Most of it is the address decode
+of 0x001C, the clear and the read data of bits 0 to 3. Its inputs are
+register outputs found by their RTL names (hit_q, init_done,
+write_data_q), the old next states of read_data_q[3:0], and nets that the
+base already has, found by their function of registers: access_start,
+write_start, three partial address decodes, the ID select, and, inside the
+PARITY_ERRORS event's cone only, the lookup decode of the S3 kind and the
+true hold_q[i]. The flops of the S3 kind and the core reset's tree take no
+new load.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO is a make stage on each base's final database (flow/eco.mk, with
+ECO_CHAIN=metal, the default). The cells are the spares alone, and the
+taken spares keep their instance names, so the cells, their places, the
+fill and the clock tree are the base's. A spare flop is already a tree
+sink on a scan chain, so only its D pin changes. It holds the true next
+state and its QN output is used inverted, because the equivalence checks
+pair registers by polarity.
+
+Every wire of the base stays. A pin that leaves a net (a spare input
+leaving its tie net) takes only its own stub with it. Each new load on an
+existing net is routed as a branch from a point of that net's wire on M2
+to M5 within reach (25 um, 30 um at 1.0 GHz), and the mapping refuses a
+tap with none. The branch is routed in a scratch session in which every
+other net, the clock nets first, is held as special wiring, and it is then
+grafted into the net, which fails if any held shape changed. So no shape
+on V5, M6, V6 or M7 changes, and sign-off's frozen check holds those
+layers. Hold is repaired only where an endpoint misses it at FF, with a
+free spare delay cell within reach and never a new cell or fill, and the
+stage fails where none is in reach.
+
+The distances decided the mapping. The PARITY_ERRORS event's cone is split
+over the die: its AO221 and AO32, where each way's hold and miss are both
+available, stand beside the S3 flops at y = 40 to 50 um, the lookup decode
+at y = 94 um and the register block at y = 112 um (850 MHz). Each way's
+event is therefore formed in two steps, hold and miss in a spare NAND2
+beside the S3 flops, then the lookup in a spare OR2 on the lookup decode's
+wire, and the four sticky flops stand at the register block. That takes
+one net a way over about 70 um, where flops beside the S3 flops would have
+taken the lookup, the clear and the read path over the same distance. The
+spare groups of the compare channels, 2 to 13 um from the S3 flops, serve
+the way terms, and the register block's five groups the rest.
+
+Budgets. Every endpoint that the ECO rewires has hundreds of ps of setup
+slack at SS and 36 ps or more of hold at FF in both grades. What the ECO
+costs shows on base paths through the nets that it taps, mostly through
+their added load. Sign-off's setup at SS falls from +59.0 to +55.7 ps at
+850 MHz and from +40.4 to +29.9 ps at 1.0 GHz, and hold at FF stays at
++7.7 and +9.6 ps. In the 1.0 GHz grade, four new loads on init_done's x1
+flop cost a base path 28 ps until one spare buffer took them all.
+
 Changes from the architecture plan
 ----------------------------------
 
