@@ -45,7 +45,17 @@ ECO_CELL_LEFS = $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef)
 # simulation starts, so their libraries are left out
 ECO_NET_LIBS = $(filter-out $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_%,$(call vt_libs,RVT LVT SLVT,SS))
 
-.PHONY: eco-base eco-map eco-paths eco-hold-fails
+.PHONY: eco-base eco-map eco-paths eco-hold-fails eco-picture
+
+# Picture of the ECO layout with the taken spares marked
+eco-picture: $(FLOW_DIR)/reports/eco_spares.png
+
+$(FLOW_DIR)/reports/eco_spares.png: $(call content,$(FLOW_DIR)/eco.odb $(ECO_LIST) flow/eco_image.tcl)
+	@test -n "$(OPENROAD_GUI)" || { echo "flow: OPENROAD_GUI is not set (tools/tools.mk)"; exit 1; }
+	FLOW_IMAGE_STAGE=eco FLOW_IMAGE_OUT=$@ FLOW_ECO_CONNECTIONS=$(ECO_LIST) $(OPENROAD_GUI) flow/eco_image.tcl \
+	  > $(FLOW_DIR)/logs/image_eco_spares.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/image_eco_spares.log; exit 1; }
+	@test -s $@ || { echo "flow: no picture written, see $(FLOW_DIR)/logs/image_eco_spares.log"; exit 1; }
+
 
 # The base, to its timing ECO and GDS. A base that has its ECO layout is
 # left as it is, since its timing ECO would start again from final.odb.
