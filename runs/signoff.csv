@@ -50,16 +50,16 @@ churn_eac_1ghz_base,wire_length_um,324460
 churn_eac_base,bench_hit_latency_cycles,4
 churn_eac_base,bench_hit_lookups_per_cycle,1
 churn_eac_base,bench_replay_sends_per_cycle,1
-churn_eac_base,cell_area_um2,6382.86
+churn_eac_base,cell_area_um2,6435.73
 churn_eac_base,core_area_um2,18958.8
 churn_eac_base,die_area_um2,20184
-churn_eac_base,excepted_endpoints,1744
+churn_eac_base,excepted_endpoints,1760
 churn_eac_base,exceptions,15
-churn_eac_base,hold_slack_ns,0.008607
+churn_eac_base,hold_slack_ns,0.007736
 churn_eac_base,max_delays_ns,16.176
 churn_eac_base,period_ns,1.176
-churn_eac_base,power_mw,64.9202
-churn_eac_base,setup_slack_ns,0.06371
-churn_eac_base,synth_cells,29926
-churn_eac_base,timed_endpoints,42618
-churn_eac_base,wire_length_um,311250
+churn_eac_base,power_mw,55.2731
+churn_eac_base,setup_slack_ns,0.058996
+churn_eac_base,synth_cells,30189
+churn_eac_base,timed_endpoints,42670
+churn_eac_base,wire_length_um,317778
