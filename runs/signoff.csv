@@ -34,19 +34,19 @@ churn_eac_1ghz,wire_length_um,357275
 churn_eac_1ghz_base,bench_hit_latency_cycles,4
 churn_eac_1ghz_base,bench_hit_lookups_per_cycle,1
 churn_eac_1ghz_base,bench_replay_sends_per_cycle,1
-churn_eac_1ghz_base,cell_area_um2,6489.78
+churn_eac_1ghz_base,cell_area_um2,6506.84
 churn_eac_1ghz_base,core_area_um2,18958.8
 churn_eac_1ghz_base,die_area_um2,20184
-churn_eac_1ghz_base,excepted_endpoints,1744
+churn_eac_1ghz_base,excepted_endpoints,1760
 churn_eac_1ghz_base,exceptions,15
-churn_eac_1ghz_base,hold_slack_ns,0.00947
+churn_eac_1ghz_base,hold_slack_ns,0.009576
 churn_eac_1ghz_base,max_delays_ns,16
 churn_eac_1ghz_base,period_ns,1
-churn_eac_1ghz_base,power_mw,76.5615
-churn_eac_1ghz_base,setup_slack_ns,0.025769
-churn_eac_1ghz_base,synth_cells,30007
-churn_eac_1ghz_base,timed_endpoints,42618
-churn_eac_1ghz_base,wire_length_um,324460
+churn_eac_1ghz_base,power_mw,65.1603
+churn_eac_1ghz_base,setup_slack_ns,0.040444
+churn_eac_1ghz_base,synth_cells,30263
+churn_eac_1ghz_base,timed_endpoints,42670
+churn_eac_1ghz_base,wire_length_um,357275
 churn_eac_base,bench_hit_latency_cycles,4
 churn_eac_base,bench_hit_lookups_per_cycle,1
 churn_eac_base,bench_replay_sends_per_cycle,1
