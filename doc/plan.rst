@@ -1136,8 +1136,13 @@ copy in their design descriptions and are the ECO layouts of their bases.
 Size of the patch
 ~~~~~~~~~~~~~~~~~
 
-The patch (eco/parity_ways/patch.sv) is the new logic written against nets
-of the base, like release 1.2's. Synthesized shallow onto the spare
+Synthesis of the patched RTL against the released one gives 4 more flops
+(10,209 against 10,205) and 29,967 cells against 30,189 at 1.176 ns
+(30,158 against 30,263 at 1.000 ns), 1.7 and 5.3 um2 less standard-cell
+area. The whole netlists differ more than the change, because synthesis
+chooses other inverters and gates for unchanged logic, so the ECO is sized
+by its patch instead. The patch (eco/parity_ways/patch.sv) is the new logic
+written against nets of the base, like release 1.2's. Synthesized shallow onto the spare
 masters it is 4 flops and 34 gates, and onto every cell that the flow uses
 4 flops and 29 gates (runs/eco_1_4.rst). Most of it is the address decode
 of 0x001C, the clear and the read data of bits 0 to 3. Its inputs are
@@ -1183,6 +1188,16 @@ one net a way over about 70 um, where flops beside the S3 flops would have
 taken the lookup, the clear and the read path over the same distance. The
 spare groups of the compare channels, 2 to 13 um from the S3 flops, serve
 the way terms, and the register block's five groups the rest.
+
+At 850 MHz the ECO takes 50 spares in 11 groups (4 flops and 5 BUFx4f among
+them): NAND2 and buffers in groups 6, 8, 9 and 13 at the compare channels,
+the lookup qualifier and part of the next-state logic in the density
+groups 21, 22 and 23 on the lookup decode's wire, and the decode, clear and
+read data in the register block's groups 1, 2, 4 and 5. At 1.0 GHz it takes
+55 spares in 12 groups (4 flops and 10 BUFx4f). The four flops stand at the
+register block in both grades. The run record (runs/eco_1_4.rst) lists them
+by name. The masks that change are V1 to V4 and M2 to M5, and M1, V5, M6,
+V6 and M7 are the base's.
 
 Budgets. Every endpoint that the ECO rewires has hundreds of ps of setup
 slack at SS and 36 ps or more of hold at FF in both grades. What the ECO
