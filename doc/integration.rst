@@ -406,6 +406,28 @@ both grades. The worst port path at SS is +79.7 ps at churn_eac
 (inval_data[12], under the hand-off files), and the SS models' core_clk
 minimum periods are 1128.1 ps and 970.1 ps.
 
+Release 1.4
+-----------
+
+Release 1.4 adds PARITY_WAYS (0x001C), which names the ways whose parity
+failed, and changes the ID to 0x0EAC0002 so that software can tell it from
+release 1.3. Reset values keep every other register as it was, and every
+cycle at every port is release 1.3's except the read data of those two
+addresses. Software that never reads 0x001C sees release 1.3's block but
+for the ID.
+
+The layouts are metal-only ECOs of release 1.3's. Cells, fill, SRAM places,
+pins, outline, the clock tree and the supply grid with its pins are release
+1.3's, and only the masks of V1, M2, V2, M3, V3, M4, V4 and M5 change. The
+LEF abstract keeps release 1.3's outline, site and every pin shape, and its
+obstructions differ only on M4 and M5, so the chip's floorplan takes it in
+place of release 1.3's. The timing models, SPEF, SDC and netlists change
+and must be taken together. In run release-1.4 the hand-off read-back
+passed in both grades: the worst port path at SS is +80.4 ps at churn_eac
+(miss_ready, under the model) and +49.6 ps at churn_eac_1ghz
+(inval_data[12], under the hand-off files), and the SS models'
+core_clk minimum periods are 1136.3 ps and 981.0 ps.
+
 Estimates
 ---------
 

@@ -239,3 +239,83 @@ period; the earlier ones are all at 1.176 ns.
      - 0
      - 6,507
      - release_1_3.rst
+   * - base-1.4 (1.176 ns, churn_eac_base)
+     - 22e0354
+     - full sign-off, SIGNOFF PASS
+     - +59.0
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 6,436
+     - eco_1_4.rst
+   * - base-1.4 (1.000 ns, churn_eac_1ghz_base)
+     - 63a5504
+     - full sign-off, SIGNOFF PASS
+     - +40.4
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 6,507
+     - eco_1_4.rst
+   * - eco-1.4 (1.176 ns), attempt 1, metal-only
+     - d9b3141
+     - ECO routed; frozen, equiv, slack, electrical
+     - +55.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 6,436
+     - eco_1_4.rst
+   * - eco-1.4 (1.000 ns), attempt 1, metal-only
+     - before d9b3141
+     - ECO routed, flow's timing
+     - -212.5 (flow)
+     - n/a
+     - n/a
+     - 0
+     - 0 (6 wiring faults)
+     - 6,507
+     - eco_1_4.rst
+   * - eco-1.4 (1.000 ns), attempt 2, metal-only
+     - before d9b3141
+     - ECO routed, flow's timing
+     - -28.5 (flow)
+     - n/a
+     - n/a
+     - 0
+     - 0 (7 wiring faults)
+     - 6,507
+     - eco_1_4.rst
+   * - eco-1.4 (1.000 ns), attempt 3, metal-only
+     - d9b3141
+     - ECO routed; frozen, equiv, slack, electrical
+     - +29.9
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 6,507
+     - eco_1_4.rst
+   * - eco-signoff (both products)
+     - fe0f70e
+     - full sign-off, SIGNOFF PASS
+     - +55.7 / +29.9
+     - 0
+     - +7.7 / +9.6 (FF)
+     - 0
+     - 0
+     - 6,436 / 6,507
+     - eco_1_4.rst
+   * - release-1.4 (all four levels, fresh clone, empty build)
+     - cb71826
+     - full sign-off, SIGNOFF PASS, then --release of both products
+     - +55.7 / +29.9 (bases +59.0 / +40.4)
+     - 0
+     - +7.7 / +9.6 (FF)
+     - 0
+     - 0
+     - 6,436 / 6,507
+     - eco_1_4.rst
