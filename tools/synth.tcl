@@ -1,6 +1,6 @@
-# Synthesis of churn_eac at the slow corner, run from tools.mk
+# Synthesis at the slow corner, run from tools.mk
 
-set settings {out build/synth sdc constraints/func.sdc design design.json libs {} rtl {} lefs {} rc {} threads 4 parameter {} defines {} stages 1}
+set settings {top churn_eac out build/synth sdc constraints/func.sdc design design.json libs {} rtl {} lefs {} rc {} threads 4 parameter {} defines {} stages 1}
 foreach word $argv {
   set split [string first = $word]
   if {$split < 1} {
@@ -39,7 +39,7 @@ if {$rc ne ""} {
 }
 
 # Design
-set rtl_options [list -top churn_eac]
+set rtl_options [list -top $top]
 if {$parameter ne ""} {
   lappend rtl_options -parameter $parameter
 }
@@ -147,4 +147,4 @@ puts $handle [format "%-22s %.1f" unbuffered_slack_ps [worst_slack -max]]
 puts $handle [format "%-22s %.1f" unbuffered_tns_ps [total_negative_slack -max]]
 close $handle
 
-write_netlist $out/churn_eac.v
+write_netlist $out/$top.v

@@ -11,7 +11,7 @@ PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit
 
-TOP := churn_eac
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(EAC_DESIGN)"))["top"])')
 SYNTH_DIR := $(GRADE_BUILD)/synth
 PLATFORM_DIR ?= $(or $(FLOW_PLATFORM),build/platform)
 
@@ -41,7 +41,7 @@ SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
 
 RTL_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(EAC_DESIGN)")).get("defines") or {}).items()))')
 
-synth_words = out=$(1) sdc=constraints/func.sdc design=$(EAC_DESIGN) threads=$(THREADS) \
+synth_words = top=$(TOP) out=$(1) sdc=constraints/func.sdc design=$(EAC_DESIGN) threads=$(THREADS) \
   "libs=$(strip $(SYNTH_LIBS))" "rtl=$(strip $(RTL_FILES))" "lefs=$(strip $(SYNTH_LEFS))" rc=$(SYNTH_RC) \
   "defines=$(strip $(RTL_DEFINES))"
 
