@@ -13,13 +13,14 @@ export PDK_ROOT ?= /opt/pdk
 # sign-off configuration. make GRADE=churn_eac_1ghz builds the faster one.
 # A grade that takes a functional ECO adds its base to GRADES and names it
 # in BASE_<grade>, and flow/eco.mk then builds the base and the ECO on it.
-GRADES := churn_eac churn_eac_1ghz
+GRADES := churn_eac churn_eac_1ghz churn_eac_512
 GRADE ?= churn_eac
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE), not one of $(GRADES))
 endif
 DESIGN_churn_eac      := design.json
 DESIGN_churn_eac_1ghz := designs/churn_eac_1ghz.json
+DESIGN_churn_eac_512  := designs/churn_eac_512.json
 export EAC_DESIGN := $(DESIGN_$(GRADE))
 export FLOW_GRADE := $(GRADE)
 GRADE_BUILD := build/$(GRADE)

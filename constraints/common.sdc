@@ -2,6 +2,7 @@
 
 set core_period [get_property [get_clocks core_clk] period]
 set reg_period [get_property [get_clocks reg_clk] period]
+set csr [design_prefix]u_csr
 
 # Clock uncertainty
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -24,26 +25,26 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # The request is synchronized by two flops, so the first stage only needs the
 # data to settle within one core_clk period.
 set_max_delay $core_period -ignore_clock_latency \
-  -from [get_clocks reg_clk] -to [get_pins u_csr.u_request_sync.stage1_q*/D]
+  -from [get_clocks reg_clk] -to [get_pins ${csr}.u_request_sync.stage1_q*/D]
 # No hold check between asynchronous clocks, only the bound above
-set_false_path -hold -from [get_clocks reg_clk] -to [get_pins u_csr.u_request_sync.stage1_q*/D]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins ${csr}.u_request_sync.stage1_q*/D]
 
 # Held access into core_clk
 # Address, write flag and write data stay unchanged while the request is
 # high, and the core reads them only two synchronizer stages later.
 set_max_delay $core_period -ignore_clock_latency \
-  -from [get_pins {u_csr.address_q*/CLK u_csr.write_q*/CLK u_csr.write_data_q*/CLK}] \
+  -from [get_pins "${csr}.address_q*/CLK ${csr}.write_q*/CLK ${csr}.write_data_q*/CLK"] \
   -to [get_clocks core_clk]
 # No hold check between asynchronous clocks, only the bound above
 set_false_path -hold \
-  -from [get_pins {u_csr.address_q*/CLK u_csr.write_q*/CLK u_csr.write_data_q*/CLK}] \
+  -from [get_pins "${csr}.address_q*/CLK ${csr}.write_q*/CLK ${csr}.write_data_q*/CLK"] \
   -to [get_clocks core_clk]
 
 # Synchronizers into reg_clk
 # Acknowledge, busy and up are synchronized by two flops each, so their first
 # stages only need the data to settle within one reg_clk period.
-set reg_sync_inputs [get_pins {u_csr.u_acknowledge_sync.stage1_q*/D u_csr.u_busy_sync.stage1_q*/D
-  u_csr.u_up_sync.stage1_q*/D}]
+set reg_sync_inputs [get_pins "${csr}.u_acknowledge_sync.stage1_q*/D ${csr}.u_busy_sync.stage1_q*/D
+  ${csr}.u_up_sync.stage1_q*/D"]
 set_max_delay $reg_period -ignore_clock_latency -from [get_clocks core_clk] -to $reg_sync_inputs
 # No hold check between asynchronous clocks, only the bound above
 set_false_path -hold -from [get_clocks core_clk] -to $reg_sync_inputs
@@ -52,10 +53,10 @@ set_false_path -hold -from [get_clocks core_clk] -to $reg_sync_inputs
 # read_data_q is loaded before the acknowledge rises and stays until the next
 # access, and the reg_clk side reads it after the acknowledge synchronizer.
 set_max_delay $reg_period -ignore_clock_latency \
-  -from [get_pins u_csr.read_data_q*/CLK] -to [get_clocks reg_clk]
+  -from [get_pins ${csr}.read_data_q*/CLK] -to [get_clocks reg_clk]
 # No hold check between asynchronous clocks, only the bound above
 set_false_path -hold \
-  -from [get_pins u_csr.read_data_q*/CLK] -to [get_clocks reg_clk]
+  -from [get_pins ${csr}.read_data_q*/CLK] -to [get_clocks reg_clk]
 
 # Reset pins
 # core_rst_n is asynchronous to core_clk and feeds only the first stage of

@@ -10,7 +10,10 @@ module churn_eac
   import eac_pkg::*;
 #(
   parameter int PENDING_ENTRIES = 48,
-  parameter bit WAY_DISABLE_PRESENT = `EAC_WAY_DISABLE_PRESENT
+  parameter bit WAY_DISABLE_PRESENT = `EAC_WAY_DISABLE_PRESENT,
+  parameter int SETS = 256,
+  localparam int SET_W = $clog2(SETS),
+  localparam int BANKS = SETS / 256
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -76,19 +79,29 @@ module churn_eac
   logic [31:0] seed;
   logic [3:0]  way_off;
   logic [35:0] slot_key;
-  logic [7:0]  slot_hash;
+  logic [SET_W-1:0] slot_hash;
   logic        tag_read;
   logic        data_read;
   logic [2:0]  s2_kind;
-  logic [7:0]  s2_set;
+  logic [SET_W-1:0] s2_set;
   logic [27:0] s2_tag;
   logic [2:0]  s3_kind;
-  logic [7:0]  s3_set;
+  logic [SET_W-1:0] s3_set;
   logic [95:0] s3_data;
 
-  // ways and compare channels
+  // ways and compare channels, with each channel's results by bank
+  logic        bank_read [BANKS];
+  logic        bank_write [BANKS];
   logic [33:0] tag_word [4];
   logic [63:0] data_word [4];
+  logic [1:0]  bank_valid01 [BANKS];
+  logic [1:0]  bank_hold01 [BANKS];
+  logic [1:0]  bank_hit01 [BANKS];
+  logic [47:0] bank_mapping01 [BANKS];
+  logic [1:0]  bank_valid23 [BANKS];
+  logic [1:0]  bank_hold23 [BANKS];
+  logic [1:0]  bank_hit23 [BANKS];
+  logic [47:0] bank_mapping23 [BANKS];
   logic [1:0]  valid01;
   logic [1:0]  hold01;
   logic [1:0]  hit01;
@@ -168,7 +181,9 @@ module churn_eac
   );
 
   // S0 to S2
-  eac_ingress u_ingress (
+  eac_ingress #(
+    .SETS (SETS)
+  ) u_ingress (
     .clk              (core_clk),
     .rst              (rst),
     .rst_early        (rst_early),
@@ -204,7 +219,9 @@ module churn_eac
     .ev_lookup        (events[EV_LOOKUP])
   );
 
-  eac_hash u_hash (
+  eac_hash #(
+    .SETS (SETS)
+  ) u_hash (
     .clk       (core_clk),
     .rst       (rst),
     .seed_load (flush_start),
@@ -220,13 +237,15 @@ module churn_eac
     .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
-    .read_set   (slot_hash),
+    .read_set   (slot_hash[7:0]),
     .write_slot (write_slot),
     .fill_slot  (fill_slot),
     .tag_write  (tag_write[0]),
     .data_write (data_write[0]),
     .in_service (~way_off[0]),
-    .write_set  (s3_set),
+    .read_bank  (bank_read[0]),
+    .write_bank (bank_write[0]),
+    .write_set  (s3_set[7:0]),
     .tag_wdata  (tag_wdata),
     .data_wdata (data_wdata),
     .tag_rdata  (tag_word[0]),
@@ -239,13 +258,15 @@ module churn_eac
     .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
-    .read_set   (slot_hash),
+    .read_set   (slot_hash[7:0]),
     .write_slot (write_slot),
     .fill_slot  (fill_slot),
     .tag_write  (tag_write[1]),
     .data_write (data_write[1]),
     .in_service (~way_off[1]),
-    .write_set  (s3_set),
+    .read_bank  (bank_read[0]),
+    .write_bank (bank_write[0]),
+    .write_set  (s3_set[7:0]),
     .tag_wdata  (tag_wdata),
     .data_wdata (data_wdata),
     .tag_rdata  (tag_word[1]),
@@ -258,13 +279,15 @@ module churn_eac
     .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
-    .read_set   (slot_hash),
+    .read_set   (slot_hash[7:0]),
     .write_slot (write_slot),
     .fill_slot  (fill_slot),
     .tag_write  (tag_write[2]),
     .data_write (data_write[2]),
     .in_service (~way_off[2]),
-    .write_set  (s3_set),
+    .read_bank  (bank_read[0]),
+    .write_bank (bank_write[0]),
+    .write_set  (s3_set[7:0]),
     .tag_wdata  (tag_wdata),
     .data_wdata (data_wdata),
     .tag_rdata  (tag_word[2]),
@@ -277,13 +300,15 @@ module churn_eac
     .scan_mode  (scan_mode),
     .tag_read   (tag_read),
     .data_read  (data_read),
-    .read_set   (slot_hash),
+    .read_set   (slot_hash[7:0]),
     .write_slot (write_slot),
     .fill_slot  (fill_slot),
     .tag_write  (tag_write[3]),
     .data_write (data_write[3]),
     .in_service (~way_off[3]),
-    .write_set  (s3_set),
+    .read_bank  (bank_read[0]),
+    .write_bank (bank_write[0]),
+    .write_set  (s3_set[7:0]),
     .tag_wdata  (tag_wdata),
     .data_wdata (data_wdata),
     .tag_rdata  (tag_word[3]),
@@ -298,10 +323,10 @@ module churn_eac
     .tag_word1  (tag_word[1]),
     .data_word0 (data_word[0]),
     .data_word1 (data_word[1]),
-    .valid      (valid01),
-    .hold       (hold01),
-    .hit        (hit01),
-    .mapping    (mapping01)
+    .valid      (bank_valid01[0]),
+    .hold       (bank_hold01[0]),
+    .hit        (bank_hit01[0]),
+    .mapping    (bank_mapping01[0])
   );
 
   eac_compare u_compare23 (
@@ -311,14 +336,164 @@ module churn_eac
     .tag_word1  (tag_word[3]),
     .data_word0 (data_word[2]),
     .data_word1 (data_word[3]),
-    .valid      (valid23),
-    .hold       (hold23),
-    .hit        (hit23),
-    .mapping    (mapping23)
+    .valid      (bank_valid23[0]),
+    .hold       (bank_hold23[0]),
+    .hit        (bank_hit23[0]),
+    .mapping    (bank_mapping23[0])
   );
 
+  // Second bank
+  // With 512 sets, set[8] picks the bank. Only the addressed bank's SRAMs
+  // are clocked and enabled, and the merge takes that bank's channel
+  // results by the S2 set, since the other bank's SRAMs were not read. The
+  // sweep writes both banks of a set index in one step.
+  if (SETS == 512) begin : g_high
+    logic        s3_sweep;
+    logic [33:0] high_tag_word [4];
+    logic [63:0] high_data_word [4];
+
+    assign s3_sweep = s3_kind == OP_SWEEP || s3_kind == OP_FLUSH;
+    assign bank_read[0] = ~slot_hash[8];
+    assign bank_read[1] = slot_hash[8];
+    assign bank_write[0] = s3_sweep | ~s3_set[8];
+    assign bank_write[1] = s3_sweep | s3_set[8];
+
+    eac_way u_way0 (
+      .clk        (core_clk),
+      .scan_en    (scan_en),
+      .scan_mode  (scan_mode),
+      .tag_read   (tag_read),
+      .data_read  (data_read),
+      .read_set   (slot_hash[7:0]),
+      .write_slot (write_slot),
+      .fill_slot  (fill_slot),
+      .tag_write  (tag_write[0]),
+      .data_write (data_write[0]),
+      .in_service (~way_off[0]),
+      .read_bank  (bank_read[1]),
+      .write_bank (bank_write[1]),
+      .write_set  (s3_set[7:0]),
+      .tag_wdata  (tag_wdata),
+      .data_wdata (data_wdata),
+      .tag_rdata  (high_tag_word[0]),
+      .data_rdata (high_data_word[0])
+    );
+
+    eac_way u_way1 (
+      .clk        (core_clk),
+      .scan_en    (scan_en),
+      .scan_mode  (scan_mode),
+      .tag_read   (tag_read),
+      .data_read  (data_read),
+      .read_set   (slot_hash[7:0]),
+      .write_slot (write_slot),
+      .fill_slot  (fill_slot),
+      .tag_write  (tag_write[1]),
+      .data_write (data_write[1]),
+      .in_service (~way_off[1]),
+      .read_bank  (bank_read[1]),
+      .write_bank (bank_write[1]),
+      .write_set  (s3_set[7:0]),
+      .tag_wdata  (tag_wdata),
+      .data_wdata (data_wdata),
+      .tag_rdata  (high_tag_word[1]),
+      .data_rdata (high_data_word[1])
+    );
+
+    eac_way u_way2 (
+      .clk        (core_clk),
+      .scan_en    (scan_en),
+      .scan_mode  (scan_mode),
+      .tag_read   (tag_read),
+      .data_read  (data_read),
+      .read_set   (slot_hash[7:0]),
+      .write_slot (write_slot),
+      .fill_slot  (fill_slot),
+      .tag_write  (tag_write[2]),
+      .data_write (data_write[2]),
+      .in_service (~way_off[2]),
+      .read_bank  (bank_read[1]),
+      .write_bank (bank_write[1]),
+      .write_set  (s3_set[7:0]),
+      .tag_wdata  (tag_wdata),
+      .data_wdata (data_wdata),
+      .tag_rdata  (high_tag_word[2]),
+      .data_rdata (high_data_word[2])
+    );
+
+    eac_way u_way3 (
+      .clk        (core_clk),
+      .scan_en    (scan_en),
+      .scan_mode  (scan_mode),
+      .tag_read   (tag_read),
+      .data_read  (data_read),
+      .read_set   (slot_hash[7:0]),
+      .write_slot (write_slot),
+      .fill_slot  (fill_slot),
+      .tag_write  (tag_write[3]),
+      .data_write (data_write[3]),
+      .in_service (~way_off[3]),
+      .read_bank  (bank_read[1]),
+      .write_bank (bank_write[1]),
+      .write_set  (s3_set[7:0]),
+      .tag_wdata  (tag_wdata),
+      .data_wdata (data_wdata),
+      .tag_rdata  (high_tag_word[3]),
+      .data_rdata (high_data_word[3])
+    );
+
+    eac_compare u_compare01 (
+      .tag        (s2_tag),
+      .way_off    (way_off[1:0]),
+      .tag_word0  (high_tag_word[0]),
+      .tag_word1  (high_tag_word[1]),
+      .data_word0 (high_data_word[0]),
+      .data_word1 (high_data_word[1]),
+      .valid      (bank_valid01[1]),
+      .hold       (bank_hold01[1]),
+      .hit        (bank_hit01[1]),
+      .mapping    (bank_mapping01[1])
+    );
+
+    eac_compare u_compare23 (
+      .tag        (s2_tag),
+      .way_off    (way_off[3:2]),
+      .tag_word0  (high_tag_word[2]),
+      .tag_word1  (high_tag_word[3]),
+      .data_word0 (high_data_word[2]),
+      .data_word1 (high_data_word[3]),
+      .valid      (bank_valid23[1]),
+      .hold       (bank_hold23[1]),
+      .hit        (bank_hit23[1]),
+      .mapping    (bank_mapping23[1])
+    );
+
+    // bank merge
+    assign valid01 = s2_set[8] ? bank_valid01[1] : bank_valid01[0];
+    assign hold01 = s2_set[8] ? bank_hold01[1] : bank_hold01[0];
+    assign hit01 = s2_set[8] ? bank_hit01[1] : bank_hit01[0];
+    assign mapping01 = s2_set[8] ? bank_mapping01[1] : bank_mapping01[0];
+    assign valid23 = s2_set[8] ? bank_valid23[1] : bank_valid23[0];
+    assign hold23 = s2_set[8] ? bank_hold23[1] : bank_hold23[0];
+    assign hit23 = s2_set[8] ? bank_hit23[1] : bank_hit23[0];
+    assign mapping23 = s2_set[8] ? bank_mapping23[1] : bank_mapping23[0];
+  end else begin : g_one_bank
+    assign bank_read[0] = 1'b1;
+    assign bank_write[0] = 1'b1;
+    assign valid01 = bank_valid01[0];
+    assign hold01 = bank_hold01[0];
+    assign hit01 = bank_hit01[0];
+    assign mapping01 = bank_mapping01[0];
+    assign valid23 = bank_valid23[0];
+    assign hold23 = bank_hold23[0];
+    assign hit23 = bank_hit23[0];
+    assign mapping23 = bank_mapping23[0];
+  end
+
   // S3
-  eac_plru u_plru (
+  eac_plru #(
+    .SETS (SETS)
+  ) u_plru (
     .clk          (core_clk),
     .scan_en      (scan_en),
     .read_set     (s2_set),
@@ -329,7 +504,9 @@ module churn_eac
     .write_state  (plru_write_state)
   );
 
-  eac_resolve u_resolve (
+  eac_resolve #(
+    .SETS (SETS)
+  ) u_resolve (
     .clk              (core_clk),
     .s2_kind          (s2_kind),
     .valid01          (valid01),
@@ -489,7 +666,8 @@ module churn_eac
   // registers
   eac_csr #(
     .PENDING_ENTRIES     (PENDING_ENTRIES),
-    .WAY_DISABLE_PRESENT (WAY_DISABLE_PRESENT)
+    .WAY_DISABLE_PRESENT (WAY_DISABLE_PRESENT),
+    .SETS                (SETS)
   ) u_csr (
     .reg_clk          (reg_clk),
     .reg_rst          (reg_rst),

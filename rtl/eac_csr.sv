@@ -8,7 +8,8 @@ module eac_csr
   import eac_pkg::*;
 #(
   parameter int PENDING_ENTRIES = 32,
-  parameter bit WAY_DISABLE_PRESENT = 1'b1
+  parameter bit WAY_DISABLE_PRESENT = 1'b1,
+  parameter int SETS = 256
 ) (
   input  logic                  reg_clk,
   input  logic                  reg_rst,
@@ -48,8 +49,11 @@ module eac_csr
   localparam logic [15:0] ADDR_PARITY_WAYS = 16'h001C;
   localparam logic [15:0] ADDR_COUNTERS = 16'h0100;
 
-  localparam logic [31:0] ID_VALUE     = 32'h0EAC_0002;
-  localparam logic [31:0] CONFIG_VALUE = {26'd0, 6'(PENDING_ENTRIES)};
+  // Set-index bits beyond eight: 0 in the 256-set grades, 1 in the derivative
+  localparam int SET_BITS = $clog2(SETS) - 8;
+
+  localparam logic [31:0] ID_VALUE     = 32'h0EAC_0002 | {20'd0, 4'(SET_BITS), 8'd0};
+  localparam logic [31:0] CONFIG_VALUE = {20'd0, 4'(SET_BITS), 2'd0, 6'(PENDING_ENTRIES)};
 
   // Held access, reg_clk side
   logic        pending_q;

@@ -6,7 +6,10 @@
 // ever waits.
 module eac_ingress
   import eac_pkg::*;
-(
+#(
+  parameter int SETS = 256,
+  localparam int SET_W = $clog2(SETS)
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_early,
@@ -40,18 +43,18 @@ module eac_ingress
 
   // S1 slot
   output logic [35:0] slot_key,
-  input  logic [7:0]  slot_hash,
+  input  logic [SET_W-1:0] slot_hash,
   output logic        tag_read,
   output logic        data_read,
 
   // S2 stage
   output logic [2:0]  s2_kind,
-  output logic [7:0]  s2_set,
+  output logic [SET_W-1:0] s2_set,
   output logic [27:0] s2_tag,
 
   // S3 stage
   output logic [2:0]  s3_kind,
-  output logic [7:0]  s3_set,
+  output logic [SET_W-1:0] s3_set,
   output logic [95:0] s3_data,
 
   output logic        ev_lookup
@@ -198,7 +201,8 @@ module eac_ingress
     s3_data <= s2_data;
   end
 
-  assign s2_tag = s2_data[35:8];
+  // With 512 sets the tag is key[35:9], and the word's bit 27 stays 0
+  assign s2_tag = 28'(s2_data[35:SET_W]);
 
   // slot checks
   a_one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -7,7 +7,10 @@
 // always in service while any way is.
 module eac_resolve
   import eac_pkg::*;
-(
+#(
+  parameter int SETS = 256,
+  localparam int SET_W = $clog2(SETS)
+) (
   input  logic        clk,
 
   // S2 stage
@@ -106,7 +109,7 @@ module eac_resolve
   assign tag_write = ({4{s3_fill_write}} & fill_way) | ({4{inval}} & hold_q) | {4{sweep}};
   assign data_write = {4{s3_fill_write}} & fill_way;
 
-  assign tag = s3_data[35:8];
+  assign tag = 28'(s3_data[35:SET_W]);
   assign tag_wdata = {34{fill}} & {~^tag[27:21], ^tag[20:14], ^tag[13:7], ^tag[6:0] ^ inject_tag, 1'b0, 1'b1, tag};
 
   assign mapping = s3_data[83:36];

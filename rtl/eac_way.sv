@@ -1,5 +1,7 @@
-// One cache way: tag and data SRAMs with their address, enable and clock
-// enable multiplexing
+// One bank of one cache way: tag and data SRAMs with their address, enable
+// and clock enable multiplexing. A 256-set cache ties both bank selects
+// high. With two banks, read_bank and write_bank say whether the slot's read
+// or S3's write addresses this bank, and the other bank's SRAMs stay idle.
 module eac_way (
   input  logic        clk,
   input  logic        scan_en,
@@ -12,6 +14,8 @@ module eac_way (
   input  logic        tag_write,
   input  logic        data_write,
   input  logic        in_service,
+  input  logic        read_bank,
+  input  logic        write_bank,
   input  logic [7:0]  write_set,
   input  logic [33:0] tag_wdata,
   input  logic [63:0] data_wdata,
@@ -34,8 +38,8 @@ module eac_way (
 
   // A way out of service is never read or written, not even by the sweep.
   // Compare ignores its words.
-  assign tag_ce = (tag_read | tag_write) & in_service;
-  assign data_ce = (data_read | data_write) & in_service;
+  assign tag_ce = (tag_read & read_bank | tag_write & write_bank) & in_service;
+  assign data_ce = (data_read & read_bank | data_write & write_bank) & in_service;
   assign tag_we = tag_write;
   assign data_we = data_write;
 
@@ -43,8 +47,8 @@ module eac_way (
   // Built from the S1 read requests and the S3 op kind, all straight from
   // flops, because the write enables settle too late for an ICG. A fill that
   // turns out stale or dropped still clocks the SRAMs once, with ce low.
-  assign tag_clock_enable = in_service & (tag_read | write_slot);
-  assign data_clock_enable = in_service & (data_read | fill_slot);
+  assign tag_clock_enable = in_service & (tag_read & read_bank | write_slot & write_bank);
+  assign data_clock_enable = in_service & (data_read & read_bank | fill_slot & write_bank);
 
   eac_sram_256x34 u_tag_ram (
     .clk         (clk),
