@@ -37,30 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow"
 
-# Resets are synchronized on assertion and release in their own domains.
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer"
-
-# Register port handshake between reg_clk and core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_csr.request_q", "u_csr.acknowledge_q", "u_csr.busy_q", "u_ingress.init_done"]
-reason = "request into core_clk; acknowledge, busy and up levels into reg_clk; each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.address_q", "u_csr.write_q", "u_csr.write_data_q"]
-reason = "held by the reg_clk side for the whole access; the core side uses them only after its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.read_data_q"]
-to = ["u_csr.csr_rdata"]
-reason = "held by the core side until the request falls; the reg_clk side captures it on its synchronized acknowledge"
-
 [power]
 workload = "test=workload"
 
