@@ -8,7 +8,8 @@ send leaves east with its 32-bit fabric address and 16-bit process identifier
 attached. A send that misses is parked in SRAM behind a pending fill, and its
 whole list is replayed in order when the host returns the fill. The block is
 closed flat on ASAP7 with M8 and M9 removed, at 850 MHz at the slow corner
-(SS, 0.63 V, 100 C).
+(SS, 0.63 V, 100 C). The same RTL also builds a derivative with 512 sets
+for larger systems (section "512-set derivative").
 
 The ports, registers and every outcome that the testbench checks are in the
 interface specification. This document says how the block produces them.
@@ -486,12 +487,12 @@ Units
      - lookup port register, admission credits, host grants, slot choice, sweep sequencer, the S1 and S2 pipeline registers
    * - eac_hash
      - set index from key and seed, and the active seed register
-   * - eac_way (x4)
+   * - eac_way (x4, x8 in churn_eac_512)
      - one tag SRAM and one data SRAM, with their address, enable and write multiplexing
-   * - eac_compare (x2)
+   * - eac_compare (x2, x4 in churn_eac_512)
      - tag match, parity checks and way select for a pair of ways
    * - eac_plru
-     - 256 x 3-bit tree pseudo-LRU, read at S2, updated at S3, with forwarding of an S3 update to S2
+     - 3-bit tree pseudo-LRU of every set, read at S2, updated at S3, with forwarding of an S3 update to S2
    * - eac_resolve
      - S3 decisions that use the array: hit send, fill way choice, invalidation ways, array write data
    * - eac_pending
@@ -1338,6 +1339,435 @@ is judged at placement and global route in both grades by the worst slack
 of each class of path (scripts/report_path_classes.tcl) and by the region
 report, and only then routed (runs/release_1_5.rst).
 
+512-set derivative
+------------------
+
+The NIC's large-system SKU resolves more endpoints per port than the 1,024
+lines of the grades can hold. For it we build churn_eac_512, a third product
+beside the two grades: the same block with 512 sets of four ways (2,048
+lines) in eighteen SRAMs, at 850 MHz. It keeps churn_eac's ports, port
+budgets, clocks, modes, throughput and hit latency, and the block's
+floorplan rules (a rectangle of about 1.4:1 with the wide edges north and
+south, the same pin edges, supply only at feed points on the M7 straps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - churn_eac_512
+   * - level and top module
+     - churn_eac_512, which has churn_eac's ports and holds churn_eac with SETS = 512 as u_eac
+   * - design description
+     - designs/churn_eac_512.json
+   * - sign-off configuration
+     - signoff/churn_eac_512.toml, with its limits in signoff/churn_eac_512.limits.toml
+   * - build
+     - ``make GRADE=churn_eac_512``, in build/churn_eac_512
+   * - clocks, resets, modes, port prefixes, bench figures
+     - as churn_eac (core_clk 1.176 ns, reg_clk 5.0 ns, func and shift)
+
+The RTL takes the set count as a parameter, SETS, which is 256 by default.
+The testbench takes it from the design description (the define
+EAC_TB_SETS) and never from a parameter override.
+
+Hash and tag
+~~~~~~~~~~~~
+
+At 512 sets the set index has nine bits and the tag is key[35:9], 27 bits:
+
+.. code-block:: text
+
+   x   = key[35:9] ^ seed[26:0]
+   f   = x[8:0] ^ x[17:9] ^ x[26:18]
+   h   = f rotated left by seed[30:28]
+   set = key[8:0] ^ h
+
+The tag folds into three whole 9-bit pieces, so no padding is needed. As in
+the grades, h depends only on the tag and the seed, so set and tag give the
+key back under one seed. seed[27] and seed[31] are unused.
+
+The tag word keeps its 34 bits and its four parity groups. The tag is one
+bit shorter, so the word has two free bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Contents in churn_eac_512
+   * - [26:0]
+     - tag (key[35:9])
+   * - [27]
+     - written 0, inside the 28-bit tag compare and parity group 3
+   * - [28]
+     - valid
+   * - [29]
+     - reserved, written 0, as in the grades
+   * - [33:30]
+     - even parity as in the grades, bit 33 covering bits [27:21] and valid
+
+Keeping bit 27 inside the compare leaves eac_compare and the parity logic as
+they are in the grades, with a 0 on the key side of the compare. A flipped
+bit 27 fails parity group 3, but it also makes the line hold no key at all,
+because no key has a tag with that bit set. A flip of any other tag bit
+names another key, whose lookup then counts the parity error. A flip of bit
+27 is never counted in PARITY_ERRORS or PARITY_WAYS. The line never hits
+and stays valid until a fill takes it as the victim or a flush clears it.
+
+Banks
+~~~~~
+
+Each way has two banks, and bank = set[8]. A bank is one tag SRAM (256x34)
+and one data SRAM (256x64), both addressed by set[7:0]. The upper bank's
+four eac_way instances and two eac_compare instances are generated only at
+SETS = 512, so churn_eac_512 has eight eac_way and four eac_compare
+instances. An access enables only the
+addressed bank's SRAMs, through release 1.3's SRAM clock gates, one per
+macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - SRAM enable and clock gate enable of bank b
+   * - read at S1 (lookup, fill op, invalidation op)
+     - tag_read or data_read, while bit 8 of the S1 hash equals b
+   * - write at S3 (fill, invalidation)
+     - the write, while bit 8 of the S3 set (s3_set) equals b
+   * - write at S3 (sweep op)
+     - the write, in both banks
+
+A lookup therefore reads eight macros, the four tag and four data SRAMs of
+one bank, as in release 1.5, and the SRAM read power per lookup stays the
+same. The write terms come from flops (the S3 op kind and s3_set[8]), as
+the grades' SRAM gate enables do. The read term does not, because it
+carries the hash's bit 8, which settles with the address bits (section
+"Budgets of the derivative").
+
+The merge takes each pair's results from the bank that was read, by bit 8
+of the S2 set register (s2_set). It never uses the unread bank's outputs,
+whose SRAMs were not clocked and still show an older word. WAY_DISABLE,
+ERROR_INJECT and PARITY_WAYS act on ways, so a way out of service is
+neither read nor written in either bank, and a parity failure in either
+bank sets that way's bit.
+
+Flush and pseudo-LRU
+~~~~~~~~~~~~~~~~~~~~
+
+The sweep keeps its 256 steps. Each step writes set index s in the tag
+SRAMs of both banks at once, so a flush holds lookups and host operations
+for as long as in the grades, and every bound that follows from the 256
+steps stays. Among them are the 300 cycles after a core reset and the 61
+reg_clk cycles that a register write can wait for a running sweep.
+
+The pseudo-LRU holds 512 x 3 bits in flops, in 32 clock-gated groups of 16
+sets. The sweep writes it with its own 8-bit set index, so it clears sets 0
+to 255 only. Sets 256 to 511 keep their bits through a flush and hold
+whatever the flops power up with after a core reset. This cannot be seen at
+the ports, where the interface specification's rule (all bits 0 after a
+core reset and after a flush) still holds. A victim is chosen only when
+every way in service in the set is valid, and each of those ways was
+written by a fill since the flush. Every fill of way w writes bit 0 and the
+bit of w's half (bit 1 or bit 2), so every bit that the choice reads after
+the steering of section "Way disable" was written since the flush, and the
+victim is the one that cleared bits would give. For example, in set 300
+with bit 2 left at 1, the first four fills take ways 0 to 3 in turn, and the
+fill of way 2 writes bit 2 before any victim is chosen. Clearing the upper
+half too would need a second pseudo-LRU write in every sweep step and would
+change nothing at the ports.
+
+Pipeline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The depth stays at four cycles with no added stage, as in section
+"Pipeline", and the hit latency is 4. The bank is known from the hash in
+S1, the compare channels and the bank merge finish in S2, and S3 takes the
+decisions of the grades.
+
+A stage on the read path would be an architecture change, not a timing fix.
+With a register after the channels, a fill or invalidation read at edge e
+would write the array at e+3 instead of e+2, while ingress leaves only two
+empty slots behind it, so the next lookup's read would be captured at the
+same edge as the write on a single-port SRAM. Two hits to one set in
+consecutive slots would lose a pseudo-LRU update, because the forward from
+S3 to S2 is one deep. A hit would write the egress queue at a+4, in a slot
+that may be reserved for a replay. Every bound of the interface
+specification that counts cycles would move, and so would the bench's
+checks of them. A stage could therefore go only ahead of the SRAMs, with
+the set address and the enables registered together and the write address
+still from S3. The pipeline model would be run at that depth before the RTL
+changed, the bench would take the latency from the design description, and
+the change would get a design review of its own.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eighteen SRAMs two high would need about 255 um of core width, a die of
+about 2.3:1, or at 1.4:1 a band far deeper than the logic can fill. So the
+SRAMs stand three high on the south edge, in three groups of a tag column,
+a compare channel and a data column:
+
+.. code-block:: text
+
+    north: miss_ fill_ inval_ csr_ clocks resets
+    +----------------------------------------------------------------------------------+
+    |  host interface, register block, ingress, sweep, and the S3 logic at the middle  |
+    |------+------+-----+------+---+------+-----+------+---+------+-----+------+-------|
+    |      | T2L> |     | <D2L |   | T1H> |     | <D1H |   |  K>  |     |  <P  |       |
+    | west | T1L> |  A  | <D1L |   | T0H> |  B  | <D0H |   | T3H> |  C  | <D3H | east  |
+    |      | T0L> |     | <D0L |   | T3L> |     | <D3L |   | T2H> |     | <D2H |       |
+    +----------------------------------------------------------------------------------+
+    west: lookup_                      south: scan_                         east: send_
+
+L and H are the lower and upper banks. ``>`` marks pins facing east (MY)
+and ``<`` pins facing west (R0). Each channel has three tag SRAMs on its
+west wall and three data SRAMs on its east wall, so channels A and B each
+take 294 read bits. Channel C takes 196 and also serves the replay
+engine's link SRAM (K) and park buffer (P). The compare pairs of the RTL no
+longer match the channels one to one: the lower bank's ways 2 and 3 sit in
+channels A and B, and their 2:1 select lies between the two.
+
+The SRAM stack is 3 x 42.096 um plus the 1.08 um halo over the top row,
+127.368 um. We take the height first and keep release 1.5's band of
+22.19 um, since the band holds the same host interface, register block,
+ingress and sweep logic and the same north pins, and now also the S3 logic
+at its middle (section "Budgets of the derivative"). 127.368 + 22.19 um
+rounds up to 554 rows (149.580 um), and the band is 22.21 um deep.
+
+.. list-table:: Columns of churn_eac_512, west to east
+   :header-rows: 1
+
+   * - Column
+     - Width (um)
+     - West edge (um)
+     - Holds
+   * - west column
+     - 28.60
+     - 0
+     - lookup input and hash, as in release 1.5
+   * - tag column 1
+     - 8.93
+     - 28.60
+     - T0L, T1L, T2L
+   * - channel A
+     - 20.41
+     - 37.53
+     - compare of the lower bank's ways 0 to 2
+   * - data column 1
+     - 16.72
+     - 57.94
+     - D0L, D1L, D2L
+   * - back-to-back gap
+     - 2.00
+     - 74.66
+     -
+   * - tag column 2
+     - 8.93
+     - 76.66
+     - T3L, T0H, T1H
+   * - channel B
+     - 20.41
+     - 85.59
+     - compare of the lower bank's way 3 and the upper bank's ways 0 and 1, bank merge
+   * - data column 2
+     - 16.72
+     - 106.00
+     - D3L, D0H, D1H
+   * - back-to-back gap
+     - 2.00
+     - 122.72
+     -
+   * - tag column 3
+     - 8.93
+     - 124.72
+     - T2H, T3H, K
+   * - channel C
+     - 20.41
+     - 133.65
+     - compare of the upper bank's ways 2 and 3, replay engine
+   * - data column 3
+     - 16.72
+     - 154.06
+     - D2H, D3H, P
+   * - east column
+     - 16.30
+     - 170.78
+     - egress, the rest of the replay engine
+   * - total
+     - 187.08
+     -
+     -
+
+A tag column is as wide as fakeram7_256x34's LEF outline (8.93 um) and a
+data column as fakeram_256x64's (16.72 um). The link SRAM (fakeram7_256x32)
+is 8.36 um wide and takes the top of the third tag column. It stands flush
+with the channel wall, so that its pins meet channel C at the same x as the
+tag SRAMs below it, and the 0.57 um left on its west side joins the
+back-to-back gap, which holds no rows. The park buffer is a fakeram_256x64
+and takes the top of the third data column like a data SRAM. The west
+column keeps release 1.5's width and the east column stays at its floor.
+
+The die is the core plus 2.16 um on each side, so it is 153.900 um high,
+and at 1.35:1 it must be at least 207.765 um wide. Whole sites give a core
+of 3,768 sites (203.472 um), 16.39 um wider than the columns need.
+
+.. list-table:: Outline of churn_eac_512
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 554 rows (149.580 um) by 3,768 sites (203.472 um), 30,435 um2
+   * - die
+     - 207.792 by 153.900 um, 31,979 um2, 1.3502:1
+   * - north band
+     - 22.21 um
+   * - width beyond the columns
+     - 16.39 um, split by the layout run
+   * - utilization by the synthesized cells and SRAMs
+     - 50.3% (release 1.5: 61.9%)
+
+The synthesized cells (5,628 um2) and the SRAMs (9,672 um2 by their LEF
+outlines, as the floorplan check counts them) fill 50.3% of the core.
+Synthesis reports the SRAMs at their Liberty area of 9,459.6 um2, which
+gives 49.6%. The aspect sets the width, not the cells. The die_area_um2
+goal in the derivative's sign-off configuration is this die, 31,979 um2,
+under the locked bound of 33,200 um2 (three high at 1.35:1 with a band up
+to 25 um deep). The grades' utilization window of 58 to 63% does not apply
+to this core, so the derivative's rows, sites and window are set for it
+alone, with the split below.
+
+The 16.39 um go where the measured densities need them, so that every
+region stays at most 65% placed and 70% routed. The candidates are the west
+column and the channels. Channels A and B each hold three ways' compare,
+parity and hold delay cells in 1.5 times the rows of a release 1.5 channel,
+which held two ways, so they can be expected near release 1.5's channel
+density. A channel was release 1.5's densest region at global route (64.9%,
+run release-1.5, candidate A). The layout run decides the split from
+release 1.5's measured region densities, and its record gives the split and
+the densities. Until then the columns above stand as drawn.
+
+The north pins keep release 1.5's order, and the west and east pins keep
+theirs, on edges that are now 207.8 and 153.9 um long. The core is 149.6 um
+high, and three feed rows at most 50 um apart span at most 100 um, so
+their outer rows cannot both lie within 10 um of the north and south edges.
+We use four rows, within 50 um of each other and within 10 um of both
+edges. Centred on the span of both nets' M7 straps as
+in release 1.5, they lie about 46 um apart. The straps keep their widths
+and pitches, and therefore their share of tracks. At 203.5 um of core width
+each net has 24 M7 straps, 96 feed pins in four rows (an estimate that the
+grid stage confirms). IR is figured with the limits' SRAM power on all
+eighteen SRAMs (58.5 mW), which counts every bank as busy and errs safe.
+Spares follow release 1.5's rule (a group within 20 um of every cell, one
+tie per spare), and their count again follows from coverage.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No stage can relieve a path, so each leg is budgeted from the geometry
+above, before the 16.39 um are placed, which can add up to that much to a
+leg. Routes are Manhattan, and we count 10 to 20 ps for every 20 um of
+route added to release 1.5's, which is pessimistic for buffered wire on M4
+to M7. All figures are estimates at SS with LVT, against 1,086 ps usable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Route in release 1.5 (um)
+     - Route in churn_eac_512 (um)
+     - Estimate (ps)
+   * - S1: port register, hash, address pins of the farthest array SRAM
+     - about 125
+     - about 190
+     - about 550 + 35 to 65
+   * - S1: hash bit 8 to the farthest SRAM clock gate enable
+     - none
+     - about 190
+     - about 100 more than the address pins
+   * - S2: SRAM output, channel, compare, select, bank merge
+     - about 50 to the merge
+     - about 50 to the merge, 20 more along the taller channels
+     - about 740 + 10 to 20
+   * - S3: table search to the fill and invalidation SRAM enables
+     - about 90
+     - about 150
+     - about 700 + 30 to 60
+   * - S3: hit and no match to the egress and park writes
+     - about 130
+     - about 150
+     - 10 to 20 more than in release 1.5
+
+The clock gate enable needs about 100 ps more than an address pin, because
+the gate has about 50 ps of setup at SS in the kit's Liberty and the tree
+taps it early by its own delay and that of the buffer behind it.
+
+S3 has the two long legs. The fill's SRAM enables come from the search of
+the pending-fill table, and the egress and park writes from hit and no
+match. We place the table's search logic, eac_resolve and the S3 key
+register (u_ingress.s3_data) in the middle of the band, above channel B,
+which is the centroid in x of the array SRAM pins (95.8 um from the west
+core edge). The longest enable then runs about 150 um, to the bottom row of
+the first tag column or the third data column, and the egress write about
+150 um, to the east column. Moving the logic east would shorten the egress
+leg only by lengthening the enable leg to the western SRAMs as much. The
+path-class report gives the worst setup slack of each S3 leg at placement
+and in the release run. If either leg misses, the S3 logic gets a region
+of its own at the middle of the band.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+Synthesis of the RTL of 7acd0d4 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - churn_eac
+     - churn_eac_512
+   * - standard cells
+     - 29,967
+     - 33,882
+   * - standard-cell area (um2)
+     - 5,131
+     - 5,628
+   * - flip-flops
+     - 10,209
+     - 10,978
+   * - clock gates
+     - 156
+     - 180
+   * - SRAMs, LEF area (um2)
+     - 10, 5,363
+     - 18, 9,672
+
+The 3,915 more cells are mostly the upper half of the pseudo-LRU (768
+flops and 16 group clock gates, with its read multiplexer), then the upper bank's two
+compare channels, the bank merge, the eight new SRAM clock gates and the
+9-bit hash. On the routed layout of release 1.5 (run release-1.5) the tree,
+buffers and hold repair added 14% to the synthesized cells, and the spares
+took 1,800 cells in 158 um2. Scaling the first with the cells and the
+spares with the rows that they must cover (about 1.8 times) gives about
+42,000 placed cells and about 7,300 um2 of cells for churn_eac_512, and the
+routed core about 56% full with the SRAMs. These are estimates until the
+layout run.
+
+The grades
+~~~~~~~~~~
+
+The bank logic, the 9-bit hash and the upper pseudo-LRU groups elaborate
+only at SETS = 512. At 256 every set signal keeps its eight bits, and
+synthesis of the RTL of 7acd0d4 gives netlists that are byte for byte those
+of 858d0db (release 1.5) in both grades. Their layouts, records and hand-off
+views therefore rebuild as released at the pinned thread count. The release
+run compares each grade's synthesized netlist with release 1.5's, and a
+grade whose netlist differs is closed again like a new layout, with the
+three-attempt rule and every attempt in the run record. The grades' function
+is compared with release 1.5's RTL, taken from 858d0db, in two ways: a
+lockstep at every port with no register address exempt, and an equivalence
+proof of each grade's netlist against that RTL. Their ID and CONFIG read as
+in release 1.5.
+
 Changes from the architecture plan
 ----------------------------------
 
@@ -1372,3 +1802,5 @@ Changes from the architecture plan
      - A tie shared by a group or a pair left free pins of spares under wiring that stays after an ECO (637 pins in release 1.4, 236 in a trial with pairs).
    * - Release 1.5 centres the feed rows on the span of both nets' M7 straps, not on the core.
      - Centred on the core, the south row's VDD pins hung 0.21 um off their straps, which end on the outermost M6 strap.
+   * - In churn_eac_512 the flush sweep clears the pseudo-LRU bits of sets 0 to 255 only.
+     - The sweep keeps its 256 steps with one pseudo-LRU write each, and no victim choice reads a bit of an upper set before a fill has written it since the flush, so the ports see every set cleared.
