@@ -9,6 +9,15 @@ send, and replays every parked send of that endpoint in order when the host
 answers. This document gives what is seen at the ports and registers. The
 design behind it is in the churn_eac design specification.
 
+Three products share these ports and registers. The grades churn_eac and
+churn_eac_1ghz differ only in the core_clk period. The derivative
+churn_eac_512 runs at 850 MHz and caches 512 sets instead of 256, which
+changes the hash, the tag, ID and CONFIG (sections "Cache organization" and
+"Registers"). Every time and bound in this document holds for all three
+products, the flush time among them. The derivative keeps the pipeline
+depth, the pending-fill table, the park buffer, the register crossing and
+the sweep, whose 256 steps each clear one set index in both banks.
+
 Clocks and resets
 -----------------
 
@@ -178,7 +187,7 @@ Where requests meet, the outcome is:
    * - Fill for a stale pending fill
      - Counted in FILLS_USED, not cached. A new miss request for the same fill ID with the next generation follows.
    * - Seed write or flush while lookups stream
-     - Lookups accepted before the flush resolve as before it. lookup_ready is low from the flush until the sweep of all 256 sets ends. Every key misses afterwards.
+     - Lookups accepted before the flush resolve as before it. lookup_ready is low from the flush until its sweep ends. Every key misses afterwards.
    * - WAY_DISABLE write while lookups stream
      - As a seed write. Lookups accepted before the flush resolve with the ways in service before it, and every lookup accepted after it sees the new ones.
    * - WAY_DISABLE write while a flush sweeps
@@ -198,8 +207,8 @@ Cache organization
 ------------------
 
 Which keys stay cached shows at the ports, as miss requests, so the
-organization is part of this specification. The cache has 256 sets of four
-ways. A key's tag is key[35:8] and its set index is
+organization is part of this specification. The grades have 256 sets of
+four ways. A key's tag is key[35:8] and its set index is
 
 .. code-block:: text
 
@@ -209,6 +218,25 @@ ways. A key's tag is key[35:8] and its set index is
    set = key[7:0] ^ h
 
 where seed is the SEED register as of the last flush. seed[31] is unused.
+
+churn_eac_512 has 512 sets of four ways, 2,048 lines. A key's tag is
+key[35:9] and its set index is
+
+.. code-block:: text
+
+   x   = key[35:9] ^ seed[26:0]
+   f   = x[8:0] ^ x[17:9] ^ x[26:18]
+   h   = f rotated left by seed[30:28]
+   set = key[8:0] ^ h
+
+where f and h are 9 bits wide, and seed[27] and seed[31] are unused. For
+example, with SEED = 0 the key 0x000000300 has tag 1, f = h = 1 and set
+0x100 ^ 1 = 257. With SEED = 0x10000000, h is rotated by one and the same
+key goes to set 258.
+
+Each way of churn_eac_512 is held in two banks of SRAMs, one for sets 0 to
+255 and one for sets 256 to 511. The banks do not show at the ports. Bit i
+of WAY_DISABLE and of PARITY_WAYS covers way i in both banks.
 
 A used fill writes the way of its set that already holds its key, else the
 lowest-numbered invalid way in service, else the pseudo-LRU victim. Each set has three
@@ -220,6 +248,12 @@ writes way w, set bit 0 to the inverse of w[1], and bit 1 (if w < 2) or bit
 2 (if w >= 2) to the inverse of w[0]. No other operation changes them. A
 lookup that joins or waits behind a pending fill still updates them when it
 hits.
+
+In churn_eac_512 a flush and a core reset clear the bits of sets 0 to 255
+only, but the rule above still holds as seen at the ports. A victim is
+chosen only when every way in service in the set is valid, and by then
+every bit that the choice reads has been written by a fill since the last
+flush or core reset. A reference model can therefore clear all 512 sets.
 
 Ways out of service
 ~~~~~~~~~~~~~~~~~~~
@@ -288,7 +322,7 @@ Timing at the ports
   latest is 15 edges. These bounds hold whatever send_ready does, outside
   flushes and the clearing after a core reset.
 - A flush holds both host ports from the time the block takes the register
-  write until its sweep of the 256 sets has ended, and the clearing of the
+  write until its sweep has ended, and the clearing of the
   cache after a core reset holds them in the same way. A flush written while
   another one sweeps starts right after it, so flushes written back to back
   hold the host ports for as long as they go on.
@@ -342,7 +376,7 @@ An access that starts at reg_clk edge s while the core is up and idle has
 csr_ack high at edge s+5, so it takes 5 cycles. Its request is raised at
 edge s+1 and crosses into core_clk, and the acknowledge crosses back, each
 through a two-flop synchronizer. Three core_clk cycles fit in one reg_clk
-cycle at both grades, so the time does not depend on the phase between the
+cycle in every product, so the time does not depend on the phase between the
 clocks. A request that has to wait is raised at the first edge w at which
 the wait is over, and never before s+1. csr_ack is then high at edge w+4.
 
@@ -384,8 +418,8 @@ ignores writes and is acknowledged as usual.
    * - 0x0000
      - ID
      - RO
-     - 0x0EAC0002
-     - Block identifier. Release 1.3 and earlier read 0x0EAC0001.
+     - 0x0EAC0002, 0x0EAC0102
+     - Block identifier. The grades read 0x0EAC0002 and churn_eac_512 reads 0x0EAC0102. Release 1.3 and earlier read 0x0EAC0001.
    * - 0x0004
      - CONTROL
      - WO
@@ -409,8 +443,8 @@ ignores writes and is acknowledged as usual.
    * - 0x0014
      - CONFIG
      - RO
-     - PENDING_ENTRIES
-     - [5:0] number of pending-fill entries.
+     - PENDING_ENTRIES + 256 x SET_BITS
+     - [5:0] number of pending-fill entries. [11:8] SET_BITS: the set index has 8 + SET_BITS bits, 0 in the grades and 1 in churn_eac_512. Bits [7:6] and [31:12] are reserved. With 48 entries the grades read 0x30 and churn_eac_512 reads 0x130.
    * - 0x0018
      - WAY_DISABLE
      - RW
