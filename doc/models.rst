@@ -339,6 +339,12 @@ clears. The generation is compared for equality only, so a wrap of the
 six-bit counter is not modelled. The drop counter of unused fills is not
 kept. The message model has no timing at all.
 
+The pipeline model is not run again for churn_eac_512, because its sets
+are only the home sets of its two keys, one line each, and the derivative
+changes the hash, the tag width, the banks and the pseudo-LRU, which the
+model does not hold, while it keeps the slots, credits and sweep steps of
+the grades.
+
 The pipeline model has no line evictions, which the message model covers.
 The miss request register and its spare place are folded into the request
 queue, which the host empties between edges. The RTL takes the lowest free
