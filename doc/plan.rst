@@ -1466,9 +1466,10 @@ whatever the flops power up with after a core reset. This cannot be seen at
 the ports, where the interface specification's rule (all bits 0 after a
 core reset and after a flush) still holds. A victim is chosen only when
 every way in service in the set is valid, and each of those ways was
-written by a fill since the flush. Every fill of way w writes bit 0 and the
-bit of w's half (bit 1 or bit 2), so every bit that the choice reads after
-the steering of section "Way disable" was written since the flush, and the
+written by a fill since the last flush or core reset. Every fill of way w
+writes bit 0 and the bit of w's half (bit 1 or bit 2), so every bit that
+the choice reads after the steering of section "Way disable" was written
+since then, and the
 victim is the one that cleared bits would give. For example, in set 300
 with bit 2 left at 1, the first four fills take ways 0 to 3 in turn, and the
 fill of way 2 writes bit 2 before any victim is chosen. Clearing the upper
