@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Lockstep of churn_eac against release 1.4, with a check of the SRAM clock enables
+// Lockstep of churn_eac against release 1.5, with a check of the SRAM clock enables
 
 // xorshift64 stream, one per driving process, so the draws never depend on process order
 class lockstep_rng;
@@ -80,7 +80,7 @@ module ports_lockstep_tb;
   wire          dut_csr_ack;
   wire  [8:0]   dut_scan_out;
 
-  // Outputs of release 1.4
+  // Outputs of release 1.5
   wire          release_lookup_ready;
   wire          release_send_valid;
   wire  [111:0] release_send_data;
@@ -124,7 +124,7 @@ module ports_lockstep_tb;
     .scan_out     (dut_scan_out)
   );
 
-  release14_churn_eac release_dut (
+  release15_churn_eac release_dut (
     .core_clk     (core_clk),
     .reg_clk      (reg_clk),
     .core_rst_n   (core_rst_n),
@@ -466,6 +466,7 @@ module ports_lockstep_tb;
   localparam bit [15:0] ADDR_CONTROL = 16'h0004;
   localparam bit [15:0] ADDR_SEED = 16'h0008;
   localparam bit [15:0] ADDR_ERROR_INJECT = 16'h0010;
+  localparam bit [15:0] ADDR_CONFIG = 16'h0014;
   localparam bit [15:0] ADDR_WAY_DISABLE = 16'h0018;
   localparam bit [15:0] ADDR_PARITY_WAYS = 16'h001C;
   localparam bit [15:0] ADDR_COUNTERS = 16'h0100;
@@ -677,6 +678,7 @@ module ports_lockstep_tb;
   longint miss_idle_differences = 0;
   longint csr_idle_differences = 0;
   longint id_reads = 0;
+  longint config_reads = 0;
   longint parity_ways_reads = 0;
   longint parity_ways_reads_set = 0;
   bit     stopped = 0;
@@ -685,11 +687,11 @@ module ports_lockstep_tb;
     if (stopped) return;
     stopped = 1;
     $display("lockstep       port_differences 1 <=0 FAIL");
-    $display("lockstep       first difference at %s cycle %0d (%0.3f ns), %s: current 'h%s, release 1.4 'h%s",
+    $display("lockstep       first difference at %s cycle %0d (%0.3f ns), %s: current 'h%s, release 1.5 'h%s",
              clock, cycle, $realtime, port, current, previous);
     report();
     $display("lockstep       verdict FAIL (seed %0d): %s differs at %s cycle %0d", seed, port, clock, cycle);
-    $error("%s differs at %s cycle %0d: current 'h%s, release 1.4 'h%s", port, clock, cycle, current, previous);
+    $error("%s differs at %s cycle %0d: current 'h%s, release 1.5 'h%s", port, clock, cycle, current, previous);
     $finish;
   endfunction
 
@@ -734,7 +736,7 @@ module ports_lockstep_tb;
 
   endfunction
 
-  // Every acknowledge is compared, ID and PARITY_WAYS included. The bench holds csr_addr until after the
+  // Every acknowledge is compared, ID, CONFIG and PARITY_WAYS included. The bench holds csr_addr until after the
   // acknowledge, so the failure line can name the access.
   function automatic void compare_reg(longint cycle);
     bit    read_ack = dut_csr_ack === 1'b1 && csr_busy && !csr_write;
@@ -744,6 +746,7 @@ module ports_lockstep_tb;
       differs("reg", cycle, "csr_ack", $sformatf("%h", dut_csr_ack), $sformatf("%h", release_csr_ack));
 
     id_reads += read_ack && csr_addr == ADDR_ID;
+    config_reads += read_ack && csr_addr == ADDR_CONFIG;
     if (read_ack && csr_addr == ADDR_PARITY_WAYS) begin
       parity_ways_reads++;
       parity_ways_reads_set += |dut_csr_rdata[3:0] === 1'b1;
@@ -805,6 +808,7 @@ module ports_lockstep_tb;
     $display("lockstep       counter_clears %0d - info", counter_clears);
     $display("lockstep       parity_ways_writes %0d - info", parity_ways_writes);
     $display("lockstep       id_reads %0d - info", id_reads);
+    $display("lockstep       config_reads %0d - info", config_reads);
     $display("lockstep       parity_ways_reads %0d - info", parity_ways_reads);
     $display("lockstep       parity_ways_reads_set %0d - info", parity_ways_reads_set);
     $display("lockstep       core_resets_alone %0d - info", core_resets);
@@ -826,11 +830,11 @@ module ports_lockstep_tb;
                    enable_misses[out][index], enable_misses[out][index] == 0 ? "pass" : "FAIL");
   endfunction
 
-  // A run whose register traffic never read ID, never wrote PARITY_WAYS or never read it with a bit set shows
-  // nothing of release 1.4's registers, so it fails.
+  // A run whose register traffic never read ID or CONFIG, never wrote PARITY_WAYS or never read it with a bit
+  // set would show nothing of those registers, so it fails.
   function automatic bit traffic_short();
-    longint counts[4] = '{id_reads, parity_ways_reads, parity_ways_reads_set, parity_ways_writes};
-    string  names[4] = '{"id_reads", "parity_ways_reads", "parity_ways_reads_set", "parity_ways_writes"};
+    longint counts[5] = '{id_reads, config_reads, parity_ways_reads, parity_ways_reads_set, parity_ways_writes};
+    string  names[5] = '{"id_reads", "config_reads", "parity_ways_reads", "parity_ways_reads_set", "parity_ways_writes"};
     bit     short = 0;
     foreach (counts[index]) begin
       $display("lockstep       %s %0d >=1 %s", names[index], counts[index], counts[index] > 0 ? "pass" : "FAIL");
@@ -853,9 +857,9 @@ module ports_lockstep_tb;
                seed, core_edges, misses[0], misses[1]);
       $error("SRAM clock enable low in %0d accessed cycles", misses[0] + misses[1]);
     end else if (short) begin
-      $display("lockstep       verdict FAIL (seed %0d): no port difference in %0d core cycles, but the register traffic missed ID or PARITY_WAYS",
+      $display("lockstep       verdict FAIL (seed %0d): no port difference in %0d core cycles, but the register traffic missed ID, CONFIG or PARITY_WAYS",
                seed, core_edges);
-      $error("register traffic without ID or PARITY_WAYS");
+      $error("register traffic without ID, CONFIG or PARITY_WAYS");
     end else begin
       $display("lockstep       verdict pass (seed %0d, %0d core cycles)", seed, core_edges);
     end
