@@ -1,11 +1,9 @@
-# Lockstep of the grade's RTL against release 1.4 in poppy, included by checks/checks.mk
+# Lockstep of the grade's RTL against release 1.5 in poppy, included by checks/checks.mk.
+# Release 1.5's files and the grade guard come from tools/release.mk.
 
-# Release 1.4: the RTL of this commit with its parity way patch applied
-RELEASE14_COMMIT := 548733d
-RELEASE14_PATCH  := eco/parity_ways/rtl.patch
-RELEASE14_DESIGN := designs/$(GRADE)_base.json
+ifneq ($(RELEASE15_GRADE),)
 
-LOCKSTEP_PREFIX  := release14_
+LOCKSTEP_PREFIX  := release15_
 LOCKSTEP_SEEDS   ?= 1 2 3 4
 LOCKSTEP_CYCLES  ?= 300000
 LOCKSTEP_TIMEOUT ?= 600
@@ -21,42 +19,20 @@ lockstep_period = $(shell python3 -c 'import json, sys; \
 LOCKSTEP_CORE_PERIOD = $(call lockstep_period,core_clk)
 LOCKSTEP_REG_PERIOD  = $(call lockstep_period,reg_clk)
 
-# RTL files of a design description, one a line, refusing defines since both copies would take them:
-# $(call lockstep_files,DESCRIPTION,LIST)
-define lockstep_files
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  sys.exit(sys.argv[1] + " gives defines, and both copies would take them") if d.get("defines") else None; \
-	  print("\n".join(d["files"]))' $(1) > $(2)
-	@test -s $(2) || { echo "lockstep: no files listed in $(1)"; exit 1; }
-endef
-
-# Release 1.4's RTL taken from git and patched in FOLDER, its files listed in FOLDER/files.txt.
-# The file list is the one of the grade's base at that commit, which names rtl/.
-# $(call release14_rtl,FOLDER)
-define release14_rtl
-	@rm -rf $(1) && mkdir -p $(1)
-	@git archive --format=tar -o $(1)/release14.tar $(RELEASE14_COMMIT) rtl $(RELEASE14_PATCH) $(RELEASE14_DESIGN) \
-	  || { echo "release 1.4: $(RELEASE14_COMMIT) or its files cannot be read from git"; exit 1; }
-	@tar -x -f $(1)/release14.tar -C $(1) && rm $(1)/release14.tar
-	@patch -s -f -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(1)/$(RELEASE14_PATCH) \
-	  || { echo "release 1.4: $(RELEASE14_PATCH) of $(RELEASE14_COMMIT) does not apply"; exit 1; }
-	$(call lockstep_files,$(1)/$(RELEASE14_DESIGN),$(1)/files.txt)
-endef
-
-# Release 1.4 with every module and package renamed with the prefix: $(call lockstep_reference,FOLDER)
+# Release 1.5 with every module and package renamed with the prefix: $(call lockstep_reference,FOLDER)
 define lockstep_reference
-	$(call release14_rtl,$(1))
+	$(call release15_files,$(1))
 	@names=$$(for file in $$(cat $(1)/files.txt); do sed -nE 's/^\s*(module|package)\s+(\w+).*/\2/p' $(1)/$$file; done \
 	  | sort -u | paste -sd '|'); \
-	  test -n "$$names" || { echo "lockstep: no module found in release 1.4's files"; exit 1; }; \
+	  test -n "$$names" || { echo "lockstep: no module found in release 1.5's files"; exit 1; }; \
 	  for file in $$(cat $(1)/files.txt); do sed -E -i "s/\b($$names)\b/$(LOCKSTEP_PREFIX)\1/g" $(1)/$$file || exit 1; done
 	@sed 's|^|$(1)/|' $(1)/files.txt > $(1).f
-	@echo "lockstep: reference release 1.4 ($(RELEASE14_COMMIT) with $(RELEASE14_PATCH)), $$(wc -l < $(1)/files.txt) files, modules prefixed $(LOCKSTEP_PREFIX)"
+	@echo "lockstep: reference release 1.5 ($(RELEASE15_COMMIT), $(RELEASE15_DESIGN)), $$(wc -l < $(1)/files.txt) files, modules prefixed $(LOCKSTEP_PREFIX)"
 endef
 
 # The grade's own RTL, copied into FOLDER: $(call lockstep_current,FOLDER)
 define lockstep_current
-	$(call lockstep_files,$(EAC_DESIGN),$(LOCKSTEP_DIR)/current_files.txt)
+	$(call rtl_list,$(EAC_DESIGN),$(LOCKSTEP_DIR)/current_files.txt)
 	@rm -rf $(1) && mkdir -p $(1)
 	@for file in $$(cat $(LOCKSTEP_DIR)/current_files.txt); do \
 	  mkdir -p $(1)/$$(dirname $$file) && cp $$file $(1)/$$file || exit 1; \
@@ -90,7 +66,7 @@ lockstep:
 	  verdict=$$(grep -E '^lockstep +verdict ' $$log | tail -n 1 | sed -E 's/^lockstep +//'); \
 	  if [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^verdict pass'; then \
 	    echo "seed $$seed: $$verdict"; \
-	    grep -E '^lockstep +(id_reads|parity_ways_reads|parity_ways_reads_set|parity_ways_writes|flush_writes|seed_writes|way_disable_writes) [0-9]+ - info' $$log \
+	    grep -E '^lockstep +(id_reads|config_reads|parity_ways_reads|parity_ways_reads_set|parity_ways_writes|flush_writes|seed_writes|way_disable_writes) [0-9]+ - info' $$log \
 	      | sed -E 's/^lockstep +//; s/ - info$$//' | paste -sd ',' | sed 's/,/, /g; s/^/  /'; \
 	  else \
 	    failed=1; \
@@ -102,7 +78,7 @@ lockstep:
 
 # Each case patches a copy of the grade's RTL and must end with exit 1 and its own failure line.
 # The patches name rtl/..., so they apply in the folder that holds the copy's rtl/.
-LOCKSTEP_CASES := late_enable old_id flush_clears_log parity_ways_alias
+LOCKSTEP_CASES := late_enable old_id flush_clears_log parity_ways_alias derivative_id derivative_sets
 
 # The data SRAMs' clock enable without its fill term
 LOCKSTEP_PATCH_late_enable := tests/cases/lockstep_late_enable.patch
@@ -110,15 +86,23 @@ LOCKSTEP_FAULT_late_enable := u_way[0-3]\.u_data_ram_enable_misses_in_service [1
 
 # ID left at release 1.3's value
 LOCKSTEP_PATCH_old_id := tests/cases/lockstep_old_id.patch
-LOCKSTEP_FAULT_old_id := first difference at reg cycle [0-9]+ .*, csr_rdata of a read of 0x0000: current 'h0eac0001, release 1.4 'h0eac0002
+LOCKSTEP_FAULT_old_id := first difference at reg cycle [0-9]+ .*, csr_rdata of a read of 0x0000: current 'h0eac0001, release 1.5 'h0eac0002
 
 # PARITY_WAYS cleared at the start of every flush (CONTROL, SEED and WAY_DISABLE writes)
 LOCKSTEP_PATCH_flush_clears_log := tests/cases/lockstep_flush_clears_log.patch
-LOCKSTEP_FAULT_flush_clears_log := first difference at reg cycle [0-9]+ .*, csr_rdata of a read of 0x001c: current 'h00000000, release 1.4 'h0000000[1-9a-f]
+LOCKSTEP_FAULT_flush_clears_log := first difference at reg cycle [0-9]+ .*, csr_rdata of a read of 0x001c: current 'h00000000, release 1.5 'h0000000[1-9a-f]
 
 # PARITY_WAYS decoded on the address's low byte, so it also shows in reads of PARITY_ERRORS (0x011C)
 LOCKSTEP_PATCH_parity_ways_alias := tests/cases/lockstep_parity_ways_alias.patch
 LOCKSTEP_FAULT_parity_ways_alias := first difference at reg cycle [0-9]+ .*, csr_rdata of a read of 0x011c:
+
+# ID of the 512-set derivative
+LOCKSTEP_PATCH_derivative_id := tests/cases/lockstep_derivative_id.patch
+LOCKSTEP_FAULT_derivative_id := first difference at reg cycle [0-9]+ .*, csr_rdata of a read of 0x0000: current 'h0eac0102, release 1.5 'h0eac0002
+
+# CONFIG with the derivative's set-bit field (SET_BITS 1 in bits 11:8)
+LOCKSTEP_PATCH_derivative_sets := tests/cases/lockstep_derivative_sets.patch
+LOCKSTEP_FAULT_derivative_sets := first difference at reg cycle [0-9]+ .*, csr_rdata of a read of 0x0014: current 'h00000130, release 1.5 'h00000030
 
 # One case: $(call lockstep_case,NAME)
 define lockstep_case
@@ -141,3 +125,5 @@ lockstep-fails:
 	$(lockstep_inputs)
 	$(foreach case,$(LOCKSTEP_CASES),$(call lockstep_case,$(case)))
 	@echo "lockstep-fails: every case was rejected ($(LOCKSTEP_CASES))"
+
+endif

@@ -42,7 +42,7 @@ SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
 RTL_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(EAC_DESIGN)")).get("defines") or {}).items()))')
 
 synth_words = top=$(TOP) out=$(1) sdc=constraints/func.sdc design=$(EAC_DESIGN) threads=$(THREADS) \
-  "libs=$(strip $(SYNTH_LIBS))" "rtl=$(strip $(RTL_FILES))" "lefs=$(strip $(SYNTH_LEFS))" rc=$(SYNTH_RC) \
+  "libs=$(strip $(SYNTH_LIBS))" "rtl=$(strip $(or $(2),$(RTL_FILES)))" "lefs=$(strip $(SYNTH_LEFS))" rc=$(SYNTH_RC) \
   "defines=$(strip $(RTL_DEFINES))"
 
 .PHONY: synth synth-count eq
@@ -92,35 +92,8 @@ eq: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 	@echo "proving $(EQ_NETLIST)"
 	cd $(EQ_WORK) && $(EQCHECK) --config job.yaml
 
-# Equivalence with release 1.4
-# The grade's RTL is synthesized in a folder of its own and proved against a
-# reference written from release 1.4's patched RTL, which release14_rtl in
-# tools/lockstep.mk takes from git. eqcheck reads no RTL as the candidate, so
-# the fold is proved through its netlist. A second reference, written from
-# the fold, is compared with release 1.4's as text for the record.
-EQ_RELEASE_WORK ?= $(or $(realpath $(GRADE_BUILD)),$(error $(GRADE_BUILD) is missing))/eq_release
-EQ_RELEASE_WALL ?= 1800
-
-.PHONY: eq-release
-
-eq-release: | $(PLATFORM_DIR)/platform.stamp
-	rm -rf $(EQ_RELEASE_WORK)
-	mkdir -p $(EQ_RELEASE_WORK)/in $(EQ_RELEASE_WORK)/synth $(EQ_RELEASE_WORK)/fold
-	$(call release14_rtl,$(EQ_RELEASE_WORK)/release14)
-	$(GATESYN) tools/synth.tcl $(call synth_words,$(EQ_RELEASE_WORK)/synth) > $(EQ_RELEASE_WORK)/synth/synth.log 2>&1 \
-	  || { tail -20 $(EQ_RELEASE_WORK)/synth/synth.log; exit 1; }
-	cd $(EQ_RELEASE_WORK)/release14 && $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --threads $(THREADS) --findings ../in/ref.findings -o ../in/ref.v $$(cat files.txt)
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --threads $(THREADS) $(addprefix -D,$(RTL_DEFINES)) -o $(EQ_RELEASE_WORK)/fold/ref.v $(RTL_FILES)
-	@cmp -s $(EQ_RELEASE_WORK)/fold/ref.v $(EQ_RELEASE_WORK)/in/ref.v \
-	  && echo "eq-release: the fold's reference is the same text as release 1.4's" \
-	  || echo "eq-release: the fold's reference differs from release 1.4's as text"
-	python3 tools/eq_prepare.py --work $(EQ_RELEASE_WORK) --netlist $(EQ_RELEASE_WORK)/synth/$(TOP).v \
-	  --stages $(EQ_RELEASE_WORK)/synth/stages --top $(TOP) --clock core_clk --clock reg_clk --constant scan_en=0 \
-	  --remove-port scan_out $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) --wall $(EQ_RELEASE_WALL)
-	@echo "proving $(EAC_DESIGN)'s netlist against release 1.4 ($(RELEASE14_COMMIT) with $(RELEASE14_PATCH))"
-	cd $(EQ_RELEASE_WORK) && $(EQCHECK) --config job.yaml
+# Comparison and proof against release 1.5
+include tools/release.mk
 
 # The ECO's steps that use the place-and-route tool's own commands
 ECO_HOOKS := tools/eco_hooks.tcl
