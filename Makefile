@@ -61,7 +61,7 @@ ci-early: ci-flow
 
 # Full sign-off from a clean checkout: every stage to the routed layout and
 # its timing ECO, the hand-off folder, the own checks and their bad inputs,
-# the lockstep against release 1.4, the register checks, then the sign-off
+# the lockstep against release 1.5, the register checks, then the sign-off
 # command. Every part
 # runs before a failure is reported. A grade with a base signs off the base
 # first.
