@@ -44,9 +44,11 @@ module eac_way (
   assign data_we = data_write;
 
   // SRAM clock enables
-  // Built from the S1 read requests and the S3 op kind, all straight from
-  // flops, because the write enables settle too late for an ICG. A fill that
-  // turns out stale or dropped still clocks the SRAMs once, with ce low.
+  // Built from the S1 read requests and the S3 op kind, which come straight
+  // from flops, because the write enables settle too late for an ICG. With
+  // two banks the read term also takes the hash's bank bit, the one input
+  // that is not a flop. A fill that turns out stale or dropped still clocks
+  // the SRAMs once, with ce low.
   assign tag_clock_enable = in_service & (tag_read & read_bank | write_slot & write_bank);
   assign data_clock_enable = in_service & (data_read & read_bank | fill_slot & write_bank);
 
