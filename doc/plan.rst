@@ -265,7 +265,9 @@ Every table decision is taken when the op is at S3, in slot order:
    match becomes closed. The op's array write clears every way that holds
    the key, as read at S2.
 4. Flush. The first sweep op does to every entry what an invalidation does
-   to a match. The sweep then clears all 256 sets and their PLRU bits. A
+   to a match. The sweep then clears all 256 sets and their PLRU bits (in
+   churn_eac_512, 256 set indices in both banks and the PLRU bits of sets 0
+   to 255, section "512-set derivative"). A
    flush starts when lookup_ready is low, the lookup port register is empty,
    no host op is granted or has bubbles to come, and no fill or
    invalidation is at S2 or S3. Lookups can still be at S2 and S3. They
@@ -446,7 +448,8 @@ a register port reset can never be seen by the core as a different one.
 Clocks, scan and clock gating
 -----------------------------
 
-core_clk has one tree, for registers and the ten SRAM clock pins. reg_clk
+core_clk has one tree, for registers and the ten SRAM clock pins (eighteen
+in churn_eac_512). reg_clk
 serves the reg_clk side of the register port only. The two are asynchronous.
 Every crossing is a two-flop synchronizer or data held stable under one.
 
@@ -1443,12 +1446,18 @@ the grades' SRAM gate enables do. The read term does not, because it
 carries the hash's bit 8, which settles with the address bits (section
 "Budgets of the derivative").
 
-The merge takes each pair's results from the bank that was read, by bit 8
-of the S2 set register (s2_set). It never uses the unread bank's outputs,
-whose SRAMs were not clocked and still show an older word. WAY_DISABLE,
-ERROR_INJECT and PARITY_WAYS act on ways, so a way out of service is
-neither read nor written in either bank, and a parity failure in either
-bank sets that way's bit.
+The merge takes each pair's valid, hold, hit and mapping from the bank
+that was read, by bit 8 of the S2 set register (s2_set), before eac_resolve
+captures them. It never uses the unread bank's outputs, whose SRAMs were
+not clocked and still show an older word, so every later use of a match
+(the hit, the fill way, the invalidation write and the parity event) sees
+only the bank that was read. For example, keys 0x300 and 0x200 share tag 1
+and fall in sets 257 and 1 under SEED 0. With a bad-parity line of 0x300 in
+the upper bank, a lookup of 0x200 reads only the lower bank and counts no
+parity error, although the upper bank's SRAMs still show that word.
+WAY_DISABLE, ERROR_INJECT and PARITY_WAYS act on ways, so a way out of
+service is neither read nor written in either bank, and a parity failure in
+the bank that was read sets that way's bit.
 
 Flush and pseudo-LRU
 ~~~~~~~~~~~~~~~~~~~~
@@ -1525,7 +1534,11 @@ west wall and three data SRAMs on its east wall, so channels A and B each
 take 294 read bits. Channel C takes 196 and also serves the replay
 engine's link SRAM (K) and park buffer (P). The compare pairs of the RTL no
 longer match the channels one to one: the lower bank's ways 2 and 3 sit in
-channels A and B, and their 2:1 select lies between the two.
+channels A and B, which no arrangement of nine SRAM pairs in three channels
+avoids for some pair. Between the two channels there are no rows (a data
+column, a gap and a tag column, 27.65 um), so the pair's select goes into
+channel B or the band beside the bank merge, and way 2's results cross
+that width.
 
 The SRAM stack is 3 x 42.096 um plus the 1.08 um halo over the top row,
 127.368 um. We take the height first and keep release 1.5's band of
@@ -1686,9 +1699,9 @@ to M7. All figures are estimates at SS with LVT, against 1,086 ps usable.
      - about 190
      - about 100 more than the address pins
    * - S2: SRAM output, channel, compare, select, bank merge
-     - about 50 to the merge
-     - about 50 to the merge, 20 more along the taller channels
-     - about 740 + 10 to 20
+     - about 50 to the merge, plus 43 up the channel from the bottom row
+     - about 50 to the merge, plus 85 up the channel from the bottom row, and 28 across for the split pair's way 2
+     - about 740 + 25 to 55
    * - S3: table search to the fill and invalidation SRAM enables
      - about 90
      - about 150
@@ -1705,9 +1718,10 @@ taps it early by its own delay and that of the buffer behind it.
 S3 has the two long legs. The fill's SRAM enables come from the search of
 the pending-fill table, and the egress and park writes from hit and no
 match. We place the table's search logic, eac_resolve and the S3 key
-register (u_ingress.s3_data) in the middle of the band, above channel B,
-which is the centroid in x of the array SRAM pins (95.8 um from the west
-core edge). The longest enable then runs about 150 um, to the bottom row of
+register (u_eac.u_ingress.s3_data) in the middle of the band, above channel
+B, midway between the outermost array SRAM pin walls (95.8 um from the west
+core edge), so that the enable legs to the first tag column and to the
+third data column are equally long. The longest enable then runs about 150 um, to the bottom row of
 the first tag column or the third data column, and the egress write about
 150 um, to the east column. Moving the logic east would shorten the egress
 leg only by lengthening the enable leg to the western SRAMs as much. The
@@ -1752,6 +1766,12 @@ spares with the rows that they must cover (about 1.8 times) gives about
 42,000 placed cells and about 7,300 um2 of cells for churn_eac_512, and the
 routed core about 56% full with the SRAMs. These are estimates until the
 layout run.
+
+The derivative has no power goal of its own. The specification's limits
+add 58.5 mW for its eighteen SRAMs to the power that sign-off reports,
+which alone is over churn_eac's goal of 58.4 mW and counts every bank as
+busy, while a lookup reads one bank. Its power at the workload is reported
+as an estimate, like the grades'.
 
 The grades
 ~~~~~~~~~~
