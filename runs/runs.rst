@@ -379,3 +379,13 @@ period; the earlier ones are all at 1.176 ns.
      - 0
      - 6,522 / 6,572
      - release_1_5.rst
+   * - counter-carry (1.176 ns)
+     - layouts of 858d0db and cb71826
+     - sign-off layouts timed again at SS, masters changed in the timer only
+     - +30.7 as built; +44.5 with counter 3's carry in LVT
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,522
+     - counter_carry.rst
