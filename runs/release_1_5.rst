@@ -161,8 +161,9 @@ groups at 850 MHz and 47 at 1.0 GHz. Both routed with 0 violations, at +24
 and +31 ps of setup in the flow and +9 and +10 ps of hold. The 850 MHz
 grade's worst path moved to a counter's carry in the register block
 (u_csr.g_counter[3].count[31], +78 ps before), next to the five anchored
-groups, which now take 40 cells each. It was not traced further, since it
-has slack. Sign-off on the 850 MHz layout (every check but the bench's)
+groups, which now take 40 cells each. It was not traced then, since it
+had slack. The later trace (runs/counter_carry.rst) found the spares beside
+it harmless and the loss in the carry's cells. Sign-off on the 850 MHz layout (every check but the bench's)
 failed only electrical::
 
     fail slew/func/SS: 4 pins over; worst u_pending.g_entry[18].u_alloc_gate.g_x1.u_icg/SE 0.3208 ns (at most 0.32)
@@ -254,7 +255,7 @@ run --release`` of both grades passed on the same build (README).
 The worst paths at SS (sign-off's timing, functional mode)::
 
     churn_eac       u_csr.g_counter[3].count[0] -> u_csr.g_counter[3].count[31]    0.0307 slack (MET)
-                    a 32-bit counter's carry, 21 gates
+                    a 32-bit counter's carry, 26 gates (runs/counter_carry.rst)
     churn_eac_1ghz  fill_data[35] (input, 650 ps outside) -> u_host.hop_data[35]   0.0283 slack (MET)
                     input buffer, AO32, three hold delay cells
 
