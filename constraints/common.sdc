@@ -2,6 +2,9 @@
 
 set core_period [get_property [get_clocks core_clk] period]
 set reg_period [get_property [get_clocks reg_clk] period]
+# The shift mode reads no periods, but the instance prefix comes from the
+# same design description
+source [file join [file dirname [info script]] periods.tcl]
 set csr [design_prefix]u_csr
 
 # Clock uncertainty
