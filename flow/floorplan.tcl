@@ -54,7 +54,8 @@ if {[dict exists $layout error]} {
   puts stderr "floorplan: the SRAM arrangement does not fit: [dict get $layout error]"
   exit 1
 }
-set band [expr {$core_height - 2 * $macro_height - [lindex $macro_halo 1]}]
+set stack_rows [expr {[tcl::mathfunc::max {*}[lmap {tag pattern master orientation column row} $macro_plan {set row}]] + 1}]
+set band [expr {$core_height - $stack_rows * $macro_height - [lindex $macro_halo 1]}]
 if {$band < $min_row_segment} {
   puts stderr "floorplan: the SRAM arrangement does not fit: [format %.2f $band] um of rows above the SRAMs"
   exit 1
@@ -100,7 +101,40 @@ if {[llength [macro_instances]] != [llength $placed]} {
 }
 
 # Pins
+# With a pin table every signal pin takes its edge, layer, place and shape
+# from there, and the pin plan is only checked against it
 set planned {}
+set table_pins {}
+if {$pin_table ne ""} {
+  set handle [open $pin_table r]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {![string match "#*" [lindex $lines 0]] || [lindex $lines 1] ne "pin,edge,order,layer,position_um,width_um,depth_um"} {
+    puts stderr "floorplan: $pin_table has no generator line and header"
+    exit 1
+  }
+  foreach line [lrange $lines 2 end] {
+    lassign [split $line ,] name edge order layer_name position width depth
+    if {[$block findBTerm $name] eq "NULL"} {
+      puts stderr "floorplan: $pin_table names $name, which is no port"
+      exit 1
+    }
+    switch $edge {
+      north { set location [list $position $die_height] }
+      south { set location [list $position 0] }
+      east  { set location [list $die_width $position] }
+      west  { set location [list 0 $position] }
+      default {
+        puts stderr "floorplan: $pin_table gives $name the edge '$edge'"
+        exit 1
+      }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location \
+      -pin_size [expr {$edge in {north south} ? [list $width $depth] : [list $depth $width]}] \
+      -force_to_die_boundary
+    dict set table_pins $name [list $edge $layer_name]
+  }
+}
 foreach {edge group} $pin_plan {
   lassign $group span patterns
   set layer_name [dict get $pin_layers $edge]
@@ -111,6 +145,16 @@ foreach {edge group} $pin_plan {
     exit 1
   }
   set names [expand_ports $block $patterns]
+  if {$pin_table ne ""} {
+    foreach name $names {
+      if {![dict exists $table_pins $name] || [dict get $table_pins $name] ne [list $edge $layer_name]} {
+        puts stderr "floorplan: $pin_table does not put $name on $layer_name at the $edge edge"
+        exit 1
+      }
+      lappend planned $name
+    }
+    continue
+  }
   set axis [expr {$edge in {north south} ? "x" : "y"}]
   set grid [track_pattern $block $layer_name $axis]
   set low [expr {$axis eq "x" ? $core_x : $core_y}]

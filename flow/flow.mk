@@ -5,7 +5,9 @@ FLOW_PLATFORM ?= build/platform
 # The grade's folders are set here and not taken from the environment,
 # since a speed grade's make calls its base's with these exported
 FLOW_DIR      := $(GRADE_BUILD)/flow
-FLOW_NETLIST  := $(GRADE_BUILD)/synth/churn_eac.v
+# The product's top module, from its design description, names its netlist
+FLOW_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(EAC_DESIGN)"))["top"])')
+FLOW_NETLIST  := $(GRADE_BUILD)/synth/$(FLOW_TOP).v
 FLOW_SDC      ?= constraints/func.sdc
 FLOW_THREADS  ?= 4
 # A stage that fails one of its own checks stops the flow. FLOW_STRICT=0
@@ -121,7 +123,6 @@ endif
 # GDS: the routed DEF with the cell layouts. The kit has no layout for the
 # SRAMs, so their cells stay empty.
 KLAYOUT ?= klayout
-FLOW_TOP := churn_eac
 GDS_ALLOW_EMPTY := fakeram.*
 
 gds: $(FLOW_DIR)/final.gds
@@ -235,16 +236,29 @@ $(FLOW_DIR)/reports/spares_groups.png: $(call content,$(FLOW_DIR)/spares.odb flo
 	@test -s $@ || { echo "flow: no picture written, see $(FLOW_DIR)/logs/image_spares_groups.log"; exit 1; }
 
 # Floorplan check on the flow's own results, and on inputs that must fail it
+
+# The planned outline and pin table, as the settings give them for the product
+flow_setting = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | FLOW_GRADE=$(GRADE) tclsh)
+CORE_ROWS  := $(call flow_setting,core_rows)
+CORE_SITES := $(call flow_setting,core_sites)
+FLOW_PIN_TABLE := $(call flow_setting,pin_table)
 CHECK_FLOORPLAN := tclsh scripts/check_floorplan.tcl -platform $(FLOW_PLATFORM)
 
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	$(CHECK_FLOORPLAN) -settings flow/settings.tcl \
 	  -floorplan $(FLOW_DIR)/floorplan.def -placed $(FLOW_DIR)/detail_place.def
+ifneq ($(FLOW_PIN_TABLE),)
+	FLOW_GRADE=$(GRADE) tclsh scripts/pin_table.tcl $(FLOW_DIR)/pins.csv
+	cmp $(FLOW_DIR)/pins.csv $(FLOW_PIN_TABLE) || { echo "check-floorplan: $(FLOW_PIN_TABLE) differs from a fresh one, run make pin-table"; exit 1; }
+endif
+
+# The product's pin table, written again from the pin plan and the outline
+.PHONY: pin-table
+pin-table: $(FLOW_PLATFORM)/platform.stamp
+	$(if $(FLOW_PIN_TABLE),,$(error $(GRADE) places its pins by the pin plan and has no pin table))
+	FLOW_GRADE=$(GRADE) tclsh scripts/pin_table.tcl $(FLOW_PIN_TABLE)
 
 FLOW_CASES := $(FLOW_DIR)/cases
-# The planned outline, as the settings give it
-CORE_ROWS  := $(shell sed -n 's/^set core_rows \([0-9]*\)$$/\1/p' flow/settings.tcl)
-CORE_SITES := $(shell sed -n 's/^set core_sites \([0-9]*\)$$/\1/p' flow/settings.tcl)
 
 # Each case must end with exit 1 and name its fault
 define expect_floorplan_fail
@@ -259,6 +273,7 @@ check-floorplan-fails: $(FLOW_DIR)/detail_place.odb
 	tclsh tests/cases/floorplan_macro_orientation.tcl $(FLOW_DIR)/detail_place.def $(FLOW_CASES)/macro_orientation.def
 	tclsh tests/cases/floorplan_pin_edge.tcl $(FLOW_DIR)/detail_place.def $(FLOW_CASES)/pin_edge.def
 	tclsh tests/cases/floorplan_short_core.tcl $(FLOW_DIR)/floorplan.def $(FLOW_CASES)/short_core.def
+	tclsh tests/cases/floorplan_aspect.tcl $(FLOW_DIR)/floorplan.def $(FLOW_CASES)/aspect.def
 	@echo "case region_density: the placed design against a limit of 50%"
 	@REGION_ROUTE=0 REGION_DENSITY_MAX=50 REGION_DEF=$(FLOW_DIR)/detail_place.def REGION_OUT=$(FLOW_CASES)/region_density.txt \
 	  $(PNR) scripts/report_regions.tcl > $(FLOW_CASES)/region_density.log 2>&1; status=$$?; \
@@ -270,7 +285,8 @@ check-floorplan-fails: $(FLOW_DIR)/detail_place.odb
 	$(call expect_floorplan_fail,signal_m8,reach beyond M1..M7,-settings tests/cases/floorplan_signal_m8.tcl -floorplan $(FLOW_DIR)/floorplan.def -placed $(FLOW_DIR)/detail_place.def)
 	$(call expect_floorplan_fail,unstitched,scan chains intact,-settings flow/settings.tcl -floorplan $(FLOW_DIR)/floorplan.def -placed $(FLOW_DIR)/global_place.def)
 	$(call expect_floorplan_fail,short_core,rows of $(CORE_SITES) sites$(COMMA) planned $(CORE_ROWS) rows,-settings flow/settings.tcl -floorplan $(FLOW_CASES)/short_core.def -placed $(FLOW_DIR)/detail_place.def)
-	@echo "check-floorplan-fails: 6 bad inputs rejected"
+	$(call expect_floorplan_fail,aspect,:1$(COMMA) outside 1.35:1..1.45:1,-settings flow/settings.tcl -floorplan $(FLOW_CASES)/aspect.def -placed $(FLOW_DIR)/detail_place.def)
+	@echo "check-floorplan-fails: 7 bad inputs rejected"
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

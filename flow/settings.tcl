@@ -8,15 +8,17 @@ proc setting_from_env {name default} {
 }
 
 # Files
-# The speed grade (churn_eac or churn_eac_1ghz) picks the build folder. The
-# constraints take its clock periods from its design description, and every
-# setting below serves both grades, since the 1.0 GHz grade closed without
-# one of its own.
-set design_top churn_eac
+# The product (churn_eac, churn_eac_1ghz or churn_eac_512) picks the build
+# folder. The constraints take its clock periods from its design
+# description. Every setting up to the derivative's block at the end serves
+# both grades, since the 1.0 GHz grade closed without one of its own.
 set grade [setting_from_env FLOW_GRADE churn_eac]
+set design_top churn_eac
 set platform_dir [setting_from_env FLOW_PLATFORM build/platform]
 set flow_dir [setting_from_env FLOW_DIR build/$grade/flow]
-set netlist [setting_from_env FLOW_NETLIST build/$grade/synth/churn_eac.v]
+set netlist [setting_from_env FLOW_NETLIST build/$grade/synth/$design_top.v]
+# Prefix of churn_eac's instances in the flat netlist
+set instance_prefix ""
 set sdc_file [setting_from_env FLOW_SDC constraints/func.sdc]
 set thread_count [setting_from_env FLOW_THREADS 4]
 
@@ -69,6 +71,8 @@ set region_density_routed 70
 # Die to core margin: a multiple of the row height and of the M4 pitch, so
 # that rows and SRAM pins share one grid with the south core edge.
 set core_margin 2.16
+# Die aspect, width to height, with the wide edges north and south
+set aspect_window {1.35 1.45}
 
 # SRAM columns, west to east, as tag, name pattern, master, orientation,
 # column and row. Row 0 is flush with the south core edge, and each column
@@ -117,9 +121,11 @@ set macro_grid_x {0.012 0.048}
 set macro_grid_y {0.012 0.048}
 
 # Pins as edge, share of the edge and ports in order, west to east on the
-# north and south edges and south to north on the others
+# north and south edges and south to north on the others. A product with a
+# pin table takes every signal pin's place and shape from it instead.
 set pin_layers {north M5 south M5 east M4 west M4}
 set pin_depth 0.4
+set pin_table ""
 set pin_plan {
   west  {{0.05 0.95} {lookup_valid lookup_ready lookup_data*}}
   east  {{0.05 0.95} {send_valid send_ready send_data*}}
@@ -277,4 +283,90 @@ set scan_swap {
   DFFLQNx1 SDFLx1
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
+}
+
+# Derivative churn_eac_512
+# The same block with 512 sets in eighteen SRAMs. Only what its size
+# changes is set again here, stage by stage, and the grades never reach
+# this block.
+if {$grade eq "churn_eac_512"} {
+  set design_top churn_eac_512
+  set netlist [setting_from_env FLOW_NETLIST build/$grade/synth/$design_top.v]
+  set instance_prefix u_eac.
+
+  # Outline
+  # The SRAMs stand three high: three pitches of 42.096 um and the halo over
+  # the top row take 127.368 um, and release 1.5's band of 22.19 um goes on
+  # top, so 554 rows (149.580 um). The aspect, not the cells, sets the
+  # width. At 1.35:1 with the margins the core needs 3,768 sites
+  # (203.472 um), a die of 207.792 by 153.900 um (31,979 um2).
+  set macro_rows 3
+  set band_depth 22.19
+  set core_rows [expr {int(ceil(($macro_rows * $macro_height + [lindex $macro_halo 1] + $band_depth) / $row_height - 1e-6))}]
+  set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
+  set core_width_min [expr {[lindex $aspect_window 0] * $die_height - 2 * $core_margin}]
+  set core_sites [expr {int(ceil($core_width_min / $site_width - 1e-6))}]
+  unset die_height core_width_min
+  # Cells and SRAMs of the synthesized netlist take 50.3% of that core. The
+  # outline does not follow from them, so the window only guards the
+  # netlist, 3 points either way.
+  set utilization_window {0.47 0.53}
+
+  # SRAM columns, west to east: tags of ways 0 to 2 of the low bank facing
+  # the data SRAMs across the first channel, then way 3 low with ways 0 and
+  # 1 high across the second, and ways 2 and 3 high with the link SRAM over
+  # them against the park buffer across the third. Rows are south to north.
+  set macro_plan {
+    T0L {u_eac.u_way0.u_tag_ram*}          fakeram7_256x34 MY 0 0
+    T1L {u_eac.u_way1.u_tag_ram*}          fakeram7_256x34 MY 0 1
+    T2L {u_eac.u_way2.u_tag_ram*}          fakeram7_256x34 MY 0 2
+    D0L {u_eac.u_way0.u_data_ram*}         fakeram_256x64  R0 1 0
+    D1L {u_eac.u_way1.u_data_ram*}         fakeram_256x64  R0 1 1
+    D2L {u_eac.u_way2.u_data_ram*}         fakeram_256x64  R0 1 2
+    T3L {u_eac.u_way3.u_tag_ram*}          fakeram7_256x34 MY 2 0
+    T0H {u_eac.g_high.u_way0.u_tag_ram*}   fakeram7_256x34 MY 2 1
+    T1H {u_eac.g_high.u_way1.u_tag_ram*}   fakeram7_256x34 MY 2 2
+    D3L {u_eac.u_way3.u_data_ram*}         fakeram_256x64  R0 3 0
+    D0H {u_eac.g_high.u_way0.u_data_ram*}  fakeram_256x64  R0 3 1
+    D1H {u_eac.g_high.u_way1.u_data_ram*}  fakeram_256x64  R0 3 2
+    T2H {u_eac.g_high.u_way2.u_tag_ram*}   fakeram7_256x34 MY 4 0
+    T3H {u_eac.g_high.u_way3.u_tag_ram*}   fakeram7_256x34 MY 4 1
+    K   {u_eac.u_park.u_link_ram*}         fakeram7_256x32 MY 4 2
+    D2H {u_eac.g_high.u_way2.u_data_ram*}  fakeram_256x64  R0 5 0
+    D3H {u_eac.g_high.u_way3.u_data_ram*}  fakeram_256x64  R0 5 1
+    P   {u_eac.u_park.u_park_ram*}         fakeram_256x64  R0 5 2
+  }
+  # At release 1.5's widths the gaps and the columns take 187.08 um. The
+  # channels, each with 294 read bits on its walls, share the 16.39 um that
+  # the aspect leaves (25.874 um each), and the west column and the back-to-
+  # back gaps keep their widths and the east column its floor.
+  set column_gaps {
+    west     28.6 fixed
+    channel0 20.41 flexible
+    pair0     2.0 fixed
+    channel1 20.41 flexible
+    pair1     2.0 fixed
+    channel2 20.41 flexible
+    east     16.3 fixed
+  }
+
+  # Pins: release 1.5's edges and order, at the places of the pin table,
+  # which scripts/pin_table.tcl writes from the pin plan and this outline
+  set pin_table checks/pins_churn_eac_512.csv
+
+  # Power grid
+  # Three pitches must span at least the core less 10 um at each edge
+  # (129.6 um), so four rows are needed. At 45 um the outer rows lie about
+  # 7 um inside the core edges.
+  set feed_row_count 4
+  set feed_row_pitch 45.0
+
+  # Spare cells
+  # The register block, and each channel by the read outputs of its six SRAMs
+  set spare_anchors {
+    csr      5 cells      {u_eac.u_csr.*}
+    channel0 4 sram_loads {u_eac.u_way0.u_*_ram* u_eac.u_way1.u_*_ram* u_eac.u_way2.u_*_ram*}
+    channel1 4 sram_loads {u_eac.u_way3.u_*_ram* u_eac.g_high.u_way0.u_*_ram* u_eac.g_high.u_way1.u_*_ram*}
+    channel2 4 sram_loads {u_eac.g_high.u_way2.u_*_ram* u_eac.g_high.u_way3.u_*_ram* u_eac.u_park.u_*_ram*}
+  }
 }

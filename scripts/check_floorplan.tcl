@@ -282,8 +282,8 @@ if {$utilization < $low || $utilization > $high} {
 } else {
   pass $text
 }
-# Outline: the settings' rows and sites, and a die of 1.35:1 to 1.45:1
-# with its wide edges north and south
+# Outline: the settings' rows and sites, and a die within the aspect
+# window with its wide edges north and south
 set rows [expr {round($core_height / $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
 if {$rows != $core_rows || $sites != $core_sites} {
@@ -295,8 +295,9 @@ lassign [dict get $floorplan die] die_x1 die_y1 die_x2 die_y2
 set aspect [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
 set text [format "die %.3f x %.3f um, %.1f um2, %.3f:1" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] \
   [expr {($die_x2 - $die_x1) * ($die_y2 - $die_y1)}] $aspect]
-if {$aspect < 1.35 || $aspect > 1.45} {
-  violation "$text, outside 1.35:1..1.45:1 with the wide edges north and south"
+lassign $aspect_window aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+  violation "$text, outside $aspect_low:1..$aspect_high:1 with the wide edges north and south"
 } else {
   pass $text
 }
@@ -467,6 +468,36 @@ dict for {name pin} [dict get $placed pins] {
 }
 if {!$misplaced} {
   pass "[dict size [dict get $placed pins]] pins on their planned edges and layers"
+}
+
+# Pins at the places and in the shapes of the product's pin table
+if {$pin_table ne ""} {
+  set lines [split [string trim [slurp $pin_table]] "\n"]
+  set moved 0
+  set rows 0
+  foreach line [lrange $lines 2 end] {
+    lassign [split $line ,] name edge order layer position width depth
+    incr rows
+    if {![dict exists [dict get $placed pins] $name] || [dict get $placed pins $name] eq {}} {
+      violation "pin $name of $pin_table is not placed"
+      incr moved
+      continue
+    }
+    lassign [dict get $placed pins $name box] x1 y1 x2 y2
+    set along [expr {$edge in {north south} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
+    set across [expr {$edge in {north south} ? $x2 - $x1 : $y2 - $y1}]
+    set into [expr {$edge in {north south} ? $y2 - $y1 : $x2 - $x1}]
+    if {abs($along - $position) > 0.0005 || abs($across - $width) > 0.0005 || abs($into - $depth) > 0.0005} {
+      violation [format "pin %s at %.3f um, %.3f by %.3f um, table %.3f um, %.3f by %.3f um" \
+        $name $along $across $into $position $width $depth]
+      incr moved
+    }
+  }
+  if {$rows != [dict size [dict get $placed pins]]} {
+    violation "$pin_table has $rows pins, the layout [dict size [dict get $placed pins]]"
+  } elseif {!$moved} {
+    pass "$rows pins at the places and in the shapes of $pin_table"
+  }
 }
 
 # Scan chains: scan_in[k] through SI and QN, and buffers, to scan_out[k]
