@@ -172,7 +172,7 @@ foreach inst [$block getInsts] {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set total_cells [expr {$total_cells + $area}]
-  set table [string match u_pending.* [$inst getName]]
+  set table [string match ${instance_prefix}u_pending.* [$inst getName]]
   if {$table} {
     if {$table_box eq {}} {
       set table_box [list $x $y $x $y]
