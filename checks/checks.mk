@@ -25,7 +25,9 @@ KIT_RCX_RULES   := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 SLVT_MAX_PCT         := 25
 STRAP_MAX_PCT        := 20
 SKEW_MAX_PCT         := 5
-PLAN_UTILIZATION_PCT := 61.9
+# Utilization of the core by the synthesized cells and SRAMs, as planned
+PLAN_UTILIZATION_PCT_churn_eac_512 := 50.3
+PLAN_UTILIZATION_PCT := $(or $(PLAN_UTILIZATION_PCT_$(GRADE)),61.9)
 SPARE_REACH_UM       := 20
 REGION_DENSITY_MAX   := $(shell sed -n 's/^set region_density_routed \([0-9.]*\)$$/\1/p' flow/settings.tcl)
 

@@ -1,6 +1,11 @@
 // Four-state reset of a churn_eac netlist: no control output may stay unknown
 `timescale 1ps/1ps
 
+// The netlist set-up names the top module, churn_eac unless it says otherwise
+`ifndef EAC_DUT
+`define EAC_DUT churn_eac
+`endif
+
 module reset_x_tb;
   localparam int CORE_HALF_PERIOD = 588;
   localparam int REG_HALF_PERIOD = 2500;
@@ -28,7 +33,7 @@ module reset_x_tb;
   wire [47:0] miss_data;
   wire [31:0] csr_rdata;
 
-  churn_eac dut (.*);
+  `EAC_DUT dut (.*);
 
   always #CORE_HALF_PERIOD core_clk = ~core_clk;
   always #REG_HALF_PERIOD reg_clk = ~reg_clk;

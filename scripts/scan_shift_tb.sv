@@ -1,6 +1,11 @@
 // Scan shift through every chain of a churn_eac netlist
 `timescale 1ps/1ps
 
+// The netlist set-up names the top module, churn_eac unless it says otherwise
+`ifndef EAC_DUT
+`define EAC_DUT churn_eac
+`endif
+
 module scan_shift_tb;
   localparam int CHAINS = 9;
   localparam int WALK = 24;
@@ -24,7 +29,7 @@ module scan_shift_tb;
   wire [47:0] miss_data;
   wire [31:0] csr_rdata;
 
-  churn_eac dut (.*);
+  `EAC_DUT dut (.*);
 
   // Both clocks run together, as on the tester
   always #HALF_PERIOD core_clk = ~core_clk;

@@ -112,6 +112,13 @@ foreach master $renamed {
   regsub -all -line "^(\\s+)${master}(\\s)" $netlist "\\1${master}_delayed\\2" netlist
 }
 
+# The testbenches instantiate the netlist's top module by this macro
+if {![regexp -line {^module\s+(\w+)} $netlist -> top]} {
+  puts "sim_netlist: no module in [dict get $options -netlist]"
+  exit 1
+}
+set netlist "`define EAC_DUT $top\n$netlist"
+
 set out [dict get $options -out]
 file mkdir $out
 foreach {name text} [list cells.v $wrappers netlist.v $netlist] {
