@@ -41,3 +41,10 @@ scheme = "qualified"
 from = ["u_eac.u_csr.read_data_q"]
 to = ["u_eac.u_csr.csr_rdata"]
 reason = "held by the core side until the request falls; the reg_clk side captures it on its synchronized acknowledge"
+
+# The derived outline: SRAMs three high under release 1.5's band, 554 rows
+# by 3,768 sites at 1.35:1, a die of 207.792 by 153.900 um, under the
+# limits' bound of 33,200 um2
+[[goal]]
+figure = "die_area_um2"
+max = 31979.2
