@@ -27,7 +27,10 @@ proc slurp {path} {
 # Ports of the top module, each bus bit by bit
 set rtl_file rtl/$design_top.sv
 set ports {}
-set header [lindex [split [slurp [file join $root $rtl_file]] ";"] 0]
+if {![regexp "\nmodule $design_top\\M(.*?)\n\\);" [slurp [file join $root $rtl_file]] -> header]} {
+  puts stderr "pin_table: no module $design_top in $rtl_file"
+  exit 1
+}
 foreach {all range high low name} [regexp -all -inline -line \
     {^\s*(?:input|output|inout)\s+(?:logic|wire)?\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$} $header] {
   if {$range eq ""} {
