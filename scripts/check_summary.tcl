@@ -47,7 +47,7 @@ foreach log $arguments {
 }
 
 set handle [open $output w]
-puts $handle "Own checks of churn_eac on $inputs"
+puts $handle "Own checks on $inputs"
 puts $handle ""
 set format "%-16s %-34s %12s  %-9s %s"
 puts $handle [format $format Check Item Figure Limit Verdict]
