@@ -355,9 +355,10 @@ if {$grade eq "churn_eac_512"} {
   set pin_table checks/pins_churn_eac_512.csv
 
   # Power grid
-  # Three pitches must span at least the core less 10 um at each edge
-  # (129.6 um), so four rows are needed. At 45 um the outer rows lie about
-  # 7 um inside the core edges.
+  # The outer rows must lie within 10 um of the core edges, at least
+  # 129.6 um apart, which two pitches of at most 50 um cannot span, so four
+  # rows are needed. At 45 um they lie 8.29 um above the south and 6.29 um
+  # below the north core edge, centred on the span of the M7 straps.
   set feed_row_count 4
   set feed_row_pitch 45.0
 
