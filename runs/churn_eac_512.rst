@@ -16,8 +16,8 @@ Candidates
 
 In run 512-A the west column took the whole 16.39 um (44.99 um wide, channels
 at 20.41 um). In run 512-B the three channels shared it (25.874 um each, west
-column at 28.60 um). Both ran through global route, B in a scratch copy of
-the settings with that one change. Slack is the flow's at SS (setup) and FF
+column at 28.60 um). Both ran through global route from copies of the worktree that differ in
+that one setting, and A was run again at 2a47e33 with the same figures. Slack is the flow's at SS (setup) and FF
 (hold). Densities and route usage are from scripts/report_regions.tcl, the
 usage from a fresh global route of the global-route database (95th
 percentile of the router's congestion map).
@@ -81,11 +81,11 @@ so its figures lie a few ps from the stage's:
      - -13.7
      - +65.4
      - +36.5
-   * - set address broadcast (S1), as first run with the link SRAM
-     - +173.1
-     - +39.5
+   * - set address broadcast (S1)
+     - +213.2
+     - +75.9
      - +175.6
-     - +115.0
+     - +170.2
    * - merge (S2)
      - +191.4
      - +107.2
@@ -111,6 +111,11 @@ so its figures lie a few ps from the stage's:
      - +138.5
      - +114.1
      - +48.1
+   * - replay (link SRAM to its address)
+     - +459.0
+     - +369.0
+     - +505.8
+     - +405.3
 
 A's west column stayed 30% full and its lower half empty, while its 20.41 um
 channels carried 294 read bits each and reached 78% of route usage. At global
@@ -250,7 +255,12 @@ Both grades were built again from synthesis through the timing ECO with
 this flow, each in its own build folder. Their netlists are byte for byte
 release 1.5's, and their eco.def files are identical to those of run
 release-1.5 (``cmp``), at +24 and +31 ps of setup and +9 and +10 ps of hold
-in the flow.
+in the flow. This was last done at 2a47e33, where a changed comment in the
+settings made every stage run again. On the 850 MHz grade's ECO layout the
+scan shift and the four-state reset passed with the testbenches that now
+take the top module by macro, and ``make check-floorplan``,
+``check-floorplan-fails`` (with the 1.30:1 die) and ``check-regions`` passed
+(65.9% routed at most, as released).
 
 Not checked
 -----------
