@@ -1,9 +1,7 @@
 # churn_eac scan shift mode, in ps and fF
 
 # Clocks
-# The tester runs both clocks at 10 ns in shift. The product's description
-# still gives the instance prefix that the shared settings use.
-source [file join [file dirname [info script]] periods.tcl]
+# The tester runs both clocks at 10 ns in shift.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
