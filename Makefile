@@ -35,20 +35,38 @@ include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_OUT    := build/signoff
-CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: all ci ci-signoff ci-eq ci-early signoff signoff-base mask-changes clean
 
 all: synth flow
 
-# Continuous integration: bench and lock by sign-off, the register checks
-# beside the bench, the flow through scan stitching with its own checks,
-# equivalence of that netlist, the early sign-off run on the placed design,
-# and the floorplan check on bad inputs. The 1.0 GHz grade then gets its
-# lock, bench, register checks, flow through scan stitching, equivalence and
-# early sign-off.
-ci: ci-signoff register-checks register-checks-fails ci-flow ci-eq ci-early check-floorplan-fails
-	$(MAKE) --no-print-directory GRADE=churn_eac_1ghz CI_CHECKS=lock,design,bench ci-signoff register-checks ci-flow ci-eq ci-early
+# Continuous integration: the three products' chains side by side, each in
+# its own build folder with its share of the threads (THREADS in
+# tools/tools.mk). The platform is derived once before they start. Each chain
+# has its bench and lock by sign-off, the flow through scan stitching with
+# the floorplan and region checks, equivalence of that netlist and the early
+# sign-off run on the placed design. Mutants and coverage are drawn on
+# churn_eac and churn_eac_512, whose bank logic the grades leave out; the
+# register checks' bad inputs and the floorplan check's bad inputs run with
+# them.
+CI_PRODUCTS := churn_eac churn_eac_1ghz churn_eac_512
+CI_CHECKS_churn_eac      := lock,design,bench,mutants,coverage
+CI_CHECKS_churn_eac_1ghz := lock,design,bench
+CI_CHECKS_churn_eac_512  := lock,design,bench,mutants,coverage
+CI_EXTRA_churn_eac       := register-checks-fails check-floorplan-fails
+CI_EXTRA_churn_eac_512   := check-floorplan-fails
+CI_CHECKS ?= $(CI_CHECKS_$(GRADE))
+
+.PHONY: ci-chain $(addprefix ci-product-,$(CI_PRODUCTS))
+
+ci: flow-platform
+	$(MAKE) --no-print-directory -j$(words $(CI_PRODUCTS)) --output-sync=recurse $(addprefix ci-product-,$(CI_PRODUCTS))
+
+$(addprefix ci-product-,$(CI_PRODUCTS)): ci-product-%:
+	@start=$$(date +%s); $(MAKE) --no-print-directory GRADE=$* ci-chain; status=$$?; \
+	  echo "ci: $* ended with status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-chain: ci-signoff register-checks ci-flow ci-eq ci-early $(CI_EXTRA_$(GRADE))
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_$(GRADE)
@@ -61,20 +79,22 @@ ci-early: ci-flow
 
 # Full sign-off from a clean checkout: every stage to the routed layout and
 # its timing ECO, the hand-off folder, the own checks and their bad inputs,
-# the lockstep against release 1.5, the register checks, then the sign-off
-# command. Every part
-# runs before a failure is reported. A grade with a base signs off the base
-# first.
+# the register checks, then the sign-off command. The grades are also held to
+# release 1.5 (commit 858d0db): the synthesized netlist byte for byte, the
+# lockstep at every port and the equivalence proof, each with its bad
+# inputs. Every part runs before a failure is reported. A grade with a base
+# signs off the base first.
 SIGNOFF_STAGE := eco
 SIGNOFF_BUILD := synth route eco handoff
+RELEASE15_PRODUCTS := churn_eac churn_eac_1ghz
+SIGNOFF_RELEASE15 := $(if $(filter $(GRADE),$(RELEASE15_PRODUCTS)),netlist-release netlist-release-fails lockstep lockstep-fails eq-release)
 
 signoff: $(if $(BASE_$(GRADE)),signoff-base)
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	$(MAKE) --no-print-directory own-checks-fail CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
-	$(MAKE) --no-print-directory lockstep || status=1; \
-	$(MAKE) --no-print-directory lockstep-fails || status=1; \
+	for target in $(SIGNOFF_RELEASE15); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	$(MAKE) --no-print-directory register-checks || status=1; \
 	$(MAKE) --no-print-directory register-checks-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \

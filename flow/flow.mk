@@ -173,7 +173,7 @@ check-backend-fails: $(FLOW_DIR)/scan_swap.odb $(FLOW_DIR)/scan_stitch.odb $(FLO
 	$(call expect_backend_fail,reserved,1 unconstrained timing endpoints$(COMMA) first: {inval_data[47]},FLOW_CHECK_STAGE=final FLOW_UNREAD_INPUTS_CONFIG=tests/cases/unread_inputs_short.toml,check_stage.tcl)
 	$(call expect_backend_fail,sram_gates,um from its SRAM pin$(COMMA) over 0.50,FLOW_DIR=$(BACKEND_GATES) FLOW_SRAM_GATE_DISTANCE_MAX=0.5,detail_place.tcl)
 	$(call expect_backend_fail,sram_skew,: SRAM clock pin ,FLOW_DIR=$(BACKEND_FINAL) FLOW_CLOCK_STAGE=final FLOW_CLOCK_CORNER=TT FLOW_SRAM_SKEW_SHARE=0.001,clock_report.tcl)
-	$(call expect_backend_fail,sram_slew,at u_way0.u_tag_ram.u_macro/clk$(COMMA) over 60.0,FLOW_DIR=$(BACKEND_FINAL) FLOW_CLOCK_STAGE=final FLOW_CLOCK_CORNER=TT FLOW_SDC=tests/cases/sram_clock_load.sdc,clock_report.tcl)
+	$(call expect_backend_fail,sram_slew,u_way0.u_tag_ram.u_macro/clk$(COMMA) over 60.0,FLOW_DIR=$(BACKEND_FINAL) FLOW_CLOCK_STAGE=final FLOW_CLOCK_CORNER=TT FLOW_SDC=tests/cases/sram_clock_load.sdc,clock_report.tcl)
 	$(call expect_backend_fail,feed_pins,has feed pins on 0 of its,FLOW_DIR=$(BACKEND_GRID) FLOW_FEED_PIN_LENGTH=200,pdn.tcl)
 	@echo "check-backend-fails: 9 bad inputs rejected"
 
