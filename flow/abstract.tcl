@@ -3,11 +3,16 @@ source [file join [file dirname [info script]] common.tcl]
 set stage abstract
 set view_stage [setting_from_env FLOW_VIEW_STAGE eco]
 set view_dir [setting_from_env FLOW_VIEW_DIR $flow_dir/views]
+set view_top [setting_from_env FLOW_VIEW_TOP $design_top]
 file delete -force $report_dir/$stage.checks $report_dir/$stage.rpt
 
 read_db $flow_dir/$view_stage.odb
+if {[[ord::get_db_block] getName] ne $view_top} {
+  puts stderr "abstract: $flow_dir/$view_stage.odb holds [[ord::get_db_block] getName], not $view_top"
+  exit 1
+}
 file mkdir $view_dir
-set lef_file $view_dir/$design_top.lef
+set lef_file $view_dir/$view_top.lef
 write_abstract_lef $lef_file.raw
 
 # Routing layers up to the top one, in stack order

@@ -6,23 +6,27 @@ HANDOFF_DB      := $(FLOW_DIR)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_LOGS     = $(FLOW_DIR)/logs
+# The views take the name of the product's top module, from its design
+# description, and each session checks that the layout holds that top
+HANDOFF_TOP     := $(TOP)
 
 # Two sessions at a time with two threads each, four cores in all
 HANDOFF_JOBS    := 2
 HANDOFF_THREADS := 2
 
-HANDOFF_GDS      := $(HANDOFF_DIR)/$(FLOW_TOP).gds
-HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(FLOW_TOP)_lvs.v $(HANDOFF_DIR)/$(FLOW_TOP)_sim.v
-HANDOFF_LEF      := $(HANDOFF_DIR)/$(FLOW_TOP).lef
-HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).lib)
-HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).spef)
-HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(mode)_$(corner).sdc))
+HANDOFF_GDS      := $(HANDOFF_DIR)/$(HANDOFF_TOP).gds
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(HANDOFF_TOP)_lvs.v $(HANDOFF_DIR)/$(HANDOFF_TOP)_sim.v
+HANDOFF_LEF      := $(HANDOFF_DIR)/$(HANDOFF_TOP).lef
+HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner).lib)
+HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner).spef)
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(mode)_$(corner).sdc))
 HANDOFF_PLATFORM := $(HANDOFF_DIR)/platform/platform.tcl $(HANDOFF_DIR)/platform/settings.tcl
 HANDOFF_FILES    := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
   $(HANDOFF_SDCS) $(HANDOFF_PLATFORM)
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.csv
 
-HANDOFF_ENV = FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_DIR=$(HANDOFF_DIR) FLOW_THREADS=$(HANDOFF_THREADS)
+HANDOFF_ENV = FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_DIR=$(HANDOFF_DIR) FLOW_VIEW_TOP=$(HANDOFF_TOP) \
+  FLOW_THREADS=$(HANDOFF_THREADS)
 
 # One session of the router: $(call handoff_session,SCRIPT,LOG NAME,TARGETS,ENVIRONMENT).
 # A failed session leaves none of its targets behind, so that make never
@@ -43,7 +47,7 @@ handoff:
 
 # The manifest is written on every call, since the commit may have moved
 handoff-views: $(HANDOFF_FILES) flow/handoff_manifest.tcl
-	tclsh flow/handoff_manifest.tcl $(HANDOFF_MANIFEST) $(HANDOFF_DB) $(HANDOFF_FILES)
+	tclsh flow/handoff_manifest.tcl $(HANDOFF_MANIFEST) $(HANDOFF_DB) $(HANDOFF_TOP) $(HANDOFF_FILES)
 
 netlist: $(HANDOFF_NETLISTS)
 lef: $(HANDOFF_LEF)
@@ -80,13 +84,13 @@ $(HANDOFF_LEF): $(call content,$(HANDOFF_DB) flow/abstract.tcl) | flow-tools
 	$(call handoff_session,flow/abstract.tcl,abstract,$@)
 
 # One session a corner writes its SPEF and Liberty model
-$(HANDOFF_DIR)/$(FLOW_TOP)_%.lib $(HANDOFF_DIR)/$(FLOW_TOP)_%.spef: $(call content,$(HANDOFF_DB) flow/views.tcl \
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef: $(call content,$(HANDOFF_DB) flow/views.tcl \
   $(FLOW_SDC) constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN)) | flow-tools
-	$(call handoff_session,flow/views.tcl,views_$*,$(HANDOFF_DIR)/$(FLOW_TOP)_$*.lib $(HANDOFF_DIR)/$(FLOW_TOP)_$*.spef,FLOW_VIEW_CORNER=$*)
+	$(call handoff_session,flow/views.tcl,views_$*,$(HANDOFF_DIR)/$(HANDOFF_TOP)_$*.lib $(HANDOFF_DIR)/$(HANDOFF_TOP)_$*.spef,FLOW_VIEW_CORNER=$*)
 
 # One session a mode and corner writes its constraints, on that corner's SPEF
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(FLOW_TOP)_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(FLOW_TOP)_$(2).spef $(call content,flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(2).spef $(call content,flow/handoff_sdc.tcl \
   constraints/$(1).sdc constraints/common.sdc constraints/periods.tcl $(EAC_DESIGN)) | flow-tools
 	$$(call handoff_session,flow/handoff_sdc.tcl,sdc_$(1)_$(2),$$@,FLOW_VIEW_CORNER=$(2) FLOW_SDC_MODE=$(1))
 endef
@@ -106,7 +110,8 @@ READBACK_DIR      ?= $(GRADE_BUILD)/handoff_readback
 READBACK_PLATFORM  = $(READBACK_DIR)/platform
 READBACK_TIMING    = $(READBACK_DIR)/timing
 READBACK_CASES     = $(READBACK_DIR)/cases
-READBACK_ENV       = READBACK_HANDOFF=$(HANDOFF_DIR) READBACK_PLATFORM=$(READBACK_PLATFORM) READBACK_THREADS=$(HANDOFF_THREADS)
+READBACK_ENV       = READBACK_HANDOFF=$(HANDOFF_DIR) READBACK_TOP=$(HANDOFF_TOP) READBACK_PLATFORM=$(READBACK_PLATFORM) \
+  READBACK_THREADS=$(HANDOFF_THREADS)
 KIT_LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 # The model may read no more than READBACK_OPTIMISTIC_PS better than the flat
@@ -152,7 +157,7 @@ $(READBACK_DIR)/platform.txt: $(READBACK_PLATFORM)/platform.stamp
 	  cat $@.part; mv $@.part $@; exit $$status
 
 $(READBACK_DIR)/gds.txt: scripts/handoff_gds.py
-	$(CHECK_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_GDS) --lef $(HANDOFF_LEF) \
+	$(CHECK_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_GDS) --lef $(HANDOFF_LEF) --top $(HANDOFF_TOP) \
 	  --layers $(KIT_LAYER_PROPERTIES) > $@.part 2>&1; status=$$?; grep -v ' layer ' $@.part; mv $@.part $@; exit $$status
 
 $(READBACK_DIR)/lvs_netlist.txt: $(READBACK_PLATFORM)/platform.stamp scripts/handoff_lvs_netlist.tcl
@@ -179,7 +184,7 @@ $(READBACK_TIMING)/flat_func_%.csv: $(READBACK_PLATFORM)/platform.stamp scripts/
 	  || { tail -n 5 $(READBACK_TIMING)/flat_func_$*.log; rm -f $@; exit 1; }
 
 $(READBACK_TIMING)/flat_shift_%.txt: $(READBACK_PLATFORM)/platform.stamp scripts/handoff_timing.tcl
-	$(READBACK_ENV) READBACK_SIDE=flat READBACK_CORNER=$* READBACK_SDC=$(HANDOFF_DIR)/$(FLOW_TOP)_shift_$*.sdc READBACK_SUMMARY=$@ \
+	$(READBACK_ENV) READBACK_SIDE=flat READBACK_CORNER=$* READBACK_SDC=$(HANDOFF_DIR)/$(HANDOFF_TOP)_shift_$*.sdc READBACK_SUMMARY=$@ \
 	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_TIMING)/flat_shift_$*.log 2>&1 \
 	  || { tail -n 5 $(READBACK_TIMING)/flat_shift_$*.log; rm -f $@; exit 1; }
 
@@ -194,17 +199,17 @@ $(READBACK_TIMING)/flat_committed_ss.csv: $(READBACK_PLATFORM)/platform.stamp sc
 $(READBACK_DIR)/constraints_ss.txt: $(READBACK_TIMING)/flat_committed_ss.csv $(READBACK_TIMING)/flat_func_ss.csv \
   scripts/handoff_compare.py
 	python3 scripts/handoff_compare.py --model $< --flat $(READBACK_TIMING)/flat_func_ss.csv \
-	  --sdc $(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.sdc --names committed,hand-off --report-only > $@.part \
+	  --sdc $(HANDOFF_DIR)/$(HANDOFF_TOP)_func_ss.sdc --names committed,hand-off --report-only > $@.part \
 	  && tail -n 1 $@.part && mv $@.part $@
 
 $(READBACK_DIR)/model_derates_ss.txt: $(READBACK_TIMING)/model_underated_ss.csv $(READBACK_TIMING)/flat_func_ss.csv \
   scripts/handoff_compare.py
 	python3 scripts/handoff_compare.py --model $< --flat $(READBACK_TIMING)/flat_func_ss.csv \
-	  --sdc $(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.sdc --names underated,block --report-only > $@.part \
+	  --sdc $(HANDOFF_DIR)/$(HANDOFF_TOP)_func_ss.sdc --names underated,block --report-only > $@.part \
 	  && tail -n 1 $@.part && mv $@.part $@
 
 $(READBACK_DIR)/compare_%.txt: $(READBACK_TIMING)/model_%.csv $(READBACK_TIMING)/flat_func_%.csv scripts/handoff_compare.py
-	$(call readback_compare,$<,$(READBACK_TIMING)/flat_func_$*.csv,$(HANDOFF_DIR)/$(FLOW_TOP)_func_$*.sdc) > $@.part; \
+	$(call readback_compare,$<,$(READBACK_TIMING)/flat_func_$*.csv,$(HANDOFF_DIR)/$(HANDOFF_TOP)_func_$*.sdc) > $@.part; \
 	  status=$$?; tail -n 3 $@.part; mv $@.part $@; exit $$status
 
 # Every port path must meet setup and hold in both readings, whatever the
@@ -219,7 +224,7 @@ $(READBACK_DIR)/port_slack_%.txt: $(READBACK_TIMING)/flat_func_%.csv $(READBACK_
 # hand-off yet fails.
 PIN_TABLE          := checks/pins_release_1_4.csv
 OTHER_GRADE         = $(firstword $(filter-out $(GRADE),$(GRADES)))
-READBACK_OTHER_LEF ?= build/$(OTHER_GRADE)/handoff/$(FLOW_TOP).lef
+READBACK_OTHER_LEF ?= build/$(OTHER_GRADE)/handoff/$(HANDOFF_TOP).lef
 readback_pins = python3 scripts/handoff_pin_check.py --lef $(1) --other-lef $(2) --other-name $(OTHER_GRADE) \
   --table $(PIN_TABLE) --settings flow/settings.tcl
 
@@ -254,20 +259,20 @@ handoff-readback-fails:
 	  || { echo "handoff-readback-fails: run make handoff-readback first"; exit 1; }
 	@rm -rf $(READBACK_CASES)
 	@mkdir -p $(READBACK_CASES)
-	python3 scripts/handoff_bad_liberty.py --liberty $(HANDOFF_DIR)/$(FLOW_TOP)_ss.lib --pin send_valid \
+	python3 scripts/handoff_bad_liberty.py --liberty $(HANDOFF_DIR)/$(HANDOFF_TOP)_ss.lib --pin send_valid \
 	  --timing-type rising_edge --arc late --shift-ps -20 --out $(READBACK_CASES)/send_valid_fast.lib
 	$(READBACK_ENV) READBACK_SIDE=model READBACK_CORNER=ss READBACK_LIBERTY=$(READBACK_CASES)/send_valid_fast.lib \
 	  READBACK_SUMMARY=$(READBACK_CASES)/model_ss.txt READBACK_PORTS_CSV=$(READBACK_CASES)/model_ss.csv \
 	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_CASES)/model_ss.log 2>&1 \
 	  || { tail -n 5 $(READBACK_CASES)/model_ss.log; exit 1; }
-	@$(call readback_compare,$(READBACK_CASES)/model_ss.csv,$(READBACK_TIMING)/flat_func_ss.csv,$(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.sdc) \
+	@$(call readback_compare,$(READBACK_CASES)/model_ss.csv,$(READBACK_TIMING)/flat_func_ss.csv,$(HANDOFF_DIR)/$(HANDOFF_TOP)_func_ss.sdc) \
 	  > $(READBACK_CASES)/compare_ss.txt; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "case send_valid_fast: exit $$status, expected 1"; exit 1; fi; \
 	  grep -E '^FAIL send_valid setup: model \+[0-9.]+ ps optimistic' $(READBACK_CASES)/compare_ss.txt \
 	    || { echo "case send_valid_fast: fault not reported"; tail -n 5 $(READBACK_CASES)/compare_ss.txt; exit 1; }
 
 	period=$$(python3 scripts/handoff_min_period.py --design $(EAC_DESIGN) --print-period core_clk) || { echo "$$period"; exit 1; }; \
-	  python3 scripts/handoff_bad_liberty.py --liberty $(HANDOFF_DIR)/$(FLOW_TOP)_ss.lib --pin core_clk \
+	  python3 scripts/handoff_bad_liberty.py --liberty $(HANDOFF_DIR)/$(HANDOFF_TOP)_ss.lib --pin core_clk \
 	    --timing-type minimum_period --arc late --shift-ps $$period --out $(READBACK_CASES)/core_clk_slow_ss.lib
 	@python3 scripts/handoff_min_period.py --design $(EAC_DESIGN) $(READBACK_CASES)/core_clk_slow_ss.lib \
 	  > $(READBACK_CASES)/min_period.txt; status=$$?; \
@@ -276,9 +281,9 @@ handoff-readback-fails:
 	    || { echo "case core_clk_slow: fault not reported"; cat $(READBACK_CASES)/min_period.txt; exit 1; }
 
 	@mkdir -p $(READBACK_CASES)/lookup_ready
-	python3 scripts/handoff_bad_sdc.py --sdc $(HANDOFF_DIR)/$(FLOW_TOP)_func_ss.sdc --ports $(READBACK_TIMING)/model_ss.csv \
-	  --port lookup_ready --slack-ps -10 --out $(READBACK_CASES)/lookup_ready/$(FLOW_TOP)_func_ss.sdc
-	$(READBACK_ENV) READBACK_SIDE=model READBACK_CORNER=ss READBACK_SDC=$(READBACK_CASES)/lookup_ready/$(FLOW_TOP)_func_ss.sdc \
+	python3 scripts/handoff_bad_sdc.py --sdc $(HANDOFF_DIR)/$(HANDOFF_TOP)_func_ss.sdc --ports $(READBACK_TIMING)/model_ss.csv \
+	  --port lookup_ready --slack-ps -10 --out $(READBACK_CASES)/lookup_ready/$(HANDOFF_TOP)_func_ss.sdc
+	$(READBACK_ENV) READBACK_SIDE=model READBACK_CORNER=ss READBACK_SDC=$(READBACK_CASES)/lookup_ready/$(HANDOFF_TOP)_func_ss.sdc \
 	  READBACK_SUMMARY=$(READBACK_CASES)/lookup_ready/model_ss.txt READBACK_PORTS_CSV=$(READBACK_CASES)/lookup_ready/model_ss.csv \
 	  $(OPENROAD) scripts/handoff_timing.tcl > $(READBACK_CASES)/lookup_ready/model_ss.log 2>&1 \
 	  || { tail -n 5 $(READBACK_CASES)/lookup_ready/model_ss.log; exit 1; }

@@ -1,11 +1,15 @@
 #!/usr/bin/env tclsh
-# Manifest of the hand-off folder: tclsh flow/handoff_manifest.tcl OUT.csv DATABASE FILE...
+# Manifest of the hand-off folder: tclsh flow/handoff_manifest.tcl OUT.csv DATABASE TOP FILE...
 
-if {[llength $argv] < 3} {
-  puts stderr "usage: tclsh flow/handoff_manifest.tcl OUT.csv DATABASE FILE..."
+if {[llength $argv] < 4} {
+  puts stderr "usage: tclsh flow/handoff_manifest.tcl OUT.csv DATABASE TOP FILE..."
   exit 2
 }
-set files [lassign $argv out_file database]
+set files [lassign $argv out_file database top]
+if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $top]} {
+  puts stderr "handoff_manifest: $top is no module name"
+  exit 2
+}
 set handoff_dir [file dirname $out_file]
 
 proc fail {message} {
@@ -25,39 +29,45 @@ if {[string trim $status] ne ""} {
   append commit -dirty
 }
 
-# View, corner, mode, stage and script of each file, by its name
-proc describe {name} {
+# View, corner, mode, stage and script of each file, by its name. Every view
+# but the set-up script is named after the top module, so the patterns match
+# what follows that name.
+proc describe {name top} {
   set corner_names {ss SS tt TT ff FF}
-  switch -regexp -matchvar match -- $name {
-    {^churn_eac\.gds$} {
+  set suffix "/$name"
+  if {[string first $top $name] == 0} {
+    set suffix [string range $name [string length $top] end]
+  }
+  switch -regexp -matchvar match -- $suffix {
+    {^\.gds$} {
       return {GDS - - gds flow/gds_merge.py}
     }
-    {^churn_eac_lvs\.v$} {
+    {^_lvs\.v$} {
       return {"netlist for LVS with every cell and the supplies" - - handoff_netlist flow/handoff_netlist.tcl}
     }
-    {^churn_eac_sim\.v$} {
+    {^_sim\.v$} {
       return {"netlist for simulation without fill, decap or taps" - - handoff_netlist flow/handoff_netlist.tcl}
     }
-    {^churn_eac\.lef$} {
+    {^\.lef$} {
       return {"LEF abstract" - - abstract flow/abstract.tcl}
     }
-    {^churn_eac_(ss|tt|ff)\.lib$} {
+    {^_(ss|tt|ff)\.lib$} {
       set corner [dict get $corner_names [lindex $match 1]]
       return [list "Liberty timing model" $corner func views_[lindex $match 1] flow/views.tcl]
     }
-    {^churn_eac_(ss|tt|ff)\.spef$} {
+    {^_(ss|tt|ff)\.spef$} {
       set corner [dict get $corner_names [lindex $match 1]]
       return [list SPEF $corner - views_[lindex $match 1] flow/views.tcl]
     }
-    {^churn_eac_(func|shift)_(ss|tt|ff)\.sdc$} {
+    {^_(func|shift)_(ss|tt|ff)\.sdc$} {
       lassign $match whole mode corner_name
       set corner [dict get $corner_names $corner_name]
       return [list SDC $corner $mode sdc_${mode}_$corner_name flow/handoff_sdc.tcl]
     }
-    {^platform/platform\.tcl$} {
+    {^/platform/platform\.tcl$} {
       return {"technology set-up script" - - copy flow/platform.tcl}
     }
-    {^platform/settings\.tcl$} {
+    {^/platform/settings\.tcl$} {
       return {"settings that the set-up script sources" - - copy flow/settings.tcl}
     }
   }
@@ -85,7 +95,7 @@ foreach path $files {
     fail "$path is missing or empty"
   }
   set name [string range $path [string length $handoff_dir/] end]
-  set fields [describe $name]
+  set fields [describe $name $top]
   if {$fields eq ""} {
     fail "$path is no known view"
   }

@@ -3,10 +3,15 @@ source [file join [file dirname [info script]] common.tcl]
 set stage handoff_netlist
 set view_stage [setting_from_env FLOW_VIEW_STAGE eco]
 set view_dir [setting_from_env FLOW_VIEW_DIR $flow_dir/views]
+set view_top [setting_from_env FLOW_VIEW_TOP $design_top]
 file delete -force $report_dir/$stage.checks $report_dir/$stage.rpt
 file mkdir $view_dir
 
 read_db $flow_dir/$view_stage.odb
+if {[[ord::get_db_block] getName] ne $view_top} {
+  puts stderr "handoff_netlist: $flow_dir/$view_stage.odb holds [[ord::get_db_block] getName], not $view_top"
+  exit 1
+}
 set block [ord::get_db_block]
 
 # Physical-only masters: fill, decap and taps
@@ -53,8 +58,8 @@ if {[llength $idle_ties] > 0} {
   exit 1
 }
 
-set lvs_file $view_dir/${design_top}_lvs.v
-set sim_file $view_dir/${design_top}_sim.v
+set lvs_file $view_dir/${view_top}_lvs.v
+set sim_file $view_dir/${view_top}_sim.v
 write_verilog -include_pwr_gnd $lvs_file
 write_verilog -remove_cells [dict keys $physical] $sim_file
 

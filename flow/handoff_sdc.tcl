@@ -6,6 +6,7 @@ set corner_name [string tolower $corner]
 set mode [setting_from_env FLOW_SDC_MODE func]
 set view_stage [setting_from_env FLOW_VIEW_STAGE eco]
 set view_dir [setting_from_env FLOW_VIEW_DIR $flow_dir/views]
+set view_top [setting_from_env FLOW_VIEW_TOP $design_top]
 set stage sdc_${mode}_$corner_name
 file delete -force $report_dir/$stage.checks $report_dir/$stage.rpt
 
@@ -13,8 +14,12 @@ foreach path [corner_libraries $corner] {
   read_liberty $path
 }
 read_db $flow_dir/$view_stage.odb
+if {[[ord::get_db_block] getName] ne $view_top} {
+  puts stderr "handoff_sdc: $flow_dir/$view_stage.odb holds [[ord::get_db_block] getName], not $view_top"
+  exit 1
+}
 set_layers
-set spef_file $view_dir/${design_top}_$corner_name.spef
+set spef_file $view_dir/${view_top}_$corner_name.spef
 read_spef $spef_file
 
 # The mode's own file, read after the tree as every stage since cts reads it
@@ -86,9 +91,9 @@ if {$converted == 0} {
   exit 1
 }
 
-set sdc_out $view_dir/${design_top}_${mode}_$corner_name.sdc
+set sdc_out $view_dir/${view_top}_${mode}_$corner_name.sdc
 set handle [open $sdc_out w]
-puts $handle "# $design_top, $mode mode at $corner, in ps and fF"
+puts $handle "# $view_top, $mode mode at $corner, in ps and fF"
 puts $handle "# Port delays include this corner's clock tree: time each corner with its own file."
 puts $handle "# From [file tail $flow_dir/$view_stage.odb], [file tail $spef_file] and [file tail $sdc_file]"
 puts $handle [join $plain "\n"]

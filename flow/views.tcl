@@ -5,6 +5,7 @@ set corner [string toupper [setting_from_env FLOW_VIEW_CORNER SS]]
 set corner_name [string tolower $corner]
 set view_stage [setting_from_env FLOW_VIEW_STAGE eco]
 set view_dir [setting_from_env FLOW_VIEW_DIR $flow_dir/views]
+set view_top [setting_from_env FLOW_VIEW_TOP $design_top]
 set stage views_$corner_name
 file mkdir $view_dir
 file delete -force $report_dir/$stage.checks $report_dir/$stage.rpt
@@ -15,10 +16,14 @@ foreach path [corner_libraries $corner] {
   read_liberty $path
 }
 read_db $flow_dir/$view_stage.odb
+if {[[ord::get_db_block] getName] ne $view_top} {
+  puts stderr "views: $flow_dir/$view_stage.odb holds [[ord::get_db_block] getName], not $view_top"
+  exit 1
+}
 set_layers
 
 # Parasitics
-set spef_file $view_dir/${design_top}_$corner_name.spef
+set spef_file $view_dir/${view_top}_$corner_name.spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef_file
 read_spef $spef_file
@@ -54,8 +59,8 @@ set ::clock_tree_built 1
 set_timing_setup
 
 # Liberty model
-set lib_file $view_dir/${design_top}_$corner_name.lib
-write_timing_model -library_name ${design_top}_$corner_name $lib_file
+set lib_file $view_dir/${view_top}_$corner_name.lib
+write_timing_model -library_name ${view_top}_$corner_name $lib_file
 
 set handle [open $lib_file r]
 set model [read $handle]
@@ -67,8 +72,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     incr ports
   }
 }
-if {![regexp "\n\\s*cell\\s*\\(\"?$design_top\"?\\)" $model] || $model_pins != $ports} {
-  puts stderr "views: $lib_file holds $model_pins pins of $design_top, the block has $ports signal ports"
+if {![regexp "\n\\s*cell\\s*\\(\"?$view_top\"?\\)" $model] || $model_pins != $ports} {
+  puts stderr "views: $lib_file holds $model_pins pins of $view_top, the block has $ports signal ports"
   exit 1
 }
 
@@ -99,7 +104,7 @@ if {$sram_ports eq {}} {
   set note "Estimates: the arcs of [join $sram_ports {, }] depend on the SRAMs' typical-only timing views (derated 10%)."
 }
 set handle [open $lib_file w]
-puts $handle "/* churn_eac timing model, corner $corner. $note */"
+puts $handle "/* $view_top timing model, corner $corner. $note */"
 puts -nonewline $handle $model
 close $handle
 

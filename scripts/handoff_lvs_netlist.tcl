@@ -14,7 +14,7 @@ proc setting {name {default ""}} {
 set handoff_dir [setting READBACK_HANDOFF build/handoff]
 set platform_dir [setting READBACK_PLATFORM]
 set summary_file [setting READBACK_SUMMARY]
-set top churn_eac
+set top [setting READBACK_TOP churn_eac]
 foreach path [list $handoff_dir/${top}_lvs.v $handoff_dir/$top.lef] {
   if {![file isfile $path] || [file size $path] == 0} {
     puts stderr "handoff_lvs_netlist: $path is missing or empty"

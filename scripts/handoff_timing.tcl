@@ -24,11 +24,11 @@ set handoff_dir [setting READBACK_HANDOFF build/handoff]
 set platform_dir [setting READBACK_PLATFORM]
 set corner [string toupper [setting READBACK_CORNER SS]]
 set corner_name [string tolower $corner]
-set sdc_file [need_file [setting READBACK_SDC $handoff_dir/churn_eac_func_$corner_name.sdc]]
+set top [setting READBACK_TOP churn_eac]
+set sdc_file [need_file [setting READBACK_SDC $handoff_dir/${top}_func_$corner_name.sdc]]
 set summary_file [setting READBACK_SUMMARY]
 set ports_file [setting READBACK_PORTS_CSV none]
 set work_dir [file dirname $summary_file]
-set top churn_eac
 set interface_patterns {lookup_* send_* miss_* fill_* inval_* csr_*}
 file mkdir $work_dir
 set_thread_count [setting READBACK_THREADS 2]
