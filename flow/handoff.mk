@@ -218,17 +218,28 @@ $(READBACK_DIR)/port_slack_%.txt: $(READBACK_TIMING)/flat_func_%.csv $(READBACK_
 	python3 scripts/handoff_port_slack.py --corner $* --reading "hand-off files" $< \
 	  --reading model $(READBACK_TIMING)/model_$*.csv > $@.part; status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
-# Signal pins against the pin table of release 1.4, supply pins against the
-# feed rule, and the outline against the other grade's LEF. The other LEF is
-# read as it stands and is never made here, so a grade whose partner has no
-# hand-off yet fails.
-PIN_TABLE          := checks/pins_release_1_4.csv
-OTHER_GRADE         = $(firstword $(filter-out $(GRADE),$(GRADES)))
-READBACK_OTHER_LEF ?= build/$(OTHER_GRADE)/handoff/$(HANDOFF_TOP).lef
-readback_pins = python3 scripts/handoff_pin_check.py --lef $(1) --other-lef $(2) --other-name $(OTHER_GRADE) \
-  --table $(PIN_TABLE) --settings flow/settings.tcl
+# Signal pins against the product's pin table, supply pins against the feed
+# rule, and the outline against the settings' rows and sites and the die
+# area goal of the sign-off configuration. The two grades share one outline
+# and release 1.4's pin table, so each is also held to the other's LEF, which
+# is read as it stands and never made here: a grade whose partner has no
+# hand-off yet fails. churn_eac_512 has an outline and a table of its own,
+# whose positions must also agree within half an M4 and M5 track.
+PIN_TABLE_churn_eac      := checks/pins_release_1_4.csv
+PIN_TABLE_churn_eac_1ghz := checks/pins_release_1_4.csv
+PIN_TABLE_churn_eac_512  := checks/pins_churn_eac_512.csv
+OTHER_GRADE_churn_eac      := churn_eac_1ghz
+OTHER_GRADE_churn_eac_1ghz := churn_eac
+PIN_TABLE          = $(PIN_TABLE_$(GRADE))
+OTHER_GRADE        = $(OTHER_GRADE_$(GRADE))
+READBACK_OTHER_LEF = $(if $(OTHER_GRADE),build/$(OTHER_GRADE)/handoff/$(HANDOFF_TOP).lef)
+PIN_POSITION_TOLERANCE_UM := 0.024
+readback_pins = python3 scripts/handoff_pin_check.py --lef $(1) --table $(PIN_TABLE) --settings flow/settings.tcl \
+  --grade $(GRADE) --config $(or $(3),signoff/$(GRADE).toml) --position-tolerance-um $(PIN_POSITION_TOLERANCE_UM) \
+  $(if $(2),--other-lef $(2) --other-name $(OTHER_GRADE))
 
 $(READBACK_DIR)/pins.txt: $(PIN_TABLE) scripts/handoff_pin_check.py flow/settings.tcl
+	@test -n "$(PIN_TABLE)" || { echo "handoff-readback: $(GRADE) has no pin table"; exit 1; }
 	@mkdir -p $(@D)
 	$(call readback_pins,$(HANDOFF_LEF),$(READBACK_OTHER_LEF)) > $@.part; status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
@@ -237,11 +248,12 @@ $(READBACK_DIR)/pins.txt: $(PIN_TABLE) scripts/handoff_pin_check.py flow/setting
 # make handoff-pin-table PIN_TABLE_LEF=.../churn_eac/handoff/churn_eac.lef
 PIN_TABLE_RELEASE := 1.4
 PIN_TABLE_COMMIT  := 548733d
+PIN_TABLE_FILE    := checks/pins_release_1_4.csv
 
 handoff-pin-table:
 	@test -n "$(PIN_TABLE_LEF)" || { echo "handoff-pin-table: name release $(PIN_TABLE_RELEASE)'s LEF in PIN_TABLE_LEF"; exit 1; }
 	python3 scripts/handoff_pin_table.py --lef $(PIN_TABLE_LEF) --release $(PIN_TABLE_RELEASE) \
-	  --commit $(PIN_TABLE_COMMIT) --out $(PIN_TABLE)
+	  --commit $(PIN_TABLE_COMMIT) --out $(PIN_TABLE_FILE)
 
 # The chip checks each clock against the model's minimum period, so no
 # corner's model may ask for more than the grade's periods
@@ -293,15 +305,17 @@ handoff-readback-fails:
 	  grep -E '^FAIL SS model lookup_ready setup slack -[0-9.]+ ps' $(READBACK_CASES)/lookup_ready/port_slack_ss.txt \
 	    || { echo "case lookup_ready_late: fault not reported"; cat $(READBACK_CASES)/lookup_ready/port_slack_ss.txt; exit 1; }
 	@$(MAKE) --no-print-directory handoff-pin-fails
-	@echo "handoff-readback-fails: the altered model, the slow model, the late SDC and the three LEFs were rejected"
+	@echo "handoff-readback-fails: the altered model, the slow model, the late SDC and the bad LEFs and goal were rejected"
 
 # The pin check must fail on the LEF with core_clk and reg_clk swapped, on
-# the LEF without the VSS feed pin nearest the middle, and on the other
-# grade's LEF one row taller
+# the LEF without the VSS feed pin nearest the middle, on the LEF one row
+# taller, on a die area goal under the outline's area, and for a grade on
+# the other grade's LEF one row taller
 READBACK_PIN_CASES = $(READBACK_CASES)/pins
+ROW_HEIGHT_UM := 0.27
 
 define pin_case
-	@$(call readback_pins,$(2),$(3)) > $(READBACK_PIN_CASES)/$(1).txt; status=$$?; \
+	@$(call readback_pins,$(2),$(3),$(5)) > $(READBACK_PIN_CASES)/$(1).txt; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "case $(1): exit $$status, expected 1"; exit 1; fi; \
 	  grep -E '$(4)' $(READBACK_PIN_CASES)/$(1).txt \
 	    || { echo "case $(1): fault not reported"; cat $(READBACK_PIN_CASES)/$(1).txt; exit 1; }
@@ -314,5 +328,10 @@ handoff-pin-fails:
 	$(call pin_case,clocks_swapped,$(READBACK_PIN_CASES)/clocks_swapped.lef,$(READBACK_OTHER_LEF),^FAIL pin core_clk: north edge place [0-9]+$(COMMA) table north edge place [0-9]+)
 	python3 tests/cases/lef_fault.py --lef $(HANDOFF_LEF) --remove-feed VSS --out $(READBACK_PIN_CASES)/feed_removed.lef
 	$(call pin_case,feed_removed,$(READBACK_PIN_CASES)/feed_removed.lef,$(READBACK_OTHER_LEF),^FAIL VSS: no feed pin on the M7 strap at x [0-9.]+ um in the row at y [0-9.]+ um)
-	python3 tests/cases/lef_fault.py --lef $(READBACK_OTHER_LEF) --grow 0 0.27 --out $(READBACK_PIN_CASES)/other_taller.lef
+	python3 tests/cases/lef_fault.py --lef $(HANDOFF_LEF) --grow 0 $(ROW_HEIGHT_UM) --out $(READBACK_PIN_CASES)/taller.lef
+	$(call pin_case,taller,$(READBACK_PIN_CASES)/taller.lef,$(READBACK_OTHER_LEF),^FAIL outline: SIZE [0-9.]+ BY [0-9.]+ here$(COMMA) [0-9]+ rows by [0-9]+ sites give SIZE)
+	$(call pin_case,area_goal,$(HANDOFF_LEF),$(READBACK_OTHER_LEF),^FAIL outline: die area [0-9.]+ um2$(COMMA) over the goal of [0-9.]+ um2 in tests/cases/die_area_goal.toml,tests/cases/die_area_goal.toml)
+ifneq ($(OTHER_GRADE),)
+	python3 tests/cases/lef_fault.py --lef $(READBACK_OTHER_LEF) --grow 0 $(ROW_HEIGHT_UM) --out $(READBACK_PIN_CASES)/other_taller.lef
 	$(call pin_case,other_taller,$(HANDOFF_LEF),$(READBACK_PIN_CASES)/other_taller.lef,^FAIL outline: SIZE [0-9.]+ BY [0-9.]+ in $(OTHER_GRADE)$(COMMA) SIZE [0-9.]+ BY [0-9.]+ here)
+endif

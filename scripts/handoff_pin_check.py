@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Check a hand-off LEF: signal pins against the pin table, supply pins against the feed rule, outline against the other grade."""
+"""Check a hand-off LEF: signal pins against the pin table, supply pins against the feed rule, outline against the settings, the die area goal and the other grade."""
 
 import argparse
 import csv
+import os
 import re
+import subprocess
 import sys
+import tomllib
 from collections import Counter
 
 EDGES = ("west", "north", "east", "south")
@@ -161,23 +164,29 @@ def signal_pin_rows(macro):
             faults.append(f"pin {pin['name']} touches {' and '.join(edges) or 'no'} edge of the outline")
             continue
         edge = edges[0]
+        # Centres at twice the scale, from the outline's lower left corner
         if edge in ("west", "east"):
-            position, width, depth = y1 + y2, y2 - y1, x2 - x1
+            position, width, depth = y1 + y2 - 2 * bottom, y2 - y1, x2 - x1
         else:
-            position, width, depth = x1 + x2, x2 - x1, y2 - y1
+            position, width, depth = x1 + x2 - 2 * left, x2 - x1, y2 - y1
         placed.append((edge, position, pin["name"], layer, width, depth))
 
     rows = []
     for edge in EDGES:
         on_edge = sorted(entry for entry in placed if entry[0] == edge)
-        for order, (_, _, name, layer, width, depth) in enumerate(on_edge, 1):
+        for order, (_, position, name, layer, width, depth) in enumerate(on_edge, 1):
             rows.append({"pin": name, "edge": edge, "order": str(order), "layer": layer,
-                         "width_um": um(width, scale), "depth_um": um(depth, scale)})
+                         "position_um": um(position, 2 * scale), "width_um": um(width, scale),
+                         "depth_um": um(depth, scale)})
     return rows, faults
 
 
+TABLE_COLUMNS = {"pin", "edge", "order", "layer", "width_um", "depth_um"}
+
+
 def read_table(path):
-    """{pin: row} of the pin table, which may open with comment lines."""
+    """{pin: row} of the pin table, which may open with comment lines. A table
+    with a position_um column also fixes each pin's centre along its edge."""
     try:
         with open(path) as handle:
             lines = [line for line in handle if not line.startswith("#")]
@@ -185,8 +194,13 @@ def read_table(path):
         raise LefError(f"cannot read {path}: {error.strerror}")
     table = {}
     for row in csv.DictReader(lines):
-        if set(row) != {"pin", "edge", "order", "layer", "width_um", "depth_um"} or None in row.values():
+        if set(row) - {"position_um"} != TABLE_COLUMNS or None in row.values():
             raise LefError(f"{path}: unreadable row {row}")
+        if "position_um" in row:
+            try:
+                float(row["position_um"])
+            except ValueError:
+                raise LefError(f"{path}: unreadable position of pin {row['pin']}")
         if row["pin"] in table:
             raise LefError(f"{path}: pin {row['pin']} listed twice")
         table[row["pin"]] = row
@@ -195,7 +209,7 @@ def read_table(path):
     return table
 
 
-def check_signal_pins(macro, table):
+def check_signal_pins(macro, table, tolerance):
     rows, failures = signal_pin_rows(macro)
     found = {row["pin"]: row for row in rows}
     for name in sorted(set(table) - set(found) - set(macro["pins"])):
@@ -206,6 +220,7 @@ def check_signal_pins(macro, table):
     # Order is compared among the pins in both, so that a missing pin is
     # reported once and does not move every pin after it
     common = set(found) & set(table)
+    worst = 0.0
     ranks = {}
     for side, pins in (("here", found), ("table", table)):
         for edge in EDGES:
@@ -219,26 +234,44 @@ def check_signal_pins(macro, table):
         for key in ("layer", "width_um", "depth_um"):
             if here[key] != there[key]:
                 failures.append(f"pin {name}: {key} {here[key]}, table {there[key]}")
+        if "position_um" in there and here["edge"] == there["edge"]:
+            offset = float(here["position_um"]) - float(there["position_um"])
+            worst = max(worst, abs(offset))
+            if abs(offset) > tolerance + 1e-9:
+                failures.append(f"pin {name}: centre at {here['position_um']} um along the {here['edge']} edge, "
+                                f"table {there['position_um']} um, {offset:+.3f} um off")
     counts = Counter(row["edge"] for row in rows)
+    positions = any("position_um" in row for row in table.values())
     print("signal pins: " + ", ".join(f"{counts[edge]} {edge}" for edge in EDGES)
-          + f", {len(rows)} of {len(table)} in the table")
+          + f", {len(rows)} of {len(table)} in the table"
+          + (f", centres within {worst:.3f} um of the table's (tolerance {tolerance:.3f})" if positions else ""))
     return failures
 
 
 # Supply pins
 
-def read_settings(path, names):
-    """Values of 'set NAME VALUE' lines, a braced value split into words."""
+def read_settings(path, grade, names):
+    """Values of the layout settings as the flow sees them for one product, as
+    lists of words. The file is run by tclsh, because a product may set its
+    own values over the shared ones."""
+    script = "".join(f'puts "{name} [set ::{name}]"\n' for name in names)
+    environment = {"FLOW_HOME": "", **os.environ, "FLOW_GRADE": grade}
     try:
-        text = open(path).read()
-    except OSError as error:
-        raise LefError(f"cannot read {path}: {error.strerror}")
+        result = subprocess.run(["tclsh"], input=f"source {path}\n{script}", capture_output=True, text=True,
+                                env=environment, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise LefError(f"cannot run {path} in tclsh: {error}")
+    if result.returncode != 0:
+        lines = (result.stderr or result.stdout).strip().splitlines() or ["no message"]
+        raise LefError(f"{path} for {grade}: {lines[0]}")
     values = {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if words and words[0] in names:
+            values[words[0]] = words[1:]
     for name in names:
-        match = re.search(rf"^set {name} (\{{[^}}]*\}}|\S+)", text, re.M)
-        if not match:
-            raise LefError(f"no {name} in {path}")
-        values[name] = match.group(1).strip("{}").split()
+        if not values.get(name):
+            raise LefError(f"no {name} in {path} for {grade}")
     return values
 
 
@@ -346,9 +379,56 @@ def outline_words(macro):
     return words
 
 
+def die_area_goals(path, seen=None):
+    """(max, file) of every die_area_um2 goal of a sign-off configuration and the files it includes."""
+    seen = seen or set()
+    if path in seen:
+        return []
+    seen.add(path)
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except OSError as error:
+        raise LefError(f"cannot read {path}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        raise LefError(f"{path}: {error}")
+    goals = []
+    for goal in config.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            if not isinstance(goal.get("max"), (int, float)):
+                raise LefError(f"{path}: a die_area_um2 goal without a max")
+            goals.append((float(goal["max"]), path))
+    for included in config.get("include", []):
+        goals += die_area_goals(included, seen)
+    return goals
+
+
+def check_outline_plan(macro, settings, goals):
+    """SIZE against the rows and sites of the settings, and its area against every goal."""
+    scale = macro["scale"]
+    width, height = macro["size"]
+    rows, sites = int(settings["core_rows"][0]), int(settings["core_sites"][0])
+    margin = 2 * float(settings["core_margin"][0])
+    plan_width = round((sites * float(settings["site_width"][0]) + margin) * scale)
+    plan_height = round((rows * float(settings["row_height"][0]) + margin) * scale)
+    area = (width / scale) * (height / scale)
+    print(f"outline: {', '.join(outline_words(macro))}, die area {area:.1f} um2, "
+          f"{rows} rows by {sites} sites in the settings")
+    failures = []
+    if (width, height) != (plan_width, plan_height):
+        failures.append(f"outline: SIZE {um(width, scale)} BY {um(height, scale)} here, {rows} rows by {sites} "
+                        f"sites give SIZE {um(plan_width, scale)} BY {um(plan_height, scale)}")
+    if not goals:
+        failures.append("outline: the sign-off configuration has no die_area_um2 goal")
+    for limit, path in goals:
+        if area > limit:
+            failures.append(f"outline: die area {area:.1f} um2, over the goal of {limit:.1f} um2 in {path}")
+    return failures
+
+
 def check_outline(macro, other, other_name):
     here, there = outline_words(macro), outline_words(other)
-    print(f"outline: {', '.join(here)}")
+    print(f"outline: the same as {other_name}'s" if here == there else f"outline: not the same as {other_name}'s")
     failures = []
     for index in range(max(len(here), len(there))):
         mine = here[index] if index < len(here) else "no FOREIGN"
@@ -362,8 +442,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="the hand-off LEF")
     parser.add_argument("--table", required=True, help="pin table of signal pins")
-    parser.add_argument("--settings", required=True, help="layout settings with the feed rule and core margin")
-    parser.add_argument("--other-lef", required=True, help="the other speed grade's hand-off LEF")
+    parser.add_argument("--settings", required=True, help="layout settings with the outline and the feed rule")
+    parser.add_argument("--grade", required=True, help="product whose settings apply, as FLOW_GRADE")
+    parser.add_argument("--config", required=True, help="sign-off configuration with the die_area_um2 goal")
+    parser.add_argument("--position-tolerance-um", type=float, default=0.0,
+                        help="largest distance of a pin centre from the table's position, where it gives one")
+    parser.add_argument("--other-lef", help="hand-off LEF of the product that shares the outline, if any")
     parser.add_argument("--other-name", default="the other grade")
     arguments = parser.parse_args()
 
@@ -377,21 +461,36 @@ def main():
         return 1
 
     try:
-        parts["signal pins"] = check_signal_pins(macro, read_table(arguments.table))
+        parts["signal pins"] = check_signal_pins(macro, read_table(arguments.table), arguments.position_tolerance_um)
     except LefError as error:
         parts["signal pins"] = [str(error)]
 
     try:
-        settings = read_settings(arguments.settings, ["core_margin", "feed_row_pitch", "feed_row_count",
-                                                      "feed_edge_max", "feed_pin_length", "strap_m7"])
-        parts["feed pins"] = check_feed_pins(macro, settings)
-    except (LefError, ValueError) as error:
-        parts["feed pins"] = [str(error)]
-
-    try:
-        parts["outline"] = check_outline(macro, read_lef(arguments.other_lef), arguments.other_name)
+        settings = read_settings(arguments.settings, arguments.grade,
+                                 ["core_margin", "core_rows", "core_sites", "site_width", "row_height",
+                                  "feed_row_pitch", "feed_row_count", "feed_edge_max", "feed_pin_length", "strap_m7"])
     except LefError as error:
-        parts["outline"] = [f"outline: {arguments.other_name}: {error}"]
+        settings = None
+        parts["feed pins"] = [str(error)]
+        parts["outline"] = [str(error)]
+
+    if settings:
+        try:
+            parts["feed pins"] = check_feed_pins(macro, settings)
+        except (LefError, ValueError) as error:
+            parts["feed pins"] = [str(error)]
+        try:
+            parts["outline"] = check_outline_plan(macro, settings, die_area_goals(arguments.config))
+        except (LefError, ValueError) as error:
+            parts["outline"] = [str(error)]
+
+    if arguments.other_lef:
+        try:
+            parts["outline"] += check_outline(macro, read_lef(arguments.other_lef), arguments.other_name)
+        except LefError as error:
+            parts["outline"].append(f"outline: {arguments.other_name}: {error}")
+    else:
+        print("outline: no other product shares it")
 
     for part, failures in parts.items():
         for failure in failures:
