@@ -15,6 +15,12 @@ layouts, netlists, models, SPEF and SDC differ, and each grade has its own
 hand-off folder. Figures below are those of the 850 MHz grade unless they
 name the other one.
 
+A third product, churn_eac_512, holds twice the sets in eighteen SRAMs at
+850 MHz. It keeps churn_eac's ports, pin order, clocks and budgets, but it is
+a larger block with an outline, pin positions and feed rows of its own, so it
+takes a place of its own in the chip floorplan. Everything below holds for it
+too, except where section "The 512-set derivative" says otherwise.
+
 Figures marked handoff-2 were read from the views of release 1.0 (run
 handoff-2) and from their read-back. Figures marked handoff-1 were read from
 the views of run handoff-1, the hand-off of the earlier layout of run
@@ -284,14 +290,17 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view of the post-ECO layout into
-build/GRADE/handoff (GRADE is churn_eac or churn_eac_1ghz), with a manifest that gives each file's corner or mode, the
+build/GRADE/handoff (GRADE is churn_eac, churn_eac_1ghz or churn_eac_512),
+with a manifest that gives each file's corner or mode, the
 stage and script that wrote it, its size and checksum, the layout database
 and its time, and the commit (marked dirty when the checkout had changes).
 It takes the ECO layout as it stands and runs the ECO first only when the
 ECO database is missing or older than the routed layout. ``make lef``,
 ``lib``, ``spef`` and ``netlist`` make single views into the same folder,
 and ``make signoff`` builds the same folder, so the views of a sign-off run
-are the hand-off.
+are the hand-off. Every view but the set-up script is named after the
+product's top module, which is churn_eac in both grades (the table below) and
+churn_eac_512 in the derivative.
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +394,200 @@ while its position may move with the outline. The feed pins of VDD and VSS
 must be the only supply pins and must follow the feed rule: three feed rows
 at most 50 um apart, the outer rows within 10 um of the north and south core
 edges (2.16 um inside the outline), and one 2.0 um pin on every M7 strap of
-each net in each row. A missing feed pin fails the read-back. Both grades
-must give the same outline (SIZE, ORIGIN and FOREIGN), so the read-back of
-one grade fails when the other grade's LEF differs or has not been written.
+each net in each row. A missing feed pin fails the read-back. The outline
+must be the one that the layout settings give (398 rows by 2,921 sites and
+the 2.16 um margins) and stay within the die area goal of the grade's
+sign-off configuration (18,165 um2). Both grades must give the same outline
+(SIZE, ORIGIN and FOREIGN), so the read-back of one grade fails when the
+other grade's LEF differs or has not been written. The row count, the row
+pitch and the outline are read from the layout settings as the flow sees
+them for the product being checked.
+
+The 512-set derivative
+----------------------
+
+churn_eac_512 is the block with 512 sets of four ways (2,048 lines) in
+eighteen SRAMs, at the 850 MHz of churn_eac. Its top module
+churn_eac_512 holds churn_eac as u_eac, so every instance name in its
+netlists, SPEF and SDC starts with ``u_eac.``. The ports, their edges and
+order, the clocks, modes, resets and port budgets are churn_eac's. Its views
+must never stand in for a grade's or the other way round, since the outline,
+the pin positions, the feed rows and the registers that identify it differ.
+Figures in this section were read from the views of run handoff-5, built
+from the routed layout after its timing ECO that commit 91c9617 records. It
+has not been signed off.
+
+The outline is 207.792 by 153.900 um (31,979 um2, 1.35:1), with its origin
+at the lower left corner. The core sits 2.16 um inside it, 554 rows by 3,768
+sites (203.472 by 149.580 um). The SRAMs stand three high along the south
+edge, which sets the height, and the width follows from the aspect.
+
+Every signal pin has the edge, layer and shape of the grades' pins and the
+same order along its edge. The positions come from the derivative's pin
+table, checks/pins_churn_eac_512.csv, which scripts/pin_table.tcl writes from
+the pin plan and the outline, each pin centred on an M4 or M5 track. The
+layout places its pins from that table. Positions are pin centres in um along
+the edge from the lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - First pin
+     - Last pin
+     - Span (um)
+   * - west
+     - lookup
+     - 66
+     - lookup_valid
+     - lookup_data[63]
+     - 10.668 to 143.244
+   * - east
+     - send
+     - 114
+     - send_valid
+     - send_data[111]
+     - 10.236 to 143.676
+   * - north
+     - miss
+     - 50
+     - miss_valid
+     - miss_data[47]
+     - 8.508 to 30.156
+   * - north
+     - fill
+     - 98
+     - fill_valid
+     - fill_data[95]
+     - 30.588 to 73.452
+   * - north
+     - inval
+     - 50
+     - inval_valid
+     - inval_data[47]
+     - 73.884 to 95.532
+   * - north
+     - clocks and resets
+     - 4
+     - core_clk
+     - reg_rst_n
+     - 100.860 to 106.956
+   * - north
+     - csr
+     - 83
+     - csr_req
+     - csr_ack
+     - 114.588 to 199.020
+   * - south
+     - scan
+     - 20
+     - scan_en
+     - scan_out[8]
+     - 65.244 to 142.572
+
+The clock and reset pins stand at 100.860 (core_clk), 102.876 (reg_clk),
+104.892 (core_rst_n) and 106.956 um (reg_rst_n).
+
+The core is about 150 um high, so three feed rows cannot stay within 50 um
+of each other and 10 um of both core edges. The derivative has four rows,
+45 um apart, with the outer rows 8.29 um above the south and 6.29 um below the
+north core edge. Each net has 24 M7 straps at the grades' pitch of 8.64 um
+and a 0.544 by 2.0 um pin on every strap in every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Pin centres in x (um)
+     - Pin centres in y (um)
+   * - VDD
+     - 96
+     - 5.500 + 8.64 k, k = 0 to 23 (5.500 to 204.220)
+     - 10.452, 55.452, 100.452, 145.452
+   * - VSS
+     - 96
+     - 4.860 + 8.64 k, k = 0 to 23 (4.860 to 203.580)
+     - 10.452, 55.452, 100.452, 145.452
+
+No static IR figure of the derivative has been taken yet, so the chip's
+share of the drop down to these pins is not settled.
+
+Software tells the products apart by two registers. Every other address
+reads as in the grades, and the grades read exactly as release 1.5 at every
+address. The set index is 8 + SET_BITS bits wide, so the derivative has
+256 << SET_BITS = 512 sets. A flush still takes 256 sweep steps, because the
+sweep clears both banks of a set index in one step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - churn_eac, churn_eac_1ghz
+     - churn_eac_512
+   * - 0x0000
+     - ID
+     - 0x0EAC0002
+     - 0x0EAC0102
+   * - 0x0014
+     - CONFIG
+     - 0x00000030 (SET_BITS = 0, 48 pending-fill entries)
+     - 0x00000130 (bits [11:8] SET_BITS = 1, 48 pending-fill entries)
+
+``make handoff GRADE=churn_eac_512`` writes the derivative's views into
+build/churn_eac_512/handoff under the names of the grades' views with
+churn_eac_512 in place of churn_eac: churn_eac_512.gds, churn_eac_512.lef,
+churn_eac_512_lvs.v and churn_eac_512_sim.v, churn_eac_512_ss.lib to
+churn_eac_512_ff.lib, the SPEF files alike, and churn_eac_512_func_ss.sdc to
+churn_eac_512_shift_ff.sdc, with the set-up script and the manifest. The GDS
+has one top cell, churn_eac_512. The timing models and SDC files are made and
+used as described above for the grades.
+
+``make handoff-readback GRADE=churn_eac_512`` reads the views back as for
+the grades, at churn_eac's periods. Its LEF is held to the derivative's own
+pin table, where every pin centre must also lie within 0.024 um (half an M4
+or M5 track) of the table's position, to the feed rule with four rows at
+most 45 um apart, and to its own outline (554 rows by 3,768 sites and the
+die area goal of 31,979.2 um2 in its sign-off configuration). It has no
+partner LEF to compare with.
+
+.. list-table:: Read-back of churn_eac_512 (run handoff-5)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - worst port path, setup, hand-off files and model (ps)
+     - +62.2 and +62.1 (send_ready)
+     - +236.0 and +233.3 (miss_ready)
+     - +303.3 and +299.6 (miss_ready)
+   * - worst port path, hold, hand-off files and model (ps)
+     - +38.0 and +36.4 (csr_wdata[30])
+     - +18.8 and +17.2 (csr_wdata[30])
+     - +9.4 and +8.2 (csr_wdata[30])
+   * - core_clk minimum period of the model, against 1,176 ps
+     - 1107.7 ps
+     - 782.1 ps
+     - 660.5 ps
+   * - core_clk insertion at the lowest clock slew, earliest to latest register (ps)
+     - 179.5 to 220.6
+     - 136.3 to 163.8
+     - 110.0 to 134.0
+   * - reg_clk insertion, the same (ps)
+     - 48.9 to 55.4
+     - 38.2 to 43.6
+     - 32.3 to 37.1
+
+The models agree with the flat block within the read-back's tolerance (5 ps
+optimistic, 25 ps pessimistic) at all 461 interface ports and every corner.
+The LVS netlist holds 118,913 cells (40,158 logic cells, 1,608 tie cells, 18
+SRAMs, 5,456 taps and 71,673 fill and decap cells), and no SRAM pin lies at
+either end of a port path. The SRAM timing caveats of section "Estimates"
+apply to the derivative unchanged.
 
 Release 1.2
 -----------
