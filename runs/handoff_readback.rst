@@ -383,3 +383,111 @@ release-1.2 built in its clone at 5c9f9f6, from the ECO layouts. Both passed.
 
 Both are closer to their limits than release 1.1's (+71.6 and +54.2 ps),
 since the base with spares has less setup slack.
+
+churn_eac_512 and the grades (run handoff-5)
+--------------------------------------------
+
+The third product, churn_eac_512, is the first whose top module is not
+churn_eac, and the hand-off had assumed that name throughout. The view
+scripts wrote churn_eac.lef and the rest whatever the top, the read-back's
+timing and LVS sessions linked churn_eac, and the pin check compared every
+product with the first other entry of the product list, which for the
+derivative is churn_eac. It also read the layout settings by pattern and took
+the first ``set`` of each name, which is the grades' value (398 rows, three
+feed rows) even under GRADE=churn_eac_512. We now take the top from the design
+description, stop a view session whose layout holds another top, run the
+settings in tclsh for the product being checked, and give each product its
+pin table and outline partner. Only the grades are partners. The derivative's
+outline is held to its settings' rows and sites and to the die area goal of
+its sign-off configuration, and so are the grades'.
+
+At 47fca5f the grades' hand-off also stopped in the shift-mode SDC sessions
+(``invalid command name "design_prefix"``), since the shared constraints
+named the instance prefix without the helper that the shift mode never
+sourced. The layout branch fixed that in 7f0dcbf, which came in with the
+merge at 0fa6583.
+
+The derivative's views were built by ``make handoff GRADE=churn_eac_512`` at
+0fa6583 from the routed and ECO'd layout that commit 91c9617 records, copied
+into the build folder unchanged. The manifest lists the 18 views at 0fa6583
+with no uncommitted change. ``make handoff-readback`` took 9.1 minutes and
+passed:
+
+.. code-block:: text
+
+   port_slack SS hand-off files: setup +62.16 ps at send_ready, hold +37.95 ps at csr_wdata[30] (461 ports, 12 without a path)
+   port_slack SS model: setup +62.11 ps at send_ready, hold +36.39 ps at csr_wdata[30] (461 ports, 12 without a path)
+   port_slack FF model: setup +299.56 ps at miss_ready, hold +8.19 ps at csr_wdata[30] (461 ports, 12 without a path)
+   min_period churn_eac_512_ss core_clk 1107.7 ps, period 1176.0 ps, margin +68.3 ps
+   handoff_compare: 461 ports, 0 outside the tolerance, 0 timed in one reading only, verdict pass   (SS, TT and FF)
+   handoff_gds top_cells churn_eac_512
+   handoff_gds gds_box_um 0.000 0.000 207.792 153.900
+   lvs_netlist ports 487, lef_pins 487, supply_pins_off_rail 0, verdict pass
+   signal pins: 66 west, 285 north, 114 east, 20 south, 485 of 485 in the table, centres within 0.000 um of the table's (tolerance 0.024)
+   feed rows at y = 10.452, 55.452, 100.452, 145.452 um, 8.292 um above the south and 6.288 um below the north core edge
+   VDD: 96 feed pins, 24 straps from x 5.500 to 204.220 um
+   outline: SIZE 207.792 BY 153.900, ORIGIN 0.000 0.000, FOREIGN churn_eac_512 0.000 0.000 N, die area 31979.2 um2, 554 rows by 3768 sites in the settings
+   verdict pass signal pins / verdict pass feed pins / verdict pass outline
+
+``make handoff-readback-fails GRADE=churn_eac_512`` rejected every bad
+input. The swapped clocks now fail on their places and on their positions,
+and the LEF one row taller also exceeds the derivative's goal:
+
+.. code-block:: text
+
+   FAIL send_valid setup: model +19.5 ps optimistic, over 5
+   FAIL core_clk_slow_ss core_clk: minimum period 2283.7 ps is above the period of 1176.0 ps
+   FAIL SS model lookup_ready setup slack -10.00 ps
+   FAIL pin core_clk: north edge place 200, table north edge place 199
+   FAIL pin core_clk: centre at 102.876 um along the north edge, table 100.860 um, +2.016 um off
+   FAIL VSS: no feed pin on the M7 strap at x 99.900 um in the row at y 55.452 um
+   FAIL outline: SIZE 207.792 BY 154.170 here, 554 rows by 3768 sites give SIZE 207.792 BY 153.900
+   FAIL outline: die area 32035.3 um2, over the goal of 31979.2 um2 in signoff/churn_eac_512.toml
+   FAIL outline: die area 31979.2 um2, over the goal of 1000.0 um2 in tests/cases/die_area_goal.toml
+
+The grades were built from the routed and ECO'd layouts of run release-1.5,
+copied into the build folder. ``make handoff`` of both at 0fa6583 (the
+documents uncommitted) wrote views identical to release 1.5's, apart from
+the time stamps in the GDS header and the settings copy, which now also holds
+the derivative's block. Their read-back and bad inputs ran twice, before the
+merge with the code of 33bb65a and a local stand-in for 7f0dcbf, and at
+0fa6583 after it. Every report matched the release run's but the pin
+check's, which adds the outline lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - churn_eac
+     - churn_eac_1ghz
+     - churn_eac_512
+   * - worst port path at SS, model
+     - +61.2 ps (send_ready)
+     - +27.6 ps (fill_data[35], hand-off files)
+     - +62.1 ps (send_ready)
+   * - SS core_clk minimum period of the model
+     - 1151.8 ps of 1176.0
+     - 968.9 ps of 1000.0
+     - 1107.7 ps of 1176.0
+   * - signal pins against the table
+     - 485 of 485, release 1.4's table
+     - 485 of 485, release 1.4's table
+     - 485 of 485, own table, centres exact
+   * - feed rows, pins per net
+     - 3, 54
+     - 3, 54
+     - 4, 96
+   * - outline, die area
+     - 162.054 by 111.780 um, 18,114 um2
+     - the same as churn_eac
+     - 207.792 by 153.900 um, 31,979 um2
+   * - outline compared with
+     - settings, goal of 18,165 um2, churn_eac_1ghz
+     - settings, goal of 18,165 um2, churn_eac
+     - settings, goal of 31,979.2 um2
+
+Not checked here: the derivative has no sign-off run, no IR figure and no
+DRC or LVS of its GDS, and its simulation netlist was linked and timed, not
+simulated. Its layout is the flow's, not one rebuilt from a clean checkout.
+The GDS of each grade was merged again from the same DEF, so only its time
+stamps differ from the release's.
