@@ -414,8 +414,8 @@ order, the clocks, modes, resets and port budgets are churn_eac's. Its views
 must never stand in for a grade's or the other way round, since the outline,
 the pin positions, the feed rows and the registers that identify it differ.
 Figures in this section were read from the views of run handoff-5, built
-from the routed layout after its timing ECO that commit 91c9617 records. It
-has not been signed off.
+from the ECO layout of run 512-1 (runs/churn_eac_512.rst), which has not been
+signed off.
 
 The outline is 207.792 by 153.900 um (31,979 um2, 1.35:1), with its origin
 at the lower left corner. The core sits 2.16 um inside it, 554 rows by 3,768

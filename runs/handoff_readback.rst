@@ -404,11 +404,11 @@ its sign-off configuration, and so are the grades'.
 At 47fca5f the grades' hand-off also stopped in the shift-mode SDC sessions
 (``invalid command name "design_prefix"``), since the shared constraints
 named the instance prefix without the helper that the shift mode never
-sourced. The layout branch fixed that in 7f0dcbf, which came in with the
+sourced. The constraints were mended in 7f0dcbf, which came in with the
 merge at 0fa6583.
 
 The derivative's views were built by ``make handoff GRADE=churn_eac_512`` at
-0fa6583 from the routed and ECO'd layout that commit 91c9617 records, copied
+0fa6583 from the ECO layout of run 512-1 (runs/churn_eac_512.rst), copied
 into the build folder unchanged. The manifest lists the 18 views at 0fa6583
 with no uncommitted change. ``make handoff-readback`` took 9.1 minutes and
 passed:
