@@ -2,6 +2,11 @@
 `ifndef EAC_WAY_DISABLE_PRESENT
 `define EAC_WAY_DISABLE_PRESENT 1
 `endif
+`ifdef EAC_TB_SETS
+`define EAC_TB_DUT churn_eac_512
+`else
+`define EAC_TB_DUT churn_eac
+`endif
 // Self-checking testbench of churn_eac. Every port is driven and sampled at the falling edge of its clock, half
 // a cycle away from the block's edges, so no result depends on the order of processes within a time step.
 // Each run is chosen with +test=NAME (and +seed=N); eac_tb_tests.svh holds the runs.
@@ -43,7 +48,7 @@ module churn_eac_tb;
   logic [8:0]   scan_in      = '0;
   wire  [8:0]   scan_out;
 
-  churn_eac dut (
+  `EAC_TB_DUT dut (
     .core_clk     (core_clk),
     .reg_clk      (reg_clk),
     .core_rst_n   (core_rst_n),
@@ -250,8 +255,8 @@ module churn_eac_tb;
 
   function automatic key_t make_key();
     bit [27:0] tag = 28'(rng.next());
-    bit [7:0]  set = 8'(set_base + rng.below(set_span));
-    return {tag, low_byte_for_set(tag, set, model.seed_active)};
+    int        set = set_base + rng.below(set_span);
+    return key_for_set(tag, set, model.seed_active);
   endfunction
 
   function automatic void pool_add(key_t key);
@@ -919,10 +924,11 @@ module churn_eac_tb;
     int             index = counter_of(addr);
 
     // PENDING_ENTRIES is the design's parameter: the first read of CONFIG gives it, and the runs then hold
-    // the block to it (every entry fills up, fill IDs stay below it)
+    // the block to it (every entry fills up, fill IDs stay below it). SET_BITS must match the bench's set count.
     if (addr == A_CONFIG && !config_learnt) begin
-      if (data[31:6] != 0 || data[5:0] == 0)
-        fail($sformatf("register %s returned 0x%08h; CONFIG holds the number of pending-fill entries in [5:0]", what, data));
+      if (data[31:12] != 0 || data[7:6] != 0 || data[5:0] == 0 || data[11:8] != SET_BITS)
+        fail($sformatf("register %s returned 0x%08h; CONFIG holds SET_BITS %0d (%0d sets) in [11:8] and the number of pending-fill entries in [5:0]",
+                       what, data, SET_BITS, SETS));
       else model.entries = data[5:0];
       config_learnt = 1;
       return;
@@ -1208,7 +1214,8 @@ module churn_eac_tb;
     for (int index = 0; index < test_name.len(); index++) rng.state ^= 64'(test_name[index]) << (8 * (index % 8));
     model = new(`EAC_WAY_DISABLE_PRESENT);
     reg_phase = 0.1 + rng.below(4800) / 1000.0;
-    $display("run %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, core_period, reg_period);
+    $display("run %s, seed %0d, %0d sets, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, SETS, core_period, reg_period);
+    if (SETS != 256 && SETS != 512) fail($sformatf("EAC_TB_SETS is %0d; the products have 256 or 512 sets", SETS));
 
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;

@@ -5,7 +5,13 @@ package eac_ref_pkg;
   typedef bit [63:0] word_t;
   typedef bit [47:0] map_t;  // {process identifier, fabric address}
 
+  // The set count comes from the design description (churn_eac_512's bench defines EAC_TB_SETS as 512)
+`ifdef EAC_TB_SETS
+  localparam int SETS        = `EAC_TB_SETS;
+`else
   localparam int SETS        = 256;
+`endif
+  localparam int SET_BITS    = $clog2(SETS) - 8;  // CONFIG[11:8]
   localparam int WAYS        = 4;
   localparam int MAX_ENTRIES = 64;  // fill IDs are six bits
   localparam int PARK_SLOTS  = 256;
@@ -42,7 +48,9 @@ package eac_ref_pkg;
   localparam bit [15:0] A_JOINS        = 16'h010C;
   localparam bit [15:0] A_INVALIDATIONS = 16'h0118;
   localparam bit [15:0] A_PARITY_ERRORS = 16'h011C;
-  localparam bit [31:0] ID_VALUE       = 32'h0EAC_0002;
+  localparam bit [31:0] ID_VALUE       = SETS == 512 ? 32'h0EAC_0102 : 32'h0EAC_0002;
+
+  typedef bit [8:0] set_t;
 
   function automatic string counter_name(int index);
     case (index)
@@ -66,19 +74,41 @@ package eac_ref_pkg;
   endfunction
 
   // Set index of a key under a seed (section "Cache organization")
-  function automatic bit [7:0] set_index(key_t key, bit [31:0] seed);
+  function automatic set_t set_index_256(key_t key, bit [31:0] seed);
     bit [27:0] x;
     bit [7:0]  f;
     bit [15:0] doubled;
     x = key[35:8] ^ seed[27:0];
     f = x[7:0] ^ x[15:8] ^ x[23:16] ^ {4'b0, x[27:24]};
     doubled = {f, f} << seed[30:28];
-    return key[7:0] ^ doubled[15:8];
+    return {1'b0, key[7:0] ^ doubled[15:8]};
   endfunction
 
-  // The low key byte that puts a tag into a chosen set
-  function automatic bit [7:0] low_byte_for_set(bit [27:0] tag, bit [7:0] set, bit [31:0] seed);
-    return set ^ set_index({tag, 8'h00}, seed);
+  // 512 sets: the tag is key[35:9], folded in three
+  function automatic set_t set_index_512(key_t key, bit [31:0] seed);
+    bit [26:0] x;
+    bit [8:0]  f;
+    bit [17:0] doubled;
+    x = key[35:9] ^ seed[26:0];
+    f = x[8:0] ^ x[17:9] ^ x[26:18];
+    doubled = {f, f} << seed[30:28];
+    return key[8:0] ^ doubled[17:9];
+  endfunction
+
+  function automatic set_t set_index(key_t key, bit [31:0] seed);
+    return SETS == 512 ? set_index_512(key, seed) : set_index_256(key, seed);
+  endfunction
+
+  // A key that lies in a chosen set. The tag takes the low 28 or 27 of the given bits, and the low key
+  // bits are those that put it into the set. The hash may be the other product's.
+  function automatic key_t key_for_set(bit [27:0] bits, int set, bit [31:0] seed, int sets = SETS);
+    set_t low;
+    if (sets == 512) begin
+      low = 9'(set) ^ set_index_512({bits[26:0], 9'h000}, seed);
+      return {bits[26:0], low};
+    end
+    low = 9'(set) ^ set_index_256({bits, 8'h00}, seed);
+    return {bits, low[7:0]};
   endfunction
 
   // Pseudo-LRU bits as read, steered away from ways out of service
@@ -164,13 +194,13 @@ package eac_ref_pkg;
     endfunction
 
     function int find(key_t key, bit [31:0] seed);
-      bit [7:0] set = set_index(key, seed);
+      set_t set = set_index(key, seed);
       for (int way = 0; way < WAYS; way++)
         if (!off[way] && valid[set][way] && holder[set][way] == key) return way;
       return -1;
     endfunction
 
-    function void touch(bit [7:0] set, int way);
+    function void touch(set_t set, int way);
       bit [2:0] bits = steer(plru[set], off);
       bits[0] = ~way[1];
       if (way < 2) bits[1] = ~way[0];
@@ -178,7 +208,7 @@ package eac_ref_pkg;
       plru[set] = bits;
     endfunction
 
-    function int victim(bit [7:0] set);
+    function int victim(set_t set);
       bit [2:0] bits = steer(plru[set], off);
       if (bits[0]) return bits[2] ? 3 : 2;
       return bits[1] ? 1 : 0;
@@ -187,7 +217,7 @@ package eac_ref_pkg;
     // Way choice of a used fill: the way holding the key, else the lowest invalid way in service, else the
     // victim. With every way out of service nothing is written and -1 is returned.
     function int write(key_t key, map_t value, bit [31:0] seed, bit corrupt, output key_t evicted, output bit did_evict);
-      bit [7:0] set = set_index(key, seed);
+      set_t set = set_index(key, seed);
       int way = find(key, seed);
       did_evict = 0;
       evicted = '0;
@@ -214,14 +244,14 @@ package eac_ref_pkg;
     endfunction
 
     // Line planted by an SRAM model
-    function void plant(bit [7:0] set, int way, key_t key, map_t value, bit good);
+    function void plant(set_t set, int way, key_t key, map_t value, bit good);
       valid[set][way] = 1;
       holder[set][way] = key;
       mapping[set][way] = value;
       bad_parity[set][way] = !good;
     endfunction
 
-    function void unplant(bit [7:0] set, int way);
+    function void unplant(set_t set, int way);
       valid[set][way] = 0;
     endfunction
 
@@ -583,7 +613,7 @@ package eac_ref_pkg;
     // ---------------------------------------------------------------- lookup (rules 1 to 3)
     function send_kind_e lookup(word_t word, longint last_ready_low);
       key_t            key = word[35:0];
-      bit [7:0]        set = set_index(key, seed_active);
+      set_t            set = set_index(key, seed_active);
       int              way = cache.find(key, seed_active);
       bit              hit = way >= 0 && !cache.bad_parity[set][way];
       eac_pending_fill fill = open_fill_of(key);
@@ -907,7 +937,7 @@ package eac_ref_pkg;
           else expect_value.loose_status = 1;
         end
         A_ERROR_INJECT: expect_value.value = {30'b0, inject};
-        A_CONFIG:       expect_value.value = entries;
+        A_CONFIG:       expect_value.value = {20'b0, 4'(SET_BITS), 2'b0, 6'(entries)};
         A_WAY_DISABLE:  expect_value.value = ways_present ? {28'b0, way_disable} : 0;
         A_PARITY_WAYS: begin
           // a bit may miss the events of the last few cycles, and a clear that raced an event leaves it open

@@ -61,7 +61,7 @@
 
   function automatic key_t key_in_set(int set);
     bit [27:0] tag = 28'(rng.next());
-    return {tag, low_byte_for_set(tag, 8'(set), model.seed_active)};
+    return key_for_set(tag, set, model.seed_active);
   endfunction
 
   task automatic script_key(key_t key, int count);
@@ -177,7 +177,7 @@
     if (lk_hot_pct > 0 && pool.size() > 0) lk_hot_key = pool[rng.below(pool.size())];
     pool_limit = rng.range(16, 200);
     set_span = rng.range(1, 64);
-    set_base = rng.below(256 - set_span);
+    set_base = rng.below(SETS - set_span);
     send_ready_pct = rng.range(20, 100);
     send_stall_permille = rng.range(0, 15);
     send_stall_max = rng.range(2, 60);
@@ -607,7 +607,7 @@
     // what they held, so the four keys of the set still hit with their own mappings
     quiet_host();
     for (int way = 0; way < 4; way++) begin
-      int   set = rng.below(256);
+      int   set = rng.below(SETS);
       key_t held[$];
       key_t one[$];
       key_t newcomer;
@@ -620,7 +620,7 @@
       cache_keys(one);
       one[0] = model.cache.holder[set][way ^ 2];
       cache_keys(one);
-      if (model.cache.victim(8'(set)) != way) fail($sformatf("bench: the victim of set %0d is way %0d, not %0d", set, model.cache.victim(8'(set)), way));
+      if (model.cache.victim(set) != way) fail($sformatf("bench: the victim of set %0d is way %0d, not %0d", set, model.cache.victim(set), way));
       newcomer = key_in_set(set);
       host_hold = 1;
       lk_enable = 1;
@@ -646,7 +646,7 @@
 
     // evictions in the highest sets, the last pseudo-LRU group
     traffic_defaults();
-    set_base = 248;
+    set_base = SETS - 8;
     set_span = 8;
     pool_limit = 48;
     core_wait(2000);
@@ -1043,7 +1043,7 @@
     key_t      key;
     key_t      others[$];
     key_t      one[$];
-    int        set = rng.below(256);
+    int        set = rng.below(SETS);
     // three other keys share the set, so that the damaged way is not simply the first
     for (int index = 0; index < 3; index++) others.push_back(key_in_set(set));
     cache_keys(others);
@@ -1191,7 +1191,7 @@
   // their lines but must never hit. The keys are looked up again one at a time with new mappings, and more
   // keys follow, so that every fill chooses among the ways in service and evictions follow the steering.
   task automatic ways_round(bit [3:0] off);
-    int     set = rng.below(256);
+    int     set = rng.below(SETS);
     key_t   held[$];
     key_t   extra[$];
     longint evicted = model.evictions;
@@ -1213,7 +1213,7 @@
 
     // a burst over two sets with fills in any order
     traffic_defaults();
-    set_base = set < 255 ? set : 254;
+    set_base = set < SETS - 1 ? set : SETS - 2;
     set_span = 2;
     pool.delete();
     pool_limit = 12;
@@ -1281,7 +1281,7 @@
     write_ways(4'h6);
     begin
       key_t keys[$];
-      int   set = rng.below(256);
+      int   set = rng.below(SETS);
       for (int way = 0; way < WAYS; way++) keys.push_back(key_in_set(set));
       cache_keys(keys);
       random_phase(core_period);
@@ -1361,7 +1361,7 @@
     string     name;
     int        way;
     bit        tag_ram;
-    int        set;
+    int        set;      // the cache set, bank and SRAM address together
     bit [63:0] word;
   } plant_t;
 
@@ -1387,6 +1387,31 @@
     return 1;
   endfunction
 
+  function automatic bit starts_with(string text, string head);
+    return text.len() >= head.len() && text.substr(0, head.len() - 1) == head;
+  endfunction
+
+  // The SRAM that a plant names. With 512 sets the bare u_wayN.u_tag_ram is a suffix of both banks' paths,
+  // so the name must give the bank: u_eac.u_wayN... for the low one, g_high.u_wayN... for the high one.
+  function automatic bit plant_instance(string name, output int way, output bit tag_ram, output int bank);
+    string rest = name;
+    way = 0;
+    tag_ram = 0;
+    bank = 0;
+    if (SETS == 512) begin
+      if (starts_with(rest, "u_eac.")) rest = rest.substr(6, rest.len() - 1);
+      else if (!starts_with(rest, "g_high.")) return 0;
+      if (starts_with(rest, "g_high.")) begin
+        bank = 1;
+        rest = rest.substr(7, rest.len() - 1);
+      end
+    end
+    if (rest.len() < 16 || !starts_with(rest, "u_way") || rest.getc(5) < "0" || rest.getc(5) > "3") return 0;
+    way = rest.getc(5) - "0";
+    tag_ram = rest.substr(6, rest.len() - 1) == ".u_tag_ram";
+    return tag_ram || rest.substr(6, rest.len() - 1) == ".u_data_ram";
+  endfunction
+
   // +plant=NS:INSTANCE:SET:WORD,... as the SRAM models read it
   function automatic void read_plants();
     string text;
@@ -1402,6 +1427,7 @@
       end else field = $sformatf("%s%c", field, c);
       if (c == ",") begin
         plant_t entry;
+        int     bank;
         bit     bad = fields.size() != 4;
         if (!bad) begin
           entry.ns = fields[0].atoi();
@@ -1409,16 +1435,16 @@
           entry.set = fields[2].atoi();
           entry.word = hex_value(fields[3], bad);
           bad |= !decimal(fields[0]) || !decimal(fields[2]) || entry.set > 255;
-          bad |= entry.name.len() != 16 && entry.name.len() != 17 || entry.name.substr(0, 4) != "u_way" ||
-                 entry.name.getc(5) < "0" || entry.name.getc(5) > "3";
-          if (!bad) begin
-            entry.way = entry.name.getc(5) - "0";
-            entry.tag_ram = entry.name.substr(6, entry.name.len() - 1) == ".u_tag_ram";
-            bad = !entry.tag_ram && entry.name.substr(6, entry.name.len() - 1) != ".u_data_ram";
-          end
+          bad |= !plant_instance(entry.name, entry.way, entry.tag_ram, bank);
+          entry.set += 256 * bank;
+          // the 27-bit tag of 512 sets leaves bit 27 of the tag word at 0
+          bad |= SETS == 512 && entry.tag_ram && entry.word[27];
           if (!bad && plants.size() > 0 && entry.ns < plants[plants.size() - 1].ns) bad = 1;
         end
-        if (bad) fail($sformatf("+plant entry %0d is not NS:u_wayN.u_tag_ram|u_data_ram:SET:HEX in order of time", plants.size() + 1));
+        if (bad)
+          fail($sformatf("+plant entry %0d is not NS:INSTANCE:SET:HEX in order of time, with INSTANCE %s", plants.size() + 1,
+                         SETS == 512 ? "u_eac.u_wayN or g_high.u_wayN, then .u_tag_ram or .u_data_ram, and tag bit 27 low"
+                                     : "u_wayN.u_tag_ram or u_wayN.u_data_ram"));
         else plants.push_back(entry);
         fields.delete();
       end
@@ -1464,9 +1490,9 @@
       good = tag_parity_good(tag.word[33:0]) && (!have_data || data_parity_good(data));
       if (good && !have_data && !model.cache.off[tag.way])
         fail($sformatf("bench: the line planted in set %0d of way %0d has good tag parity and needs its data word", tag.set, tag.way));
-      key = {tag.word[27:0], low_byte_for_set(tag.word[27:0], 8'(tag.set), model.seed_active)};
-      if (tag.word[28]) model.cache.plant(8'(tag.set), tag.way, key, have_data ? data[47:0] : '0, good);
-      else model.cache.unplant(8'(tag.set), tag.way);
+      key = key_for_set(tag.word[27:0], tag.set, model.seed_active);
+      if (tag.word[28]) model.cache.plant(set_t'(tag.set), tag.way, key, have_data ? data[47:0] : '0, good);
+      else model.cache.unplant(set_t'(tag.set), tag.way);
       keys.push_back(key);
       ways.push_back(tag.way);
     end
@@ -1506,7 +1532,7 @@
     // after the mask write's flush, the first fill of a fresh set must not take way 0
     write_ways(4'h1);
     for (int index = 0; index < 4; index++) begin
-      key_t key = key_in_set(rng.below(256));
+      key_t key = key_in_set(rng.below(SETS));
       cache_one(key);
       cache_one(key);
     end
@@ -1557,7 +1583,7 @@
   // A set with no valid line in a way in service, under the current seed
   function automatic int empty_set();
     for (int attempt = 0; attempt < 1000; attempt++) begin
-      int set = rng.below(256);
+      int set = rng.below(SETS);
       bit empty = 1;
       for (int way = 0; way < WAYS; way++)
         if (model.cache.valid[set][way] && !model.cache.off[way]) empty = 0;
