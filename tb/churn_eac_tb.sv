@@ -216,9 +216,13 @@ module churn_eac_tb;
   host_inval_t inval_script[$];
   map_t        host_map[key_t];
 
-  // lookups offered from the cycle after the fill of a chosen key transfers
+  // lookups offered from the cycle after the fill or invalidation of a chosen key transfers
   key_t        fill_trigger_key = '0;
   word_t       lookups_after_fill[$];
+  key_t        inval_trigger_key = '0;
+  word_t       lookups_after_inval[$];
+  longint      trigger_cycle = -1;
+  int          trigger_gap = -1;    // cycles from that transfer to the first of those lookups
 
   // scan_mode high over the array write of the next fill (its transfer edge plus 2 and 3)
   bit          test_mode_next_fill = 0;
@@ -399,6 +403,7 @@ module churn_eac_tb;
                        cycle - (no_lookup_until - 64)));
       void'(model.lookup(lookup_data, last_send_ready_low));
       lookup_total++;
+      if (trigger_cycle >= 0 && lookup_from_script && trigger_gap < 0) trigger_gap = int'(cycle - trigger_cycle);
       if (lookup_from_script && lk_script.size() > 0) void'(lk_script.pop_front());
     end
     if (window_open) begin
@@ -422,12 +427,18 @@ module churn_eac_tb;
       if (lookups_after_fill.size() > 0 && fill_data[35:0] == fill_trigger_key) begin
         foreach (lookups_after_fill[index]) lk_script.push_back(lookups_after_fill[index]);
         lookups_after_fill.delete();
+        trigger_cycle = cycle;
       end
       host_fill_done(cycle);
       host_op_cycles.push_back(cycle);
     end
     if (inval_fire) begin
       model.invalidate(inval_data[35:0]);
+      if (lookups_after_inval.size() > 0 && inval_data[35:0] == inval_trigger_key) begin
+        foreach (lookups_after_inval[index]) lk_script.push_back(lookups_after_inval[index]);
+        lookups_after_inval.delete();
+        trigger_cycle = cycle;
+      end
       if (inval_data[35:0] == last_fill_key && cycle - last_fill_cycle < 12) offset_seen[int'(cycle - last_fill_cycle)] = 1;
       host_op_cycles.push_back(cycle);
     end

@@ -1841,6 +1841,262 @@
     read_quietly(A_PARITY_WAYS);
   endtask
 
+  // ------------------------------------------------------------------ capacity: four keys in each of 512 sets
+  function automatic void shuffle(ref key_t keys[$]);
+    for (int index = keys.size() - 1; index > 0; index--) begin
+      int   other = rng.below(index + 1);
+      key_t held = keys[index];
+      keys[index] = keys[other];
+      keys[other] = held;
+    end
+  endfunction
+
+  // Every key looked up once, in order, with the host quick, until all has left
+  task automatic look_up_all(key_t keys[$]);
+    lk_enable = 1;
+    lk_script_only = 1;
+    foreach (keys[index]) script_key(keys[index], 1);
+    wait_script(12 * keys.size());
+    settle(20000);
+    lk_script_only = 0;
+    lk_enable = 0;
+  endtask
+
+  // 2,048 keys chosen by the 512-set hash under a seed with a rotation, four to each set. With 512 sets they
+  // all stay cached and every read-back hits. With 256 sets the same keys overfill the cache, and the model
+  // predicts each eviction and so each miss of the read-back.
+  task automatic test_capacity();
+    key_t      keys[$];
+    bit        taken[key_t];
+    bit [31:0] data;
+    longint    evicted, hits, misses;
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    csr_write_wait(A_SEED, {1'b0, 3'(rng.range(1, 7)), 28'(rng.next())});
+    wait_until_ready(1000);
+    for (int set = 0; set < 512; set++)
+      for (int way = 0; way < WAYS; way++) begin
+        key_t key;
+        do key = key_for_set(28'(rng.next()), set, model.seed_active, 512);
+        while (taken.exists(key));
+        taken[key] = 1;
+        keys.push_back(key);
+      end
+    shuffle(keys);
+
+    // fill
+    evicted = model.evictions;
+    look_up_all(keys);
+    note($sformatf("capacity: %0d keys filled with %0d evictions", keys.size(), model.evictions - evicted));
+
+    // read back in another order, with the counters cleared
+    shuffle(keys);
+    csr_write_wait(A_HITS, 0);
+    csr_write_wait(A_MISSES, 0);
+    evicted = model.evictions;
+    hits = model.total[C_HITS];
+    misses = model.total[C_MISSES];
+    look_up_all(keys);
+    hits = model.total[C_HITS] - hits;
+    misses = model.total[C_MISSES] - misses;
+    core_wait(20);
+    csr_read(A_HITS, data);
+    note($sformatf("capacity: read-back of %0d keys gave %0d hits and %0d misses (HITS reads %0d), %0d evictions",
+                   keys.size(), hits, misses, data, model.evictions - evicted));
+    if (SETS == 512 && (data != keys.size() || hits != keys.size() || misses != 0))
+      fail($sformatf("the read-back of %0d keys, four to each of the 512 sets, gave HITS %0d; every lookup must hit",
+                     keys.size(), data));
+    read_quietly(A_MISSES);
+    drain();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------ fills and invalidations, then lookups of the same index in each bank
+  // With 512 sets, set[8] picks the bank, and both banks of an index share the SRAM address. A fill or an
+  // invalidation writes its own bank at S3, while the lookups right behind it read that address in the same
+  // or the other bank. The grades have one bank, so there the same steps meet in one set.
+  task automatic test_bank_hazards();
+    int gap_min = 1000, gap_max = 0;
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    for (int round = 0; round < 8; round++) begin
+      int    index = rng.below(256);
+      int    near_set = SETS == 512 && round % 2 ? index + 256 : index;
+      int    far_set = SETS == 512 ? near_set ^ 256 : near_set;
+      bit    fill_first = round % 4 < 2;
+      key_t  near[$];
+      key_t  far[$];
+      key_t  target;
+      word_t behind[$];
+      int    waited = 0;
+
+      // every way of both banks at this index holds a key
+      for (int way = 0; way < WAYS; way++) begin
+        near.push_back(key_in_set(near_set));
+        far.push_back(key_in_set(far_set));
+      end
+      cache_keys(far);
+      cache_keys(near);
+
+      // the lookups, alternating between the banks, the first of them in the other bank every second round
+      for (int way = 0; way < WAYS; way++) begin
+        if (round % 4 == 1 || round % 4 == 2) begin
+          behind.push_back(make_word(far[way]));
+          behind.push_back(make_word(near[way]));
+        end else begin
+          behind.push_back(make_word(near[way]));
+          behind.push_back(make_word(far[way]));
+        end
+      end
+
+      trigger_cycle = -1;
+      trigger_gap = -1;
+      lk_enable = 1;
+      lk_script_only = 1;
+      if (fill_first) begin
+        // a fifth key of the near set, whose fill evicts one of the four
+        target = key_in_set(near_set);
+        host_hold = 1;
+        script_key(target, 1);
+        wait_script();
+        wait_request_for(target);
+        core_wait(10);
+        behind.push_back(make_word(target));
+        fill_trigger_key = target;
+        foreach (behind[position]) lookups_after_fill.push_back(behind[position]);
+        forced_keys[target] = 1;
+      end else begin
+        host_inval_t inval;
+        target = near[rng.below(WAYS)];
+        behind.push_front(make_word(target));
+        inval_trigger_key = target;
+        foreach (behind[position]) lookups_after_inval.push_back(behind[position]);
+        inval.key = target;
+        inval.due = 0;
+        inval_script.push_back(inval);
+      end
+      while ((lookups_after_fill.size() > 0 || lookups_after_inval.size() > 0) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 400) fail($sformatf("bench: the %s of key %s did not transfer", fill_first ? "fill" : "invalidation", key_text(target)));
+      wait_script();
+      forced_keys.delete();
+      host_hold = 0;
+      lk_script_only = 0;
+      lk_enable = 0;
+      settle();
+      if (trigger_gap >= 0) begin
+        if (trigger_gap < gap_min) gap_min = trigger_gap;
+        if (trigger_gap > gap_max) gap_max = trigger_gap;
+      end
+
+      // the lines left in both banks, looked up again
+      cache_keys(near);
+      cache_keys(far);
+    end
+    note($sformatf("bank hazards: the first lookup behind the fill or invalidation was accepted %0d to %0d cycles after it", gap_min, gap_max));
+
+    // the sweep clears both banks of an index
+    begin
+      int   index = rng.below(256);
+      key_t both[$];
+      for (int way = 0; way < WAYS; way++) begin
+        both.push_back(key_in_set(index));
+        if (SETS == 512) both.push_back(key_in_set(index + 256));
+      end
+      cache_keys(both);
+      csr_write_wait(A_CONTROL, 32'h1);
+      wait_until_ready(1000);
+      cache_keys(both);
+      cache_keys(both);
+    end
+    drain();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------ PARITY_WAYS read and cleared next to the event
+  // One lookup of a damaged key, returning at the edge that accepts it
+  task automatic accept_damaged(key_t key);
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(key, 1);
+    while (lk_script.size() > 0) @(posedge core_clk);
+  endtask
+
+  // The lookup that fails parity is accepted a few cycles before a read or clear of PARITY_WAYS starts,
+  // while one is in progress, or right after a clear's acknowledge. An event accepted before the start
+  // must be seen or cleared, and one after the acknowledge must stay.
+  task automatic test_parity_window();
+    key_t      key;
+    bit [31:0] data;
+    int        tag;
+    realtime   accepted;
+    real       lead_min = 1.0e9, lead_max = 0.0;
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    csr_write_wait(A_PARITY_WAYS, 32'hF);
+    parity_ways_is(4'h0, "before the window case");
+    for (int way = 0; way < WAYS; way++) begin
+      bit [1:0] inject = way % 2 ? 2'b10 : 2'b01;
+      bit [3:0] mask = 4'(1 << way);
+
+      // a read that starts right after the event sees it
+      damage_way(way, inject, key);
+      accept_damaged(key);
+      accepted = $realtime;
+      csr_read(A_PARITY_WAYS, data);
+      begin
+        real lead = csr_start_time + reg_period / 2.0 - accepted;
+        if (lead < lead_min) lead_min = lead;
+        if (lead > lead_max) lead_max = lead;
+        if (data != {28'b0, mask})
+          fail($sformatf("PARITY_WAYS read that started %0.3f ns after a lookup failed parity in way %0d returned 0x%08h, expected 0x%08h",
+                         lead, way, data, {28'b0, mask}));
+      end
+      settle();
+      csr_write_wait(A_PARITY_WAYS, 32'(mask));
+
+      // a clear that starts right after the event clears it
+      damage_way(way, inject, key);
+      accept_damaged(key);
+      accepted = $realtime;
+      csr_write_wait(A_PARITY_WAYS, 32'(mask));
+      begin
+        real lead = csr_start_time + reg_period / 2.0 - accepted;
+        if (lead < lead_min) lead_min = lead;
+        if (lead > lead_max) lead_max = lead;
+      end
+      settle();
+      parity_ways_is(4'h0, $sformatf("after a clear that started right after a parity error in way %0d", way));
+
+      // an event right after a clear's acknowledge stays
+      damage_way(way, inject, key);
+      csr_write_wait(A_PARITY_WAYS, 32'(mask));
+      accept_damaged(key);
+      settle();
+      parity_ways_is(mask, $sformatf("after a parity error in way %0d right after a clear's acknowledge", way));
+
+      // an event while a read is in progress may be seen by it, and the next read sees it
+      damage_way(way, inject, key);
+      tag = csr_post(0, A_PARITY_WAYS);
+      while (!(csr_busy && csr_current.tag == tag)) @(posedge reg_clk);
+      accept_damaged(key);
+      csr_wait(tag);
+      settle();
+      parity_ways_is(mask, $sformatf("after a parity error in way %0d while a read was in progress", way));
+      csr_write_wait(A_PARITY_WAYS, 32'hF);
+    end
+    note($sformatf("parity window: reads and clears started %0.3f to %0.3f ns after the lookup that failed parity",
+                   lead_min, lead_max));
+    drain();
+    check_registers();
+    read_quietly(A_PARITY_WAYS);
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -1868,6 +2124,9 @@
         "parity_log": test_parity_log();
         "parity_plants": test_parity_plants();
         "parity_resets": test_parity_resets();
+        "capacity":   test_capacity();
+        "bank_hazards": test_bank_hazards();
+        "parity_window": test_parity_window();
         default:      fail($sformatf("no case named %s", then_name));
       endcase
     end
