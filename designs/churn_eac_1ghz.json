@@ -52,6 +52,7 @@
     "top": "churn_eac_tb",
     "files": [
       "tb/eac_ref_pkg.sv",
+      "tb/eac_register_checks.sv",
       "tb/churn_eac_tb.sv"
     ],
     "inc": [

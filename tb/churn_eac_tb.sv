@@ -80,6 +80,23 @@ module churn_eac_tb;
     .scan_out     (scan_out)
   );
 
+  // register port timing and the PARITY_WAYS window
+  eac_register_checks u_register_checks (
+    .core_clk    (core_clk),
+    .reg_clk     (reg_clk),
+    .core_rst_n  (core_rst_n),
+    .reg_rst_n   (reg_rst_n),
+    .lookup_ready(lookup_ready),
+    .fill_ready  (fill_ready),
+    .inval_ready (inval_ready),
+    .csr_req     (csr_req),
+    .csr_write   (csr_write),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_rdata   (csr_rdata),
+    .csr_ack     (csr_ack)
+  );
+
   // ------------------------------------------------------------------ edge and reset bookkeeping
   longint core_edges = 0;          // core_clk rising edges so far
   longint reg_edges = 0;           // reg_clk rising edges so far

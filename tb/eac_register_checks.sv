@@ -246,21 +246,3 @@ module eac_register_checks (
   endfunction
 
 endmodule
-
-// Bound into the bench rather than into dut, so that nothing inside the design is read and a netlist takes
-// the same checks
-bind churn_eac_tb eac_register_checks u_register_checks (
-  .core_clk    (core_clk),
-  .reg_clk     (reg_clk),
-  .core_rst_n  (core_rst_n),
-  .reg_rst_n   (reg_rst_n),
-  .lookup_ready(lookup_ready),
-  .fill_ready  (fill_ready),
-  .inval_ready (inval_ready),
-  .csr_req     (csr_req),
-  .csr_write   (csr_write),
-  .csr_addr    (csr_addr),
-  .csr_wdata   (csr_wdata),
-  .csr_rdata   (csr_rdata),
-  .csr_ack     (csr_ack)
-);
