@@ -69,7 +69,7 @@
       "+test=flush +then=way_flush",
       "+test=core_reset +then=bank_hazards",
       "+test=reg_reset +then=parity_resets",
-      "+test=both_resets +verilator+rand+reset+2",
+      "+test=both_resets +verilator+rand+reset+2 +then=entries",
       "+test=registers +then=ways",
       "+test=random +seed=11 +then=way_random",
       "+test=random +seed=12 +then=parity_window"

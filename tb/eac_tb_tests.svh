@@ -1908,6 +1908,26 @@
       fail($sformatf("the read-back of %0d keys, four to each of the 512 sets, gave HITS %0d; every lookup must hit",
                      keys.size(), data));
     read_quietly(A_MISSES);
+
+    // a fifth key in every set evicts the pseudo-LRU victim that the read-back left, and the first keys
+    // are read back once more, so a victim chosen from the wrong bits shows as a miss the model does not expect
+    begin
+      key_t fifth[$];
+      for (int set = 0; set < 512; set++) begin
+        key_t key;
+        do key = key_for_set(28'(rng.next()), set, model.seed_active, 512);
+        while (taken.exists(key));
+        taken[key] = 1;
+        fifth.push_back(key);
+      end
+      shuffle(fifth);
+      evicted = model.evictions;
+      look_up_all(fifth);
+      misses = model.total[C_MISSES];
+      look_up_all(keys);
+      note($sformatf("capacity: a fifth key in each set made %0d evictions, and %0d of the first keys then missed",
+                     model.evictions - evicted, model.total[C_MISSES] - misses));
+    end
     drain();
     check_registers();
   endtask
@@ -2097,6 +2117,82 @@
     read_quietly(A_PARITY_WAYS);
   endtask
 
+  // ------------------------------------------------------------------ every pending-fill entry used while another list holds the release
+  // The host's fill for a key, taken out of its queue
+  function automatic bit [95:0] host_fill_of(key_t key);
+    foreach (host_fills[index])
+      if (host_fills[index].key == key) begin
+        bit [95:0] data = fill_word(host_fills[index]);
+        host_fills.delete(index);
+        return data;
+      end
+    fail($sformatf("bench: no miss request of key %s is queued at the host", key_text(key)));
+    return '0;
+  endfunction
+
+  // The first list is long and send_ready is held low, so its release stalls, and every fill used after it
+  // waits for the replay engine. Each of the other entries in turn has its fill used there, followed by a
+  // second copy of the fill (dropped, as for a used fill) and an invalidation of its key (which closes it).
+  // No lookup is offered meanwhile, because lookup_ready stays low while the send port is held.
+  task automatic test_entries();
+    key_t      blocker;
+    key_t      keys[$];
+    bit [95:0] data;
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    blocker = make_key();
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(blocker, 40);
+
+    // the last miss takes the last entry, and no lookup is accepted after it
+    for (int entry = 1; entry < model.entries; entry++) begin
+      keys.push_back(make_key());
+      script_key(keys[entry - 1], entry < model.entries - 1 ? 2 : 1);
+    end
+    wait_script();
+    wait_request_for(keys[keys.size() - 1]);
+    core_wait(20);
+    if (model.waiting_count() != model.entries)
+      fail($sformatf("%0d pending fills wait; expected all %0d entries in use", model.waiting_count(), model.entries));
+
+    send_ready_pct = 0;
+    offer_fill(host_fill_of(blocker));
+    core_wait(20);
+    foreach (keys[index]) begin
+      host_inval_t inval;
+      data = host_fill_of(keys[index]);
+      offer_fill(data);
+      offer_fill(data);
+      inval.key = keys[index];
+      inval.due = 0;
+      inval_script.push_back(inval);
+      core_wait(8);
+    end
+    core_wait(20);
+    read_quietly(A_STATUS);
+
+    // lookup_valid is low, so the stalled list leaves at one send per cycle once send_ready is high
+    begin
+      key_t one[$] = '{blocker};
+      watch(one);
+    end
+    send_ready_pct = 100;
+    wait_key_sent(blocker);
+    watched.delete();
+    if (figure_sends != 40 || figure_last - figure_first + 1 != 40)
+      fail($sformatf("the 40 sends of a list stalled by send_ready took %0d cycles for %0d sends once send_ready was high; they are released at one per cycle",
+                     figure_last - figure_first + 1, figure_sends));
+    host_hold = 0;
+    lk_script_only = 0;
+    lk_enable = 0;
+    settle();
+    drain();
+    check_registers();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -2127,6 +2223,7 @@
         "capacity":   test_capacity();
         "bank_hazards": test_bank_hazards();
         "parity_window": test_parity_window();
+        "entries":    test_entries();
         default:      fail($sformatf("no case named %s", then_name));
       endcase
     end
