@@ -38,34 +38,31 @@ sram-check-fails:
 	  echo "sram-check-fails: the write into a way out of service was rejected"
 
 # Register checks (tb/eac_register_checks.sv): the acknowledge time of every register access and the
-# PARITY_WAYS window of the interface specification, bound into the bench beside every run. The sign-off
-# command's bench runs the locked bench alone, because its design check takes any bind statement for a
-# reach into the design, so these runs take a copy of the grade's design description with the file added,
-# and RTL from FOLDER/rtl when a case gives one: $(call register_design,FOLDER)
-REGISTER_CHECKS     := tb/eac_register_checks.sv
-REGISTER_DIR        ?= $(GRADE_BUILD)/tb/register_checks
+# PARITY_WAYS window of the interface specification. They stand in the bench's top, so every run holds them,
+# in sign-off's bench as here. register-checks is the simulator's run of every run of the grade, and each
+# case of register-checks-fails patches a copy of the grade's RTL, which some run must reject with the
+# expected line. $(call register_design,FOLDER) writes FOLDER/design.json with the RTL of FOLDER/rtl.
+REGISTER_DIR ?= $(GRADE_BUILD)/tb/register_checks
 define register_design
 	@python3 -c 'import json, os, sys; \
 	  design = json.load(open(sys.argv[1])); folder = sys.argv[2]; \
 	  rtl = os.path.join(folder, "rtl"); \
-	  design["files"] = [os.path.join(rtl, os.path.basename(path)) for path in design["files"]] if os.path.isdir(rtl) else design["files"]; \
-	  design["bench"]["files"] = design["bench"]["files"] + [sys.argv[3]]; \
-	  json.dump(design, open(os.path.join(folder, "design.json"), "w"), indent=2)' $(EAC_DESIGN) $(1) $(REGISTER_CHECKS)
+	  design["files"] = [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]; \
+	  json.dump(design, open(os.path.join(folder, "design.json"), "w"), indent=2)' $(EAC_DESIGN) $(1)
 endef
 
-.PHONY: register-checks register-checks-fails
-register-checks:
-	@rm -rf $(REGISTER_DIR) && mkdir -p $(REGISTER_DIR)
-	$(call register_design,$(REGISTER_DIR))
-	python3 tb/run_bench.py --design $(REGISTER_DIR)/design.json --out $(REGISTER_DIR)/sim --jobs 1 \
-	  --command '$(SIM_RUN)' --start '$(SIM_START)'
+.PHONY: register-checks register-checks-fails parity-window-fails
+register-checks: test
 
-# Each case patches a copy of the grade's RTL, and some run of the bench must fail with the check's own line
-REGISTER_CASES := mutant_104 parity_ways_late_log
+# A case with REGISTER_RUNS_<case> runs only those runs
+REGISTER_CASES := mutant_104 parity_ways_late_log parity_ways_late_log_16
 REGISTER_PATCH_mutant_104 := tests/cases/mutant_104.patch
 REGISTER_FAULT_mutant_104 := ERROR at .*: register (read|write) of 0x[0-9a-f]+ started at reg_clk edge [0-9]+: csr_ack high at edge [0-9]+, [0-9]+ cycles; expected at edge
 REGISTER_PATCH_parity_ways_late_log := tests/cases/parity_ways_late_log.patch
 REGISTER_FAULT_parity_ways_late_log := ERROR at .*: PARITY_WAYS read from .* has bit [0-3] low, but a lookup accepted at
+REGISTER_PATCH_parity_ways_late_log_16 := tests/cases/parity_ways_late_log_16.patch
+REGISTER_RUNS_parity_ways_late_log_16 := test=random,seed=12,then=parity_window
+REGISTER_FAULT_parity_ways_late_log_16 := ERROR at .*: PARITY_WAYS read (from .* has bit [0-3] low, but a lookup accepted at|that started .* after a lookup failed parity)
 
 define register_case
 	@rm -rf $(REGISTER_DIR)/$(1) && mkdir -p $(REGISTER_DIR)/$(1)/rtl
@@ -75,6 +72,7 @@ define register_case
 	$(call register_design,$(REGISTER_DIR)/$(1))
 	@echo "case $(1): expecting '$(REGISTER_FAULT_$(1))'"
 	@python3 tb/run_bench.py --design $(REGISTER_DIR)/$(1)/design.json --out $(REGISTER_DIR)/$(1)/sim --jobs 1 \
+	  $(if $(REGISTER_RUNS_$(1)),--only '$(REGISTER_RUNS_$(1))') \
 	  --command '$(SIM_RUN)' --start '$(SIM_START)' > $(REGISTER_DIR)/$(1)/run.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) ' $(REGISTER_DIR)/$(1)/run.log; \
 	  if [ $$status -ne 1 ]; then echo "case $(1): exit $$status, expected 1"; exit 1; fi; \
@@ -88,3 +86,8 @@ register-checks-fails:
 	@mkdir -p $(REGISTER_DIR)
 	$(foreach case,$(REGISTER_CASES),$(call register_case,$(case)))
 	@echo "register-checks-fails: every case was rejected ($(REGISTER_CASES))"
+
+# The parity window case alone, on a log 16 cycles late
+parity-window-fails:
+	@mkdir -p $(REGISTER_DIR)
+	$(call register_case,parity_ways_late_log_16)
