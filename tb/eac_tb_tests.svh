@@ -1862,7 +1862,7 @@
     lk_enable = 0;
   endtask
 
-  // 2,048 keys chosen by the 512-set hash under a seed with a rotation, four to each set. With 512 sets they
+  // 2,048 keys chosen by the 512-set hash under a seed with rotation 7, four to each set. With 512 sets they
   // all stay cached and every read-back hits. With 256 sets the same keys overfill the cache, and the model
   // predicts each eviction and so each miss of the read-back.
   task automatic test_capacity();
@@ -1873,7 +1873,8 @@
     quiet_host();
     lk_enable = 0;
     settle();
-    csr_write_wait(A_SEED, {1'b0, 3'(rng.range(1, 7)), 28'(rng.next())});
+    // rotation 7, the last item of the hash's rotation, which no other case is sure to reach
+    csr_write_wait(A_SEED, {1'b0, 3'd7, 28'(rng.next())});
     wait_until_ready(1000);
     for (int set = 0; set < 512; set++)
       for (int way = 0; way < WAYS; way++) begin
