@@ -2190,8 +2190,48 @@
     lk_script_only = 0;
     lk_enable = 0;
     settle();
+
+    // joins behind a slow release, for entries 1 to 23 and then 24 to 46
+    joins_behind(0, model.entries / 2 - 1);
+    joins_behind(model.entries / 2 - 1, model.entries / 2 - 1);
     drain();
     check_registers();
+  endtask
+
+  // Lookups of keys whose fills wait behind a slow release must join them. The first held entries keep
+  // waiting, the next one's list of 120 sends leaves with send_ready high in about one cycle of seven, and
+  // the fills of the following entries are used and their keys looked up again meanwhile. Lookups are
+  // accepted slowly then, so each call takes half of the entries.
+  task automatic joins_behind(int held, int count);
+    key_t blocker = make_key();
+    key_t keys[$];
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    for (int index = 0; index < held; index++) script_key(make_key(), 1);
+    script_key(blocker, 120);
+    for (int index = 0; index < count; index++) begin
+      keys.push_back(make_key());
+      script_key(keys[index], 1);
+    end
+    wait_script();
+    wait_request_for(keys[keys.size() - 1]);
+    core_wait(20);
+    send_ready_pct = 15;
+    offer_fill(host_fill_of(blocker));
+    foreach (keys[index]) offer_fill(host_fill_of(keys[index]));
+    foreach (keys[index]) script_key(keys[index], 1);
+    wait_script();
+    if (!model.queues.exists(blocker))
+      fail($sformatf("bench: the list of 120 sends had left before the lookups that join the fills of entries %0d to %0d",
+                     held + 1, held + count));
+    else note($sformatf("entries %0d to %0d joined with %0d sends of the slow list still to leave", held + 1, held + count,
+                        model.queues[blocker].sends.size()));
+    send_ready_pct = 100;
+    host_hold = 0;
+    lk_script_only = 0;
+    lk_enable = 0;
+    settle();
   endtask
 
   task automatic run_selected();
