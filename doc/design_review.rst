@@ -477,7 +477,7 @@ bench, the lockstep and the ECO were being built (findings 41 to 45).
    * - 45. The specification said a set wins over a clear at the same edge, which no port shows, and "the last few cycles" left open whether a lookup accepted during a clear's access is cleared.
      - minor
      - The interface specification gives the window: a read or clear takes effect at one core_clk edge between the start of the access and its acknowledge. Events of lookups accepted before the start are always seen or cleared, those accepted after the acknowledge never, and either outcome is allowed in between.
-     - the register checks (``tb/eac_register_checks.sv``, ``make register-checks``), which hold every PARITY_WAYS read to the rule's window in ``test=races +then=parity_log``, ``parity_plants`` and ``parity_resets``, beside the model's wider window of 16 cycles; bad input ``tests/cases/parity_ways_late_log.patch``. The existing runs read PARITY_WAYS no sooner than 78 cycles after an event, so on them the check is no sharper than the model's window (a log 8 cycles late passes).
+     - the register checks (``tb/eac_register_checks.sv``, an instance in the bench since release 1.6), which hold every PARITY_WAYS read to the rule's window in every run, beside the model's wider window of 16 cycles; bad input ``tests/cases/parity_ways_late_log.patch``. Until release 1.6 the runs read PARITY_WAYS no sooner than 78 cycles after an event, so a log 8 cycles late passed. The case ``parity_window`` of release 1.6 reads and clears it 2.7 to 6.5 ns after an event and fails on a log 16 cycles late (``tests/cases/parity_ways_late_log_16.patch``).
 
 Review of the area-recovery plan
 --------------------------------
@@ -542,3 +542,72 @@ worked cases through the outline as sized (findings 51 to 55).
 The third reader found the outline's arithmetic, the SRAM stack and band,
 the columns after snapping, the pin pitches on every edge, the feed rows at
 this height, the fold of the log and the lockstep's comparison sound.
+
+Review of the 512-set derivative
+--------------------------------
+
+Release 1.6 adds churn_eac_512. Two readers were given the requirements,
+the plan with its section on the derivative, and the released
+specification, RTL, flow settings, bench, run records and sign-off
+configurations, and worked failing cases through the section before work
+began (findings 56 to 61). A third was given the requirements and the
+changed specification alone (the design specification's section "512-set
+derivative" and the interface specification) and worked cases through it as
+written (findings 62 to 67).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56. A stage after the channels, chosen once placement showed a need, makes a fill's array write coincide with the next lookup's read on a single-port SRAM, loses a pseudo-LRU update of two hits to one set in consecutive slots, puts a hit in a reserved replay slot and moves every bound of the interface specification. The plan also chose it after the RTL.
+     - serious
+     - The depth is fixed at four cycles with no stage. A stage could only go ahead of the SRAMs, with the pipeline model run again, the bench told the latency by the design, and a review of its own.
+     - bench hit-latency and order checks in every run of churn_eac_512 (``FIGURE hit_latency_cycles`` 4); case ``bank_hazards``, a fill or invalidation followed at once by lookups of the same set index in each bank, with bad inputs ``tests/cases/bank_merge_early.patch`` and ``bank_write_both.patch``
+   * - 57. Any change that SETS makes to the grades' netlists gives new layouts and reopens the 1.0 GHz grade's closure, which has under 32 ps in every reading.
+     - serious
+     - The bank logic elaborates only at SETS = 512, inside generate blocks, with every set signal at eight bits otherwise. Each grade's synthesized netlist is compared with release 1.5's.
+     - ``make netlist-release`` (byte for byte release 1.5's in both grades) and its bad input; ``make lockstep`` with no address exempt and ``make lockstep-fails`` (the derivative's ID and set count among the cases); ``make eq-release`` (EQUIVALENT in both grades); both grades' eco.def rebuilt identical to release 1.5's (runs/churn_eac_512.rst)
+   * - 58. Eighteen SRAMs two high need a die of about 2.3:1, against the hand-off sheet's 1.4:1 and the floorplan check's 1.35 to 1.45:1, and the plan's alternative of 35,000 um2 at 1.4:1 was miscounted (47,800 um2).
+     - serious
+     - SRAMs three high, the outline derived from release 1.5's band and columns at 1.35:1 (554 rows by 3,768 sites, 31,979 um2), four feed rows, set once in the settings.
+     - the floorplan check at the derivative's outline and ``make check-floorplan-fails`` (a core one row short, a die at 1.30:1); die_area_um2 against the goal of 31,979.2 um2 and the locked 33,200 um2 in sign-off
+   * - 59. The fill's SRAM enables and the egress and park writes get the longest new wires in S3, where no stage can help.
+     - serious
+     - Both legs are budgeted from the geometry in the specification, and the placement keeps the table, the resolve logic and the S3 key register at the middle of the core. A region is drawn only if a leg misses.
+     - scripts/report_path_classes.tcl at placement and global route of both candidates (runs/churn_eac_512.rst: +112.8 and +85.5 ps at global route for the chosen one)
+   * - 60. A third product in series takes CI to about 27 minutes.
+     - moderate
+     - The three products' chains run side by side, each in its own build folder with four threads, and keep every check.
+     - the CI time of the landing commit, given in the README
+   * - 61. Bit 29 of the tag word was already reserved, so a 27-bit tag leaves two bits free, and the back-to-back gap is 2.0 um.
+     - minor
+     - Corrected in the specification.
+     - the tag word's table in the specification (section "Hash and tag")
+   * - 62. The derivative has no power target, and churn_eac's goal of 58.4 mW would fail it, since the limits add 58.5 mW for eighteen SRAMs.
+     - moderate
+     - The specification says that the derivative has no power goal and that its power is reported as an estimate.
+     - power figure of churn_eac_512 in the release run (README)
+   * - 63. "A parity failure in either bank sets that way's bit" reads as an OR of both banks' events, so a lookup of K ^ 0x100 would count a bad-parity line of K left in the unread bank.
+     - moderate
+     - The specification says that the merge takes valid, hold, hit and mapping from the bank that was read before any use, with that example.
+     - bench case of the unread bank's parity line, with its bad input (tb/README.rst)
+   * - 64. The S2 budget counted 20 um more wire, while the bottom SRAM row now lies 85 um below the band and the lower bank's ways 2 and 3 sit in two channels 27.65 um apart with no rows between.
+     - minor
+     - The budget counts the bottom row and the split pair (about 740 + 25 to 55 ps), and the pair's select lies in channel B or the band.
+     - the merge class of the path-class report at placement and global route (+114.0 ps at global route for the chosen candidate)
+   * - 65. 95.8 um is not the centroid of the array SRAM pins (89.8 um), so the stated reason for placing the S3 logic was wrong.
+     - minor
+     - The reason given is the one that holds: midway between the outer SRAM pin walls.
+     - specification
+   * - 66. The derivative's instances sit under u_eac, so queries and constraints written with the grades' names match nothing.
+     - minor
+     - The constraints and the layout scripts take the prefix from the design description or the settings.
+     - CI's flow through scan stitching and early sign-off on churn_eac_512, which fail on a constraint that matches nothing; the spare anchors and the region report, which fail on an empty query
+   * - 67. Two unchanged statements of the specification (the sweep clears all 256 sets, ten SRAM clock pins) are wrong for the derivative.
+     - minor
+     - Both name the derivative's case.
+     - specification
