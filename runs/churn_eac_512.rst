@@ -16,7 +16,7 @@ Candidates
 
 In run 512-A the west column took the whole 16.39 um (44.99 um wide, channels
 at 20.41 um). In run 512-B the three channels shared it (25.874 um each, west
-column at 28.60 um). Both ran through global route from copies of the worktree that differ in
+column at 28.60 um). Both ran through global route from copies of the checkout that differ in
 that one setting, and A was run again at 2a47e33 with the same figures. Slack is the flow's at SS (setup) and FF
 (hold). Densities and route usage are from scripts/report_regions.tcl, the
 usage from a fresh global route of the global-route database (95th
@@ -133,7 +133,7 @@ where the placer puts the table, no region was drawn for it.
 Routed run
 ----------
 
-Run 512-1 is B in the worktree at 91c9617's settings, from synthesis through
+Run 512-1 is B in the checkout at 91c9617's settings, from synthesis through
 the timing ECO. The first clock checks of the final layout failed in shift
 mode only::
 
