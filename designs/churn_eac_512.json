@@ -68,7 +68,7 @@
       "+test=fills +then=way_lines +plant=17000:g_high.u_way0.u_tag_ram:201:151badcab,17000:u_eac.u_way0.u_tag_ram:37:0d2c0ffee,17000:u_eac.u_way0.u_data_ram:37:001512340a0b0c0d,19000:u_eac.u_way0.u_tag_ram:201:151badcab,19000:g_high.u_way0.u_tag_ram:37:0d2c0ffee,19000:g_high.u_way0.u_data_ram:37:001512340a0b0c0d",
       "+test=races +then=parity_log",
       "+test=flush +then=way_flush",
-      "+test=core_reset +then=bank_hazards",
+      "+test=core_reset +then=bank_hazards+bank_parity",
       "+test=reg_reset +then=parity_resets",
       "+test=both_resets +verilator+rand+reset+2 +then=entries",
       "+test=registers +then=ways",

@@ -114,6 +114,7 @@ module churn_eac_tb;
   // ------------------------------------------------------------------ run state
   string    test_name   = "workload";
   string    then_name   = "";
+  string    then_list   = "";
   int       seed        = 1;
   eac_model model;
   eac_rng   rng;

@@ -2234,6 +2234,103 @@
     settle();
   endtask
 
+  // ------------------------------------------------------------------ a damaged line and a key of the same tag in the other bank
+  // With SEED 0, keys K and K ^ 0x100 share the tag of churn_eac_512 and lie at the same index of the two
+  // banks. A lookup reads only the bank of its own set, so the partner must miss without a parity event
+  // while K's line is damaged. In the grades key bit 8 is a tag bit, and the model decides.
+  task automatic test_bank_parity();
+    int gap_min = 1000, gap_max = 0;
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    if (model.seed_active != 0) begin
+      csr_write_wait(A_SEED, 32'h0);
+      wait_until_ready(1000);
+    end
+    csr_write_wait(A_PARITY_WAYS, 32'hF);
+
+    for (int round = 0; round < 4; round++) begin
+      bit [1:0] inject = round % 2 ? 2'b10 : 2'b01;
+      key_t     key, partner;
+      int       set = -1, partner_set;
+      bit [31:0] data;
+      word_t    pair[$];
+      longint   accepted[$];
+      int       seen;
+
+      // both sets empty, K in the low bank in rounds 0 and 1 and in the high bank after
+      for (int attempt = 0; attempt < 1000 && set < 0; attempt++) begin
+        int  wanted = rng.below(256) + (SETS == 512 && round >= 2 ? 256 : 0);
+        bit  empty = 1;
+        key = key_for_set(28'(rng.next()), wanted, 0);
+        partner = key ^ 36'h100;
+        partner_set = set_index(partner, 0);
+        for (int way = 0; way < WAYS; way++)
+          if (model.cache.valid[wanted][way] || model.cache.valid[partner_set][way]) empty = 0;
+        if (empty) set = wanted;
+      end
+      if (set < 0) begin
+        fail("bench: no empty pair of sets found for the bank parity case");
+        return;
+      end
+      if (SETS == 512 && partner_set != (set ^ 256))
+        fail($sformatf("bench: key %s lies in set %0d, not at the same index of the other bank as set %0d",
+                       key_text(partner), partner_set, set));
+
+      // K with bad parity in way 0 of its set
+      csr_write_wait(A_ERROR_INJECT, {30'b0, inject});
+      cache_one(key);
+      if (model.cache.find(key, 0) != 0 || !model.cache.bad_parity[set][0])
+        fail($sformatf("bench: the armed fill of key %s did not take way 0 of set %0d", key_text(key), set));
+      csr_write_wait(A_PARITY_ERRORS, 32'h0);
+
+      // the partner alone
+      cache_one(partner);
+      core_wait(20);
+      csr_read(A_PARITY_ERRORS, data);
+      if (data != 0)
+        fail($sformatf("PARITY_ERRORS reads %0d after a lookup of key %s alone; only key %s, at set %0d, has a damaged line",
+                       data, key_text(partner), key_text(key), set));
+      parity_ways_is(4'h0, $sformatf("after a lookup of key %s beside the damaged line of key %s", key_text(partner), key_text(key)));
+
+      // back to back, the partner first in rounds 0 and 2
+      begin
+        host_inval_t inval;
+        inval.key = partner;
+        inval.due = 0;
+        inval_script.push_back(inval);
+        settle();
+      end
+      if (round % 2 == 0) pair = '{make_word(partner), make_word(key)};
+      else pair = '{make_word(key), make_word(partner)};
+      seen = lookup_total;
+      lk_enable = 1;
+      lk_script_only = 1;
+      foreach (pair[index]) lk_script.push_back(pair[index]);
+      while (accepted.size() < 2) begin
+        @(posedge core_clk);
+        repeat (lookup_total - seen) accepted.push_back(core_edges);
+        seen = lookup_total;
+      end
+      if (accepted[1] - accepted[0] < gap_min) gap_min = int'(accepted[1] - accepted[0]);
+      if (accepted[1] - accepted[0] > gap_max) gap_max = int'(accepted[1] - accepted[0]);
+      lk_script_only = 0;
+      lk_enable = 0;
+      settle();
+      core_wait(20);
+      csr_read(A_PARITY_ERRORS, data);
+      if (data != 1)
+        fail($sformatf("PARITY_ERRORS reads %0d after lookups of keys %s and %s back to back; the damaged key counts once",
+                       data, key_text(pair[0][35:0]), key_text(pair[1][35:0])));
+      parity_ways_is(4'h1, $sformatf("after lookups of keys %s and %s back to back", key_text(pair[0][35:0]), key_text(pair[1][35:0])));
+      csr_write_wait(A_PARITY_WAYS, 32'h1);
+    end
+    note($sformatf("bank parity: the two lookups were accepted %0d to %0d cycles apart", gap_min, gap_max));
+    drain();
+    check_registers();
+    read_quietly(A_PARITY_WAYS);
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -2250,22 +2347,33 @@
       default:       fail($sformatf("no run named %s", test_name));
     endcase
 
-    // a second case may go on from where the first one ended
-    if ($value$plusargs("then=%s", then_name)) begin
-      watchdog_us = $realtime / 1000.0 + 60.0;
-      case (then_name)
-        "ways":       test_ways();
-        "way_flush":  test_way_flush();
-        "way_lines":  test_way_lines();
-        "way_random": test_way_random();
-        "parity_log": test_parity_log();
-        "parity_plants": test_parity_plants();
-        "parity_resets": test_parity_resets();
-        "capacity":   test_capacity();
-        "bank_hazards": test_bank_hazards();
-        "parity_window": test_parity_window();
-        "entries":    test_entries();
-        default:      fail($sformatf("no case named %s", then_name));
-      endcase
+    // further cases, joined by +, go on from where the first one ended
+    if ($value$plusargs("then=%s", then_list)) begin
+      string names[$];
+      int    start = 0;
+      for (int index = 0; index <= then_list.len(); index++)
+        if (index == then_list.len() || then_list[index] == "+") begin
+          names.push_back(then_list.substr(start, index - 1));
+          start = index + 1;
+        end
+      foreach (names[position]) begin
+        then_name = names[position];
+        watchdog_us = $realtime / 1000.0 + 60.0;
+        case (then_name)
+          "ways":       test_ways();
+          "way_flush":  test_way_flush();
+          "way_lines":  test_way_lines();
+          "way_random": test_way_random();
+          "parity_log": test_parity_log();
+          "parity_plants": test_parity_plants();
+          "parity_resets": test_parity_resets();
+          "capacity":   test_capacity();
+          "bank_hazards": test_bank_hazards();
+          "parity_window": test_parity_window();
+          "entries":    test_entries();
+          "bank_parity": test_bank_parity();
+          default:      fail($sformatf("no case named %s", then_name));
+        endcase
+      end
     end
   endtask
