@@ -17,7 +17,7 @@ Candidates
 In run 512-A the west column took the whole 16.39 um (44.99 um wide, channels
 at 20.41 um). In run 512-B the three channels shared it (25.874 um each, west
 column at 28.60 um). Both ran through global route from copies of the checkout that differ in
-that one setting, and A was run again at 2a47e33 with the same figures. Slack is the flow's at SS (setup) and FF
+that one setting, and A was run again at e9f0f95 with the same figures. Slack is the flow's at SS (setup) and FF
 (hold). Densities and route usage are from scripts/report_regions.tcl, the
 usage from a fresh global route of the global-route database (95th
 percentile of the router's congestion map).
@@ -133,7 +133,7 @@ where the placer puts the table, no region was drawn for it.
 Routed run
 ----------
 
-Run 512-1 is B in the checkout at 91c9617's settings, from synthesis through
+Run 512-1 is B in the checkout at f87a43e's settings, from synthesis through
 the timing ECO. The first clock checks of the final layout failed in shift
 mode only::
 
@@ -141,7 +141,7 @@ mode only::
 
 The shared constraints took the instance prefix from a procedure that only
 the functional mode had read, so every session that read the shift mode
-alone stopped there. They now read it themselves (7f0dcbf), and the run was
+alone stopped there. They now read it themselves (2d96912), and the run was
 made again from synthesis with the same layout. Its figures, in the flow
 (slack on extracted wires from detail_route on) and by sign-off:
 
@@ -255,7 +255,7 @@ Both grades were built again from synthesis through the timing ECO with
 this flow, each in its own build folder. Their netlists are byte for byte
 release 1.5's, and their eco.def files are identical to those of run
 release-1.5 (``cmp``), at +24 and +31 ps of setup and +9 and +10 ps of hold
-in the flow. This was last done at 2a47e33, where a changed comment in the
+in the flow. This was last done at e9f0f95, where a changed comment in the
 settings made every stage run again. On the 850 MHz grade's ECO layout the
 scan shift and the four-state reset passed with the testbenches that now
 take the top module by macro, and ``make check-floorplan``,

@@ -404,12 +404,12 @@ its sign-off configuration, and so are the grades'.
 At 47fca5f the grades' hand-off also stopped in the shift-mode SDC sessions
 (``invalid command name "design_prefix"``), since the shared constraints
 named the instance prefix without the helper that the shift mode never
-sourced. The constraints were mended in 7f0dcbf, which came in with the
-merge at 0fa6583.
+sourced. The constraints were mended in 2d96912, which comes before the hand-off's
+own changes in the history.
 
 The derivative's views were built by ``make handoff GRADE=churn_eac_512`` at
-0fa6583 from the ECO layout of run 512-1 (runs/churn_eac_512.rst), copied
-into the build folder unchanged. The manifest lists the 18 views at 0fa6583
+b4726dc from the ECO layout of run 512-1 (runs/churn_eac_512.rst), copied
+into the build folder unchanged. The manifest lists the 18 views at b4726dc
 with no uncommitted change. ``make handoff-readback`` took 9.1 minutes and
 passed:
 
@@ -446,12 +446,12 @@ and the LEF one row taller also exceeds the derivative's goal:
    FAIL outline: die area 31979.2 um2, over the goal of 1000.0 um2 in tests/cases/die_area_goal.toml
 
 The grades were built from the routed and ECO'd layouts of run release-1.5,
-copied into the build folder. ``make handoff`` of both at 0fa6583 (the
+copied into the build folder. ``make handoff`` of both at b4726dc (the
 documents uncommitted) wrote views identical to release 1.5's, apart from
 the time stamps in the GDS header and the settings copy, which now also holds
 the derivative's block. Their read-back and bad inputs ran twice, before the
-merge with the code of 33bb65a and a local stand-in for 7f0dcbf, and at
-0fa6583 after it. Every report matched the release run's but the pin
+merge with the code of b4726dc and a local stand-in for 2d96912, and at
+b4726dc after it. Every report matched the release run's but the pin
 check's, which adds the outline lines.
 
 .. list-table::

@@ -390,7 +390,7 @@ period; the earlier ones are all at 1.176 ns.
      - 6,522
      - counter_carry.rst
    * - 512-A (churn_eac_512, the west column takes the 16.39 um left over)
-     - 91c9617 with the west column flexible
+     - f87a43e with the west column flexible
      - global route
      - +17 (flow)
      - 0
@@ -400,7 +400,7 @@ period; the earlier ones are all at 1.176 ns.
      - 7,272
      - churn_eac_512.rst
    * - 512-B (churn_eac_512, the channels take it)
-     - 91c9617, in a scratch copy
+     - f87a43e, in a scratch copy
      - global route
      - +39 (flow)
      - 0
@@ -410,7 +410,7 @@ period; the earlier ones are all at 1.176 ns.
      - 7,245
      - churn_eac_512.rst
    * - 512-1 (512-B routed)
-     - 91c9617 with 7f0dcbf
+     - f87a43e with 2d96912
      - routed, timing ECO; sign-off slack, electrical and clocks
      - +64 (flow); +68.8 (sign-off)
      - 0
