@@ -31,3 +31,19 @@ churn_eac_1ghz,setup_slack_ns,0.028334
 churn_eac_1ghz,synth_cells,30158
 churn_eac_1ghz,timed_endpoints,42782
 churn_eac_1ghz,wire_length_um,305833
+churn_eac_512,bench_hit_latency_cycles,4
+churn_eac_512,bench_hit_lookups_per_cycle,1
+churn_eac_512,bench_replay_sends_per_cycle,1
+churn_eac_512,cell_area_um2,7244.67
+churn_eac_512,core_area_um2,30435.3
+churn_eac_512,die_area_um2,31979.2
+churn_eac_512,excepted_endpoints,1776
+churn_eac_512,exceptions,15
+churn_eac_512,hold_slack_ns,0.009409
+churn_eac_512,max_delays_ns,16.176
+churn_eac_512,period_ns,1.176
+churn_eac_512,power_mw,83.4888
+churn_eac_512,setup_slack_ns,0.068773
+churn_eac_512,synth_cells,33882
+churn_eac_512,timed_endpoints,46846
+churn_eac_512,wire_length_um,382102
