@@ -1,5 +1,5 @@
 Release 1.6: the 512-set derivative beside the two grades
-========================================================
+=========================================================
 
 Release 1.6 adds churn_eac_512, the block with 512 sets of four ways in
 eighteen SRAMs at 850 MHz, as a third product. The two grades keep release
