@@ -176,10 +176,10 @@ derivative's rows were committed as f23d356.
      - 41,766, 7,245
      - 35,941, 6,522
      - 36,422, 6,572
-   * - utilization, routed
-     - 56.1%
+   * - utilization by cells and SRAMs, routed (own check)
+     - 55.6%
      - 70.1%
-     - 70.9%
+     - 70.4%
    * - lines, branches
      - 99.8%, 99.7%
      - 99.8%, 99.6%
