@@ -307,6 +307,10 @@ Timing at the ports
   for three cycles around each.
 - Parked sends are released at one per cycle while lookup_valid is low. While
   both lookups and released sends wait, they take alternate cycles.
+- The release keeps pace with send_ready. While lookup_valid, fill_valid and
+  inval_valid stay low, send_valid is high at every edge at which send_ready
+  is high, from the first send of a released list to its last, whatever
+  pattern send_ready follows.
 - Lookups that join a pending fill are accepted at one per two cycles or
   better, fewer while parked sends are released.
 - When a released list is followed by lookups of its own key, lookup_ready
