@@ -260,6 +260,14 @@ module churn_eac_tb;
   longint figure_lookups_first = 0;
   longint figure_lookups_last = 0;
 
+  // release pace of one watched list
+  key_t   pace_key = '0;
+  int     pace_left = 0;          // sends of the list still to leave
+  bit     pace_started = 0;
+  longint pace_ready_edges = 0;   // edges with send_ready high from the first send on
+  longint pace_missed = 0;        // of those, edges without send_valid
+  longint pace_disturbed = 0;     // edges with a lookup, fill or invalidation offered
+
   // coverage of offsets between fills and invalidations (cycles from a fill's transfer to an invalidation's)
   longint last_fill_cycle = -100;
   key_t   last_fill_key = '0;
@@ -399,6 +407,13 @@ module churn_eac_tb;
     fill_fire   = fill_valid && fill_ready === 1'b1;
     inval_fire  = inval_valid && inval_ready === 1'b1;
 
+    if (pace_left > 0 && (pace_started || send_fire && send_data[35:0] == pace_key)) begin
+      pace_started = 1;
+      if (send_ready) pace_ready_edges++;
+      if (send_ready && send_valid !== 1'b1) pace_missed++;
+      if (lookup_valid || fill_valid || inval_valid) pace_disturbed++;
+      if (send_fire && send_data[35:0] == pace_key) pace_left--;
+    end
     if (send_fire) begin
       model.send_taken(send_data);
       if (watched.exists(send_data[35:0])) begin

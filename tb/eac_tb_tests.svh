@@ -2331,6 +2331,163 @@
     read_quietly(A_PARITY_WAYS);
   endtask
 
+  // ------------------------------------------------------------------ release pace under a random send_ready
+  // One list at a time is parked with its fill held and then released with lookup_valid, fill_valid and
+  // inval_valid low. From its first send to its last, send_valid must be high at every edge at which
+  // send_ready is high.
+  task automatic test_release_pace();
+    int rates[$] = '{50, 67, 75, 80, 90, 80};
+    quiet_host();
+    lk_enable = 0;
+    settle();
+
+    foreach (rates[index]) begin
+      key_t key = make_key();
+      int   count = rng.range(40, 80);
+      int   waited = 0;
+      bit   stalls = index == rates.size() - 1;
+      string how = "";
+
+      // park the list
+      host_hold = 1;
+      lk_enable = 1;
+      lk_script_only = 1;
+      script_key(key, count);
+      wait_script();
+      wait_request_for(key);
+      lk_enable = 0;
+      core_wait(20);
+
+      // release it under the rate, with short stalls in the last list
+      send_ready_pct = rates[index];
+      if (stalls) how = " and short stalls";
+      send_stall_permille = stalls ? 80 : 0;
+      send_stall_max = 3;
+      pace_key = key;
+      pace_left = count;
+      pace_started = 0;
+      pace_ready_edges = 0;
+      pace_missed = 0;
+      pace_disturbed = 0;
+      offer_fill(host_fill_of(key));
+      while (pace_left > 0 && waited < 20 * count) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (pace_left > 0) fail($sformatf("%0d of the %0d sends of key %s not sent within %0d cycles", pace_left, count,
+                                        key_text(key), waited));
+      if (pace_disturbed > 0)
+        fail($sformatf("bench: a lookup, fill or invalidation was offered in %0d cycles of the release of key %s",
+                       pace_disturbed, key_text(key)));
+      if (pace_missed > 0)
+        fail($sformatf("release of %0d sends of key %s with send_ready high %0d%% of the time%s: send_valid was low at %0d of the %0d edges with send_ready high from its first send to its last",
+                       count, key_text(key), rates[index], how, pace_missed, pace_ready_edges));
+      else note($sformatf("release pace: %0d sends at %0d%%%s, a send at each of the %0d edges with send_ready high",
+                          count, rates[index], how, pace_ready_edges));
+      pace_left = 0;
+      send_ready_pct = 100;
+      send_stall_permille = 0;
+      host_hold = 0;
+      lk_script_only = 0;
+      settle();
+    end
+    drain();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------ park slots taken out of order
+  // Slots return to the free list in release order, and a list released while the free list is empty becomes
+  // the free list. Each round starts from a core reset, fills the park buffer, frees the spacers and then a
+  // group of one-slot lists in a scrambled order, so that the joins behind them take slots s and s - 2 in
+  // turn while another list replays. The model checks every send of the joined key.
+  task automatic test_slot_reuse();
+    int order[8] = '{2, 0, 3, 1, 6, 4, 7, 5};
+    int spacer_counts[6] = '{1, 3, 5, 7, 3, 7};
+    quiet_host();
+    lk_enable = 0;
+    settle();
+
+    for (int round = 0; round < 6; round++) begin
+      int   spacer_count = spacer_counts[round];
+      int   early_count = round < 4 ? 1 : 0;
+      key_t joined = make_key();
+      key_t releasing = make_key();
+      key_t filler = make_key();
+      key_t spacers[$];
+      key_t group[$];
+      int   low = 0;
+      int   waited = 0;
+      lk_enable = 0;
+      settle();
+      random_phase(core_period);
+      pulse_core_reset(8.0 * core_period);
+      wait_until_ready(400);
+
+      // park lists in slot order until the park buffer is full
+      host_hold = 1;
+      lk_enable = 1;
+      lk_script_only = 1;
+      script_key(joined, 1);
+      script_key(releasing, 60);
+      repeat (early_count) script_key(make_key(), 1);
+      repeat (spacer_count) begin
+        spacers.push_back(make_key());
+        script_key(spacers[$], 1);
+      end
+      repeat (8) begin
+        group.push_back(make_key());
+        script_key(group[$], 1);
+      end
+      script_key(filler, PARK_SLOTS);
+      while (low < 40 && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+        low = lookup_ready === 1'b1 ? 0 : low + 1;
+      end
+      lk_enable = 0;
+      lk_script.delete();
+      if (model.parked_count() < PARK_SLOTS)
+        fail($sformatf("lookup_ready stayed low with %0d sends parked; the park buffer holds %0d", model.parked_count(), PARK_SLOTS));
+
+      // free the spacers, then the group out of order
+      foreach (spacers[index]) begin
+        offer_fill(host_fill_of(spacers[index]));
+        wait_key_sent(spacers[index]);
+        core_wait(FREE_QUIET + 4);
+      end
+      foreach (order[index]) begin
+        offer_fill(host_fill_of(group[order[index]]));
+        wait_key_sent(group[order[index]]);
+        core_wait(FREE_QUIET + 4);
+      end
+
+      // joins into the spacers' slots, then pairs of joins while the long list replays
+      lk_enable = 1;
+      repeat (spacer_count) begin
+        script_key(joined, 1);
+        wait_script();
+        core_wait(3);
+      end
+      fill_trigger_key = releasing;
+      lookups_after_fill.push_back(make_word(joined));
+      lookups_after_fill.push_back(make_word(joined));
+      offer_fill(host_fill_of(releasing));
+      wait_script();
+      repeat (3) begin
+        core_wait(3);
+        script_key(joined, 2);
+        wait_script();
+      end
+
+      host_hold = 0;
+      lk_script_only = 0;
+      lk_enable = 0;
+      settle();
+    end
+    drain();
+    check_registers();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -2372,6 +2529,8 @@
           "parity_window": test_parity_window();
           "entries":    test_entries();
           "bank_parity": test_bank_parity();
+          "release_pace": test_release_pace();
+          "slot_reuse": test_slot_reuse();
           default:      fail($sformatf("no case named %s", then_name));
         endcase
       end
