@@ -219,16 +219,80 @@ building: churn_eac's chain took 815 s, churn_eac_1ghz's 601 s and
 churn_eac_512's 991 s. Its sign-off run of the derivative's bench,
 coverage and mutants ended SIGNOFF PARTIAL with the mutant draw open.
 
+Second release run
+------------------
+
+The first run left churn_eac_512 open on its mutant draw. Two bench cases
+answer survivors 10 and 27 from the interface specification
+(tb/README.rst, "Release pace and park slot reuse"). release_pace releases
+lists of 40 to 80 parked lookups under a random send_ready and checks that
+a send leaves at every edge with send_ready high, the bound that
+"Timing at the ports" now states. slot_reuse fills the park buffer after a
+core reset, frees one-lookup lists out of their parking order and joins a
+key while a long list is released, so that a slot and the slot two below it
+are parked back to back with the first still in the write buffer. The
+RTL, constraints and layout scripts did not change.
+
+Run release-1.6b cloned f0618a7 beside the locked files into a new folder
+with an empty build folder. ``make synth route eco handoff`` built the three
+products side by side (214, 216 and 233 s), and every eco.def came out
+identical to run release-1.6's. ``make signoff SIGNOFF_FLAGS=--record`` ran
+for each product in turn (1,288, 1,622 and 996 s), and the read-back,
+backend, floorplan and region checks with their bad inputs ran beside them
+in a copy of the build folder, all passing. runs/signoff.csv did not
+change, so no record commit followed, and ``signoff run --release`` ran on
+the same build at the same commit (757, 925 and 896 s):
+
+.. code-block:: text
+
+   make signoff --record
+   churn_eac       SIGNOFF PASS churn_eac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   churn_eac_1ghz  SIGNOFF PASS churn_eac_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   churn_eac_512   SIGNOFF PASS churn_eac_512: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   signoff run --release
+   churn_eac       SIGNOFF PASS churn_eac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   churn_eac_1ghz  SIGNOFF PASS churn_eac_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   churn_eac_512   SIGNOFF PASS churn_eac_512: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Bench figures of run release-1.6b (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - churn_eac_512
+     - churn_eac
+     - churn_eac_1ghz
+   * - mutants, all and control
+     - 26 of 30, 17 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - lines, branches
+     - 517 of 518, 287 of 288
+     - 509 of 510, 271 of 272
+     - 508 of 510, 270 of 272
+   * - simulation of the twelve runs (rtl_simulation_s)
+     - 6.3 s
+     - 6.1 s
+     - 7.1 s
+   * - gate-level runs (gatesim check)
+     - 599 s
+     - 599 s
+     - 579 s
+
+Every other figure of the table above came out the same. CI (``.ci/run``
+with an empty HOME, in a fresh clone of ebd3ab8, whose changes after
+f0618a7 are bench notes) passed in 741 s beside the sign-off runs, with
+chains of 559, 430 and 739 s.
+
 What failed or went unchecked
 -----------------------------
 
-- The derivative's mutant draw catches 24 of 30 over all modules, under the
-  bar of 26 (17 of 20 in control logic passes). Three rounds of new cases
-  answered two of the first draw's survivors and none of the rest, which lie
-  in the link SRAM's test-mode enable, the egress replay slot count and the
-  park buffer's write buffer and free list. Their reasons are read from the
-  RTL and not proved (tb/README.rst). The miss stands in signoff/pending, so
-  churn_eac_512 ends SIGNOFF OPEN and is not signed off.
+- In run release-1.6 the derivative's mutant draw caught 24 of 30, under
+  the bar of 26. In run release-1.6b it catches 26 of 30, with no margin.
+  Survivors 8, 21, 23 and 31 keep reasons read from the RTL and a scratch
+  probe of the write buffer, not proved: whole-block proofs of 21 and 23 gave
+  no answer within 3,600 s, and 31 changes the link SRAM's enable, which the
+  project's proof compares (tb/README.rst).
 - Power, every path at an SRAM pin and the IR drop rest on the SRAMs'
   typical-only views and the limits' per-macro additions, so they are
   estimates. The kit has no SRAM layout, so DRC and LVS see the SRAMs as

@@ -429,3 +429,13 @@ period; the earlier ones are all at 1.176 ns.
      - 0 router violations, DRC and LVS pass
      - 7,245 / 6,522 / 6,572
      - release_1_6.rst
+   * - release-1.6b (churn_eac_512 / churn_eac / churn_eac_1ghz)
+     - f0618a7, fresh clone, empty build
+     - full sign-off of the three products, then --release
+     - +68.8 / +30.7 / +28.3 (SS)
+     - 0
+     - +9.4 / +8.7 / +10.5 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 7,245 / 6,522 / 6,572
+     - release_1_6.rst
