@@ -239,7 +239,7 @@ and list length, and, once filled, its mapping. Its fill ID is its index.
    * - filled
      - its fill was used and cached; its mapping is held; it waits in the replay queue; may be closed
    * - replaying
-     - at the head of the replay queue, releasing its list and then its tail FIFO; may be closed
+     - at the head of the replay queue, releasing its list, which may still grow, and then its tail FIFO; may be closed
 
 A key matches an entry when the entry is waiting, filled or replaying, not
 closed, and holds that key. At most one entry matches a key.
@@ -249,11 +249,14 @@ Every table decision is taken when the op is at S3, in slot order:
 1. Lookup. A match on a waiting or filled entry joins its list: a free park
    slot is taken, the lookup word is written to the park buffer, and the
    link of the previous tail is written, both through the write buffer. A
-   match on the replaying entry puts the lookup into the tail FIFO (flops,
-   eight places), which is released after the list. Both hold even when the
-   cache hits. With no match, a hit goes to the egress queue. A miss takes
-   the lowest-numbered free entry, which becomes waiting with the lookup as
-   its list head, advances its generation and queues a miss request.
+   match on the replaying entry joins its list in the same way while the
+   list is still being read, its tail FIFO is empty and no other used fill
+   waits in the replay queue. Otherwise it goes into the tail FIFO (flops,
+   eight places), which is released after the list. All of this holds even
+   when the cache hits. With no match, a hit goes to the egress queue. A
+   miss takes the lowest-numbered free entry, which becomes waiting with the
+   lookup as its list head, advances its generation and queues a miss
+   request.
 2. Fill op. It is used only when the entry named by its fill ID is waiting
    with the same generation and key. Otherwise it is dropped and counted.
    A used fill on a stale entry makes no array write and no replay: stale
@@ -277,13 +280,24 @@ Every table decision is taken when the op is at S3, in slot order:
 5. Replay. The replay queue holds filled entries in the order their fills
    were used. The head entry replays: its list leaves at up to one send per
    cycle, then its tail FIFO. It is freed when both are empty and the lookup
-   at S3 in that cycle, if any, does not match it. Once its list has been
-   released, ingress closes lookup_ready while the tail FIFO is not empty,
-   so that a stream of lookups of the same key cannot keep the FIFO filled
-   for ever. The FIFO then drains at one per cycle, and the entry is freed
-   within about twelve cycles. A host grant waits for the drain while a
-   lookup is owed a slot (section "Host operations"). The next entry then
-   replays.
+   at S3 in that cycle, if any, does not match it. Lookups of its key that
+   reach S3 while its list is read join the list, so they take alternate
+   cycles with its sends like any other lookup. Only lookups that reach S3
+   after the last list read, or while another used fill waits behind, go
+   into the tail FIFO. Once the list has been released, ingress closes
+   lookup_ready while the tail FIFO is not empty, so that a stream of
+   lookups of the same key cannot keep the FIFO filled for ever. The FIFO
+   then drains at one per cycle, and the entry is freed within about twelve
+   cycles. A host grant waits for the drain while a lookup is owed a slot
+   (section "Host operations"). The next entry then replays.
+
+   A stream of lookups of the replaying key keeps its list going for as long
+   as the stream lasts, at one send and one lookup in every two cycles. That
+   is why the list stops taking joins once another used fill waits behind
+   it: the key's later lookups then wait in the tail FIFO, lookup_ready
+   falls when its credit runs out, and the list is released at one send per
+   cycle, so the fills behind it are not held for as long as the stream
+   lasts.
 
 A used fill's entry starts to replay two cycles after it reaches the head of
 the replay queue (the head, tail and mapping are copied in the second), so
@@ -313,21 +327,38 @@ Both SRAMs are single-port. Joins and allocations go into a write buffer of
 eight places, which drains in cycles that the replay leaves free. A replay
 read of a slot whose park or link write is still buffered, and a prefetch
 read of a buffered link, take the youngest buffered value. A newer write to
-the same address replaces an older one in the buffer. The free list keeps its next eight slots prefetched in
-registers, refilled by link reads in free cycles. When a list has been
-released, its slots are put back at the tail of the free list with one link
-write, made one cycle after the entry is freed and not through the write
-buffer, since the slots are still chained. That direct write cancels any
-older buffered link write to the same slot. If the free list in SRAM is empty at
-that moment, the released list becomes the free list by its head and tail
-registers alone, with no write, because the old tail slot may already be in
-use on another list. After a core reset, a sweep of the link SRAM chains
-all 256 slots into the free list, in parallel with the tag sweep.
+the same address replaces an older one in the buffer.
 
-A join costs one link write and, later, one link read to refill the
-prefetch, so the link SRAM sustains joins at one per two cycles. The credits
-on the write buffer and the prefetch hold admission to that rate while joins
-go on. Lookups that hit the cache and join nothing are not limited by it.
+The free list keeps its next eight slots prefetched in registers. It is
+walked like a replayed list: the link that comes back from a prefetch read
+addresses the next one, so the prefetch can read in every cycle. The free
+list's length is kept in a register, which says when its head is the last
+slot, whose link is never read. A link write of the write buffer and a
+prefetch read that both wait take the port in turns.
+
+A slot that the replay has read is free, and while the prefetch has room and
+no older released slot waits, it goes straight into the prefetch, with no
+link access. The other released slots form a run in list order, which goes
+back to the tail of the free list with one link write: at the end of the
+list, one cycle after the entry is freed, or earlier, in the first cycle
+without a list read once the prefetch has room again. The write is made
+directly and not through the write buffer, since the run is still chained,
+and it cancels any older buffered link write to the same slot. If the free
+list in SRAM is empty at that moment, the run becomes the free list by its
+head and tail registers alone, with no write, because the old tail slot may
+already be in use on another list. After a core reset, a sweep of the link
+SRAM chains all 256 slots into the free list, in parallel with the tag
+sweep.
+
+A join costs one link write and a free slot. Outside a release the slot
+comes from a prefetch read, so the link SRAM sustains joins at one per two
+cycles, with writes and reads in turn. During a release the slots read by
+the replay come back into the prefetch as they are read, so joins and
+released sends can take alternate cycles for as long as both wait. A miss
+parks its lookup with a park write alone, so the prefetch refills at one
+slot per cycle and a stream of misses is accepted at one per cycle. The
+credits on the write buffer and the prefetch hold admission to these rates.
+Lookups that hit the cache and join nothing are not limited by it.
 
 Replay engine
 ~~~~~~~~~~~~~
@@ -339,7 +370,11 @@ mapping. When the whole list has been read, the tail FIFO drains with the
 same mapping, one send in every cycle in which S3 holds no lookup, no list
 read is in flight and the egress queue has a place beyond the lookups in
 flight. The engine asks ingress for alternate slots while it reads the list,
-and ingress keeps lookup_ready low while the FIFO drains.
+and ingress keeps lookup_ready low while the FIFO drains. While a lookup is
+held at the port and the park credits fall short, the engine reads at most
+every other cycle, so that the write buffer drains and the prefetch refills
+in the cycles between. Otherwise the credits would come back only after the
+whole list had been read.
 
 Egress
 ------
@@ -1801,12 +1836,14 @@ Changes from the architecture plan
      - With a registered lookup_ready and skid buffers, a lookup accepted one cycle after an invalidation needed a slot ahead of it, or took 7 cycles.
    * - Table decisions of invalidations and flushes are taken at S3, in slot order, with one search port shared by every op. The second search port is gone.
      - Closing a replaying entry at the invalidation's acceptance let an earlier lookup of the same key, still in S1 or S2, miss the entry and overtake its parked sends.
-   * - A filled state holds a used fill's mapping until the replay engine takes the entry. Lookups join a filled entry's list, and only the replaying entry uses the tail FIFO.
+   * - A filled state holds a used fill's mapping until the replay engine takes the entry. Lookups join a filled entry's list, and only the replaying entry uses the tail FIFO, for lookups that come after its last list read or while another used fill waits.
      - Without it, two fills used back to back either deadlocked on the single tail FIFO or let an invalidation mark a consumed fill stale.
    * - An entry is freed when its list and tail FIFO are empty and the lookup at S3 does not match it. Lookups in S1 and S2 no longer hold it.
      - Steady hit traffic kept a lookup in S1 to S3 at every cycle, so a replayed entry was never freed and later replays starved.
    * - lookup_ready stays low while the tail FIFO drains after a released list. A lookup that finds lookup_ready low with credits available gets one slot before the next host grant. A host grant can therefore wait for both, and ready rises at most 15 edges after valid is first seen.
      - A stream of lookups of the replaying key kept the tail FIFO filled, so the entry was never freed and the filled entries behind it waited as long as the stream lasted. Without the owed slot, back-to-back host ops would keep lookup_ready low.
+   * - Lookups of the replaying key join its list while it is read, unless another used fill waits behind it. Slots read by the replay go straight back into the prefetch, the free list is walked with back-to-back reads, link writes and prefetch reads take turns, and the replay leaves every other cycle free while a lookup waits for park credits.
+     - With only the tail FIFO, lookups of the replaying key filled it while the list was read and every lookup waited for the rest of the list. Joins during a release used up the prefetch and the write buffer, which refilled only in cycles without a list read, and a prefetch read could not follow a prefetch read, so misses were accepted at one per two cycles and joins at three per seven.
    * - The hash seed changes only at the first op of a flush, when no lookup is left to hash under the old seed.
      - A seed that changed under an accepted lookup could read another key's line in a set not yet swept, with a matching tag.
    * - Resets are synchronized on assertion too. Port registers are cleared by the first synchronized stage, the rest of the logic one edge later. No output is gated asynchronously, and the timing exception for that gating is gone.

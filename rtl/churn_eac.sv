@@ -141,6 +141,9 @@ module churn_eac
   logic              pk_join;
   logic [7:0]        pk_join_tail;
   logic              pk_tail_push;
+  logic              pk_join_replay;
+  logic              lookup_held;
+  logic              rp_list_open;
   logic [63:0]       pk_word;
   logic [7:0]        pk_slot;
   logic              rq_valid;
@@ -197,6 +200,7 @@ module churn_eac
     .core_up          (core_up),
     .rp_busy          (rp_busy),
     .rp_drain         (rp_drain),
+    .lookup_held      (lookup_held),
     .fill_seen        (fill_seen),
     .inval_seen       (inval_seen),
     .fill_grant       (fill_grant),
@@ -567,6 +571,7 @@ module churn_eac
     .pk_join         (pk_join),
     .pk_join_tail    (pk_join_tail),
     .pk_tail_push    (pk_tail_push),
+    .pk_join_replay  (pk_join_replay),
     .pk_word         (pk_word),
     .pk_slot         (pk_slot),
     .rq_valid        (rq_valid),
@@ -575,6 +580,7 @@ module churn_eac
     .rq_mapping      (rq_mapping),
     .rp_start        (rp_start),
     .rp_free         (rp_free),
+    .rp_list_open    (rp_list_open),
     .entries_used    (entries_used),
     .ev_miss         (events[EV_MISS]),
     .ev_join         (events[EV_JOIN]),
@@ -592,9 +598,11 @@ module churn_eac
     .pk_join       (pk_join),
     .pk_join_tail  (pk_join_tail),
     .pk_tail_push  (pk_tail_push),
+    .pk_join_replay(pk_join_replay),
     .pk_word       (pk_word),
     .pk_slot       (pk_slot),
     .inflight      (inflight),
+    .lookup_held   (lookup_held),
     .pk_credit_ok  (pk_credit_ok),
     .rq_valid      (rq_valid),
     .rq_head_slot  (rq_head_slot),
@@ -604,6 +612,7 @@ module churn_eac
     .rp_free       (rp_free),
     .rp_busy       (rp_busy),
     .rp_drain      (rp_drain),
+    .rp_list_open  (rp_list_open),
     .rp_slot_next  (rp_slot_next),
     .rp_slot_now   (rp_slot_now),
     .rp_read       (rp_read),

@@ -9,6 +9,7 @@ module eac_id_queue #(
   input  logic [WIDTH-1:0] push_id,
   input  logic             pop,
   output logic             valid,
+  output logic             more,
   output logic [WIDTH-1:0] head_id
 );
 
@@ -22,6 +23,7 @@ module eac_id_queue #(
   logic [COUNT_W-1:0]   count;
 
   assign valid = count != '0;
+  assign more  = count > COUNT_W'(1);
 
   always_ff @(posedge clk) begin
     if (push) begin

@@ -26,6 +26,7 @@ module eac_ingress
   input  logic        mt_init_done,
   input  logic        rp_busy,
   input  logic        rp_drain,
+  output logic        lookup_held,
   output logic        core_up,
 
   // host ops
@@ -90,6 +91,15 @@ module eac_ingress
 
   always_ff @(posedge clk) begin
     port_data <= lookup_data;
+  end
+
+  // lookup offered and refused at the last edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_held <= 1'b0;
+    end else begin
+      lookup_held <= lookup_valid & ~lookup_open;
+    end
   end
 
   assign ev_lookup = port_valid;

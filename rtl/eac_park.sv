@@ -1,8 +1,10 @@
 // Park buffer and link SRAMs of the miss tracker, with the write buffer, the
 // free list and its prefetch, the replay engine and the tail FIFO. The replay
 // engine walks the list of the replay queue head one slot per read, using the
-// link just read as the next address, then drains the tail FIFO, and puts the
-// released list back at the tail of the free list with one link write.
+// link just read as the next address, while lookups of its key still join the
+// list, then drains the tail FIFO. A released slot goes straight back to the
+// prefetch when there is room, and the others go back to the free list as one
+// run with one link write.
 module eac_park
   import eac_pkg::*;
 (
@@ -15,10 +17,12 @@ module eac_park
   input  logic              pk_join,
   input  logic [7:0]        pk_join_tail,
   input  logic              pk_tail_push,
+  input  logic              pk_join_replay,
   input  logic [WORD_W-1:0] pk_word,
   output logic [7:0]        pk_slot,
 
   input  logic [2:0]        inflight,
+  input  logic              lookup_held,
   output logic              pk_credit_ok,
 
   input  logic              rq_valid,
@@ -30,6 +34,7 @@ module eac_park
 
   output logic              rp_busy,
   output logic              rp_drain,
+  output logic              rp_list_open,
   input  logic              rp_slot_next,
   input  logic              rp_slot_now,
   output logic              rp_read,
@@ -161,7 +166,6 @@ module eac_park
   } replay_state_t;
 
   replay_state_t    replay_state;
-  logic [7:0]       replay_head;
   logic [7:0]       replay_tail;
   logic [MAP_W-1:0] replay_mapping;
   logic [7:0]       replay_address;
@@ -172,17 +176,29 @@ module eac_park
   logic             tail_release;
   logic [3:0]       tail_count;
   logic             tail_read_q;
+  logic             credit_short_q;
+  logic             replay_yield;
 
   assign running      = replay_state == REPLAY_RUN;
   assign list_pending = replay_read_q ? !tail_read_q : replay_more;
   assign list_address = replay_read_q ? link_next : replay_address;
 
+  // A lookup of the replaying key may join the list until the list's tail has
+  // been read, and waits in the tail FIFO after that. Once one waits there,
+  // the list takes no more joins, to keep the key's order.
+  assign rp_list_open = (replay_state == REPLAY_LOAD || (running && list_pending)) && tail_count == '0;
+
+  // While a lookup waits for park credits, the replay leaves every other cycle
+  // to the write buffer and the prefetch, or the credits would only come back
+  // once the whole list had been read.
+  assign replay_yield = replay_read_q && lookup_held && credit_short_q;
+
   assign rp_start     = replay_state == REPLAY_IDLE && rq_valid && !sweeping;
-  assign rp_read      = running && list_pending && rp_slot_next;
+  assign rp_read      = running && list_pending && rp_slot_next && !replay_yield;
   assign tail_release = running && !list_pending && !replay_read_q && rp_slot_now && tail_count != '0;
   assign rp_free      = running && !list_pending && tail_count == '0 && !pk_tail_push;
-  // A stream of lookups of the replaying key would keep the tail FIFO filled
-  // for ever, so ingress closes lookup_ready while it drains after the list.
+  // Lookups that reach S3 after the last list read fill the tail FIFO, so
+  // ingress closes lookup_ready while it drains.
   assign rp_drain     = running && !list_pending && tail_count != '0;
   assign rp_busy      = (replay_state == REPLAY_IDLE && rq_valid) || replay_state == REPLAY_LOAD
                         || (running && (list_pending || tail_count != '0));
@@ -201,12 +217,14 @@ module eac_park
   end
 
   // The tail is taken one cycle after the start, once the entry is replaying,
-  // because a lookup at S3 may still join it at the start edge.
+  // because a lookup at S3 may still join it at the start edge. From then on
+  // every join of the replaying key moves it.
   always_ff @(posedge clk) begin
     if (replay_state == REPLAY_LOAD) begin
-      replay_head    <= rq_head_slot;
-      replay_tail    <= rq_tail_slot;
+      replay_tail    <= pk_join_replay ? pk_slot : rq_tail_slot;
       replay_mapping <= rq_mapping;
+    end else if (pk_join_replay) begin
+      replay_tail <= pk_slot;
     end
   end
 
@@ -267,14 +285,55 @@ module eac_park
   assign rp_send_valid = replay_read_q || tail_release;
   assign rp_send_data  = {replay_mapping, replay_read_q ? park_word : tail_word[tail_read_pointer]};
 
-  // free list
-  logic [7:0] free_head;
+  // released slots
+  // A slot that the replay has read goes straight into the prefetch while no
+  // older released slot waits, so joins during a release need no free-list
+  // read. The others form a run in list order, which goes back to the free
+  // list with one link write: at the end of the list, or as soon as the
+  // prefetch has room again, so that recycling can resume.
+  logic [3:0] prefetch_count;
+  logic       recycle;
+  logic       append;
+  logic       run_valid;
+  logic [7:0] run_head;
+  logic [7:0] run_tail;
+  logic [8:0] run_count;
+  logic       splice_pending;
+  logic       splice;
+  logic [7:0] spliced_tail;
+  logic [8:0] spliced_count;
+  logic [8:0] free_count;
   logic       free_empty;
   logic       free_last;
+  logic [7:0] free_head;
+  logic [7:0] head_now;
 
-  logic splice_pending;
+  assign recycle = replay_read_q && !run_valid && prefetch_count != 4'(PREFETCH_PLACES);
+  assign append  = replay_read_q && !recycle;
 
-  // The released list is put back one cycle after the entry is freed, so the
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_valid <= 1'b0;
+      run_count <= '0;
+    end else if (splice) begin
+      run_valid <= 1'b0;
+      run_count <= '0;
+    end else if (append) begin
+      run_valid <= 1'b1;
+      run_count <= run_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append && !run_valid) begin
+      run_head <= read_address_q;
+    end
+    if (append) begin
+      run_tail <= read_address_q;
+    end
+  end
+
+  // The end of a list is spliced one cycle after the entry is freed, so the
   // free decision, which waits for the S3 search, stays off the link SRAM pins.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -284,8 +343,21 @@ module eac_park
     end
   end
 
-  assign free_last    = free_head == free_tail;
-  assign splice_write = splice_pending && !free_empty;
+  // A slot read in the splice cycle joins the run, since it follows the run's
+  // tail in the list.
+  assign splice        = run_valid && (splice_pending
+                         || (prefetch_count != 4'(PREFETCH_PLACES) && (free_empty || (!sweeping && !rp_read))));
+  assign spliced_tail  = append ? read_address_q : run_tail;
+  assign spliced_count = run_count + 9'(append);
+
+  // free list
+  // The free list is walked like a replayed list: a read addressed by the
+  // link that has just come back, so a prefetch can follow a prefetch. Its
+  // length says when the head is the last slot, whose link is never read.
+  assign free_empty = free_count == '0;
+  assign free_last  = free_count == 9'd1;
+  assign head_now   = prefetch_read_q ? link_next : free_head;
+  assign splice_write = splice && !free_empty;
 
   // SRAM port use, in priority order
   logic park_idle;
@@ -294,37 +366,35 @@ module eac_park
   logic wb_drain_link;
   logic prefetch_take;
   logic prefetch_read;
-  logic [3:0] prefetch_count;
 
   assign park_idle     = !sweeping && !rp_read;
   assign link_idle     = park_idle && !splice_write;
-  assign wb_drain      = wb_head_valid && (!wb_head_park || park_idle) && (!wb_head_link || link_idle);
+  assign wb_drain      = wb_head_valid && (!wb_head_park || park_idle) && (!wb_head_link || (link_idle && !prefetch_read));
   assign wb_drain_park = wb_drain && wb_head_park;
   assign wb_drain_link = wb_drain && wb_head_link;
-  assign prefetch_take = !sweeping && !prefetch_read_q && !free_empty && !splice_pending
+  // When a link write and a prefetch read both wait, they take turns, so that
+  // a stream of joins gets its slots back at the rate it uses them.
+  logic link_drained_q;
+
+  assign prefetch_take = !sweeping && !free_empty && !splice && !recycle
                          && prefetch_count != 4'(PREFETCH_PLACES)
-                         && (free_last || (link_idle && !(wb_head_valid && wb_head_link)));
+                         && (free_last || (link_idle && !(wb_head_valid && wb_head_link && !link_drained_q)));
   assign prefetch_read = prefetch_take && !free_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_head  <= '0;
       free_tail  <= 8'd255;
-      free_empty <= 1'b0;
+      free_count <= 9'd256;
     end else begin
-      if (prefetch_read_q) begin
-        free_head <= link_next;
-      end
-      if (prefetch_take && free_last) begin
-        free_empty <= 1'b1;
-      end
-      if (splice_pending) begin
-        free_tail <= replay_tail;
+      free_head <= head_now;
+      if (splice) begin
+        free_tail <= spliced_tail;
         if (free_empty) begin
-          free_head  <= replay_head;
-          free_empty <= 1'b0;
+          free_head <= run_head;
         end
       end
+      free_count <= free_count - 9'(prefetch_take) + (splice ? spliced_count : 9'd0);
     end
   end
 
@@ -332,12 +402,14 @@ module eac_park
   logic [7:0] prefetch_slot [PREFETCH_PLACES];
   logic [2:0] prefetch_read_pointer;
   logic [2:0] prefetch_write_pointer;
+  logic       prefetch_fill;
 
-  assign pk_slot = prefetch_slot[prefetch_read_pointer];
+  assign pk_slot       = prefetch_slot[prefetch_read_pointer];
+  assign prefetch_fill = prefetch_take || recycle;
 
   always_ff @(posedge clk) begin
-    if (prefetch_take) begin
-      prefetch_slot[prefetch_write_pointer] <= free_head;
+    if (prefetch_fill) begin
+      prefetch_slot[prefetch_write_pointer] <= recycle ? read_address_q : head_now;
     end
   end
 
@@ -347,13 +419,13 @@ module eac_park
       prefetch_write_pointer <= '0;
       prefetch_count         <= '0;
     end else begin
-      if (prefetch_take) begin
+      if (prefetch_fill) begin
         prefetch_write_pointer <= prefetch_write_pointer + 1'b1;
       end
       if (wb_insert) begin
         prefetch_read_pointer <= prefetch_read_pointer + 1'b1;
       end
-      prefetch_count <= prefetch_count + 4'(prefetch_take) - 4'(wb_insert);
+      prefetch_count <= prefetch_count + 4'(prefetch_fill) - 4'(wb_insert);
     end
   end
 
@@ -371,12 +443,12 @@ module eac_park
       link_value         = sweep_slot + 1'b1;
     end else if (splice_write) begin
       link_other_address = free_tail;
-      link_value         = replay_head;
+      link_value         = run_head;
     end else if (wb_drain_link) begin
       link_other_address = wb_head_link_address;
       link_value         = wb_head_slot;
     end else begin
-      link_other_address = free_head;
+      link_other_address = head_now;
       link_value         = wb_head_slot;
     end
   end
@@ -402,7 +474,7 @@ module eac_park
       read_address_q <= link_address;
     end
     if (rp_read) begin
-      tail_read_q <= list_address == replay_tail;
+      tail_read_q <= list_address == replay_tail && !pk_join_replay;
     end
   end
 
@@ -412,6 +484,22 @@ module eac_park
   assign needed       = 4'(inflight) + 4'd1;
   assign pk_credit_ok = prefetch_count >= needed && wb_places_free >= needed
                         && 4'(TAIL_PLACES) - tail_count >= needed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_drained_q <= 1'b0;
+    end else begin
+      link_drained_q <= wb_drain_link;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_short_q <= 1'b0;
+    end else begin
+      credit_short_q <= !pk_credit_ok;
+    end
+  end
 
   // occupancy and events
   always_ff @(posedge clk) begin
@@ -427,7 +515,8 @@ module eac_park
   // resource checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wb_insert && prefetch_count == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pk_tail_push && !tail_release && tail_count == 4'(TAIL_PLACES)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(splice_pending && free_empty && prefetch_read_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(splice && free_empty && prefetch_read_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pk_join_replay && !rp_list_open));
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(((replay_read_q && list_pending) || prefetch_read_q) && !forward_link && ^link_rdata[8:0]));
 

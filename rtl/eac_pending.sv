@@ -32,6 +32,7 @@ module eac_pending
   output logic              pk_join,
   output logic [7:0]        pk_join_tail,
   output logic              pk_tail_push,
+  output logic              pk_join_replay,
   output logic [WORD_W-1:0] pk_word,
   input  logic [7:0]        pk_slot,
 
@@ -41,6 +42,7 @@ module eac_pending
   output logic [MAP_W-1:0]  rq_mapping,
   input  logic              rp_start,
   input  logic              rp_free,
+  input  logic              rp_list_open,
 
   output logic [5:0]        entries_used,
   output logic              ev_miss,
@@ -113,8 +115,16 @@ module eac_pending
   assign s3_match     = is_lookup && any_match;
   assign s3_send_hit  = is_lookup && !any_match && s3_hit;
   assign pk_alloc     = is_lookup && !any_match && !s3_hit;
-  assign pk_join      = is_lookup && any_match && !replay_match;
-  assign pk_tail_push = is_lookup && replay_match;
+  // A lookup of the replaying key joins its list while the list is still
+  // being read and no used fill waits behind it. Otherwise it waits in the
+  // tail FIFO, so that a stream of the key cannot hold the fills behind it.
+  logic rq_more;
+  logic replay_joinable;
+
+  assign replay_joinable = rp_list_open && !rq_more;
+  assign pk_join         = is_lookup && any_match && (!replay_match || replay_joinable);
+  assign pk_join_replay  = is_lookup && replay_match && replay_joinable;
+  assign pk_tail_push    = is_lookup && replay_match && !replay_joinable;
 
   always_comb begin
     pk_join_tail = '0;
@@ -211,7 +221,7 @@ module eac_pending
     assign mapping[i] = mapping_q;
 
     always_ff @(posedge clk) begin
-      if (alloc_ahead[i] || (is_lookup && open_match[i] && !replaying_vector[i])) begin
+      if (alloc_ahead[i] || (is_lookup && open_match[i] && (!replaying_vector[i] || replay_joinable))) begin
         tail[i] <= pk_slot;
       end
     end
@@ -271,6 +281,7 @@ module eac_pending
     .push_id(request_push_id),
     .pop    (req_pop),
     .valid  (req_valid),
+    .more   (),
     .head_id(request_id)
   );
 
@@ -287,6 +298,7 @@ module eac_pending
     .push_id(fill_id[INDEX_W-1:0]),
     .pop    (rp_free),
     .valid  (rq_valid),
+    .more   (rq_more),
     .head_id(replay_id)
   );
 
