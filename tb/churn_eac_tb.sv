@@ -268,6 +268,26 @@ module churn_eac_tb;
   longint pace_missed = 0;        // of those, edges without send_valid
   longint pace_disturbed = 0;     // edges with a lookup, fill or invalidation offered
 
+  // admission at the lookup port, one row per edge while admission_on is set
+  typedef struct {
+    longint cycle;
+    bit     offered;
+    bit     taken;
+    key_t   key;
+    bit     fill_rise;
+    bit     inval_rise;
+    bit     host_offered;
+    bit     host_fire;
+    bit     sent;
+    key_t   sent_key;
+    int     entries_free;
+    int     slots_free;
+    bit     releasing;
+  } admission_row_t;
+
+  bit             admission_on = 0;
+  admission_row_t admission[$];
+
   // coverage of offsets between fills and invalidations (cycles from a fill's transfer to an invalidation's)
   longint last_fill_cycle = -100;
   key_t   last_fill_key = '0;
@@ -407,6 +427,7 @@ module churn_eac_tb;
     fill_fire   = fill_valid && fill_ready === 1'b1;
     inval_fire  = inval_valid && inval_ready === 1'b1;
 
+    if (admission_on) note_admission(cycle, lookup_fire, fill_fire || inval_fire, send_fire);
     if (pace_left > 0 && (pace_started || send_fire && send_data[35:0] == pace_key)) begin
       pace_started = 1;
       if (send_ready) pace_ready_edges++;
@@ -499,6 +520,31 @@ module churn_eac_tb;
     if (inval_fire) inval_seen_since_transfer = 0;
     else if (inval_valid) inval_seen_since_transfer = 1;
     take_model_errors();
+  endfunction
+
+  // Free counts as the model has them before this edge's transfers: an entry for every open fill and a park slot
+  // for every parked send still to leave
+  function automatic void note_admission(longint cycle, bit lookup_fire, bit host_fire, bit send_fire);
+    admission_row_t row;
+    int             parked = 0;
+    row.cycle = cycle;
+    row.offered = lookup_valid;
+    row.taken = lookup_fire;
+    row.key = lookup_data[35:0];
+    row.fill_rise = fill_ready === 1'b1 && !prev_fill_ready;
+    row.inval_rise = inval_ready === 1'b1 && !prev_inval_ready;
+    row.host_offered = fill_valid || inval_valid;
+    row.host_fire = host_fire;
+    row.sent = send_fire;
+    row.sent_key = send_data[35:0];
+    row.releasing = 0;
+    foreach (model.open_fills[index]) begin
+      parked += model.open_fills[index].parked;
+      if (model.open_fills[index].state == USED && model.open_fills[index].outstanding > 0) row.releasing = 1;
+    end
+    row.entries_free = model.entries - model.open_fills.size();
+    row.slots_free = PARK_SLOTS - parked;
+    admission.push_back(row);
   endfunction
 
   function automatic void drive_idle_core();

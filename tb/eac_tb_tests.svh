@@ -2488,6 +2488,335 @@
     check_registers();
   endtask
 
+  // ------------------------------------------------------------------ admission at the lookup port
+  task automatic admission_start();
+    admission.delete();
+    admission_on = 1;
+  endtask
+
+  // Edges within three of a fill's or invalidation's transfer belong to its lookup slots, and a block with
+  // every entry or every park slot in use may refuse any lookup.
+  function automatic bit admission_exempt(int at);
+    if (admission[at].entries_free <= 0 || admission[at].slots_free <= 0) return 1;
+    for (int index = at - 3; index <= at + 3; index++)
+      if (index >= 0 && index < admission.size() && admission[index].host_fire) return 1;
+    return 0;
+  endfunction
+
+  // A lookup refused at one edge and still offered must be taken before the next fill or invalidation grant
+  function automatic void check_grant_order(string what);
+    longint held_since = -1;
+    string  grants = "";
+    foreach (admission[index]) begin
+      admission_row_t row = admission[index];
+      if (!row.offered) held_since = -1;
+      if (row.fill_rise || row.inval_rise) begin
+        grants = {grants, $sformatf(" %0d", row.cycle)};
+        if (held_since >= 0 && !row.taken && row.entries_free > 0 && row.slots_free > 0) begin
+          fail($sformatf("%s: %s_ready high at edge %0d while a lookup of key %s, offered since edge %0d, was still refused; the lookup goes first",
+                         what, row.fill_rise ? "fill" : "inval", row.cycle, key_text(row.key), held_since));
+          return;
+        end
+      end
+      if (row.taken) held_since = -1;
+      else if (row.offered && held_since < 0) held_since = row.cycle;
+    end
+    if (grants != "") note($sformatf("%s: host grants at edges%s, none ahead of a refused lookup", what, grants));
+  endfunction
+
+  // Index of the row at which the nth send of the key (from 1) left, or -1
+  function automatic int nth_send(key_t key, int count);
+    foreach (admission[index])
+      if (admission[index].sent && admission[index].sent_key == key) begin
+        count--;
+        if (count == 0) return index;
+      end
+    return -1;
+  endfunction
+
+  // Runs of refused lookups from row first on. A run that ends before the list's last send (row list_end) must
+  // be a single edge, since lookups and released sends take alternate cycles. A run that reaches that send is
+  // the drain behind the list and may last up to drain_limit edges. With drain_limit below 0 the window ends
+  // at the last send and every run in it is judged as one beside the list.
+  function automatic void check_refusals(string what, int first, int list_end, int drain_limit);
+    int run = 0, run_start = 0;
+    int beside = 0, beside_start = 0, behind = 0, behind_start = 0;
+    int last = drain_limit < 0 ? list_end : admission.size() - 1;
+    for (int index = first; index <= last + 1; index++) begin
+      if (index <= last && admission[index].offered && !admission[index].taken && !admission_exempt(index)) begin
+        if (run == 0) run_start = index;
+        run++;
+        continue;
+      end
+      if (run > 0 && (index - 1 < list_end || drain_limit < 0)) begin
+        if (run > beside) begin
+          beside = run;
+          beside_start = run_start;
+        end
+      end else if (run > behind) begin
+        behind = run;
+        behind_start = run_start;
+      end
+      run = 0;
+    end
+    if (beside > 1)
+      fail($sformatf("%s: lookups refused at %0d edges in a row (edges %0d to %0d) while the list left, its last send at edge %0d; lookups and released sends take alternate cycles",
+                     what, beside, admission[beside_start].cycle, admission[beside_start + beside - 1].cycle,
+                     admission[list_end].cycle));
+    if (drain_limit >= 0 && behind > drain_limit)
+      fail($sformatf("%s: lookup_ready low for %0d edges in a row (edges %0d to %0d), up to or after the list's last send at edge %0d; the limit there is %0d",
+                     what, behind, admission[behind_start].cycle, admission[behind_start + behind - 1].cycle,
+                     admission[list_end].cycle, drain_limit));
+    if (drain_limit >= 0)
+      note($sformatf("%s: at most %0d refused edges in a row while the list left, %0d up to or after its last send",
+                     what, beside, behind));
+    else note($sformatf("%s: at most %0d refused edges in a row while the list left", what, beside));
+  endfunction
+
+  // Edges between consecutive acceptances, the first count of them
+  function automatic string gap_text(longint taken[$], int count);
+    string text = "";
+    for (int index = 1; index < taken.size() && index <= count; index++)
+      text = {text, $sformatf(" %0d", taken[index] - taken[index - 1])};
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  // ------------------------------------------------------------------ a released list followed by lookups of its own key
+  // The list is parked with the host holding its fill. From the cycle after the fill's transfer, followers
+  // lookups of the key are offered back to back, then hits of the cached keys.
+  task automatic own_key_round(int count, int followers, key_t cached[$], int hits, bit with_inval);
+    key_t  key = make_key();
+    string what;
+    int    list_start, list_end;
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(key, count);
+    wait_script();
+    wait_request_for(key);
+    core_wait(20);
+
+    fill_trigger_key = key;
+    repeat (followers) lookups_after_fill.push_back(make_word(key));
+    for (int index = 0; index < hits; index++) lookups_after_fill.push_back(make_word(cached[index % cached.size()]));
+    admission_start();
+    offer_fill(host_fill_of(key));
+
+    // an invalidation of an unrelated key once half of the list has left
+    if (with_inval) begin
+      host_inval_t inval;
+      while (nth_send(key, count / 2) < 0 && admission.size() < 20 * count) @(posedge core_clk);
+      inval.key = make_key();
+      inval.due = 0;
+      inval_script.push_back(inval);
+    end
+    wait_script(20 * (count + followers + hits));
+    wait_key_sent(key);
+    admission_on = 0;
+
+    what = $sformatf("release of %0d sends of key %s followed by %0d lookups of its key and %0d hits", count, key_text(key),
+                     followers, hits);
+    list_start = nth_send(key, 1);
+    list_end = nth_send(key, count);
+    if (list_start < 0 || list_end < 0) fail($sformatf("%s: the list's sends were not seen", what));
+    else check_refusals(what, list_start, list_end, 12);
+    check_grant_order(what);
+    host_hold = 0;
+    lk_script_only = 0;
+    lk_enable = 0;
+    settle();
+  endtask
+
+  task automatic test_own_key_release();
+    key_t cached[$];
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    if (model.ways_present && model.way_disable != 0) write_ways(4'h0);
+    repeat (16) cached.push_back(key_in_set(rng.below(SETS)));
+    cache_keys(cached);
+
+    own_key_round(27, 40, cached, 0, 1);
+    own_key_round(240, 250, cached, 0, 0);
+    own_key_round(150, 8, cached, 170, 0);
+    drain();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------ joins and hits beside the release of another key
+  // A's list is released while B's fill is used behind it (or still held). Lookups that join B and hits of
+  // cached keys are offered back to back from A's first send, and an invalidation of an unrelated key comes
+  // in the middle.
+  task automatic join_release_round(int count, bit second_used, key_t cached[$]);
+    key_t        first = make_key();
+    key_t        second = make_key();
+    host_inval_t inval;
+    string       what;
+    string       second_state = "held";
+    int          list_start, list_end;
+    if (second_used) second_state = "used behind it";
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(first, count);
+    script_key(second, 1);
+    wait_script();
+    wait_request_for(first);
+    wait_request_for(second);
+    core_wait(60);
+
+    admission_start();
+    offer_fill(host_fill_of(first));
+    if (second_used) offer_fill(host_fill_of(second));
+    wait_first_send(first);
+    script_key(second, 12);
+    for (int index = 0; index < count + 60; index++) lk_script.push_back(make_word(cached[index % cached.size()]));
+    core_wait(30);
+    inval.key = make_key();
+    inval.due = 0;
+    inval_script.push_back(inval);
+    wait_key_sent(first);
+    admission_on = 0;
+    lk_script.delete();
+    lk_enable = 0;
+
+    what = $sformatf("release of %0d sends of key %s with the fill of key %s %s", count, key_text(first), key_text(second),
+                     second_state);
+    list_start = nth_send(first, 1);
+    list_end = nth_send(first, count);
+    if (list_start < 0 || list_end < 0) fail($sformatf("%s: the list's sends were not seen", what));
+    else check_refusals(what, list_start, list_end, -1);
+    check_grant_order(what);
+    host_hold = 0;
+    lk_script_only = 0;
+    settle();
+  endtask
+
+  task automatic test_join_release();
+    key_t cached[$];
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    if (model.ways_present && model.way_disable != 0) write_ways(4'h0);
+    repeat (16) cached.push_back(key_in_set(rng.below(SETS)));
+    cache_keys(cached);
+
+    join_release_round(240, 1, cached);
+    join_release_round(120, 0, cached);
+    drain();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------ a stream of distinct misses
+  // With no fill, invalidation or release, a lookup is accepted at every edge while five entries and five park
+  // slots are free. The host holds every fill, so with fewer entries than keys the stream stops when the table
+  // is full, and the check covers only the edges before.
+  task automatic test_miss_stream();
+    int refused = 0, stalled = 0, seen = 0;
+    longint first_refused = -1;
+    int first_entries = 0, first_slots = 0;
+    longint taken[$];
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    core_wait(FREE_QUIET + 24);
+
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    admission_start();
+    repeat (40) begin
+      key_t key;
+      do key = make_key(); while (model.cached(key) || model.open_fill_of(key) != null);
+      script_key(key, 1);
+    end
+    while (lk_script.size() > 0 && stalled < 100) begin
+      @(posedge core_clk);
+      stalled = lookup_total == seen ? stalled + 1 : 0;
+      seen = lookup_total;
+    end
+    admission_on = 0;
+
+    foreach (admission[index]) begin
+      admission_row_t row = admission[index];
+      if (row.taken) taken.push_back(row.cycle);
+      if (row.offered && !row.taken && row.entries_free >= 5 && row.slots_free >= 5 && !row.releasing &&
+          !row.host_offered && !row.host_fire) begin
+        if (refused == 0) begin
+          first_refused = row.cycle;
+          first_entries = row.entries_free;
+          first_slots = row.slots_free;
+        end
+        refused++;
+      end
+    end
+    if (refused > 0)
+      fail($sformatf("stream of 40 distinct misses: lookups refused at %0d edges with five pending-fill entries and five park slots free and no fill, invalidation or release, the first at edge %0d (%0d entries and %0d slots free); one lookup is accepted every cycle then (edges between acceptances: %s)",
+                     refused, first_refused, first_entries, first_slots, gap_text(taken, 40)));
+    else note($sformatf("stream of 40 distinct misses: %0d accepted, none refused with five entries and five park slots free (edges between acceptances: %s)",
+                        taken.size(), gap_text(taken, 40)));
+
+    host_hold = 0;
+    wait_script();
+    lk_script_only = 0;
+    lk_enable = 0;
+    settle();
+    drain();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------ a stream of joins
+  // One key misses and its fill is held, then 120 lookups of it are offered back to back. Each joins the
+  // pending fill, and they must be accepted at one per two cycles or better.
+  task automatic test_join_stream();
+    key_t   key;
+    longint taken[$];
+    int     widest = 0, widest_at = 1, burst = 0;
+    string  what;
+    quiet_host();
+    lk_enable = 0;
+    settle();
+
+    key = make_key();
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(key, 1);
+    wait_script();
+    wait_request_for(key);
+    core_wait(20);
+
+    admission_start();
+    script_key(key, 120);
+    wait_script();
+    admission_on = 0;
+    foreach (admission[index]) if (admission[index].taken) taken.push_back(admission[index].cycle);
+
+    // the prefetched slots may take a burst at consecutive edges, and the pause that follows it is left out
+    while (burst + 1 < taken.size() && taken[burst + 1] - taken[burst] == 1) burst++;
+    for (int index = burst > 0 ? burst + 2 : 1; index < taken.size(); index++)
+      if (taken[index] - taken[index - 1] > widest) begin
+        widest = int'(taken[index] - taken[index - 1]);
+        widest_at = index;
+      end
+    what = $sformatf("join stream of 120 lookups of key %s", key_text(key));
+    if (taken.size() != 120) fail($sformatf("%s: %0d accepted", what, taken.size()));
+    else if (widest > 2 || taken[119] - taken[0] > 240)
+      fail($sformatf("%s: the 120th accepted %0d cycles after the first, and %0d edges between the acceptances at edges %0d and %0d after a burst of %0d; joins are accepted at one per two cycles or better (edges between acceptances: %s ...)",
+                     what, taken[119] - taken[0], widest, taken[widest_at - 1], taken[widest_at], burst + 1,
+                     gap_text(taken, 24)));
+    else note($sformatf("%s: the 120th accepted %0d cycles after the first, at most %0d edges apart after a burst of %0d (%s ...)",
+                        what, taken[119] - taken[0], widest, burst + 1, gap_text(taken, 24)));
+    check_grant_order(what);
+
+    host_hold = 0;
+    lk_script_only = 0;
+    lk_enable = 0;
+    settle();
+    drain();
+    check_registers();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -2531,6 +2860,10 @@
           "bank_parity": test_bank_parity();
           "release_pace": test_release_pace();
           "slot_reuse": test_slot_reuse();
+          "own_key_release": test_own_key_release();
+          "join_release": test_join_release();
+          "miss_stream": test_miss_stream();
+          "join_stream": test_join_stream();
           default:      fail($sformatf("no case named %s", then_name));
         endcase
       end
