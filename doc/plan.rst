@@ -326,15 +326,22 @@ form one more list through the same link field.
 Both SRAMs are single-port. Joins and allocations go into a write buffer of
 eight places, which drains in cycles that the replay leaves free. A replay
 read of a slot whose park or link write is still buffered, and a prefetch
-read of a buffered link, take the youngest buffered value. A newer write to
-the same address replaces an older one in the buffer.
+read of a buffered link, take the youngest buffered value. The buffer is
+searched in the cycle in which the read data comes back, so a write that
+enters it at the read's own edge is found too. This is the case when a join
+of the replaying key links the list tail at the edge at which the replay
+reads that tail. A newer write to the same address replaces an older one in
+the buffer one cycle later, and until then the last write in wins.
 
 The free list keeps its next eight slots prefetched in registers. It is
 walked like a replayed list: the link that comes back from a prefetch read
 addresses the next one, so the prefetch can read in every cycle. The free
 list's length is kept in a register, which says when its head is the last
-slot, whose link is never read. A link write of the write buffer and a
-prefetch read that both wait take the port in turns.
+slot, whose link is never read. The link port goes first to a list read,
+then to a splice (below), and then a link write of the write buffer and a
+prefetch read that both wait take it in turns. The walk takes no slot in a
+splice cycle, so a splice never meets a free list that empties at the same
+edge.
 
 A slot that the replay has read is free, and while the prefetch has room and
 no older released slot waits, it goes straight into the prefetch, with no

@@ -82,9 +82,8 @@ module eac_write_buffer
 
   // A slot can come round again while a write of its previous use is still
   // buffered. The older write is dead, so it is dropped here, which leaves at
-  // most one live write per address for the forwarding below. The one-cycle
-  // delay is safe because no read of a slot is issued in the cycle after it
-  // was parked or linked. A splice writes the link SRAM directly, so an older
+  // most one live write per address for the forwarding below, one cycle after
+  // the newer one came in. A splice writes the link SRAM directly, so an older
   // buffered write to the same link is dropped at once.
   logic [PLACES-1:0] park_superseded;
   logic [PLACES-1:0] link_superseded;
@@ -174,14 +173,24 @@ module eac_write_buffer
   assign park_hit = |park_match;
   assign link_hit = |link_match;
 
+  // A join of the replaying key can link the list tail in the very cycle in
+  // which the replay reads that tail, before an older write to the same link
+  // has been dropped, so the last insert wins.
+  logic       last_link_match;
+  logic [7:0] older_link_slot;
+
+  assign last_link_match = last_valid && last_link && last_link_address == read_address;
+
   always_comb begin
-    park_word = '0;
-    link_slot = '0;
+    park_word       = '0;
+    older_link_slot = '0;
     for (int k = 0; k < PLACES; k++) begin
-      park_word |= word[k] & {WORD_W{park_match[k]}};
-      link_slot |= slot[k] & {8{link_match[k]}};
+      park_word       |= word[k] & {WORD_W{park_match[k]}};
+      older_link_slot |= slot[k] & {8{link_match[k]}};
     end
   end
+
+  assign link_slot = last_link_match ? last_slot : older_link_slot;
 
   // buffer bounds
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(insert && !drain && count == 4'(PLACES)));
