@@ -47,6 +47,13 @@ Every interface below is valid/ready on core_clk. A transfer happens on a
 rising edge at which both valid and ready are high. Every output is driven
 from a register, and no ready depends combinationally on any input.
 
+Times in this document count rising edges of the port's clock. A signal that
+is high (or low) at edge n has that level when edge n samples it. An output
+that rises, falls or is high from edge n changes at edge n, so it is first
+sampled with its new level at edge n+1. For example, send_valid high from
+edge a+4 is first sampled high at edge a+5, and csr_ack high at edge s+5 rose
+at edge s+4.
+
 .. list-table::
    :header-rows: 1
 
@@ -140,6 +147,14 @@ asks for it and its csr_ack.
 
 1. A lookup whose key has an open pending fill waits for that fill, and its
    send leaves with the fill's mapping after every earlier send of the key.
+   A used fill stays open until it has released its last send, which the
+   ports show only to within a few edges. With send_ready high from the
+   fill's transfer on, a lookup of the key accepted 11 or more edges before
+   the edge from which the fill's last send is offered waits for the fill,
+   and one accepted 3 or fewer edges before that edge, or later, does not.
+   In between either outcome is allowed. The send is the same either way,
+   and only HITS, JOINS and REPLAYS differ (rule 2 applies where the key is
+   cached, and rule 3 where it is not).
 2. Otherwise a lookup whose key is cached leaves with the cached mapping.
 3. Otherwise the block opens a pending fill for the key and sends a miss
    request. The lookup is the first send parked on it.
@@ -315,15 +330,27 @@ Timing at the ports
   better, fewer while parked sends are released.
 - When a released list is followed by lookups of its own key, lookup_ready
   is low for up to twelve cycles while those lookups leave, with send_ready
-  high.
+  high. Lookups of the key that are offered while the list leaves take
+  alternate cycles with its sends and leave after them. While another used
+  fill waits to release its list, lookups of the key are held back instead,
+  and lookup_ready can stay low until the released list has left, so that
+  the waiting fill's sends are not held for as long as lookups of the first
+  key go on.
 - A lookup that is offered while lookup_ready is low, and kept offered, is
   accepted no later than the edge at which fill_ready or inval_ready next
-  rises, unless the block runs out of room for the lookup first.
+  rises, unless the block runs out of room for the lookup first. Room is a
+  free pending-fill entry, a free park slot, a prefetched free slot, a
+  write-buffer place and a tail-FIFO place, for the lookup and for every
+  lookup accepted before it that has not yet resolved, three edges after its
+  acceptance. Lookups that join a pending fill use prefetched slots and
+  write-buffer places faster than they come back, so a held lookup can lose
+  to a grant while such lookups are being accepted and for up to 8 cycles
+  after the last of them.
 - fill_ready and inval_ready rise at the earliest one edge after the first
   edge at which the block samples the matching valid high, and at the latest
   6 edges after it, since a waiting lookup and the other host port can go
-  first. While a released list is followed by lookups of its own key, the
-  latest is 15 edges. These bounds hold whatever send_ready does, outside
+  first. While a lookup of a key that was accepted after that key's fill
+  was used has not left yet, the latest is 15 edges. These bounds hold whatever send_ready does, outside
   flushes and the clearing after a core reset.
 - A flush holds both host ports from the time the block takes the register
   write until its sweep has ended, and the clearing of the
@@ -438,7 +465,7 @@ ignores writes and is acknowledged as usual.
      - STATUS
      - RO
      - 0
-     - [5:0] pending-fill entries in use, [16:8] park slots in use.
+     - [5:0] pending-fill entries in use, [16:8] parked sends not yet released (free slots taken ahead into the prefetch do not count).
    * - 0x0010
      - ERROR_INJECT
      - RW
@@ -461,57 +488,57 @@ ignores writes and is acknowledged as usual.
      - Bit i is set by every lookup that counts in PARITY_ERRORS and found its tag in way i with a failed parity (section "Parity way log"). Writing 1 to a bit clears it, and writing 0 leaves it. Bits [31:4] are reserved.
    * - 0x0100
      - LOOKUPS
-     - RC
+     - RWC
      - 0
      - Accepted lookups.
    * - 0x0104
      - HITS
-     - RC
+     - RWC
      - 0
      - Lookups that left by rule 2.
    * - 0x0108
      - MISSES
-     - RC
+     - RWC
      - 0
      - Pending fills opened (rule 3).
    * - 0x010C
      - JOINS
-     - RC
+     - RWC
      - 0
      - Lookups that joined an open pending fill (rule 1).
    * - 0x0110
      - FILLS_USED
-     - RC
+     - RWC
      - 0
      - Fills used (rule 4), stale ones included.
    * - 0x0114
      - FILLS_DROPPED
-     - RC
+     - RWC
      - 0
      - Fills dropped (rule 4).
    * - 0x0118
      - INVALIDATIONS
-     - RC
+     - RWC
      - 0
      - Accepted invalidations.
    * - 0x011C
      - PARITY_ERRORS
-     - RC
+     - RWC
      - 0
      - Lookups that found their tag in a way in service whose tag or data parity failed. Such a way does not hit.
    * - 0x0120
      - REPLAYS
-     - RC
+     - RWC
      - 0
-     - Sends released from a pending fill (rule 1 and the first send of rule 3).
+     - Sends released from a pending fill (rule 1 and the first send of rule 3), each counted when it is released, not when it is parked.
    * - 0x0124
      - REREQUESTS
-     - RC
+     - RWC
      - 0
      - Miss requests made again for a stale pending fill.
 
-RC counters count up and wrap at 2^32. A write of any value clears the
-counter. Counters are exact once the block has been idle for 16 core_clk
+The counters (access RWC) count up and wrap at 2^32. A write of any value
+clears the counter, and a read leaves the count. Counters are exact once the block has been idle for 16 core_clk
 cycles. A read during traffic may miss the events of the last few cycles.
 
 A lookup that leaves by rule 2 counts in LOOKUPS and HITS. A lookup that opens
@@ -581,9 +608,10 @@ A core reset, alone:
 - A write acknowledged in the few reg_clk cycles after core_rst_n falls
   may have taken effect just before the core's logic was reset, and is then
   lost with the other registers.
-- A register access that starts while the core is in reset waits, with
-  csr_ack low, and is served once the core is out of reset and has cleared
-  its cache. An access in
+- A register access that starts at a reg_clk edge after core_rst_n falls
+  waits, with csr_ack low, and is served once the core is out of reset and
+  has cleared its cache (csr_ack high at edge w+4, section "Register
+  port"). An access in
   progress when the core reset arrives is served again after the reset: a
   write then counts once, on the registers as they are after the reset, and a
   read returns a value from before or after the reset.

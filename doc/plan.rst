@@ -300,9 +300,13 @@ Every table decision is taken when the op is at S3, in slot order:
    lasts.
 
 A used fill's entry starts to replay two cycles after it reaches the head of
-the replay queue (the head, tail and mapping are copied in the second), so
-the first parked send of an idle engine leaves four cycles after the fill op
-resolves.
+the replay queue (the head, tail and mapping are copied in the second). The
+queue takes the entry at the fill op's S3 edge, the engine starts one edge
+later, copies at the next and issues the first list read at the one after,
+and the send reaches the send register two edges after the read. So the
+first parked send of an idle engine is offered five cycles after the fill op
+resolves: a fill transferred at edge f resolves at f+3, and send_valid rises
+at f+8.
 
 The request queue holds PENDING_ENTRIES IDs and every entry has at most one
 request queued, so allocation never waits for miss_ready. miss_data carries
