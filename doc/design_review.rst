@@ -611,3 +611,46 @@ written (findings 62 to 67).
      - minor
      - Both name the derivative's case.
      - specification
+
+Review of the lookup admission change
+-------------------------------------
+
+Release 1.7 changes how the miss tracker admits lookups, so that the rates of
+the interface specification hold (section "Timing at the ports"). A reader
+who had no part in the change was given the requirements, the changed design
+specification and the interface specification, and worked failing cases
+through the miss tracker (findings 68 to 72). Cases that held include the
+slot count through a release with recycled slots and an early splice, an
+early splice while a walk read is in flight or with the free list empty,
+a core reset, a full table with an empty free list, send_ready and
+miss_ready held low, a miss stream and a join stream, and the 15-edge bound
+of the host ports, which still holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 68. A join of the replaying key links the list tail at the edge at which the replay reads that tail. If the forward looked only at writes buffered before the read, the replay would end the list and lose the join, or follow the tail's old link into another list.
+     - serious
+     - The buffer is searched in the cycle in which the read data comes back, the tail register follows every join and a join at the tail read keeps the list going. Where an older write to the same link is still buffered in that cycle, the last write in wins.
+     - bench cases own_key_release and join_release, and the write buffer's forward in the pipeline model (doc/models.rst)
+   * - 69. While another used fill waits behind a released list, lookups of its own key go to the tail FIFO, and lookup_ready stays low until the list has left, up to about 250 cycles against the alternation and twelve-cycle rules.
+     - serious
+     - Not changed. A list that kept taking joins would hold the fills behind it for as long as its key streams, which the bench case of a stream with a used fill waiting rejects. The interface specification states the exception. The reader's alternative, a second filled entry for the key with the replaying entry's mapping, queued behind the waiting fill, is not built in this release.
+     - the races run (a stream of the replaying key with a used fill waiting must let that fill's sends leave); listed as open in the README
+   * - 70. A held lookup loses to a host grant when only the write buffer or the prefetch is short, which the interface specification did not count as room.
+     - minor
+     - The interface specification names every credit as room and bounds how long it lasts after lookups that joined.
+     - bench case join_release (no grant ahead of a held lookup while room is left by the model's count)
+   * - 71. If the free-list walk took the last free slot in the cycle of a splice, the head would be left pointing at the taken slot.
+     - minor
+     - The walk takes no slot in a splice cycle.
+     - specification (section "Park buffer and links") and the pipeline model's slot count
+   * - 72. The order of the link port between a list read, a splice, a buffer write and a prefetch read was not stated, and a prefetch read in place of a list read would break the release pace.
+     - minor
+     - The specification gives the order: list read, splice, then buffer write and prefetch read in turns.
+     - bench case release_pace (a send at every edge with send_ready high while lookup_valid is low)
