@@ -2201,17 +2201,23 @@
   // Lookups of keys whose fills wait behind a slow release must join them. The first held entries keep
   // waiting, the next one's list of 120 sends leaves with send_ready high in about one cycle of seven, and
   // the fills of the following entries are used and their keys looked up again meanwhile. Lookups are
-  // accepted slowly then, so each call takes half of the entries.
+  // accepted slowly then, so each call takes half of the entries. Each key looked up again lies in a set of
+  // its own, apart from the slow list's, so that no fill used meanwhile evicts another of those keys.
   task automatic joins_behind(int held, int count);
     key_t blocker = make_key();
     key_t keys[$];
+    bit   taken[int];
     host_hold = 1;
     lk_enable = 1;
     lk_script_only = 1;
     for (int index = 0; index < held; index++) script_key(make_key(), 1);
     script_key(blocker, 120);
+    taken[set_index(blocker, model.seed_active)] = 1;
     for (int index = 0; index < count; index++) begin
-      keys.push_back(make_key());
+      int set;
+      do set = rng.below(SETS); while (taken.exists(set));
+      taken[set] = 1;
+      keys.push_back(key_in_set(set));
       script_key(keys[index], 1);
     end
     wait_script();
