@@ -661,6 +661,20 @@ feed points. Every hand-off view changes and must be taken together. The
 read-back checks each grade's LEF against the pin table of release 1.4 and
 the feed rule, and the two grades' outlines against each other.
 
+Release 1.7
+-----------
+
+Release 1.7 mends how the miss tracker admits lookups, in all three
+products. A stream of misses is now accepted at one per cycle while five
+pending-fill entries and five park slots are free, joins at one per two
+cycles, and lookups of a key whose parked sends are being released take
+alternate cycles with those sends (interface specification, section "Timing
+at the ports"). No send, mapping, register or counter rule changed, so a
+transmit engine that follows the handshake needs no change. Outline, pins,
+pin order and feed pins are release 1.6's in each product. The netlists,
+timing models, SPEF, SDC and LEF obstructions are new layouts and must be
+taken together.
+
 Estimates
 ---------
 

@@ -465,7 +465,7 @@ ignores writes and is acknowledged as usual.
      - STATUS
      - RO
      - 0
-     - [5:0] pending-fill entries in use, [16:8] parked sends not yet released (free slots taken ahead into the prefetch do not count).
+     - [5:0] pending-fill entries in use, [16:8] sends parked in park slots and not yet released. Lookups waiting in the tail FIFO behind a released list, and free slots taken ahead for later parking, do not count.
    * - 0x0010
      - ERROR_INJECT
      - RW
