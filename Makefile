@@ -79,22 +79,20 @@ ci-early: ci-flow
 
 # Full sign-off from a clean checkout: every stage to the routed layout and
 # its timing ECO, the hand-off folder, the own checks and their bad inputs,
-# the register checks, then the sign-off command. The grades are also held to
-# release 1.5 (commit 858d0db): the synthesized netlist byte for byte, the
-# lockstep at every port and the equivalence proof, each with its bad
-# inputs. Every part runs before a failure is reported. A grade with a base
-# signs off the base first.
+# the register checks, then the sign-off command. Every part runs before a
+# failure is reported. A grade with a base signs off the base first. The
+# comparisons with release 1.5 (make netlist-release, lockstep, eq-release)
+# no longer run here: since release 1.7 the miss tracker admits lookups at
+# the rates of the interface specification, so the grades' netlists and
+# their lookup_ready differ from release 1.5 by design.
 SIGNOFF_STAGE := eco
 SIGNOFF_BUILD := synth route eco handoff
-RELEASE15_PRODUCTS := churn_eac churn_eac_1ghz
-SIGNOFF_RELEASE15 := $(if $(filter $(GRADE),$(RELEASE15_PRODUCTS)),netlist-release netlist-release-fails lockstep lockstep-fails eq-release)
 
 signoff: $(if $(BASE_$(GRADE)),signoff-base)
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	$(MAKE) --no-print-directory own-checks-fail CHECK_STAGE=$(SIGNOFF_STAGE) || status=1; \
-	for target in $(SIGNOFF_RELEASE15); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	$(MAKE) --no-print-directory register-checks || status=1; \
 	$(MAKE) --no-print-directory register-checks-fails || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
