@@ -55,6 +55,74 @@ set_timing_setup
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# Early SRAM clock pins
+# The builder can leave an SRAM clock pin well ahead of the registers, and a
+# register late on the tree then launches into that SRAM with more skew than
+# the limit. A buffer in front of such a pin moves it towards the registers'
+# mean. It goes in before repair, so that hold into the SRAM is repaired
+# with it.
+if {$sram_clock_early_ps > 0} {
+  set macros {}
+  foreach inst [macro_instances] {
+    dict set macros [$inst getName] 1
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[dict exists $macros [get_full_name $cell]] || [clock_gate_cell $cell]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+
+  # The tree puts a buffer of its own behind each gate, so the SRAM clock
+  # pins are found from the macros.
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set added 0
+  foreach macro [macro_instances] {
+    foreach load [$macro getITerms] {
+      set pin [get_pins -quiet "[$macro getName]/[[$load getMTerm] getName]"]
+      if {[llength $pin] != 1 || ![get_property $pin is_register_clock] || [$load getNet] eq "NULL"} {
+        continue
+      }
+      set early [expr {$mean - [get_property $pin arrival_max_rise]}]
+      puts [format "%s: %s clock %.1f ps ahead of the registers' mean of %.1f ps" $stage [$macro getName] $early $mean]
+      if {$early <= $sram_clock_early_ps} {
+        continue
+      }
+      set tree_net [$load getNet]
+      set driver [[$tree_net getFirstOutput] getInst]
+      set name sram_clock_delay_$added
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $load disconnect
+      $load connect $net
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tree_net
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+      lassign [$driver getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "%s: buffer %s between %s and %s" $stage $name [$driver getName] [$macro getName]]
+      incr added
+    }
+  }
+  if {$added > 0} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 repair_corners $stage
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

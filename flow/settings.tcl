@@ -204,6 +204,7 @@ set spare_anchors {
 # or move.
 set spare_reach 20.0
 set spare_cover_reach 18.0
+set spare_cover_row_step 0
 # Rows of one group
 set spare_group_rows 4
 
@@ -229,6 +230,9 @@ set sram_skew_share [setting_from_env FLOW_SRAM_SKEW_SHARE 0.05]
 # Tree cells: LVT buffers, BUFx12 class, with a stronger root
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# An SRAM clock pin that the tree leaves more than this many ps ahead of the
+# registers' mean arrival at SS gets a buffer behind its gate (0 is off)
+set sram_clock_early_ps 0
 
 # Port buffers. Clock ports drive the root of their tree.
 set port_buffer BUFx4_ASAP7_75t_R
@@ -362,7 +366,17 @@ if {$grade eq "churn_eac_512"} {
   set feed_row_count 4
   set feed_row_pitch 45.0
 
+  # Clock tree
+  # Four data SRAMs came out 24 to 40 ps early in run release-1.7, and a late
+  # register then launched into one with 61.5 ps of setup skew (limit 58.8)
+  set sram_clock_early_ps 20.0
+
   # Spare cells
+  # The tree's buffers and the scan enable tree landed where the spares
+  # stage saw no cell, up to 3.2 um beyond its reach in run release-1.7, so
+  # the rows themselves are covered here
+  set spare_cover_row_step 4.0
+
   # The register block, and each channel by the read outputs of its six SRAMs
   set spare_anchors {
     csr      5 cells      {u_eac.u_csr.*}

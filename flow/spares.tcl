@@ -295,6 +295,22 @@ foreach bterm [$block getBTerms] {
   lappend ports [list [$bterm getName] {*}[on_rows [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Where the tree and repair may put cells that this stage cannot see yet,
+# points along the rows count as cells too, every spare_cover_row_step um of
+# every row (0 is off)
+if {$spare_cover_row_step > 0} {
+  set step [dbu $spare_cover_row_step]
+  dict for {row_y spans} $row_spans {
+    set cy [expr {$row_y + $row_pitch / 2}]
+    foreach span $spans {
+      lassign $span low high
+      for {set x [expr {$low + $step / 2}]} {$x < $high} {incr x $step} {
+        lappend ports [list row $x $cy]
+      }
+    }
+  }
+}
+
 # Lower left x of every place where a stack of rows from index takes a group
 proc stack_spans {index} {
   global free row_ys row_pitch site_pitch spare_group_rows group_width core
