@@ -77,12 +77,13 @@ var
   free_head: SlotId;
   free_tail: SlotId;
   free_empty: boolean;
+  prefetched: SlotPtr;
   cache: array [Key] of CacheLine;
 
-  -- a freed entry's list on its way back to the free list
-  released: boolean;
-  released_head: SlotId;
-  released_tail: SlotId;
+  -- released slots on their way back to the free list, in list order
+  run_valid: boolean;
+  run_head: SlotId;
+  run_tail: SlotId;
 
   replay_queue: array [0..ENTRIES-1] of EntryId;
   replay_count: 0..ENTRIES;
@@ -252,9 +253,16 @@ begin
   entry[e].queued := true;
 end;
 
+-- A released slot in the prefetch register is taken first.
 function pop_free(): SlotId;
 var s: SlotId;
 begin
+  if prefetched.valid then
+    s := prefetched.slot;
+    prefetched.valid := false;
+    undefine prefetched.slot;
+    return s;
+  endif;
   assert !free_empty "free list empty";
   s := free_head;
   if s = free_tail then
@@ -268,12 +276,8 @@ begin
   return s;
 end;
 
--- The list goes back to the free list one step later, in its own rule.
 procedure free_entry(e: EntryId);
 begin
-  released := true;
-  released_head := entry[e].head;
-  released_tail := entry[e].tail;
   undefine entry[e];
   entry[e].state := FREE;
   entry[e].stale := false;
@@ -323,9 +327,11 @@ begin
   undefine link[previous].slot;
   free_tail := previous;
   free_empty := false;
-  released := false;
-  undefine released_head;
-  undefine released_tail;
+  prefetched.valid := false;
+  undefine prefetched.slot;
+  run_valid := false;
+  undefine run_head;
+  undefine run_tail;
   undefine cache;
   for k: Key do
     cache[k].valid := false;
@@ -380,7 +386,7 @@ end;
 function measure(): 0..255;
 var n: 0..255;
 begin
-  n := 5 * inval_count + egress_count + 3 * tail_count + fill_count() + (released ? 1 : 0);
+  n := 5 * inval_count + egress_count + 3 * tail_count + fill_count() + (run_valid ? 1 : 0);
   for e: EntryId do
     n := n + entry_weight(e);
   endfor;
@@ -421,6 +427,13 @@ begin
     & !entry[replay_queue[0]].next_send.valid & tail_count > 0;
 end;
 
+-- A lookup of the replaying entry's key joins its list while sends are left
+-- on it, its tail FIFO is empty and no other used fill waits.
+function list_open(e: EntryId): boolean;
+begin
+  return entry[e].next_send.valid & tail_count = 0 & replay_count = 1;
+end;
+
 -- The lookup takes its credits before acceptance: a free entry (named e,
 -- used only if it allocates), a free park slot, a tail FIFO place and an
 -- egress place.
@@ -429,7 +442,7 @@ ruleset k: Key; e: EntryId; watch: boolean do
     !quiet
     & (!watch | !watching)
     & entry[e].state = FREE
-    & !free_empty
+    & (prefetched.valid | !free_empty)
     & tail_count < TAIL_PLACES
     & egress_count < EGRESS_PLACES
     & !tail_draining()
@@ -450,8 +463,9 @@ ruleset k: Key; e: EntryId; watch: boolean do
         joined := true;
         cover "join to a stale entry" entry[m].stale;
         cover "join to a filled entry" entry[m].state = FILLED;
-        cover "lookup into the tail FIFO" entry[m].state = REPLAYING;
-        if entry[m].state = REPLAYING then
+        cover "lookup into the tail FIFO" entry[m].state = REPLAYING & !list_open(m);
+        cover "join to the replaying entry's list" entry[m].state = REPLAYING & list_open(m);
+        if entry[m].state = REPLAYING & !list_open(m) then
           tail_fifo[tail_count] := s;
           tail_count := tail_count + 1;
         else
@@ -662,7 +676,7 @@ end;
 -- Replay
 
 rule "replay starts"
-  replay_count > 0 & entry[replay_queue[0]].state = FILLED
+  replay_count > 0 & entry[replay_queue[0]].state = FILLED & !run_valid
 ==>
 var e: EntryId;
 begin
@@ -690,6 +704,15 @@ begin
   else
     entry[e].next_send := link[s];
   endif;
+  if !run_valid & !prefetched.valid then
+    prefetched.valid := true;
+    prefetched.slot := s;
+  else
+    cover "released slot waits in a run behind another" run_valid;
+    if !run_valid then run_head := s; endif;
+    run_tail := s;
+    run_valid := true;
+  endif;
   drain_step();
 end;
 
@@ -712,32 +735,36 @@ end;
 
 rule "replayed entry freed"
   replay_count > 0 & entry[replay_queue[0]].state = REPLAYING
-  & !entry[replay_queue[0]].next_send.valid & tail_count = 0 & !released
+  & !entry[replay_queue[0]].next_send.valid & tail_count = 0
 ==>
 begin
   free_entry(replay_queue[0]);
   drain_step();
 end;
 
--- The released list joins the free list at its tail. With the free list
--- empty it becomes the free list by its head and tail alone.
-rule "released list returned"
-  released
+-- The run joins the free list at its tail, while its list is still sent or
+-- once it has left. With the free list empty it becomes the free list by
+-- its head and tail alone.
+rule "run returned to the free list"
+  run_valid
 ==>
 begin
+  cover "run returned while its list is still sent"
+    replay_count > 0 & entry[replay_queue[0]].state = REPLAYING
+    & entry[replay_queue[0]].next_send.valid;
   if free_empty then
-    cover "released list becomes the whole free list" true;
-    free_head := released_head;
+    cover "run becomes the whole free list" true;
+    free_head := run_head;
     free_empty := false;
   else
-    cover "released list joins the free list behind a free slot" true;
+    cover "run joins the free list behind a free slot" true;
     link[free_tail].valid := true;
-    link[free_tail].slot := released_head;
+    link[free_tail].slot := run_head;
   endif;
-  free_tail := released_tail;
-  released := false;
-  undefine released_head;
-  undefine released_tail;
+  free_tail := run_tail;
+  run_valid := false;
+  undefine run_head;
+  undefine run_tail;
   drain_step();
 end;
 
@@ -794,7 +821,7 @@ begin
   for e: EntryId do
     if entry[e].state != FREE then return false; endif;
   endfor;
-  return tail_count = 0 & egress_count = 0 & !released;
+  return tail_count = 0 & egress_count = 0 & !run_valid;
 end;
 
 rule "traffic stops"
@@ -833,9 +860,16 @@ var owners: Owners;
 begin
   for s: SlotId do owners[s] := 0; endfor;
   if !free_empty then own_list(owners, free_head, free_tail); endif;
-  if released then own_list(owners, released_head, released_tail); endif;
+  if run_valid then own_list(owners, run_head, run_tail); endif;
+  if prefetched.valid then
+    if owners[prefetched.slot] <= ENTRIES then owners[prefetched.slot] := owners[prefetched.slot] + 1; endif;
+  endif;
   for e: EntryId do
-    if entry[e].state != FREE then own_list(owners, entry[e].head, entry[e].tail); endif;
+    if entry[e].state = REPLAYING then
+      if entry[e].next_send.valid then own_list(owners, entry[e].next_send.slot, entry[e].tail); endif;
+    elsif entry[e].state != FREE then
+      own_list(owners, entry[e].head, entry[e].tail);
+    endif;
   endfor;
   for s: SlotId do
     if owners[s] != 1 then return false; endif;
@@ -843,7 +877,7 @@ begin
   return true;
 end;
 
-invariant "every park slot is on exactly one list"
+invariant "every park slot is on exactly one list, the run or the prefetch register"
   lists_own_each_slot_once();
 
 invariant "entry state, flags and queues agree"
@@ -869,7 +903,7 @@ cover "two miss requests held back"
   request_count = ENTRIES;
 
 cover "full table and empty free list"
-  free_empty & forall e: EntryId do entry[e].state != FREE endforall;
+  free_empty & !prefetched.valid & forall e: EntryId do entry[e].state != FREE endforall;
 
 cover "tail FIFO drains with lookups held off"
   tail_draining();

@@ -6,7 +6,9 @@ const
   -- entries no lookup ever reaches a filled entry. Three is the smallest
   -- table that shows joins to filled entries.
   ENTRIES: 3;
-  SLOTS: 3;
+  -- The stream mode needs a fourth slot for a run next to a free slot. The
+  -- host ops mode keeps one slot aside and uses three.
+  SLOTS: 4;
   PREFETCH: 2;
   WB_PLACES: 2;
   TAIL_PLACES: 2;
@@ -16,9 +18,10 @@ const
   EGRESS_PLACES: 3;
   INVAL_PLACES: 1;
   OUT_MAX: 15;
-  -- lookups outstanding at the transmit engine, in each mode
+  -- lookups outstanding at the transmit engine, in each mode. A second
+  -- lookup into the tail FIFO while the list is read needs six.
   HOST_OPS_LOOKUPS: 3;
-  STREAM_LOOKUPS: 5;
+  STREAM_LOOKUPS: 6;
   DRAIN_CYCLES: 64;
 
 type
@@ -32,7 +35,7 @@ type
   EntryState: enum { FREE, WAITING, FILLED, REPLAYING };
   OpKind: enum { NONE, LOOKUP, FILL, INVAL, FLUSH, SWEEP };
   ReplayState: enum { IDLE, LOAD, RUN };
-  Mode: enum { HOST_OPS, STREAMS };
+  Mode: enum { HOST_OPS, STREAMS, RELEASES };
   CopyAction: enum { MARK, UNMARK };
 
   SlotPtr: record
@@ -145,14 +148,21 @@ type
     prefetch_count: 0..PREFETCH;
     free_head: SlotId;
     free_tail: SlotId;
-    free_empty: boolean;
+    free_count: 0..SLOTS;
     prefetch_read_q: boolean;
     read_address_q: SlotId;
+    link_drained_q: boolean;
+    spare: SlotId;
+
+    -- released slots waiting to go back to the free list
+    run_valid: boolean;
+    run_head: SlotId;
+    run_tail: SlotId;
+    run_count: 0..SLOTS;
     splice_pending: boolean;
 
     -- replay engine
     replay_state: ReplayState;
-    replay_head: SlotId;
     replay_tail: SlotId;
     replay_mapping: Copy;
     replay_address: SlotId;
@@ -161,6 +171,8 @@ type
     tail_read_q: boolean;
     tail_fifo: array [0..TAIL_PLACES-1] of Send;
     tail_count: 0..TAIL_PLACES;
+    -- lookup_held and credit_short_q of the RTL, only ever used together
+    held_short_q: boolean;
 
     -- egress queue and send register
     egress: array [0..EGRESS_PLACES-1] of Send;
@@ -445,48 +457,79 @@ begin
 end;
 
 
--- Dead SRAM words are made undefined after every edge, so states that
--- differ only in them are merged. A read of a dead word is then an error.
+-- First slot of an entry's list that the replay has not released. The
+-- replaying entry's list starts at the read in flight or the next read.
+function list_start(var o: State; e: EntryId): SlotPtr;
+var p: SlotPtr;
+begin
+  p.valid := true;
+  if o.entry[e].state = REPLAYING & o.replay_state = RUN then
+    if o.replay_read_q then
+      p.slot := o.read_address_q;
+    elsif o.replay_more then
+      p.slot := o.replay_address;
+    else
+      p.valid := false;
+    endif;
+  else
+    p.slot := o.entry[e].head;
+  endif;
+  return p;
+end;
+
+-- The free list in the SRAM. While a prefetch read is in flight, its head
+-- register holds the slot just taken, and the link being read names the
+-- next one.
+function free_start(var o: State): SlotPtr;
+var p: SlotPtr;
+begin
+  p.valid := o.free_count > 0;
+  if p.valid then
+    if o.prefetch_read_q then
+      p := forwarded_link(o, o.free_head);
+    else
+      p.slot := o.free_head;
+    endif;
+  endif;
+  return p;
+end;
+
+procedure mark_chain(var live_link: array [SlotId] of boolean; start: SlotPtr; count: 0..SLOTS);
+var p: SlotPtr; steps: 1..SLOTS;
+begin
+  p := start;
+  steps := 1;
+  while p.valid & steps < count do
+    live_link[p.slot] := true;
+    p := forwarded_link(st, p.slot);
+    steps := steps + 1;
+  end;
+end;
+
+
+-- Dead SRAM words and registers are made undefined after every edge, so
+-- states that differ only in them are merged. A read of a dead word is then
+-- an error.
 
 procedure normalize();
 var
   live_link: array [SlotId] of boolean;
   live_park: array [SlotId] of boolean;
   p: SlotPtr;
-  e: EntryId;
   steps: 0..SLOTS;
-  unread: boolean;
-  first_unread: SlotPtr;
 begin
   for s: SlotId do
     live_link[s] := false;
     live_park[s] := false;
   endfor;
 
-  -- the next read of the replay, if any
-  first_unread.valid := false;
-  if st.replay_state = RUN then
-    if st.replay_read_q then
-      first_unread.valid := true;
-      first_unread.slot := st.read_address_q;
-    elsif st.replay_more then
-      first_unread.valid := true;
-      first_unread.slot := st.replay_address;
-    endif;
-  endif;
-
   -- entry lists
   for f: EntryId do
     if st.entry[f].state != FREE then
-      unread := !(st.entry[f].state = REPLAYING & st.replay_state = RUN);
-      p.valid := true;
-      p.slot := st.entry[f].head;
+      p := list_start(st, f);
       steps := 0;
       while p.valid & steps < SLOTS do
-        if !unread & first_unread.valid then
-          if first_unread.slot = p.slot then unread := true; endif;
-        endif;
-        if unread then live_park[p.slot] := true; endif;
+        live_park[p.slot] := true;
         if p.slot = st.entry[f].tail then
           p.valid := false;
         else
@@ -498,34 +541,28 @@ begin
     endif;
   endfor;
 
-  -- released list and free chain
-  if st.splice_pending then
+  -- run and free list
+  -- The run's tail still links to the rest of the list while the list is
+  -- read, since the next slot read joins the run.
+  if st.run_valid then
+    if st.replay_state = RUN then
+      p := list_start(st, st.replay_queue[0]);
+      if p.valid then live_link[st.run_tail] := true; endif;
+    endif;
     p.valid := true;
-    p.slot := st.replay_head;
-    steps := 0;
-    while p.valid & steps < SLOTS do
-      if p.slot = st.replay_tail then
-        p.valid := false;
-      else
-        live_link[p.slot] := true;
-        p := forwarded_link(st, p.slot);
-        steps := steps + 1;
-      endif;
-    end;
+    p.slot := st.run_head;
+    mark_chain(live_link, p, st.run_count);
+  else
+    undefine st.run_head;
+    undefine st.run_tail;
+    st.run_count := 0;
   endif;
-  if !st.free_empty then
-    p.valid := true;
-    p.slot := st.free_head;
-    steps := 0;
-    while p.valid & steps < SLOTS do
-      if p.slot = st.free_tail then
-        p.valid := false;
-      else
-        live_link[p.slot] := true;
-        p := forwarded_link(st, p.slot);
-        steps := steps + 1;
-      endif;
-    end;
+  if st.free_count > 0 then
+    if st.prefetch_read_q then live_link[st.free_head] := true; endif;
+    mark_chain(live_link, free_start(st), st.free_count);
+  else
+    undefine st.free_head;
+    undefine st.free_tail;
   endif;
 
   for s: SlotId do
@@ -539,6 +576,18 @@ begin
       endif;
     endif;
   endfor;
+
+  -- registers read only next to others
+  if st.wb_count = 0 then st.link_drained_q := false; endif;
+  if !st.replay_read_q then st.held_short_q := false; endif;
+  if st.replay_state = RUN then
+    undefine st.entry[st.replay_queue[0]].head;
+    p := list_start(st, st.replay_queue[0]);
+    if !p.valid then
+      undefine st.entry[st.replay_queue[0]].tail;
+      undefine st.replay_tail;
+    endif;
+  endif;
 end;
 
 
@@ -579,18 +628,24 @@ begin
 
   undefine st.park;
   undefine st.link;
+  undefine st.spare;
+  st.free_count := 0;
   first := true;
   for s: SlotId do
-    if first then
-      st.free_head := s;
-      first := false;
+    if st.mode = HOST_OPS & isundefined(st.spare) then
+      st.spare := s;
     else
-      st.link[previous] := s;
+      if first then
+        st.free_head := s;
+        first := false;
+      else
+        st.link[previous] := s;
+      endif;
+      previous := s;
+      st.free_count := st.free_count + 1;
     endif;
-    previous := s;
   endfor;
   st.free_tail := previous;
-  st.free_empty := false;
   undefine st.wb;
   st.wb_count := 0;
   st.wb_fresh := false;
@@ -598,10 +653,14 @@ begin
   st.prefetch_count := 0;
   st.prefetch_read_q := false;
   undefine st.read_address_q;
+  st.link_drained_q := false;
+  st.run_valid := false;
+  undefine st.run_head;
+  undefine st.run_tail;
+  st.run_count := 0;
   st.splice_pending := false;
 
   st.replay_state := IDLE;
-  undefine st.replay_head;
   undefine st.replay_tail;
   undefine st.replay_mapping;
   undefine st.replay_address;
@@ -610,6 +669,7 @@ begin
   undefine st.tail_read_q;
   undefine st.tail_fifo;
   st.tail_count := 0;
+  st.held_short_q := false;
 
   undefine st.egress;
   st.egress_count := 0;
@@ -632,6 +692,15 @@ begin
   undefine st.fill_data;
   undefine st.fill_repeat;
   st.host_acted := false;
+end;
+
+
+-- The releases mode fills one prefetch register only, so that a run meets
+-- free slots and splices early with four slots.
+function prefetch_places(var o: State): 1..PREFETCH;
+begin
+  if o.mode = RELEASES then return 1; endif;
+  return PREFETCH;
 end;
 
 
@@ -663,6 +732,8 @@ var
   s3_lookup: boolean;
   tail_push: boolean;
   join: boolean;
+  join_replay: boolean;
+  list_open: boolean;
   send_hit: boolean;
   alloc: boolean;
 
@@ -679,7 +750,17 @@ var
   rp_drain: boolean;
   rp_busy: boolean;
   rp_start: boolean;
+  replay_yield: boolean;
   egress_credit: boolean;
+
+  -- released slots and free list
+  places: 1..PREFETCH;
+  recycle: boolean;
+  append: boolean;
+  splice: boolean;
+  spliced_tail: SlotId;
+  free_empty: boolean;
+  head_now: SlotPtr;
 
   -- park and link ports
   splice_write: boolean;
@@ -695,6 +776,7 @@ var
 
   -- admission and grants
   needed: 0..5;
+  park_credit: boolean;
   credit_ok: boolean;
   open: boolean;
   lookup_owed: boolean;
@@ -745,29 +827,39 @@ begin
       endif;
     endfor;
   endif;
-  s2_lookup := old.s2.kind = LOOKUP;
-  s3_lookup := o.kind = LOOKUP;
-  tail_push := false;
-  if s3_lookup & matched then
-    tail_push := old.entry[match_entry].state = REPLAYING;
-  endif;
-  join := s3_lookup & matched & !tail_push;
-  send_hit := s3_lookup & !matched & o.hit;
-  alloc := s3_lookup & !matched & !o.hit;
 
-  -- replay engine and egress slots
+  -- replay engine state
   running := old.replay_state = RUN;
   if old.replay_read_q then
     list_pending := !old.tail_read_q;
   else
     list_pending := running & old.replay_more;
   endif;
+  list_open := (old.replay_state = LOAD | (running & list_pending)) & old.tail_count = 0;
+
+  -- S3 outcome
+  s2_lookup := old.s2.kind = LOOKUP;
+  s3_lookup := o.kind = LOOKUP;
+  tail_push := false;
+  join_replay := false;
+  if s3_lookup & matched then
+    if old.entry[match_entry].state = REPLAYING then
+      join_replay := list_open & old.replay_count = 1;
+      tail_push := !join_replay;
+    endif;
+  endif;
+  join := s3_lookup & matched & !tail_push;
+  send_hit := s3_lookup & !matched & o.hit;
+  alloc := s3_lookup & !matched & !o.hit;
+
+  -- egress slots and the replay
   inflight := lookups_in_flight(old) + (old.lookup_ready ? 1 : 0);
   free_places := EGRESS_PLACES - old.egress_count;
   slot_now := !s3_lookup & !old.replay_read_q & free_places > inflight;
   slot_next := !s2_lookup
                & free_places > inflight + (old.replay_read_q ? 1 : 0) + (slot_now ? 1 : 0);
-  rp_read := running & list_pending & slot_next;
+  replay_yield := old.replay_read_q & old.held_short_q;
+  rp_read := running & list_pending & slot_next & !replay_yield;
   tail_release := running & !list_pending & !old.replay_read_q & slot_now & old.tail_count > 0;
   rp_free := running & !list_pending & old.tail_count = 0 & !tail_push;
   rp_drain := running & !list_pending & old.tail_count > 0;
@@ -776,9 +868,37 @@ begin
   rp_start := old.replay_state = IDLE & old.replay_count > 0;
   egress_credit := free_places > inflight + (old.replay_read_q ? 1 : 0)
                    + (tail_release ? 1 : 0) + (rp_read ? 1 : 0);
+  cover "replay yields a cycle to a lookup held for park credits"
+    running & list_pending & slot_next & replay_yield;
+
+  -- released slots
+  places := prefetch_places(old);
+  recycle := old.replay_read_q & !old.run_valid & old.prefetch_count < places;
+  append := old.replay_read_q & !recycle;
+  free_empty := old.free_count = 0;
+  free_last := old.free_count = 1;
+  splice := old.run_valid
+            & (old.splice_pending | (old.prefetch_count < places & (free_empty | !rp_read)));
+  if append then
+    spliced_tail := old.read_address_q;
+  elsif old.run_valid then
+    spliced_tail := old.run_tail;
+  endif;
+  splice_write := splice & !free_empty;
+
+  -- free list head, from the link that a prefetch read has just returned
+  head_now.valid := !free_empty;
+  if old.prefetch_read_q then
+    slot := old.read_address_q;
+    assert buffered_links(old, slot) <= 1 "link read matches two buffered writes";
+    head_now := forwarded_link(old, slot);
+    assert head_now.valid "free list link read before it was written";
+    assert !(splice & free_empty) "splice into an empty free list with a prefetch read in flight";
+  elsif !free_empty then
+    head_now.slot := old.free_head;
+  endif;
 
   -- park and link ports
-  splice_write := old.splice_pending & !old.free_empty;
   park_idle := !rp_read;
   link_idle := park_idle & !splice_write;
   head_park := false;
@@ -787,18 +907,29 @@ begin
     head_park := old.wb[0].park_valid;
     head_link := old.wb[0].link_valid;
   endif;
-  wb_drain := old.wb_count > 0 & (!head_park | park_idle) & (!head_link | link_idle) & !hold;
-  free_last := false;
-  if !old.free_empty then free_last := old.free_head = old.free_tail; endif;
-  prefetch_take := !old.prefetch_read_q & !old.free_empty & !old.splice_pending & !hold
-                   & old.prefetch_count < PREFETCH & (free_last | (link_idle & !head_link));
+  prefetch_take := !free_empty & !splice & !recycle & !hold & old.prefetch_count < places
+                   & (free_last | (link_idle & !(head_link & !old.link_drained_q)));
   prefetch_read := prefetch_take & !free_last;
+  wb_drain := old.wb_count > 0 & (!head_park | park_idle) & (!head_link | (link_idle & !prefetch_read))
+              & !hold;
   insert := alloc | join;
+  if insert then
+    cover "lookup parks in a slot whose last park write is still buffered"
+      buffered_parks(old, old.prefetched[0]) > 0;
+  endif;
+  assert (rp_read ? 1 : 0) + (splice_write ? 1 : 0) + (wb_drain & head_link ? 1 : 0)
+         + (prefetch_read ? 1 : 0) <= 1 "two accesses to the link port in one cycle";
+  assert !(rp_read & wb_drain & head_park) "two accesses to the park port in one cycle";
+  cover "prefetch read follows a prefetch read" prefetch_read & old.prefetch_read_q;
+  cover "last free slot taken as a prefetch read returns" prefetch_take & free_last & old.prefetch_read_q;
+  cover "prefetch read takes its turn ahead of a buffered link write"
+    prefetch_read & head_link & old.link_drained_q;
 
   -- admission and host grants
   needed := inflight + 1;
-  credit_ok := old.prefetch_count >= needed & WB_PLACES - old.wb_count >= needed
-               & TAIL_PLACES - old.tail_count >= needed
+  park_credit := old.prefetch_count >= needed & WB_PLACES - old.wb_count >= needed
+                 & TAIL_PLACES - old.tail_count >= needed;
+  credit_ok := park_credit
                & (ENTRIES - old.free_entry_count) + needed <= ENTRIES
                & egress_credit;
   open := !old.sweep_active & !old.flush_req & old.host_wait = 0;
@@ -806,6 +937,7 @@ begin
   grant := open & (old.fill_seen | old.inval_seen) & !lookup_owed;
   grant_fill := old.fill_seen & (!old.inval_seen | fill_first);
   ready_next := open & !grant & credit_ok & !rp_drain & !(rp_busy & lookup_valid & old.lookup_ready);
+  st.held_short_q := lookup_valid & !old.lookup_ready & !park_credit;
   cover "host grant held back for a lookup that found the port closed"
     open & (old.fill_seen | old.inval_seen) & lookup_owed;
   cover "invalidation granted while a fill waits"
@@ -975,6 +1107,9 @@ begin
     if tail_push then
       cover "lookup joins the tail FIFO behind another" old.tail_count > 0;
       cover "lookup into the tail FIFO as its list is read" list_pending | old.replay_state = LOAD;
+      cover "lookup into the tail FIFO while another used fill waits" list_open;
+      cover "lookup joins the tail FIFO behind another as the list is read"
+        old.tail_count > 0 & (list_pending | old.replay_state = LOAD);
       assert st.tail_count < TAIL_PLACES "tail FIFO overflow";
       st.tail_fifo[st.tail_count] := o.send;
       st.tail_count := st.tail_count + 1;
@@ -983,9 +1118,10 @@ begin
       cover "join to a filled entry" old.entry[match_entry].state = FILLED;
       cover "join at the edge its entry starts replaying"
         rp_start & old.replay_queue[0] = match_entry & !old.entry[match_entry].closed;
+      cover "join to the replaying entry in its load cycle" join_replay & old.replay_state = LOAD;
+      cover "join to the replaying entry as its list is read" join_replay & running;
       st.entry[match_entry].tail := old.prefetched[0];
     elsif send_hit then
-      cover "hit while a replayed entry waits to be freed" rp_free;
       cover "watched hit" o.send.watched;
       assert !o.foreign "hit on a line that another key filled";
       check_data(o.send, o.mapping);
@@ -1065,16 +1201,21 @@ begin
     st.entry[e].state := REPLAYING;
     st.replay_state := LOAD;
   elsif old.replay_state = LOAD then
-    -- head, tail and mapping are taken one edge after the start, once no
-    -- lookup at S3 can join the list any more
+    -- The tail is taken one edge after the start, since a lookup at S3 may
+    -- still join the filled entry at the start edge. From then on it follows
+    -- the joins of the replaying key.
     e := old.replay_queue[0];
     st.replay_state := RUN;
-    st.replay_head := old.entry[e].head;
-    st.replay_tail := old.entry[e].tail;
+    if join_replay then
+      st.replay_tail := old.prefetched[0];
+    else
+      st.replay_tail := old.entry[e].tail;
+    endif;
     st.replay_mapping := old.entry[e].mapping;
     st.replay_address := old.entry[e].head;
     st.replay_more := true;
   elsif running then
+    if join_replay then st.replay_tail := old.prefetched[0]; endif;
     if old.replay_read_q then
       if list_pending then list_address := link_next.slot; endif;
     elsif list_pending then
@@ -1110,10 +1251,12 @@ begin
   undefine st.tail_read_q;
   undefine st.read_address_q;
   if rp_read then
-    st.tail_read_q := list_address = old.replay_tail;
+    cover "join of the replaying key as the replay reads the list tail"
+      join_replay & list_address = old.replay_tail;
+    st.tail_read_q := list_address = old.replay_tail & !join_replay;
     st.read_address_q := list_address;
   elsif prefetch_read then
-    st.read_address_q := old.free_head;
+    st.read_address_q := head_now.slot;
   endif;
 
   -- write buffer: supersede, splice cancel, drain, insert
@@ -1171,7 +1314,7 @@ begin
   endif;
   st.wb_fresh := insert;
 
-  -- prefetch registers and free list
+  -- prefetch registers
   if insert then
     for i: 0..PREFETCH-1 do
       if i + 1 < old.prefetch_count then st.prefetched[i] := old.prefetched[i + 1]; endif;
@@ -1179,42 +1322,48 @@ begin
     st.prefetch_count := old.prefetch_count - 1;
     undefine st.prefetched[st.prefetch_count];
   endif;
-  if prefetch_take then
-    st.prefetched[st.prefetch_count] := old.free_head;
+  if recycle then
+    cover "slot read by the replay goes straight into the prefetch" true;
+    st.prefetched[st.prefetch_count] := old.read_address_q;
     st.prefetch_count := st.prefetch_count + 1;
-    if free_last then
-      st.free_empty := true;
-      undefine st.free_head;
-      undefine st.free_tail;
-    endif;
+  elsif prefetch_take then
+    st.prefetched[st.prefetch_count] := head_now.slot;
+    st.prefetch_count := st.prefetch_count + 1;
   endif;
-  if old.prefetch_read_q then
-    slot := old.read_address_q;
-    assert buffered_links(old, slot) <= 1 "link read matches two buffered writes";
-    cover "prefetch read takes a buffered link" buffered_links(old, slot) = 1;
-    link_next := forwarded_link(old, slot);
-    assert link_next.valid "free list link read before it was written";
-    assert !(old.splice_pending & old.free_empty) "splice into an empty free list with a prefetch read in flight";
-    st.free_head := link_next.slot;
-  endif;
-  st.prefetch_read_q := prefetch_read;
 
-  -- released list back at the tail of the free list, one edge after the free
-  if old.splice_pending then
-    if old.free_empty then
-      cover "released list becomes the whole free list" true;
-      st.free_head := old.replay_head;
-      st.free_empty := false;
+  -- free list
+  if head_now.valid then st.free_head := head_now.slot; endif;
+  st.free_count := old.free_count - (prefetch_take ? 1 : 0);
+  st.prefetch_read_q := prefetch_read;
+  st.link_drained_q := wb_drain & head_link;
+
+  -- run, and its splice back to the free list
+  if splice then
+    cover "splice takes the slot read in its cycle" append;
+    if free_empty then
+      if old.splice_pending then
+        cover "run becomes the free list at the end of its list" true;
+      else
+        cover "run becomes the free list early" true;
+      endif;
+      st.free_head := old.run_head;
     else
-      cover "released list of two slots joins the free list behind a free slot"
-        old.replay_head != old.replay_tail;
-      st.link[old.free_tail] := old.replay_head;
+      if old.splice_pending then
+        cover "run joins the free list behind a free slot at the end of its list" true;
+      else
+        cover "run joins the free list behind a free slot early" true;
+      endif;
+      st.link[old.free_tail] := old.run_head;
     endif;
-    st.free_tail := old.replay_tail;
-    if st.replay_state != RUN then
-      undefine st.replay_head;
-      undefine st.replay_tail;
-    endif;
+    st.free_tail := spliced_tail;
+    st.free_count := st.free_count + old.run_count + (append ? 1 : 0);
+    st.run_valid := false;
+  elsif append then
+    cover "released slot waits in a run behind another" old.run_valid;
+    if !old.run_valid then st.run_head := old.read_address_q; endif;
+    st.run_tail := old.read_address_q;
+    st.run_count := old.run_count + 1;
+    st.run_valid := true;
   endif;
   st.splice_pending := rp_free;
 
@@ -1242,10 +1391,10 @@ begin
 end;
 
 
--- Two modes keep the run short. Host ops: invalidations, repeated fills and
--- flushes with few lookups outstanding. Streams: no invalidation or
--- repeated fill, more lookups outstanding, and write buffer drains that can
--- be held back.
+-- Three modes keep the run short. Host ops: invalidations, repeated fills
+-- and flushes with few lookups and three slots. Streams: no host op but
+-- fills, more lookups outstanding, and write buffer drains that can be held
+-- back. Releases: as streams, with one prefetch register.
 ruleset mode: Mode do
   startstate "reset"
   begin
@@ -1291,23 +1440,36 @@ begin
     & st.s2.kind != FILL & st.s2.kind != INVAL & st.s3.kind != FILL & st.s3.kind != INVAL;
 end;
 
+-- A lookup held at the port changes the replay's pace only while the list
+-- is read and the park credits fall short.
+function park_credit_short(): boolean;
+var needed: 1..5; pending: boolean;
+begin
+  if st.replay_state != RUN then return false; endif;
+  if st.replay_read_q then pending := !st.tail_read_q; else pending := st.replay_more; endif;
+  if !pending then return false; endif;
+  needed := lookups_in_flight(st) + (st.lookup_ready ? 1 : 0) + 1;
+  return st.prefetch_count < needed | WB_PLACES - st.wb_count < needed
+    | TAIL_PLACES - st.tail_count < needed;
+end;
+
 function lookup_limit(): 0..STREAM_LOOKUPS;
 begin
   if st.mode = HOST_OPS then return HOST_OPS_LOOKUPS; endif;
   return STREAM_LOOKUPS;
 end;
 
--- In the stream mode the write buffer drain and the prefetch can be held
--- back, as they are in a larger table while a long list is read or the
+-- In the streams and releases modes the write buffer drain and the
+-- prefetch can be held back, as they are in a larger table while a long list is read or the
 -- prefetch registers are full. Reads then find their writes still buffered,
--- and a released list finds free slots left in the SRAM. A hold is offered
--- while a replay is queued or its list is on its way back, and while the
--- buffer holds a write that is already dead.
+-- and a run finds free slots left in the SRAM. A hold is offered
+-- while a replay is queued or a run waits, and while the buffer holds a
+-- write that is already dead.
 function can_hold(): boolean;
 begin
-  if st.mode != STREAMS then return false; endif;
-  if st.wb_count = 0 & (st.free_empty | st.prefetch_count = PREFETCH) then return false; endif;
-  if st.replay_count > 0 | st.splice_pending | st.prefetch_read_q then return true; endif;
+  if st.mode = HOST_OPS then return false; endif;
+  if st.wb_count = 0 & (st.free_count = 0 | st.prefetch_count = prefetch_places(st)) then return false; endif;
+  if st.replay_count > 0 | st.run_valid | st.prefetch_read_q then return true; endif;
   for i: 0..WB_PLACES-1 do
     if i < st.wb_count then
       if st.wb[i].park_valid & isundefined(st.wb[i].payload.key) then return true; endif;
@@ -1327,8 +1489,9 @@ ruleset send_ready: boolean; fill_first: boolean; mark: boolean; hold: boolean d
   end;
 
   rule "edge, lookup offered while lookup_ready is low"
-    !st.lookup_ready & (st.fill_seen | st.inval_seen) & st.host_wait = 0
-    & !st.sweep_active & !st.flush_req
+    !st.lookup_ready
+    & ((st.fill_seen | st.inval_seen) & st.host_wait = 0 & !st.sweep_active & !st.flush_req
+       | park_credit_short())
     & (!send_ready | st.send_valid)
     & (fill_first | both_seen()) & (!mark | can_mark()) & (!hold | can_hold())
   ==>
@@ -1442,7 +1605,7 @@ endruleset;
 -- read under the wrong seed then hits for another key, which is caught on
 -- every lookup, watched or not.
 rule "flush written"
-  !st.host_acted & !st.flush_req & !st.watching
+  !st.host_acted & !st.flush_req & !st.watching & st.mode = HOST_OPS
 ==>
 begin
   st.flush_req := true;
@@ -1495,10 +1658,6 @@ begin
 end;
 
 
-cover "full table and empty free list"
-  st.free_empty & st.prefetch_count = 0
-  & forall e: EntryId do st.entry[e].state != FREE endforall;
-
 cover "two miss requests held back"
   st.request_count >= 2;
 
@@ -1510,13 +1669,11 @@ cover "filled entry waits behind a replaying entry"
 -- Ownership
 
 -- Links are followed as a read sees them, the write buffer ahead of the
--- link SRAM. The slot of a prefetch read in flight is already in the
--- prefetch registers.
-procedure own_list(var owners: Owners; head: SlotId; tail: SlotId; var broken: boolean);
+-- link SRAM. A list given by its length must end at its tail register.
+procedure own_list(var owners: Owners; start: SlotPtr; tail: SlotId; var broken: boolean);
 var p: SlotPtr; steps: 0..SLOTS;
 begin
-  p.valid := true;
-  p.slot := head;
+  p := start;
   steps := 0;
   while p.valid do
     if owners[p.slot] < 3 then owners[p.slot] := owners[p.slot] + 1; endif;
@@ -1533,35 +1690,66 @@ begin
   end;
 end;
 
+procedure own_counted(var owners: Owners; start: SlotPtr; count: 0..SLOTS; tail: SlotId; var broken: boolean);
+var p: SlotPtr; steps: 1..SLOTS;
+begin
+  p := start;
+  steps := 1;
+  while p.valid do
+    if owners[p.slot] < 3 then owners[p.slot] := owners[p.slot] + 1; endif;
+    if steps = count then
+      if p.slot != tail then broken := true; endif;
+      p.valid := false;
+    else
+      p := forwarded_link(st, p.slot);
+      if !p.valid then broken := true; endif;
+      steps := steps + 1;
+    endif;
+  end;
+end;
+
+-- Every slot is in exactly one place: the free list, the run, the prefetch
+-- registers, an entry's list from its first unreleased slot, or the replay
+-- read in flight, which heads the replaying entry's list. A run that waits
+-- while its list is read links to the next slot the replay reads.
 function slots_owned_once(): boolean;
 var
   owners: Owners;
   broken: boolean;
   p: SlotPtr;
+  next: SlotPtr;
 begin
   broken := false;
   for s: SlotId do owners[s] := 0; endfor;
+  if st.mode = HOST_OPS then owners[st.spare] := 1; endif;
   for i: 0..PREFETCH-1 do
     if i < st.prefetch_count then
       owners[st.prefetched[i]] := owners[st.prefetched[i]] + 1;
     endif;
   endfor;
-  if !st.free_empty then
-    if st.prefetch_read_q then
-      if st.free_head = st.free_tail then return false; endif;
-      p := forwarded_link(st, st.free_head);
-      if !p.valid then return false; endif;
-      own_list(owners, p.slot, st.free_tail, broken);
-    else
-      own_list(owners, st.free_head, st.free_tail, broken);
-    endif;
+  if st.free_count > 0 then
+    p := free_start(st);
+    if !p.valid then return false; endif;
+    own_counted(owners, p, st.free_count, st.free_tail, broken);
   endif;
-  if st.splice_pending then
-    own_list(owners, st.replay_head, st.replay_tail, broken);
+  if st.run_valid then
+    if st.run_count = 0 then return false; endif;
+    p.valid := true;
+    p.slot := st.run_head;
+    own_counted(owners, p, st.run_count, st.run_tail, broken);
+    if st.replay_state = RUN then
+      p := list_start(st, st.replay_queue[0]);
+      if p.valid then
+        next := forwarded_link(st, st.run_tail);
+        if !next.valid then return false; endif;
+        if next.slot != p.slot then return false; endif;
+      endif;
+    endif;
   endif;
   for e: EntryId do
     if st.entry[e].state != FREE then
-      own_list(owners, st.entry[e].head, st.entry[e].tail, broken);
+      p := list_start(st, e);
+      if p.valid then own_list(owners, p, st.entry[e].tail, broken); endif;
     endif;
   endfor;
   if broken then return false; endif;
@@ -1571,7 +1759,7 @@ begin
   return true;
 end;
 
-invariant "every park slot is on exactly one list, the free list or a prefetch register"
+invariant "every park slot is on exactly one list, the run or a prefetch register"
   slots_owned_once();
 
 function request_out(e: EntryId): boolean;
@@ -1586,7 +1774,11 @@ begin
 end;
 
 function entries_consistent(): boolean;
-var free_seen: array [EntryId] of boolean; queued_seen: array [EntryId] of boolean; open_key: array [Key] of boolean;
+var
+  free_seen: array [EntryId] of boolean;
+  queued_seen: array [EntryId] of boolean;
+  open_key: array [Key] of boolean;
+  p: SlotPtr;
 begin
   for e: EntryId do
     free_seen[e] := false;
@@ -1614,8 +1806,10 @@ begin
     if st.entry[st.replay_queue[0]].state != REPLAYING then return false; endif;
   endif;
   if st.replay_state = RUN then
-    if st.replay_head != st.entry[st.replay_queue[0]].head
-       | st.replay_tail != st.entry[st.replay_queue[0]].tail then return false; endif;
+    p := list_start(st, st.replay_queue[0]);
+    if p.valid then
+      if st.replay_tail != st.entry[st.replay_queue[0]].tail then return false; endif;
+    endif;
   endif;
   if st.tail_count > 0 & !head_replaying() then return false; endif;
   return true;
