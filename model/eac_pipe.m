@@ -402,9 +402,9 @@ begin
   return st.replay_state != IDLE;
 end;
 
--- Link of a slot as a read sees it: the youngest live buffered write, else
--- the SRAM. A read checks on its own that at most one buffered write matches,
--- because the RTL ORs every match together.
+-- Link of a slot as it will end in the SRAM: the youngest live buffered
+-- write, else the SRAM. The invariants follow links this way, and a read
+-- checks on its own that the RTL forwards the same value.
 function forwarded_link(var o: State; s: SlotId): SlotPtr;
 var p: SlotPtr; hits: 0..WB_PLACES;
 begin
@@ -440,6 +440,77 @@ begin
     endif;
   endfor;
   return hits;
+end;
+
+-- RTL's link forward (eac_write_buffer): in the cycle after an insert, the
+-- last insert wins if it links the slot. Otherwise every live buffered link
+-- to the slot is ORed, which is right only while they agree.
+function last_link_match(var o: State; s: SlotId): boolean;
+begin
+  if o.wb_fresh then
+    if o.wb[o.wb_count - 1].link_valid then
+      return o.wb[o.wb_count - 1].link_address = s;
+    endif;
+  endif;
+  return false;
+end;
+
+function forward_ors_links(var o: State; s: SlotId): boolean;
+begin
+  if last_link_match(o, s) then return false; endif;
+  for i: 0..WB_PLACES-1 do
+    for j: 0..WB_PLACES-1 do
+      if i < o.wb_count & j < o.wb_count then
+        if o.wb[i].link_valid & o.wb[j].link_valid then
+          if o.wb[i].link_address = s & o.wb[j].link_address = s then
+            if o.wb[i].slot != o.wb[j].slot then return true; endif;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- value the RTL forwards, once forward_ors_links is false
+function rtl_forwarded_link(var o: State; s: SlotId): SlotPtr;
+var p: SlotPtr;
+begin
+  if last_link_match(o, s) then
+    p.valid := true;
+    p.slot := o.wb[o.wb_count - 1].slot;
+    return p;
+  endif;
+  p.valid := false;
+  for i: 0..WB_PLACES-1 do
+    if i < o.wb_count then
+      if o.wb[i].link_valid then
+        if o.wb[i].link_address = s then
+          p.valid := true;
+          p.slot := o.wb[i].slot;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if !p.valid & !isundefined(o.link[s]) then
+    p.valid := true;
+    p.slot := o.link[s];
+  endif;
+  return p;
+end;
+
+-- A link read: the RTL's forward must give the youngest write.
+function read_link(var o: State; s: SlotId): SlotPtr;
+var p: SlotPtr; q: SlotPtr;
+begin
+  assert !forward_ors_links(o, s) "link read ORs two different buffered links";
+  p := rtl_forwarded_link(o, s);
+  q := forwarded_link(o, s);
+  assert p.valid = q.valid "link forward is not the youngest write";
+  if p.valid then
+    assert p.slot = q.slot "link forward is not the youngest write";
+  endif;
+  return p;
 end;
 
 function buffered_parks(var o: State; s: SlotId): 0..WB_PLACES;
@@ -890,8 +961,7 @@ begin
   head_now.valid := !free_empty;
   if old.prefetch_read_q then
     slot := old.read_address_q;
-    assert buffered_links(old, slot) <= 1 "link read matches two buffered writes";
-    head_now := forwarded_link(old, slot);
+    head_now := read_link(old, slot);
     assert head_now.valid "free list link read before it was written";
     assert !(splice & free_empty) "splice into an empty free list with a prefetch read in flight";
   elsif !free_empty then
@@ -998,9 +1068,8 @@ begin
     egress_push(payload);
     undefine link_next;
     if !old.tail_read_q then
-      assert buffered_links(old, slot) <= 1 "link read matches two buffered writes";
       cover "replay takes a buffered link" buffered_links(old, slot) = 1;
-      link_next := forwarded_link(old, slot);
+      link_next := read_link(old, slot);
       assert link_next.valid "replay followed a link that was never written";
     endif;
   elsif tail_release then
