@@ -10,6 +10,15 @@ import sys
 SRAM_LINK_ONLY = ("link_next.valid := !isundefined(old.link[slot]);\n"
                   "    if link_next.valid then link_next.slot := old.link[slot]; endif;")
 
+# The link forward of the RTL before the last insert won: every live match ORed
+OR_LINKS = ("  if o.wb_fresh then\n    if o.wb[o.wb_count - 1].link_valid then\n",
+            "  if false then\n    if o.wb[o.wb_count - 1].link_valid then\n", 1)
+# Three write buffer places and the streams mode only, the smallest setting
+# with two live buffered links to one address
+THREE_PLACES = [("  WB_PLACES: 2;\n", "  WB_PLACES: 3;\n", 1),
+                ("  STREAM_LOOKUPS: 6;\n", "  STREAM_LOOKUPS: 5;\n", 1),
+                ("    st.mode := mode;\n", "    st.mode := STREAMS;\n", 1)]
+
 # name, model, edits (text, replacement, times it occurs), expected error
 MUTANTS = [
     ("msg_inval_ignores_waiting_entry", "eac_msg.m",
@@ -38,7 +47,7 @@ MUTANTS = [
      "send carries a mapping removed"),
     ("pipe_no_link_bypass", "eac_pipe.m",
      [("      cover \"replay takes a buffered link\" buffered_links(old, slot) = 1;\n"
-       "      link_next := forwarded_link(old, slot);",
+       "      link_next := read_link(old, slot);",
        "      " + SRAM_LINK_ONLY.replace("\n    ", "\n      "), 1)],
      "replay followed a link that was never written"),
     ("pipe_free_ignores_s3_join", "eac_pipe.m",
@@ -55,7 +64,7 @@ MUTANTS = [
      "ahead of an older send"),
     # rules new with the RTL as built
     ("pipe_prefetch_ignores_buffered_link", "eac_pipe.m",
-     [("    head_now := forwarded_link(old, slot);\n",
+     [("    head_now := read_link(old, slot);\n",
        "    head_now.valid := !isundefined(old.link[slot]);\n"
        "    if head_now.valid then head_now.slot := old.link[slot]; endif;\n", 1)],
      "free list link read before it was written"),
@@ -111,6 +120,11 @@ MUTANTS = [
     ("pipe_early_splice_with_list_read", "eac_pipe.m",
      [("(free_empty | !rp_read)));", "true));", 1)],
      "two accesses to the link port in one cycle"),
+    # link forward of the write buffer
+    ("pipe_link_forward_ors_matches", "eac_pipe.m", [OR_LINKS],
+     "link read ORs two different buffered links"),
+    ("pipe_link_forward_ors_matches_3_places", "eac_pipe.m", [OR_LINKS] + THREE_PLACES,
+     "link read ORs two different buffered links"),
 ]
 
 
