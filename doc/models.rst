@@ -80,8 +80,12 @@ What is checked
        tail FIFO, write buffer or request queue, a prefetched slot for every
        write buffer insert, no splice into an empty free list while a
        prefetch read is in flight, and at most one access to each SRAM port
-       in a cycle. A read that finds two live buffered writes to its address
-       is an error, since the RTL ORs them.
+       in a cycle. A link read must get the youngest live buffered write
+       to its address. The RTL gives the last insert priority in the cycle
+       after it came in and ORs the live matches otherwise, so two live
+       links to the read address that differ, with the last insert not
+       among them, are an error. A park read that finds two live buffered
+       writes to its slot is an error, since the RTL ORs them.
    * - Hazards
      - A cover point for each hazard in the table below. A cover point that
        is never hit fails the run.
@@ -254,7 +258,9 @@ cycle. A core reset can come at any point.
        takes the youngest live buffered write to its address ahead of the
        SRAM. A newer write supersedes an older one to the same address one
        edge after its insert, and a splice cancels older buffered writes to
-       its link.
+       its link. In the cycle after an insert, the link forward takes the
+       last insert when it matches, as the RTL does, and otherwise the one
+       live match.
    * - Free list
      - A chain through the link SRAM from a head to a tail register, with
        its length in free_count, and two prefetch registers. A prefetch read
@@ -264,8 +270,9 @@ cycle. A core reset can come at any point.
      - A slot whose list read has returned goes into the prefetch when it
        has room and no run waits. Otherwise it is added to the run (head,
        tail and count). The run is spliced one edge after its entry is
-       freed, or earlier once the prefetch has room, in a cycle without a
-       list read unless the free list is empty. A slot read in the splice
+       freed, or earlier once the prefetch has room: into an empty free
+       list in any cycle, and with a link write only in a cycle without a
+       list read. A slot read in the splice
        cycle is spliced with the run. The splice is one direct link write
        at the free list's tail, or the head and tail registers alone when
        the free list in the SRAM is empty.
@@ -439,9 +446,14 @@ run can pass:
   (three slots and three lookups) no longer gets there, and the other modes
   have no invalidation or flush to close a third entry.
 
-The model's two write buffer places are too few for finding 2 below, which
-needs three buffered writes at once. With two places, the check on two live
-buffered links is not put to the test.
+The committed model, with two write buffer places, does not reach a link
+read that finds two different live buffered links. In finding 2 the older
+link stays live behind the write that makes its slot a list tail again, so
+three writes are buffered at once. With the forward of 0804322, which
+ORs every live match, the committed model explores all 4,076,432 states
+without an error, so the last insert's priority is not put to the test at
+this size. That broken copy is kept as a listed miss (section "Checks seen
+to fail"), and the same copy with three places is caught.
 
 Results
 -------
@@ -461,14 +473,14 @@ Run with ``make model`` on this machine (4 checker threads,
    * - Message
      - 15,644,436
      - 101,781,928
-     - 221 s
+     - 208 s
      - 6 s
      - no error, 19 of 19 covers hit
    * - Pipeline
      - 4,076,432
      - 17,315,323
-     - 123 s
-     - 106 s
+     - 127 s
+     - 83 s
      - no error, 50 of 50 covers hit
 
 The machine is shared, and the check times move with its load. Each check
@@ -513,9 +525,9 @@ models leave out"). The last row and the result above are the same model.
 Findings
 --------
 
-The models as committed find no counterexample against the RTL as built. A
-variant of the pipeline model with three write buffer places finds one
-(finding 2).
+The models as committed find no counterexample against the RTL as built,
+nor does the variant of the pipeline model with three write buffer places
+that found finding 2 against an earlier RTL.
 
 1. A replay took an egress place that admission had given to a lookup
    (pipeline model before it followed the RTL, ``egress queue overflow``).
@@ -565,13 +577,14 @@ variant of the pipeline model with three write buffer places finds one
    each time lookup_ready rises during the replay. No send may be lost or
    refused.
 
-2. The replay's read of a list tail took two live buffered links and ORed
-   them (a variant of the pipeline model with three write buffer places and
-   the streams mode only, ``replay link read ORs two different buffered
-   links``, 274,663 states in 11 s). With three slots and three places the
-   same pair of writes is found in 3 s, holding the same slot by chance.
-   From edge 30 on, one entry of key A replays, and a lookup of A reaches
-   S3 every other cycle:
+2. Against the RTL of commit 0804322, the replay's read of a list tail took
+   two live buffered links and ORed them (a variant of the pipeline model
+   with three write buffer places, the streams mode only and five lookups
+   outstanding, ``replay link read ORs two different buffered links``,
+   274,663 states in 11 s). With three slots and three places the same
+   pair of writes is found in 3 s, holding the same slot by chance. From
+   edge 30 on, one entry of key A replays, and a lookup of A reaches S3
+   every other cycle:
 
    .. list-table::
       :header-rows: 1
@@ -599,17 +612,53 @@ variant of the pipeline model with three write buffer places finds one
           supersedes W1 only at this edge, and the RTL ORs S1 and S2 into
           the next read address.
 
-   The write buffer's comment on the supersede holds that no read of a slot
-   is issued in the cycle after it was linked. A join in the cycle of the
-   tail read breaks that, because the read of the tail's link is issued in
-   the very cycle of the join. In the trace the drain of W1 is held back at
-   edges 33, 34, 35 and 37, as the streams mode allows. In the RTL the same
-   needs W1 to wait that long behind older writes in the eight places,
-   which a stream of joins during a release can do, but the trace has not
-   been run in the simulator. A fix could supersede a link write in the
-   insert cycle itself, or forward the youngest matching place only. Neither
-   has been tried, and the committed model keeps two write buffer places, so
-   that ``make model`` still passes.
+   The write buffer's comment on the supersede then held that no read of a
+   slot is issued in the cycle after it was linked. A join in the cycle of
+   the tail read breaks that, because the read of the tail's link is issued
+   in the very cycle of the join. In the trace the drain of W1 is held back
+   at edges 33, 34, 35 and 37, as the streams mode allows. In the RTL the
+   same needs W1 to wait that long behind older writes in the eight places,
+   which a stream of joins during a release can do. The trace has not been
+   run in the simulator.
+
+   Since commit 9bb1e20 the RTL gives the last insert priority in the link
+   forward (``eac_write_buffer``: ``link_slot = last_link_match ? last_slot
+   : older_link_slot``). Two live writes to one link exist only in the
+   cycle after the newer one is inserted, since the older is superseded at
+   the next edge, and in that cycle the newer one is the last insert. The
+   pipeline model now follows this rule, and a link read checks that the
+   RTL's value is the youngest live write (``link read ORs two different
+   buffered links`` when the last insert does not match and two live links
+   differ, ``link forward is not the youngest write`` otherwise). The
+   variant was built again from the committed model with the same changes,
+   and two probe covers show that it reaches the case:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Variant, three write buffer places, streams mode
+        - States
+        - Rules fired
+        - Check time
+        - Result
+      * - Four slots (as finding 2)
+        - 633,281
+        - 4,044,670
+        - 33 s
+        - no error; a join linked a slot whose last link write was still
+          buffered 32,656 times, and a replay link read took the last
+          insert over an older live link 21,296 times
+      * - Three slots
+        - 158,414
+        - 1,019,057
+        - 7 s
+        - no error; the same two probes hit 8,224 and 7,296 times
+
+   Both runs explored every reachable state. The covers of the host ops
+   and releases modes are not hit in them (18 and 24), as expected with the
+   streams mode only. With the forward of 0804322 again, which ORs every
+   live match, the variant fails as before (section "Checks seen to fail").
+   The variant with three places in all three modes has not been run.
 
 The specification and the RTL
 -----------------------------
@@ -623,12 +672,14 @@ lookup and for the tail FIFO drain (section "Host operations"). The
 pipeline model reaches the first (cover "flush starts with a lookup at S2 or
 S3"), and the second is why it needs three egress places.
 
-The section "Park buffer and links" has an early splice wait for the first
-cycle without a list read. The RTL waits for that only when the splice
-writes a link. A run that becomes an empty free list by its registers alone
-is spliced in any cycle once the prefetch has room, list read or not. The
-pipeline model follows the RTL and reaches this (cover "run becomes the
-free list early"), and no check fails on it.
+The section "Park buffer and links" has every early splice wait for the
+first cycle without a list read. The RTL makes an early splice into an
+empty free list, which sets the head and tail registers and writes no link,
+in any cycle once the prefetch has room. It waits for a cycle without a
+list read only when the splice writes a link at the free list's tail. The
+pipeline model follows the RTL and reaches the early splice into an empty
+free list (cover "run becomes the free list early"), and no check fails on
+it.
 
 Starvation of a waiting fill
 ----------------------------
@@ -705,9 +756,10 @@ Checks seen to fail
 
 ``make check-model-fails`` runs each model with one rule broken. It builds
 four verifiers at a time and then checks them one after the other on four
-threads. Of 26 breaks, 24 are caught with the expected error, and the two
-others are listed misses. The last ten break rules of the present lookup
-admission.
+threads. Of 28 breaks, 25 are caught with the expected error, and the three
+others are listed misses. Ten break rules of the present lookup admission,
+and the last two the link forward of the write buffer. A run takes about
+16 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +821,12 @@ admission.
      - two accesses to the link port in one cycle
    * - An early splice writes its link in the cycle of a list read
      - two accesses to the link port in one cycle
+   * - The link forward ORs every live match, as in 0804322 (finding 2)
+     - none, a listed miss (4,076,432 states, no two different live links
+       to one address are reached)
+   * - As above, with three write buffer places, the streams mode only and
+       five lookups outstanding, as in finding 2
+     - link read ORs two different buffered links (282,071 states, 12 s)
 
 The join after the tail read cannot happen in the RTL, whatever the list
 state says. A list read is only issued with no lookup at S2, so the S3 slot
