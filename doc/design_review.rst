@@ -637,7 +637,7 @@ of the host ports, which still holds.
    * - 68. A join of the replaying key links the list tail at the edge at which the replay reads that tail. If the forward looked only at writes buffered before the read, the replay would end the list and lose the join, or follow the tail's old link into another list.
      - serious
      - The buffer is searched in the cycle in which the read data comes back, the tail register follows every join and a join at the tail read keeps the list going. Where an older write to the same link is still buffered in that cycle, the last write in wins.
-     - bench cases own_key_release and join_release, and the write buffer's forward in the pipeline model (doc/models.rst)
+     - bench cases own_key_release and join_release, which join the replaying key while its list is read; the pipeline model with three write-buffer places, which reaches a join at the tail read with an older write to the same link still buffered and found the fault before the fix (doc/models.rst)
    * - 69. While another used fill waits behind a released list, lookups of its own key go to the tail FIFO, and lookup_ready stays low until the list has left, up to about 250 cycles against the alternation and twelve-cycle rules.
      - serious
      - Not changed. A list that kept taking joins would hold the fills behind it for as long as its key streams, which the bench case of a stream with a used fill waiting rejects. The interface specification states the exception. The reader's alternative, a second filled entry for the key with the replaying entry's mapping, queued behind the waiting fill, is not built in this release.

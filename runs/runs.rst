@@ -439,3 +439,23 @@ period; the earlier ones are all at 1.176 ns.
      - 0 router violations, DRC and LVS pass
      - 7,245 / 6,522 / 6,572
      - release_1_6.rst
+   * - release-1.7 (churn_eac_512 / churn_eac / churn_eac_1ghz)
+     - 20e55d2 fresh clone, empty build; sign-off at 0d462b0
+     - full sign-off of the three products, then --release of the grades; the derivative failed two own checks (skew 61.5 ps, a cell 21.2 um from a spare)
+     - +83.9 / +94.8 / +29.4 (SS)
+     - 0
+     - +10.6 / +10.9 / +9.2 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 7,246 / 6,551 / 6,609
+     - release_1_7.rst
+   * - release-1.7 (churn_eac_512)
+     - 892506f, the same clone
+     - layout again with the SRAM clock buffers and the spares covering the rows, full sign-off, then --release
+     - +99.9 (SS)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 7,296
+     - release_1_7.rst
