@@ -2823,6 +2823,96 @@
     check_registers();
   endtask
 
+  // ------------------------------------------------------------------ copies of a used fill that waits for the replay engine
+  // A's long list leaves under a slow send_ready while B's fill, used right behind A's, waits for the replay
+  // engine. A copy of B's fill comes while A's list is still leaving, and another as A's last sends leave and
+  // B's list starts. B's pending fill no longer waits once its fill is used, so both copies are dropped
+  // (rule 4), and B's sends leave once each after A's.
+  task automatic test_used_fill_duplicate();
+    int        first_count = 120;
+    int        second_count = 8;
+    key_t      first, second;
+    bit [95:0] data;
+    bit [31:0] used_before, dropped_before, used_after, dropped_after;
+    int        first_left, second_left;
+    int        waited = 0;
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    core_wait(FREE_QUIET + 8);
+    csr_read(A_COUNTERS + 16'(4 * C_FILLS_USED), used_before);
+    csr_read(A_COUNTERS + 16'(4 * C_FILLS_DROPPED), dropped_before);
+
+    do first = make_key(); while (model.cached(first) || model.open_fill_of(first) != null);
+    do second = make_key(); while (second == first || model.cached(second) || model.open_fill_of(second) != null);
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(first, first_count);
+    script_key(second, second_count);
+    wait_script();
+    wait_request_for(first);
+    wait_request_for(second);
+    lk_enable = 0;
+    core_wait(20);
+
+    // both fills used, A's first
+    send_ready_pct = 40;
+    offer_fill(host_fill_of(first));
+    data = host_fill_of(second);
+    offer_fill(data);
+    begin
+      key_t one[$] = '{second};
+      watch(one);
+    end
+
+    // the first copy, while A's list leaves
+    wait_first_send(first);
+    core_wait(20);
+    offer_fill(data);
+    first_left = model.queues.exists(first) ? model.queues[first].sends.size() : 0;
+    second_left = model.queues.exists(second) ? model.queues[second].sends.size() : 0;
+    if (first_left == 0 || second_left != second_count)
+      fail($sformatf("bench: the copy of the used fill of key %s was transferred with %0d of the %0d sends of key %s and %0d of its own %0d still to leave; it must come while the first list leaves",
+                     key_text(second), first_left, first_count, key_text(first), second_left, second_count));
+    else note($sformatf("used fill duplicate: the first copy of key %s's fill came with %0d of the %0d sends of key %s still to leave",
+                        key_text(second), first_left, first_count, key_text(first)));
+
+    // the second copy, as A's last sends leave
+    while (model.queues.exists(first) && model.queues[first].sends.size() > 2 && waited < 20 * first_count) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    offer_fill(data);
+    first_left = model.queues.exists(first) ? model.queues[first].sends.size() : 0;
+    second_left = model.queues.exists(second) ? model.queues[second].sends.size() : 0;
+    if (second_left == 0)
+      fail($sformatf("bench: the second copy of the used fill of key %s was transferred after its %0d sends had left",
+                     key_text(second), second_count));
+    else note($sformatf("used fill duplicate: the second copy came with %0d of the %0d sends of key %s and %0d of its own %0d still to leave",
+                        first_left, first_count, key_text(first), second_left, second_count));
+
+    wait_key_sent(second);
+    send_ready_pct = 100;
+    host_hold = 0;
+    lk_script_only = 0;
+    settle();
+    watched.delete();
+    if (figure_sends != second_count)
+      fail($sformatf("%0d sends of key %s left for the %0d lookups parked on its fill", figure_sends, key_text(second),
+                     second_count));
+
+    // both copies dropped
+    core_wait(FREE_QUIET + 8);
+    csr_read(A_COUNTERS + 16'(4 * C_FILLS_USED), used_after);
+    csr_read(A_COUNTERS + 16'(4 * C_FILLS_DROPPED), dropped_after);
+    if (used_after - used_before != 2 || dropped_after - dropped_before != 2)
+      fail($sformatf("FILLS_USED went up by %0d and FILLS_DROPPED by %0d for two fills and two copies of a used fill; expected 2 and 2",
+                     used_after - used_before, dropped_after - dropped_before));
+    drain();
+    check_registers();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -2870,6 +2960,7 @@
           "join_release": test_join_release();
           "miss_stream": test_miss_stream();
           "join_stream": test_join_stream();
+          "used_fill_duplicate": test_used_fill_duplicate();
           default:      fail($sformatf("no case named %s", then_name));
         endcase
       end
