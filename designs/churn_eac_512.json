@@ -70,7 +70,7 @@
       "+test=flush +then=way_flush",
       "+test=core_reset +then=bank_hazards+bank_parity",
       "+test=reg_reset +then=parity_resets+release_pace+own_key_release",
-      "+test=both_resets +verilator+rand+reset+2 +then=entries+join_stream",
+      "+test=both_resets +verilator+rand+reset+2 +then=entries+join_stream+used_fill_duplicate",
       "+test=registers +then=ways",
       "+test=random +seed=11 +then=way_random+miss_stream",
       "+test=random +seed=12 +then=parity_window"
