@@ -211,3 +211,12 @@ Not run: the comparisons with release 1.5, which the grades now fail by
 design, and a whole-block proof of any mutant. CI (``.ci/run`` with an empty HOME, in a fresh clone at 6232a22, its three
 chains side by side) passed in 639 s, beside the derivative's release run
 (chains 524, 284 and 638 s).
+
+After the release run a bench case was added for a gap that the
+derivative's surviving control mutant 104 showed: a duplicate of a used fill
+sent while its entry waits behind another list (used_fill_duplicate,
+tb/README.rst). At 88a9547 sign-off's design, bench and gatesim checks
+passed in all three products on the release layouts (203, 154 and 137 s),
+and CI passed in 438 s. The mutant draws gave the same figures. Mutant 104
+touches one entry, which the case's fill does not land on, so it still
+survives.
