@@ -349,9 +349,10 @@ Timing at the ports
 - fill_ready and inval_ready rise at the earliest one edge after the first
   edge at which the block samples the matching valid high, and at the latest
   6 edges after it, since a waiting lookup and the other host port can go
-  first. While a lookup of a key that was accepted after that key's fill
-  was used has not left yet, the latest is 15 edges. These bounds hold whatever send_ready does, outside
-  flushes and the clearing after a core reset.
+  first. While a lookup of a key, accepted after that key's fill was used
+  while sends parked on that fill were still to leave, has not left yet,
+  the latest is 15 edges. These bounds hold whatever send_ready does,
+  outside flushes and the clearing after a core reset.
 - A flush holds both host ports from the time the block takes the register
   write until its sweep has ended, and the clearing of the
   cache after a core reset holds them in the same way. A flush written while
