@@ -154,7 +154,11 @@ asks for it and its csr_ack.
    and one accepted 3 or fewer edges before that edge, or later, does not.
    In between either outcome is allowed. The send is the same either way,
    and only HITS, JOINS and REPLAYS differ (rule 2 applies where the key is
-   cached, and rule 3 where it is not).
+   cached, and rule 3 where it is not). A lookup of the key that is accepted
+   while the fill releases its sends and another used fill waits to release
+   its own parks behind that one, and the fill stays open until this later
+   part of its sends has left too. The window above counts from the last
+   send of that later part.
 2. Otherwise a lookup whose key is cached leaves with the cached mapping.
 3. Otherwise the block opens a pending fill for the key and sends a miss
    request. The lookup is the first send parked on it.
@@ -195,6 +199,8 @@ Where requests meet, the outcome is:
      - One miss request. Every lookup joins the pending fill and they leave in acceptance order.
    * - Lookups of K arriving while K's parked sends are released
      - They leave after all earlier sends of K, in acceptance order. No new miss request is made while the key stays cached.
+   * - Lookups of K arriving while K's parked sends are released and another used fill waits to release its sends
+     - They join K's fill (rule 1) and leave after that fill's sends as well. They count in JOINS, and each pending fill of K that they open this way counts in STATUS[5:0] until its sends have left.
    * - Invalidation of K between a fill's transfer and the fill's effect
      - The fill transferred first is used (rule 4) before the invalidation counts. The invalidation then removes K again and closes the fill.
    * - Fill with a wrong generation, a wrong key, for an ID that waits for nothing, or a second copy of a used fill
@@ -331,11 +337,7 @@ Timing at the ports
 - When a released list is followed by lookups of its own key, lookup_ready
   is low for up to twelve cycles while those lookups leave, with send_ready
   high. Lookups of the key that are offered while the list leaves take
-  alternate cycles with its sends and leave after them. While another used
-  fill waits to release its list, lookups of the key are held back instead,
-  and lookup_ready can stay low until the released list has left, so that
-  the waiting fill's sends are not held for as long as lookups of the first
-  key go on.
+  alternate cycles with its sends and leave after them.
 - A lookup that is offered while lookup_ready is low, and kept offered, is
   accepted no later than the edge at which fill_ready or inval_ready next
   rises, unless the block runs out of room for the lookup first. Room is a
@@ -466,7 +468,7 @@ ignores writes and is acknowledged as usual.
      - STATUS
      - RO
      - 0
-     - [5:0] pending-fill entries in use, [16:8] sends parked in park slots and not yet released. Lookups waiting in the tail FIFO behind a released list, and free slots taken ahead for later parking, do not count.
+     - [5:0] pending-fill entries in use, [16:8] sends parked in park slots and not yet released. Lookups waiting in the tail FIFO behind a released list, and free slots taken ahead for later parking, do not count. A lookup of a key whose parked sends are being released, while another used fill waits to release its own, can take an entry (section "Resolving a lookup", rule 1), which counts in [5:0] until its sends have left.
    * - 0x0010
      - ERROR_INJECT
      - RW

@@ -237,7 +237,7 @@ and list length, and, once filled, its mapping. Its fill ID is its index.
    * - waiting
      - a miss request is queued or outstanding; may be stale
    * - filled
-     - its fill was used and cached; its mapping is held; it waits in the replay queue; may be closed
+     - its fill was used and cached, or it continues the replaying entry of its key (rule 1 below); its mapping is held; it waits in the replay queue; may be closed
    * - replaying
      - at the head of the replay queue, releasing its list, which may still grow, and then its tail FIFO; may be closed
 
@@ -250,13 +250,19 @@ Every table decision is taken when the op is at S3, in slot order:
    slot is taken, the lookup word is written to the park buffer, and the
    link of the previous tail is written, both through the write buffer. A
    match on the replaying entry joins its list in the same way while the
-   list is still being read, its tail FIFO is empty and no other used fill
-   waits in the replay queue. Otherwise it goes into the tail FIFO (flops,
-   eight places), which is released after the list. All of this holds even
-   when the cache hits. With no match, a hit goes to the egress queue. A
-   miss takes the lowest-numbered free entry, which becomes waiting with the
-   lookup as its list head, advances its generation and queues a miss
-   request.
+   list is still being read and its tail FIFO is empty, and goes into the
+   tail FIFO (flops, eight places) after the last read. While another entry
+   waits in the replay queue, a match on the replaying entry instead takes
+   the lowest-numbered free entry, which becomes filled, with its stale and
+   closed flags clear, the replaying entry's mapping and the lookup as its
+   list head, and enters the replay queue. This entry continues the
+   replaying one: its generation stays, no miss request is queued, and the
+   lookup counts as a join. The replaying entry becomes closed, so later
+   lookups of the key join the new entry. All of this holds even when the
+   cache hits.
+   With no match, a hit goes to the egress queue. A miss takes the
+   lowest-numbered free entry, which becomes waiting with the lookup as its
+   list head, advances its generation and queues a miss request.
 2. Fill op. It is used only when the entry named by its fill ID is waiting
    with the same generation and key. Otherwise it is dropped and counted.
    A used fill on a stale entry makes no array write and no replay: stale
@@ -278,13 +284,14 @@ Every table decision is taken when the op is at S3, in slot order:
    ahead of the first sweep op, so they count before the flush. The seed is
    loaded as the first sweep op enters S1.
 5. Replay. The replay queue holds filled entries in the order their fills
-   were used. The head entry replays: its list leaves at up to one send per
+   were used or, for an entry that continues a replaying one, in the order
+   it was opened. The head entry replays: its list leaves at up to one send per
    cycle, then its tail FIFO. It is freed when both are empty and the lookup
    at S3 in that cycle, if any, does not match it. Lookups of its key that
    reach S3 while its list is read join the list, so they take alternate
    cycles with its sends like any other lookup. Only lookups that reach S3
-   after the last list read, or while another used fill waits behind, go
-   into the tail FIFO. Once the list has been released, ingress closes
+   after the last list read, while no other entry waits in the replay
+   queue, go into the tail FIFO. Once the list has been released, ingress closes
    lookup_ready while the tail FIFO is not empty, so that a stream of
    lookups of the same key cannot keep the FIFO filled for ever. The FIFO
    then drains at one per cycle, and the entry is freed within about twelve
@@ -293,11 +300,15 @@ Every table decision is taken when the op is at S3, in slot order:
 
    A stream of lookups of the replaying key keeps its list going for as long
    as the stream lasts, at one send and one lookup in every two cycles. That
-   is why the list stops taking joins once another used fill waits behind
-   it: the key's later lookups then wait in the tail FIFO, lookup_ready
-   falls when its credit runs out, and the list is released at one send per
-   cycle, so the fills behind it are not held for as long as the stream
-   lasts.
+   is why the list stops taking joins once another entry waits behind it.
+   The key's later lookups park on the entry that continues it (rule 1) at
+   the same rate, behind the waiting one, so a replaying list stops growing
+   as soon as anything waits behind it, and the key's sends keep their
+   order. For example, with 120 sends of A released and B's used fill
+   queued, a stream of A's lookups takes alternate cycles with A's sends,
+   and the entry it opens releases after B's list. A filled entry that is
+   not yet replaying still takes joins, so B's list can grow while A's is
+   released, and the entries behind B wait for it too.
 
 A used fill's entry starts to replay two cycles after it reaches the head of
 the replay queue (the head, tail and mapping are copied in the second). The
@@ -382,10 +393,11 @@ same mapping, one send in every cycle in which S3 holds no lookup, no list
 read is in flight and the egress queue has a place beyond the lookups in
 flight. The engine asks ingress for alternate slots while it reads the list,
 and ingress keeps lookup_ready low while the FIFO drains. While a lookup is
-held at the port and the park credits fall short, the engine reads at most
-every other cycle, so that the write buffer drains and the prefetch refills
-in the cycles between. Otherwise the credits would come back only after the
-whole list had been read.
+held at the port and the prefetched slots or write-buffer places fall short,
+the engine reads at most every other cycle, so that the write buffer drains
+and the prefetch refills in the cycles between. Otherwise those credits
+would come back only after the whole list had been read. A short tail FIFO
+does not slow the engine, since the FIFO drains only after the list.
 
 Egress
 ------
@@ -1833,7 +1845,11 @@ three-attempt rule and every attempt in the run record. The grades' function
 is compared with release 1.5's RTL, taken from 858d0db, in two ways: a
 lockstep at every port with no register address exempt, and an equivalence
 proof of each grade's netlist against that RTL. Their ID and CONFIG read as
-in release 1.5.
+in release 1.5. These comparisons passed at 5201956 (release 1.6). From
+release 1.7 on, the miss tracker admits lookups of a releasing key at the
+rates of the interface specification, so the grades' lookup_ready,
+STATUS and netlists differ from release 1.5 by design and the comparisons
+are no longer part of the release run. ID still reads 0x0EAC0002.
 
 Changes from the architecture plan
 ----------------------------------
@@ -1847,14 +1863,14 @@ Changes from the architecture plan
      - With a registered lookup_ready and skid buffers, a lookup accepted one cycle after an invalidation needed a slot ahead of it, or took 7 cycles.
    * - Table decisions of invalidations and flushes are taken at S3, in slot order, with one search port shared by every op. The second search port is gone.
      - Closing a replaying entry at the invalidation's acceptance let an earlier lookup of the same key, still in S1 or S2, miss the entry and overtake its parked sends.
-   * - A filled state holds a used fill's mapping until the replay engine takes the entry. Lookups join a filled entry's list, and only the replaying entry uses the tail FIFO, for lookups that come after its last list read or while another used fill waits.
+   * - A filled state holds a used fill's mapping until the replay engine takes the entry. Lookups join a filled entry's list, and only the replaying entry uses the tail FIFO, for lookups that come after its last list read while no other entry waits.
      - Without it, two fills used back to back either deadlocked on the single tail FIFO or let an invalidation mark a consumed fill stale.
    * - An entry is freed when its list and tail FIFO are empty and the lookup at S3 does not match it. Lookups in S1 and S2 no longer hold it.
      - Steady hit traffic kept a lookup in S1 to S3 at every cycle, so a replayed entry was never freed and later replays starved.
    * - lookup_ready stays low while the tail FIFO drains after a released list. A lookup that finds lookup_ready low with credits available gets one slot before the next host grant. A host grant can therefore wait for both, and ready rises at most 15 edges after valid is first seen.
      - A stream of lookups of the replaying key kept the tail FIFO filled, so the entry was never freed and the filled entries behind it waited as long as the stream lasted. Without the owed slot, back-to-back host ops would keep lookup_ready low.
-   * - Lookups of the replaying key join its list while it is read, unless another used fill waits behind it. Slots read by the replay go straight back into the prefetch, the free list is walked with back-to-back reads, link writes and prefetch reads take turns, and the replay leaves every other cycle free while a lookup waits for park credits.
-     - With only the tail FIFO, lookups of the replaying key filled it while the list was read and every lookup waited for the rest of the list. Joins during a release used up the prefetch and the write buffer, which refilled only in cycles without a list read, and a prefetch read could not follow a prefetch read, so misses were accepted at one per two cycles and joins at three per seven.
+   * - Lookups of the replaying key join its list while it is read. While another entry waits behind it, they open a filled entry of their own with the same mapping behind that fill instead. Slots read by the replay go straight back into the prefetch, the free list is walked with back-to-back reads, link writes and prefetch reads take turns, and the replay leaves every other cycle free while a lookup waits for prefetched slots or write-buffer places.
+     - With only the tail FIFO, lookups of the replaying key filled it while the list was read and every lookup waited for the rest of the list. A list that kept taking joins would hold the fills behind it for as long as its key streams. Joins during a release used up the prefetch and the write buffer, which refilled only in cycles without a list read, and a prefetch read could not follow a prefetch read, so misses were accepted at one per two cycles and joins at three per seven.
    * - The hash seed changes only at the first op of a flush, when no lookup is left to hash under the old seed.
      - A seed that changed under an accepted lookup could read another key's line in a set not yet swept, with a matching tag.
    * - Resets are synchronized on assertion too. Port registers are cleared by the first synchronized stage, the rest of the logic one edge later. No output is gated asynchronously, and the timing exception for that gating is gone.

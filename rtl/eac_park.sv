@@ -188,9 +188,10 @@ module eac_park
   // the list takes no more joins, to keep the key's order.
   assign rp_list_open = (replay_state == REPLAY_LOAD || (running && list_pending)) && tail_count == '0;
 
-  // While a lookup waits for park credits, the replay leaves every other cycle
-  // to the write buffer and the prefetch, or the credits would only come back
-  // once the whole list had been read.
+  // While a lookup waits for prefetched slots or write-buffer places, the
+  // replay leaves every other cycle to the write buffer and the prefetch, or
+  // those credits would only come back once the whole list had been read. A
+  // short tail FIFO is not counted, since it drains only after the list.
   assign replay_yield = replay_read_q && lookup_held && credit_short_q;
 
   assign rp_start     = replay_state == REPLAY_IDLE && rq_valid && !sweeping;
@@ -480,10 +481,11 @@ module eac_park
 
   // admission
   logic [3:0] needed;
+  logic       park_credit_ok;
 
-  assign needed       = 4'(inflight) + 4'd1;
-  assign pk_credit_ok = prefetch_count >= needed && wb_places_free >= needed
-                        && 4'(TAIL_PLACES) - tail_count >= needed;
+  assign needed         = 4'(inflight) + 4'd1;
+  assign park_credit_ok = prefetch_count >= needed && wb_places_free >= needed;
+  assign pk_credit_ok   = park_credit_ok && 4'(TAIL_PLACES) - tail_count >= needed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -497,7 +499,7 @@ module eac_park
     if (rst) begin
       credit_short_q <= 1'b0;
     end else begin
-      credit_short_q <= !pk_credit_ok;
+      credit_short_q <= !park_credit_ok;
     end
   end
 

@@ -1,8 +1,10 @@
 // Pending-fill table of the miss tracker. Every op at S3 is searched against
 // all entries in one cycle. A lookup joins the open entry of its key or takes
 // the lowest free entry, a fill is checked against the entry its ID names, and
-// invalidations and flushes mark entries stale or closed. The request and
-// replay queues hold entry numbers, and eac_park replays the replay queue head.
+// invalidations and flushes mark entries stale or closed. A lookup of the
+// replaying key that comes while another used fill waits opens a filled entry
+// of its own behind that fill. The request and replay queues hold entry
+// numbers, and eac_park replays the replay queue head.
 module eac_pending
   import eac_pkg::*;
 #(
@@ -112,19 +114,26 @@ module eac_pending
   assign replay_match = |(open_match & replaying_vector);
 
   // lookup outcome
-  assign s3_match     = is_lookup && any_match;
-  assign s3_send_hit  = is_lookup && !any_match && s3_hit;
-  assign pk_alloc     = is_lookup && !any_match && !s3_hit;
   // A lookup of the replaying key joins its list while the list is still
-  // being read and no used fill waits behind it. Otherwise it waits in the
-  // tail FIFO, so that a stream of the key cannot hold the fills behind it.
+  // being read, and waits in the tail FIFO after the last read. While another
+  // used fill waits behind, it opens a filled entry of its own with the same
+  // mapping at the back of the replay queue, and the replaying entry closes.
+  // A stream of the key then cannot hold the fills behind it, and its lookups
+  // still park at the rate of any join.
   logic rq_more;
+  logic miss_alloc;
+  logic replay_split;
   logic replay_joinable;
 
+  assign s3_match        = is_lookup && any_match;
+  assign s3_send_hit     = is_lookup && !any_match && s3_hit;
+  assign miss_alloc      = is_lookup && !any_match && !s3_hit;
+  assign replay_split    = is_lookup && replay_match && rq_more;
   assign replay_joinable = rp_list_open && !rq_more;
-  assign pk_join         = is_lookup && any_match && (!replay_match || replay_joinable);
+  assign pk_alloc        = miss_alloc || replay_split;
+  assign pk_join         = is_lookup && any_match && !replay_split && (!replay_match || rp_list_open);
   assign pk_join_replay  = is_lookup && replay_match && replay_joinable;
-  assign pk_tail_push    = is_lookup && replay_match && !replay_joinable;
+  assign pk_tail_push    = is_lookup && replay_match && !rq_more && !rp_list_open;
 
   always_comb begin
     pk_join_tail = '0;
@@ -144,7 +153,7 @@ module eac_pending
     assign lowest_free[i] = free_vector[i] && (free_vector & BELOW) == '0;
   end
 
-  assign alloc_ahead = lowest_free & {N{is_lookup && !s3_hit}};
+  assign alloc_ahead = lowest_free & {N{is_lookup && (!s3_hit || rq_more)}};
   assign alloc_entry = lowest_free & {N{pk_alloc}};
 
   always_comb begin
@@ -165,7 +174,8 @@ module eac_pending
   // invalidation and flush marking
   logic [N-1:0] remove;
 
-  assign remove = (open_match & {N{is_inval}}) | (~free_vector & {N{is_flush}});
+  assign remove = (open_match & {N{is_inval}}) | (~free_vector & {N{is_flush}})
+                  | (open_match & replaying_vector & {N{replay_split}});
 
   // replay queue head
   logic [INDEX_W-1:0] replay_id;
@@ -186,7 +196,8 @@ module eac_pending
 
     // Key, head, tail and mapping are unused until the state says otherwise, so
     // they are captured before the search has decided. The lowest free entry
-    // takes the key and head of every miss, and a waiting entry takes the
+    // takes the key and head of every miss, and of every lookup while another
+    // used fill waits, with the replaying mapping. A waiting entry takes the
     // mapping of every fill that names it. This keeps the gate enables and the
     // tail enable off the S3 search.
     eac_clock_gate u_alloc_gate (
@@ -198,7 +209,7 @@ module eac_pending
 
     eac_clock_gate u_fill_gate (
       .clk        (clk),
-      .enable     (fill_named[i]),
+      .enable     (fill_named[i] || (alloc_ahead[i] && rq_more)),
       .test_enable(scan_en),
       .gclk       (fill_clock)
     );
@@ -213,7 +224,7 @@ module eac_pending
     end
 
     always_ff @(posedge fill_clock) begin
-      mapping_q <= s3_data[83:36];
+      mapping_q <= is_fill ? s3_data[83:36] : rq_mapping;
     end
 
     assign key[i]     = key_q;
@@ -232,7 +243,7 @@ module eac_pending
       end else if (rp_free && replay_head[i]) begin
         state[i] <= FREE;
       end else if (alloc_entry[i]) begin
-        state[i] <= WAITING;
+        state[i] <= replay_split ? FILLED : WAITING;
       end else if (fill_use[i] && !stale[i]) begin
         state[i] <= FILLED;
       end else if (rp_start && replay_head[i]) begin
@@ -259,7 +270,7 @@ module eac_pending
     always_ff @(posedge clk) begin
       if (rst) begin
         gen[i] <= '0;
-      end else if (alloc_entry[i] || (fill_use[i] && stale[i])) begin
+      end else if ((alloc_entry[i] && miss_alloc) || (fill_use[i] && stale[i])) begin
         gen[i] <= gen[i] + 1'b1;
       end
     end
@@ -277,7 +288,7 @@ module eac_pending
   ) u_request_queue (
     .clk    (clk),
     .rst    (rst),
-    .push   (pk_alloc || fill_reissue),
+    .push   (miss_alloc || fill_reissue),
     .push_id(request_push_id),
     .pop    (req_pop),
     .valid  (req_valid),
@@ -294,8 +305,8 @@ module eac_pending
   ) u_replay_queue (
     .clk    (clk),
     .rst    (rst),
-    .push   (s3_fill_write),
-    .push_id(fill_id[INDEX_W-1:0]),
+    .push   (s3_fill_write || replay_split),
+    .push_id(replay_split ? alloc_index : fill_id[INDEX_W-1:0]),
     .pop    (rp_free),
     .valid  (rq_valid),
     .more   (rq_more),
@@ -322,7 +333,7 @@ module eac_pending
       ev_fill_dropped <= 1'b0;
       ev_rerequest    <= 1'b0;
     end else begin
-      ev_miss         <= pk_alloc;
+      ev_miss         <= miss_alloc;
       ev_join         <= is_lookup && any_match;
       ev_fill_used    <= fill_used;
       ev_fill_dropped <= is_fill && !fill_used;
