@@ -640,8 +640,8 @@ of the host ports, which still holds.
      - bench cases own_key_release and join_release, which join the replaying key while its list is read; the pipeline model with three write-buffer places, which reaches a join at the tail read with an older write to the same link still buffered and found the fault before the fix (doc/models.rst)
    * - 69. While another used fill waits behind a released list, lookups of its own key go to the tail FIFO, and lookup_ready stays low until the list has left, up to about 250 cycles against the alternation and twelve-cycle rules.
      - serious
-     - Not changed. A list that kept taking joins would hold the fills behind it for as long as its key streams, which the bench case of a stream with a used fill waiting rejects. The interface specification states the exception. The reader's alternative, a second filled entry for the key with the replaying entry's mapping, queued behind the waiting fill, is not built in this release.
-     - the races run (a stream of the replaying key with a used fill waiting must let that fill's sends leave); listed as open in the README
+     - Built in release 1.8 (section "Review of the continuation entry"): such a lookup opens a filled entry of its own with the replaying entry's mapping, queued behind the waiting fill, and the replaying entry closes. A list that kept taking joins would hold the fills behind it, so the list itself still stops growing.
+     - the races run (a stream of the replaying key with a used fill waiting must let that fill's sends leave); bench case own_key_fill_behind
    * - 70. A held lookup loses to a host grant when only the write buffer or the prefetch is short, which the interface specification did not count as room.
      - minor
      - The interface specification names every credit as room and bounds how long it lasts after lookups that joined.
@@ -654,3 +654,50 @@ of the host ports, which still holds.
      - minor
      - The specification gives the order: list read, splice, then buffer write and prefetch read in turns.
      - bench case release_pace (a send at every edge with send_ready high while lookup_valid is low)
+
+Review of the continuation entry
+--------------------------------
+
+Release 1.8 lets a lookup of the replaying key, while another entry waits in
+the replay queue, open a filled entry that continues the replaying one
+behind the waiting entry (design specification, section "Miss tracker",
+rule 1), and the replay's yield counts only prefetched slots and
+write-buffer places. A reader who had no part in the change was given the
+requirements, the changed design specification and the interface
+specification, and worked failing cases through them (findings 73 to 77).
+Cases that held include a continuation in the cycle the replaying entry
+would be freed, with sends in the tail FIFO, with one free entry, an
+invalidation or flush before, at and after the continuation opens, late and
+duplicate fills for its ID, a core reset, several continuations and fills
+interleaved in the replay queue, deadlock with a full table, an empty free
+list or either ready held low, and the yield, which never met a short tail
+FIFO while a list is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 73. If only a used fill counted as waiting, a continuation of A queued behind B would not stop B's list from taking joins, and a stream of B's key would hold A's sends for as long as it lasted.
+     - serious
+     - Any entry in the replay queue behind the replaying one counts, continuations included. The RTL takes it from the replay queue's count.
+     - bench case own_key_fill_behind; the pipeline model (doc/models.rst)
+   * - 74. The interface specification did not make the continuation's sends part of the key's fill, so rule 1 would let a later lookup of the key hit and leave ahead of them, and the rule-1 window and the 15-edge condition counted from the wrong send.
+     - moderate
+     - Rule 1 states that the fill stays open until the later part of its sends has left and that its window counts from that part's last send, and the table of meeting requests has a row for the case.
+     - specification; bench reference model (tb/README.rst)
+   * - 75. The design specification still said that the grades are compared with release 1.5 in lockstep and by equivalence, which the miss tracker's changes since release 1.7 make fail.
+     - moderate
+     - The specification says that those comparisons passed at release 1.6 and are no longer part of the release run. ID is not changed, since the register map and its fields are those of release 1.5.
+     - specification
+   * - 76. The side effects of opening a continuation were not stated: generation, miss request, counters and the stale and closed flags of a reused entry.
+     - minor
+     - Rule 1 states them: the flags are clear, the generation stays, no request is queued and the lookup counts as a join.
+     - bench reference model (fill IDs, generations and counters of every run)
+   * - 77. Three statements became untrue: the replay queue's order, the wait of the fills behind a list, and the changes table's condition for the tail FIFO.
+     - minor
+     - Reworded. A filled entry that is not yet replaying still takes joins, so an entry behind it can wait for those joins too.
+     - specification
