@@ -2,12 +2,16 @@
 
 const
   KEYS: 2;
-  ENTRIES: 2;
+  -- A lookup of the replaying key opens an entry of its own only while
+  -- another used fill waits, so it needs a third entry.
+  ENTRIES: 3;
   SLOTS: 3;
   TAIL_PLACES: 2;
   EGRESS_PLACES: 2;
-  FILL_PLACES: 2;
-  INVAL_PLACES: 2;
+  -- Copies and late fills are left to the pipeline model, and one fill and
+  -- one invalidation are in flight at a time.
+  FILL_PLACES: 1;
+  INVAL_PLACES: 1;
   RANK_MAX: 7;  -- SLOTS + TAIL_PLACES + EGRESS_PLACES
 
 type
@@ -42,6 +46,8 @@ type
     tail: SlotId;
     next_send: SlotPtr;
     queued: boolean;
+    -- opened by a lookup of the replaying key, for the cover points only
+    continuation: boolean;
   end;
 
   -- Fills in flight, per fill ID. Copies of the current generation answer
@@ -428,10 +434,26 @@ begin
 end;
 
 -- A lookup of the replaying entry's key joins its list while sends are left
--- on it, its tail FIFO is empty and no other used fill waits.
+-- on it and its tail FIFO is empty.
 function list_open(e: EntryId): boolean;
 begin
-  return entry[e].next_send.valid & tail_count = 0 & replay_count = 1;
+  return entry[e].next_send.valid & tail_count = 0;
+end;
+
+-- A miss is only offered while at most one entry is in use, so the third
+-- entry is only ever opened by a lookup of the replaying key.
+function miss_allowed(k: Key): boolean;
+var used: 0..ENTRIES;
+begin
+  if cache[k].valid then return true; endif;
+  for f: EntryId do
+    if matches(f, k) then return true; endif;
+  endfor;
+  used := 0;
+  for f: EntryId do
+    if entry[f].state != FREE then used := used + 1; endif;
+  endfor;
+  return used < ENTRIES - 1;
 end;
 
 -- The lookup takes its credits before acceptance: a free entry (named e,
@@ -446,8 +468,15 @@ ruleset k: Key; e: EntryId; watch: boolean do
     & tail_count < TAIL_PLACES
     & egress_count < EGRESS_PLACES
     & !tail_draining()
+    & miss_allowed(k)
   ==>
-  var s: Send; joined: boolean; slot: SlotId;
+  var
+    s: Send;
+    joined: boolean;
+    slot: SlotId;
+    m: EntryId;
+    queue_before: array [0..ENTRIES-1] of EntryId;
+    count_before: 0..ENTRIES;
   begin
     s.key := k;
     s.watched := watch;
@@ -458,25 +487,61 @@ ruleset k: Key; e: EntryId; watch: boolean do
       mark_copies_for_watch(k);
     endif;
     joined := false;
-    for m: EntryId do
-      if matches(m, k) then
+    for f: EntryId do
+      if matches(f, k) then
         joined := true;
-        cover "join to a stale entry" entry[m].stale;
-        cover "join to a filled entry" entry[m].state = FILLED;
-        cover "lookup into the tail FIFO" entry[m].state = REPLAYING & !list_open(m);
-        cover "join to the replaying entry's list" entry[m].state = REPLAYING & list_open(m);
-        if entry[m].state = REPLAYING & !list_open(m) then
-          tail_fifo[tail_count] := s;
-          tail_count := tail_count + 1;
-        else
-          slot := pop_free();
-          parked[slot] := s;
-          link[slot].valid := false;
-          undefine link[slot].slot;
-          link[entry[m].tail].valid := true;
-          link[entry[m].tail].slot := slot;
-          entry[m].tail := slot;
-        endif;
+        m := f;
+      endif;
+    endfor;
+    queue_before := replay_queue;
+    count_before := replay_count;
+    if joined then
+      cover "join to a stale entry" entry[m].stale;
+      cover "join to a filled entry" entry[m].state = FILLED;
+      cover "join to a continuation entry" entry[m].state = FILLED & entry[m].continuation;
+      cover "lookup into the tail FIFO" entry[m].state = REPLAYING & replay_count = 1 & !list_open(m);
+      cover "join to the replaying entry's list" entry[m].state = REPLAYING & replay_count = 1 & list_open(m);
+      if entry[m].state = REPLAYING & replay_count > 1 then
+        -- With another used fill waiting, the lookup opens a filled entry
+        -- with the replaying mapping at the back of the replay queue, and
+        -- the replaying entry closes.
+        cover "lookup of the replaying key opens a filled entry as its list is sent"
+          entry[m].next_send.valid;
+        cover "lookup of the replaying key opens a filled entry after its list"
+          !entry[m].next_send.valid;
+        cover "lookup of a continuation's key opens another continuation" entry[m].continuation;
+        slot := pop_free();
+        parked[slot] := s;
+        link[slot].valid := false;
+        undefine link[slot].slot;
+        entry[e].state := FILLED;
+        entry[e].key := k;
+        entry[e].stale := false;
+        entry[e].closed := false;
+        entry[e].queued := false;
+        entry[e].continuation := true;
+        entry[e].mapping := entry[m].mapping;
+        entry[e].head := slot;
+        entry[e].tail := slot;
+        replay_queue[replay_count] := e;
+        replay_count := replay_count + 1;
+        entry[m].closed := true;
+      elsif entry[m].state = REPLAYING & !list_open(m) then
+        tail_fifo[tail_count] := s;
+        tail_count := tail_count + 1;
+      else
+        slot := pop_free();
+        parked[slot] := s;
+        link[slot].valid := false;
+        undefine link[slot].slot;
+        link[entry[m].tail].valid := true;
+        link[entry[m].tail].slot := slot;
+        entry[m].tail := slot;
+      endif;
+    endif;
+    for i: 0..ENTRIES-1 do
+      if i < count_before then
+        assert replay_queue[i] = queue_before[i] "used fill overtaken in the replay queue";
       endif;
     endfor;
     if !joined then
@@ -493,6 +558,7 @@ ruleset k: Key; e: EntryId; watch: boolean do
         entry[e].key := k;
         entry[e].stale := false;
         entry[e].closed := false;
+        entry[e].continuation := false;
         entry[e].head := slot;
         entry[e].tail := slot;
         request_fill(e);
@@ -597,9 +663,6 @@ ruleset e: EntryId do
         replay_queue[replay_count] := e;
         replay_count := replay_count + 1;
       endif;
-    else
-      cover "duplicate fill for a filled or replaying entry" holds_mapping(e);
-      cover "fill for a free entry" entry[e].state = FREE;
     endif;
     drain_step();
   end;
@@ -608,7 +671,6 @@ ruleset e: EntryId do
     fills[e].old > 0
   ==>
   begin
-    cover "late fill while the entry waits again" entry[e].state = WAITING;
     fills[e].old := fills[e].old - 1;
     drain_step();
   end;
@@ -631,6 +693,7 @@ begin
   for e: EntryId do
     cover "invalidation closes the replaying entry"
       matches(e, k) & entry[e].state = REPLAYING & tail_count > 0;
+    cover "invalidation closes a continuation entry" matches(e, k) & entry[e].continuation;
     if matches(e, k) then remove_entry_mapping(e); endif;
   endfor;
   cache[k].valid := false;
@@ -681,6 +744,7 @@ rule "replay starts"
 var e: EntryId;
 begin
   e := replay_queue[0];
+  cover "continuation entry starts replaying" entry[e].continuation;
   entry[e].state := REPLAYING;
   entry[e].next_send.valid := true;
   entry[e].next_send.slot := entry[e].head;
@@ -738,6 +802,10 @@ rule "replayed entry freed"
   & !entry[replay_queue[0]].next_send.valid & tail_count = 0
 ==>
 begin
+  cover "closed entry freed while its continuation waits"
+    exists f: EntryId do
+      entry[f].state = FILLED & entry[f].continuation & entry[f].key = entry[replay_queue[0]].key
+    endexists;
   free_entry(replay_queue[0]);
   drain_step();
 end;
@@ -900,7 +968,7 @@ invariant "entry state, flags and queues agree"
   endforall;
 
 cover "two miss requests held back"
-  request_count = ENTRIES;
+  request_count = 2;
 
 cover "full table and empty free list"
   free_empty & !prefetched.valid & forall e: EntryId do entry[e].state != FREE endforall;

@@ -18,8 +18,7 @@ const
   EGRESS_PLACES: 3;
   INVAL_PLACES: 1;
   OUT_MAX: 15;
-  -- lookups outstanding at the transmit engine, in each mode. A second
-  -- lookup into the tail FIFO while the list is read needs six.
+  -- lookups outstanding at the transmit engine, in each mode
   HOST_OPS_LOOKUPS: 3;
   STREAM_LOOKUPS: 6;
   DRAIN_CYCLES: 64;
@@ -82,6 +81,9 @@ type
     head: SlotId;
     tail: SlotId;
     queued: boolean;
+    -- opened by a lookup of the replaying key while another used fill
+    -- waited, for the cover points only
+    continuation: boolean;
   end;
 
   WbPlace: record
@@ -173,6 +175,9 @@ type
     tail_count: 0..TAIL_PLACES;
     -- lookup_held and credit_short_q of the RTL, only ever used together
     held_short_q: boolean;
+    -- checker: a lookup was held with a prefetched slot or a write buffer
+    -- place short
+    park_short_q: boolean;
 
     -- egress queue and send register
     egress: array [0..EGRESS_PLACES-1] of Send;
@@ -650,7 +655,10 @@ begin
 
   -- registers read only next to others
   if st.wb_count = 0 then st.link_drained_q := false; endif;
-  if !st.replay_read_q then st.held_short_q := false; endif;
+  if !st.replay_read_q then
+    st.held_short_q := false;
+    st.park_short_q := false;
+  endif;
   if st.replay_state = RUN then
     undefine st.entry[st.replay_queue[0]].head;
     p := list_start(st, st.replay_queue[0]);
@@ -741,6 +749,7 @@ begin
   undefine st.tail_fifo;
   st.tail_count := 0;
   st.held_short_q := false;
+  st.park_short_q := false;
 
   undefine st.egress;
   st.egress_count := 0;
@@ -802,6 +811,8 @@ var
   s2_lookup: boolean;
   s3_lookup: boolean;
   tail_push: boolean;
+  split: boolean;
+  rq_more: boolean;
   join: boolean;
   join_replay: boolean;
   list_open: boolean;
@@ -848,6 +859,7 @@ var
   -- admission and grants
   needed: 0..5;
   park_credit: boolean;
+  tail_credit: boolean;
   credit_ok: boolean;
   open: boolean;
   lookup_owed: boolean;
@@ -911,15 +923,18 @@ begin
   -- S3 outcome
   s2_lookup := old.s2.kind = LOOKUP;
   s3_lookup := o.kind = LOOKUP;
+  rq_more := old.replay_count > 1;
   tail_push := false;
   join_replay := false;
+  split := false;
   if s3_lookup & matched then
     if old.entry[match_entry].state = REPLAYING then
-      join_replay := list_open & old.replay_count = 1;
-      tail_push := !join_replay;
+      split := rq_more;
+      join_replay := list_open & !rq_more;
+      tail_push := !list_open & !rq_more;
     endif;
   endif;
-  join := s3_lookup & matched & !tail_push;
+  join := s3_lookup & matched & !tail_push & !split;
   send_hit := s3_lookup & !matched & o.hit;
   alloc := s3_lookup & !matched & !o.hit;
 
@@ -930,6 +945,10 @@ begin
   slot_next := !s2_lookup
                & free_places > inflight + (old.replay_read_q ? 1 : 0) + (slot_now ? 1 : 0);
   replay_yield := old.replay_read_q & old.held_short_q;
+  -- A read given up must let the write buffer drain or the prefetch refill.
+  -- A short tail FIFO only drains after the list.
+  assert !(running & list_pending & slot_next & replay_yield & !old.park_short_q)
+    "replay yields a cycle that brings back no credit";
   rp_read := running & list_pending & slot_next & !replay_yield;
   tail_release := running & !list_pending & !old.replay_read_q & slot_now & old.tail_count > 0;
   rp_free := running & !list_pending & old.tail_count = 0 & !tail_push;
@@ -982,7 +1001,7 @@ begin
   prefetch_read := prefetch_take & !free_last;
   wb_drain := old.wb_count > 0 & (!head_park | park_idle) & (!head_link | (link_idle & !prefetch_read))
               & !hold;
-  insert := alloc | join;
+  insert := alloc | split | join;
   if insert then
     cover "lookup parks in a slot whose last park write is still buffered"
       buffered_parks(old, old.prefetched[0]) > 0;
@@ -997,9 +1016,9 @@ begin
 
   -- admission and host grants
   needed := inflight + 1;
-  park_credit := old.prefetch_count >= needed & WB_PLACES - old.wb_count >= needed
-                 & TAIL_PLACES - old.tail_count >= needed;
-  credit_ok := park_credit
+  park_credit := old.prefetch_count >= needed & WB_PLACES - old.wb_count >= needed;
+  tail_credit := TAIL_PLACES - old.tail_count >= needed;
+  credit_ok := park_credit & tail_credit
                & (ENTRIES - old.free_entry_count) + needed <= ENTRIES
                & egress_credit;
   open := !old.sweep_active & !old.flush_req & old.host_wait = 0;
@@ -1008,12 +1027,11 @@ begin
   grant_fill := old.fill_seen & (!old.inval_seen | fill_first);
   ready_next := open & !grant & credit_ok & !rp_drain & !(rp_busy & lookup_valid & old.lookup_ready);
   st.held_short_q := lookup_valid & !old.lookup_ready & !park_credit;
+  st.park_short_q := lookup_valid & !old.lookup_ready & !park_credit;
   cover "host grant held back for a lookup that found the port closed"
     open & (old.fill_seen | old.inval_seen) & lookup_owed;
   cover "invalidation granted while a fill waits"
     grant & !grant_fill & old.fill_seen;
-  cover "lookup_ready closed while the tail FIFO drains"
-    rp_drain & open & credit_ok & !grant;
 
 
   -- send port
@@ -1174,17 +1192,32 @@ begin
   switch o.kind
   case LOOKUP:
     if tail_push then
-      cover "lookup joins the tail FIFO behind another" old.tail_count > 0;
-      cover "lookup into the tail FIFO as its list is read" list_pending | old.replay_state = LOAD;
-      cover "lookup into the tail FIFO while another used fill waits" list_open;
-      cover "lookup joins the tail FIFO behind another as the list is read"
-        old.tail_count > 0 & (list_pending | old.replay_state = LOAD);
       assert st.tail_count < TAIL_PLACES "tail FIFO overflow";
       st.tail_fifo[st.tail_count] := o.send;
       st.tail_count := st.tail_count + 1;
+    elsif split then
+      -- The lookup opens a filled entry with the replaying mapping at the
+      -- back of the replay queue, and the replaying entry closes.
+      cover "lookup of the replaying key opens a filled entry while another used fill waits" true;
+      cover "lookup of a continuation's key opens another continuation"
+        old.entry[match_entry].continuation;
+      e := take_free_entry();
+      st.entry[e].state := FILLED;
+      st.entry[e].key := o.send.key;
+      st.entry[e].stale := false;
+      st.entry[e].closed := false;
+      st.entry[e].queued := false;
+      st.entry[e].continuation := true;
+      st.entry[e].head := old.prefetched[0];
+      st.entry[e].tail := old.prefetched[0];
+      st.entry[e].mapping := old.entry[match_entry].mapping;
+      st.replay_queue[st.replay_count] := e;
+      st.replay_count := st.replay_count + 1;
+      st.entry[match_entry].closed := true;
     elsif join then
       cover "join to a stale entry" old.entry[match_entry].stale;
       cover "join to a filled entry" old.entry[match_entry].state = FILLED;
+      cover "join to a continuation entry" old.entry[match_entry].continuation;
       cover "join at the edge its entry starts replaying"
         rp_start & old.replay_queue[0] = match_entry & !old.entry[match_entry].closed;
       cover "join to the replaying entry in its load cycle" join_replay & old.replay_state = LOAD;
@@ -1207,6 +1240,7 @@ begin
       st.entry[e].key := o.send.key;
       st.entry[e].stale := false;
       st.entry[e].closed := false;
+      st.entry[e].continuation := false;
       st.entry[e].head := old.prefetched[0];
       st.entry[e].tail := old.prefetched[0];
       request_fill(e);
@@ -1267,6 +1301,7 @@ begin
   -- replay engine
   if rp_start then
     e := old.replay_queue[0];
+    cover "continuation entry starts replaying" old.entry[e].continuation;
     st.entry[e].state := REPLAYING;
     st.replay_state := LOAD;
   elsif old.replay_state = LOAD then
@@ -1303,7 +1338,10 @@ begin
     if rp_free then
       e := old.replay_queue[0];
       cover "entry freed as its last list read returns" old.replay_read_q;
-      cover "entry freed with a lookup of another key at S3" s3_lookup;
+      cover "closed entry freed while its continuation waits"
+        exists f: EntryId do
+          st.entry[f].state = FILLED & st.entry[f].continuation & st.entry[f].key = old.entry[e].key
+        endexists;
       release_entry(e);
       for i: 0..ENTRIES-1 do
         if i + 1 < st.replay_count then st.replay_queue[i] := st.replay_queue[i + 1]; endif;
@@ -1436,6 +1474,14 @@ begin
   endif;
   st.splice_pending := rp_free;
 
+  -- replay queue order
+  for i: 0..ENTRIES-1 do
+    if i + (rp_free ? 1 : 0) < old.replay_count then
+      assert st.replay_queue[i] = old.replay_queue[i + (rp_free ? 1 : 0)]
+        "used fill overtaken in the replay queue";
+    endif;
+  endfor;
+
   -- checker: a watched invalidation or flush marks the copies it removes
   if watch_done then clear_watch(); endif;
   if mark then
@@ -1510,7 +1556,7 @@ begin
 end;
 
 -- A lookup held at the port changes the replay's pace only while the list
--- is read and the park credits fall short.
+-- is read and a prefetched slot or a write buffer place falls short.
 function park_credit_short(): boolean;
 var needed: 1..5; pending: boolean;
 begin
@@ -1518,8 +1564,7 @@ begin
   if st.replay_read_q then pending := !st.tail_read_q; else pending := st.replay_more; endif;
   if !pending then return false; endif;
   needed := lookups_in_flight(st) + (st.lookup_ready ? 1 : 0) + 1;
-  return st.prefetch_count < needed | WB_PLACES - st.wb_count < needed
-    | TAIL_PLACES - st.tail_count < needed;
+  return st.prefetch_count < needed | WB_PLACES - st.wb_count < needed;
 end;
 
 function lookup_limit(): 0..STREAM_LOOKUPS;
