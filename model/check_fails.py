@@ -25,7 +25,7 @@ MUTANTS = [
      [("    entry[e].stale := true;\n", "    entry[e].stale := false;\n", 1)],
      "send carries a mapping removed"),
     ("msg_hit_ahead_of_parked", "eac_msg.m",
-     [("      if matches(m, k) then\n", "      if matches(m, k) & !cache[k].valid then\n", 1)],
+     [("      if matches(f, k) then\n", "      if matches(f, k) & !cache[k].valid then\n", 1)],
      "ahead of an older send"),
     ("msg_run_taken_from_its_tail", "eac_msg.m",
      [("    free_head := run_head;\n", "    free_head := run_tail;\n", 1)],
@@ -84,8 +84,8 @@ MUTANTS = [
      "two ops in one S1 slot"),
     # rules new with lookups joining the replaying list and slots recycled
     ("msg_join_after_list_sent", "eac_msg.m",
-     [("  return entry[e].next_send.valid & tail_count = 0 & replay_count = 1;",
-       "  return tail_count = 0 & replay_count = 1;", 1)],
+     [("  return entry[e].next_send.valid & tail_count = 0;",
+       "  return tail_count = 0;", 1)],
      "every park slot is on exactly one list"),
     ("msg_recycle_while_run_waits", "eac_msg.m",
      [("  if !run_valid & !prefetched.valid then", "  if !prefetched.valid then", 1)],
@@ -125,6 +125,51 @@ MUTANTS = [
      "link read ORs two different buffered links"),
     ("pipe_link_forward_ors_matches_3_places", "eac_pipe.m", [OR_LINKS] + THREE_PLACES,
      "link read ORs two different buffered links"),
+    # a lookup of the replaying key opens a filled entry while another used
+    # fill waits
+    ("msg_split_leaves_replaying_open", "eac_msg.m",
+     [("        entry[m].closed := true;\n      elsif", "      elsif", 1)],
+     "entry state, flags and queues agree"),
+    ("msg_split_ahead_of_waiting_fill", "eac_msg.m",
+     [("        replay_queue[replay_count] := e;\n        replay_count := replay_count + 1;\n        entry[m].closed",
+       "        replay_queue[replay_count] := replay_queue[replay_count - 1];\n"
+       "        replay_queue[replay_count - 1] := e;\n"
+       "        replay_count := replay_count + 1;\n        entry[m].closed", 1)],
+     "used fill overtaken in the replay queue"),
+    ("msg_split_not_queued", "eac_msg.m",
+     [("        replay_queue[replay_count] := e;\n        replay_count := replay_count + 1;\n        entry[m].closed",
+       "        entry[m].closed", 1)],
+     "entry state, flags and queues agree"),
+    ("msg_split_left_waiting", "eac_msg.m",
+     [("        entry[e].continuation := true;\n",
+       "        entry[e].continuation := true;\n        entry[e].state := WAITING;\n        request_fill(e);\n", 1)],
+     "entry state, flags and queues agree"),
+    ("pipe_split_leaves_replaying_open", "eac_pipe.m",
+     [("      st.entry[match_entry].closed := true;\n    elsif join then", "    elsif join then", 1)],
+     "every entry is in exactly one state"),
+    ("pipe_split_ahead_of_waiting_fill", "eac_pipe.m",
+     [("      st.replay_queue[st.replay_count] := e;\n      st.replay_count := st.replay_count + 1;\n"
+       "      st.entry[match_entry].closed",
+       "      st.replay_queue[st.replay_count] := st.replay_queue[st.replay_count - 1];\n"
+       "      st.replay_queue[st.replay_count - 1] := e;\n"
+       "      st.replay_count := st.replay_count + 1;\n      st.entry[match_entry].closed", 1)],
+     "used fill overtaken in the replay queue"),
+    ("pipe_split_not_queued", "eac_pipe.m",
+     [("      st.replay_queue[st.replay_count] := e;\n      st.replay_count := st.replay_count + 1;\n"
+       "      st.entry[match_entry].closed",
+       "      st.entry[match_entry].closed", 1)],
+     "every entry is in exactly one state"),
+    ("pipe_split_left_waiting", "eac_pipe.m",
+     [("      st.entry[e].continuation := true;\n",
+       "      st.entry[e].continuation := true;\n      st.entry[e].state := WAITING;\n      request_fill(e);\n", 1)],
+     "every entry is in exactly one state"),
+    ("pipe_yield_counts_tail_fifo", "eac_pipe.m",
+     [("  st.held_short_q := lookup_valid & !old.lookup_ready & !park_credit;\n",
+       "  st.held_short_q := lookup_valid & !old.lookup_ready & !(park_credit & tail_credit);\n", 1),
+      ("  return st.prefetch_count < needed | WB_PLACES - st.wb_count < needed;\n",
+       "  return st.prefetch_count < needed | WB_PLACES - st.wb_count < needed\n"
+       "    | TAIL_PLACES - st.tail_count < needed;\n", 1)],
+     "replay yields a cycle that brings back no credit"),
 ]
 
 
