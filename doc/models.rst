@@ -64,6 +64,10 @@ What is checked
      - The watched lookup records how many lookups of its key are
        outstanding. Each send of that key that leaves before it must find
        that count above zero, and the watched send must find it at zero.
+   * - Replay order
+     - No used fill is overtaken. At every step the entries already in the
+       replay queue keep their order, the head leaves only when it is
+       freed, and a new entry goes to the back.
    * - Deadlock
      - In the message model, once the model stops taking new work, every
        step must lower a progress measure (parked and queued sends, entry
@@ -85,7 +89,10 @@ What is checked
        after it came in and ORs the live matches otherwise, so two live
        links to the read address that differ, with the last insert not
        among them, are an error. A park read that finds two live buffered
-       writes to its slot is an error, since the RTL ORs them.
+       writes to its slot is an error, since the RTL ORs them. A list read
+       may only be given up for a held lookup if a prefetched slot or a
+       write buffer place was short in the cycle before, since the skipped
+       cycle brings back nothing else.
    * - Hazards
      - A cover point for each hazard in the table below. A cover point that
        is never hit fails the run.
@@ -123,10 +130,17 @@ Hazards
      - pipeline: prefetch read follows a prefetch read, last free slot taken
        as a prefetch read returns, prefetch read takes its turn ahead of a
        buffered link write
-   * - Joins to the replaying entry stopping when another used fill waits
-     - pipeline: lookup into the tail FIFO while another used fill waits,
-       lookup joins the tail FIFO behind another as the list is read,
-       filled entry waits behind a replaying entry
+   * - A lookup of the replaying key while another used fill waits
+     - pipeline: lookup of the replaying key opens a filled entry while
+       another used fill waits, lookup of a continuation's key opens another
+       continuation, join to a continuation entry, closed entry freed while
+       its continuation waits, continuation entry starts replaying, filled
+       entry waits behind a replaying entry. Message: lookup of the
+       replaying key opens a filled entry as its list is sent, and after its
+       list, lookup of a continuation's key opens another continuation, join
+       to a continuation entry, invalidation closes a continuation entry,
+       closed entry freed while its continuation waits, continuation entry
+       starts replaying
    * - A lookup held for park credits while the list is read
      - pipeline: replay yields a cycle to a lookup held for park credits
    * - An invalidation between a fill's acceptance and its array write
@@ -137,10 +151,8 @@ Hazards
    * - Back-to-back misses to one key
      - pipeline: back-to-back misses to one key
    * - Lookups of one key streaming through a fill and its replay
-     - pipeline: join to a filled entry, lookup into the tail FIFO as its
-       list is read, lookup joins the tail FIFO behind another,
-       lookup_ready closed while the tail FIFO drains. Message: lookup into
-       the tail FIFO, tail FIFO drains with lookups held off
+     - pipeline: join to a filled entry. Message: lookup into the tail
+       FIFO, tail FIFO drains with lookups held off
    * - Joins to a stale entry
      - both: join to a stale entry, fill for a stale entry
    * - A full table and an empty free list together
@@ -149,15 +161,14 @@ Hazards
    * - miss_ready held low
      - both: two miss requests held back
    * - Late and duplicate fills
-     - both: late fill while the entry waits again, duplicate fill for a
-       filled or replaying entry, fill for a free entry
+     - pipeline: late fill while the entry waits again, duplicate fill for
+       a filled or replaying entry, fill for a free entry
    * - Two fills back to back while the first entry replays
      - pipeline: fill accepted three slots after another fill, fill while
        another entry replays, filled entry waits behind a replaying entry
    * - Hit traffic to another key as a replayed entry is freed
-     - pipeline: entry freed with a lookup of another key at S3, entry
-       freed as its last list read returns. A hit at S3 in that cycle is
-       not reached
+     - pipeline: entry freed as its last list read returns. The S3 slot
+       of that cycle never holds a lookup (see below)
    * - An invalidation one slot after a lookup of its key while that key's
        entry replays
      - pipeline: invalidation one slot after a lookup of its key as its
@@ -177,31 +188,58 @@ A lookup of the replaying key that reaches S3 in the cycle the replay reads
 the list tail joins the list, and the read then does not end it (the RTL's
 ``tail_read_q`` is cleared by ``pk_join_replay``). The next read follows the
 link that the join has just put into the write buffer, so it is forwarded.
-A join one cycle later finds the list closed and goes into the tail FIFO.
+No lookup can reach S3 one cycle later, because a list read is only issued
+with no lookup at S2. The entry is freed in the cycle its last read
+returns, and no lookup of its key ever goes into the tail FIFO in the
+pipeline model (finding 3).
+
+While another used fill waits in the replay queue (``rq_more``), a lookup
+of the replaying key opens a continuation instead of joining. It takes the
+lowest free entry and a prefetched slot as a miss does, writes its word as
+the new list's head with no link write, and the new entry is filled at once
+with the replaying entry's mapping and goes to the back of the replay
+queue. No miss request is queued. The replaying entry is closed at the same
+edge and finishes its list as an invalidated entry does. Later lookups of
+the key join the continuation like any filled entry. As an example, take
+entry 0 of key A replaying and entry 1 of key B filled behind it. A lookup
+of A at S3 takes entry 2, which holds A's mapping and waits behind entry 1.
+Entry 0 is freed after its list, entry 1 replays, and entry 2 then releases
+the lookups of A that joined it in the meantime. If a fill of key C is used
+while entry 2 replays, the next lookup of A opens a continuation of entry 2
+in the same way.
+
+The continuation counts as a join and not as a miss, and its entry's
+generation advances as at any allocation. A copy of the fill of the
+entry's last use that is still in flight is dropped either way, because it
+finds the entry filled. Neither model keeps the event counters.
 
 Message model
 -------------
 
 ``model/eac_msg.m`` holds the entries (state, key, stale and closed flags,
-mapping, list head and tail, release pointer, request queued), the park
-slots with their links, the free list by its head and tail, one prefetch
-register, the run of released slots by its head and tail, one cache line
-per key, the replay queue, the tail FIFO, the egress queue and the request
-queue. The host holds one outstanding request per fill ID, the fills in
-flight (counted per fill ID as current or late, since copies of one fill are
-alike) and a FIFO of invalidations. A fill in flight can be accepted in any
-order, copied, or arrive after its entry has moved on. A line can be evicted
-at any time, in place of the fills of keys outside the model.
+mapping, list head and tail, release pointer, request queued, and for the
+cover points whether the entry is a continuation), the park slots with their
+links, the free list by its head and tail, one prefetch register, the run of
+released slots by its head and tail, one cache line per key, the replay
+queue, the tail FIFO, the egress queue and the request queue. The host holds
+one outstanding request per fill ID, the fills in flight (counted per fill
+ID as current or late, since copies of one fill are alike) and a FIFO of
+invalidations. A fill in flight can be accepted in any order, copied, or
+arrive after its entry has moved on, although at the committed size one fill
+is in flight at a time and none is copied. A line can be evicted at any
+time, in place of the fills of keys outside the model.
 
-A lookup of the replaying entry's key joins its list while sends are left on
-it, its tail FIFO is empty and no other used fill waits, and goes into the
-tail FIFO otherwise. A slot whose send has left goes into the prefetch
-register when that is empty and no run waits, and is added to the run
-otherwise. The run goes back in a step of its own, at any time, at the
-tail of the free list with one link write, or as the whole free list when
-that is empty. The next entry starts to replay only once the run is back.
-A lookup takes the prefetched slot first. While the replaying entry's list
-has left and its tail FIFO still holds sends, no lookup is accepted.
+A lookup of the replaying entry's key opens a continuation while another
+used fill waits. Otherwise it joins the list while sends are left on it and
+its tail FIFO is empty, and goes into the tail FIFO after the list. A lookup
+is accepted and decided in one step, so the message model reaches the tail
+FIFO, which the pipeline model does not. A slot whose send has left goes
+into the prefetch register when that is empty and no run waits, and is added
+to the run otherwise. The run goes back in a step of its own, at any time,
+at the tail of the free list with one link write, or as the whole free list
+when that is empty. The next entry starts to replay only once the run is
+back. A lookup takes the prefetched slot first. While the replaying entry's
+list has left and its tail FIFO still holds sends, no lookup is accepted.
 
 Messages the rules do not handle are error rules: a second miss request for
 a fill ID the host still holds, a replay queue whose head is neither filled
@@ -227,11 +265,12 @@ cycle. A core reset can come at any point.
        is open (no sweep, no flush request, no host op in its three slots),
        no host op is granted, and there is one more of each credit than
        lookups in S1 to S3 plus the one lookup_ready may accept. It stays
-       low while the tail FIFO drains after the list, and it is closed for
-       a cycle after each accepted lookup while the replay has work. A
+       low while the tail FIFO drains after the list (never reached with
+       the split), and it is closed for a cycle after each accepted lookup
+       while the replay has work. A
        lookup offered while lookup_ready is low is registered together
-       with a shortfall of the park credits (lookup_held and
-       credit_short_q).
+       with a shortfall of prefetched slots or write buffer places
+       (lookup_held and credit_short_q).
    * - Host ports
      - fill_valid and inval_valid are sampled first, and a grant follows
        only from the sample. ready is high in the next cycle, the op is in
@@ -242,7 +281,10 @@ cycle. A core reset can come at any point.
      - The array is read at the S1 to S2 edge. Every table decision is
        taken at S3 on the table of that cycle, with one search for every
        op. An invalidation marks a waiting match stale and a filled or
-       replaying match closed, and clears the line it found at S2.
+       replaying match closed, and clears the line it found at S2. A
+       lookup of the replaying key joins its list while the list is read
+       and no other used fill waits, and opens a continuation while one
+       does.
    * - Flush and seed
      - A flush starts when the flush request is up, no sweep runs,
        lookup_ready is low, the lookup port register is empty, no host op
@@ -283,10 +325,12 @@ cycle. A core reset can come at any point.
        that lookups and reads in flight hold, using the link just read as
        the next address. Its tail register follows the joins of its key, and
        a join in the cycle of the tail read keeps the list going. The read
-       after a returning read is skipped while a lookup was held with the
-       park credits short. It then sends its tail FIFO in free egress
-       slots. It is freed when its list has been read, its tail FIFO is
-       empty and the lookup at S3 does not go to its tail FIFO.
+       after a returning read is skipped while a lookup was held with a
+       prefetched slot or a write buffer place short. The tail FIFO's
+       places are not counted for this. It then sends its tail FIFO in
+       free egress slots. It is freed when its list has been read, its
+       tail FIFO is empty and the lookup at S3 does not go to its tail
+       FIFO.
    * - Egress
      - A queue of three places and the send register. A hit from S3, a list
        read and a tail FIFO send each take one write, one per cycle.
@@ -294,13 +338,14 @@ cycle. A core reset can come at any point.
 Sizes
 -----
 
-Both models use two keys, the smallest number at which requests collide.
-The pipeline model needs a third entry, because admission holds a free
-entry for every lookup in flight. With two entries no lookup ever reaches a
-filled entry. Its egress queue needs three places, because a list read is
-only issued with one place more than the lookups, a read in flight and a
-possible tail FIFO send. With two places and lookup_ready held high, no
-read is ever issued.
+Both models use two keys, the smallest number at which requests collide, and
+three entries. A continuation needs a third entry next to the replaying one
+and the fill behind it. In the pipeline model admission also holds a free
+entry for every lookup in flight, and with two entries no lookup ever
+reaches a filled entry. Its egress queue needs three places, because a list
+read is only issued with one place more than the lookups, a read in flight
+and a possible tail FIFO send. With two places and lookup_ready held high,
+no read is ever issued.
 
 The message model keeps three park slots. The pipeline model now has four,
 and its host ops mode keeps one of them aside and uses three. A run that
@@ -320,7 +365,7 @@ releases mode fills one prefetch register only.
      - 2
      - 2
    * - Entries
-     - 2
+     - 3, of which misses take 2
      - 3
    * - Park slots
      - 3
@@ -338,10 +383,10 @@ releases mode fills one prefetch register only.
      - 1
      - 2, of which 1 in the releases mode
    * - Fills in flight
-     - 2
+     - 1
      - 1 in the fill port, which may be sent twice
    * - Invalidations in flight
-     - 2
+     - 1
      - 1 queued at the host
    * - Sweep ops per flush
      - not modelled
@@ -350,16 +395,53 @@ releases mode fills one prefetch register only.
      - not limited
      - 3 with host ops, 6 in streams and releases
 
-How the pipeline model is cut down
-----------------------------------
+How the models are cut down
+---------------------------
+
+The message model with a third entry and, as before, two fills and two
+invalidations in flight ran past 300 s on 4 threads (18.3 million states,
+the queue still growing). Copies of the model tried on the way to its size,
+before f99482e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message model, three entries
+     - Threads
+     - Result
+   * - Two fills, two invalidations
+     - 4
+     - stopped at 300 s, 18.3 million states
+   * - As above, misses held to two entries
+     - 2
+     - stopped at 300 s, 8.8 million states
+   * - As above, one invalidation
+     - 2
+     - stopped at 300 s, 8.8 million states
+   * - Misses held to two entries, one fill, two invalidations
+     - 2
+     - stopped at 300 s, 7.7 million states
+   * - Two modes, one with two fills and no continuation, one with one
+       fill, one invalidation in both
+     - 2
+     - stopped at 353 s, 9.6 million states
+   * - Misses held to two entries, one fill, one invalidation
+     - 2
+     - 2,476,614 states in 89 s, no error
+
+The model now offers a miss only while at most one entry is in use, so the
+third entry is only taken by a continuation, and it keeps one fill and one
+invalidation in flight, with no copies of a fill. Duplicate and late fills
+are therefore left to the pipeline model, and their three cover points were
+taken out of the message model.
 
 An early version of the pipeline model, with no limit on lookups
 outstanding and the host free to act between any two edges, ran past
 2,400 s and 48 million states without finishing. With four slots and
 flushes in every mode, the present model ran for 387 s and 9.5 million
 states. The model is cut down as follows. The cover points above are hit,
-and the three cases the model no longer reaches are listed in section "What
-the models leave out".
+and the cases the model does not reach are listed in section "What the
+models leave out".
 
 The run has three modes, chosen at the start state and kept through a core
 reset. In the host ops mode, invalidations, repeated fills and flushes are
@@ -373,20 +455,20 @@ reads take the ports, and for its full prefetch registers. Without the hold
 few reads find their write still buffered, because the cycles between list
 reads leave the ports free. The releases mode is the streams mode with one
 prefetch register, so that a run waits and is spliced early next to free
-slots. A second lookup into the tail FIFO while the list is read needs six
-lookups outstanding, and a join to a filled entry five.
+slots. A join to a filled entry needs five lookups outstanding.
 
 The inputs are restricted to where the block can see them. send_ready is
 only chosen while send_valid is high. lookup_valid with lookup_ready low is
 only offered while a host grant could follow, or while the list is read and
-the park credits fall short, where it paces the replay. The host and
-software act at most once between two edges. The host only answers into an
-empty fill port, and a repeated fill follows its first copy at once. An
-invalidation is only sent for a key that the block holds in an entry or a
-line. A flush is only written while no lookup is watched. When a fill and
-an invalidation are both seen, either may be granted, which covers the
-RTL's turns. Each flush moves every key to the other set. A flush that
-leaves the keys in place can only show the same hazards as a removed copy.
+a prefetched slot or a write buffer place falls short, where it paces the
+replay. The host and software act at most once between two edges. The host
+only answers into an empty fill port, and a repeated fill follows its first
+copy at once. An invalidation is only sent for a key that the block holds in
+an entry or a line. A flush is only written while no lookup is watched. When
+a fill and an invalidation are both seen, either may be granted, which
+covers the RTL's turns. Each flush moves every key to the other set. A flush
+that leaves the keys in place can only show the same hazards as a removed
+copy.
 
 Dead words are made undefined after every edge: the park word of every slot
 that is free or already read, the link of every list tail and of the free
@@ -427,7 +509,7 @@ links are not modelled, and a core reset clears the block at once.
 
 A recycled slot now comes round while the park write of its last use is
 still buffered (cover "lookup parks in a slot whose last park write is
-still buffered"), so the park supersede is exercised. Three cases are not
+still buffered"), so the park supersede is exercised. Two cases are not
 reached at this size, and their cover points were taken out so that the
 run can pass:
 
@@ -437,20 +519,40 @@ run can pass:
   the prefetch may read, unless a link write drained in the cycle before.
   The check that the prefetch read takes the buffered link is therefore not
   put to the test, and its broken rule below is not caught.
-* A hit of another key at S3 in the cycle a replayed entry is freed. It
-  needs the tail FIFO to drain just before, with a second lookup in flight,
-  and three egress places do not leave room for both. The entry is freed
-  with a lookup of another key at S3 (a miss or a join), which is reached.
 * A full table with an empty free list and empty prefetch registers. With
   released slots going straight back into the prefetch, the host ops mode
   (three slots and three lookups) no longer gets there, and the other modes
   have no invalidation or flush to close a third entry.
 
+Six cover points of the pipeline model were taken out because the split
+makes them unreachable: "lookup into the tail FIFO as its list is read",
+"lookup into the tail FIFO while another used fill waits", "lookup joins
+the tail FIFO behind another as the list is read", "lookup joins the tail
+FIFO behind another", "lookup_ready closed while the tail FIFO drains" and
+"entry freed with a lookup of another key at S3". Every lookup that went
+into the tail FIFO came while another used fill waited, and such a lookup
+now opens a continuation. An entry is now always freed as its last list
+read returns, with no lookup at S3 (finding 3). For the same reason,
+neither model reaches a continuation opened while the tail FIFO drains.
+
+The pipeline model opens continuations in the streams and releases modes
+only. In the host ops mode, with three slots and three lookups, the
+replaying list, the fill behind it and the new lookup leave no room, so the
+pipeline model has no invalidation or flush of a continuation. The message
+model reaches the invalidation (cover "invalidation closes a continuation
+entry").
+
+Neither model keeps the event counters or checks that a continuation sends
+no miss request. A continuation made as a plain miss, which waits for a
+fill and is queued when that fill is used, keeps every check, since its
+sends still follow the replaying entry's. The broken copy that leaves the
+continuation waiting but queues it for replay at once is caught.
+
 The committed model, with two write buffer places, does not reach a link
 read that finds two different live buffered links. In finding 2 the older
 link stays live behind the write that makes its slot a list tail again, so
 three writes are buffered at once. With the forward of 0804322, which
-ORs every live match, the committed model explores all 4,076,432 states
+ORs every live match, the committed model explores all 4,195,489 states
 without an error, so the last insert's priority is not put to the test at
 this size. That broken copy is kept as a listed miss (section "Checks seen
 to fail"), and the same copy with three places is caught.
@@ -458,8 +560,8 @@ to fail"), and the same copy with three places is caught.
 Results
 -------
 
-Run with ``make model`` on this machine (4 checker threads,
-``cc -O2 -mcx16 -pthread``).
+Run with ``make model`` at commit 6771794 on this machine (4 checker
+threads, ``cc -O2 -mcx16 -pthread``). The models are those of f99482e.
 
 .. list-table::
    :header-rows: 1
@@ -471,23 +573,25 @@ Run with ``make model`` on this machine (4 checker threads,
      - Generate and compile
      - Result
    * - Message
-     - 15,644,436
-     - 101,781,928
-     - 208 s
+     - 2,476,614
+     - 13,741,023
+     - 44 s
      - 6 s
-     - no error, 19 of 19 covers hit
+     - no error, 23 of 23 covers hit
    * - Pipeline
-     - 4,076,432
-     - 17,315,323
-     - 127 s
-     - 83 s
-     - no error, 50 of 50 covers hit
+     - 4,195,489
+     - 18,179,935
+     - 154 s
+     - 92 s
+     - no error, 49 of 49 covers hit
 
-The machine is shared, and the check times move with its load. Each check
-is stopped after 300 s, which fails it. The message model is the one near
-that limit, since its prefetch register and its runs, which may go back at
-any time, more than doubled its states. Runs of the pipeline model on the
-way to this size, each on 4 threads:
+The figures recorded before the split were 15,644,436 states in 208 s for
+the message model, with two entries, two fills and two invalidations in
+flight, and 4,076,432 states in 127 s for the pipeline model. The split adds
+119,057 states to the pipeline model at the same size. The machine is
+shared, and the check times move with its load. Each check is stopped after
+300 s, which fails it. Runs of the pipeline model on the way to this size,
+each on 4 threads unless given:
 
 .. list-table::
    :header-rows: 1
@@ -516,18 +620,26 @@ way to this size, each on 4 threads:
      - 4,076,432
      - 126 s
      - 4
+   * - With the split, four lookups in the host ops mode (2 threads)
+     - stopped at 4,050,000, the queue growing
+     - 247 s
+     - not counted
 
 From the third row on, the covers not hit include the probe for a link
 written twice while still buffered, which no run reached. The other three
-of the last row are the ones taken out of the model (section "What the
-models leave out"). The last row and the result above are the same model.
+of the fifth row are the ones taken out of the model (section "What the
+models leave out"). The fifth row is the model before the split. The last
+row was an attempt to open a continuation in the host ops mode, where
+invalidations and flushes could close it.
 
 Findings
 --------
 
-The models as committed find no counterexample against the RTL as built,
-nor does the variant of the pipeline model with three write buffer places
-that found finding 2 against an earlier RTL.
+The models as committed find no counterexample against the split of the
+replaying key. No send is lost, sent twice or sent out of its key's order,
+no queue or buffer overflows, no used fill is overtaken and every drain ends
+within its bound. The variant of the pipeline model with three write buffer
+places that found finding 2 has not been run with the split.
 
 1. A replay took an egress place that admission had given to a lookup
    (pipeline model before it followed the RTL, ``egress queue overflow``).
@@ -660,6 +772,22 @@ that found finding 2 against an earlier RTL.
    live match, the variant fails as before (section "Checks seen to fail").
    The variant with three places in all three modes has not been run.
 
+3. With the split, no lookup goes into the tail FIFO. Before the split,
+   lookups of the replaying key went there while another used fill waited,
+   and such lookups now open a continuation. The rule still sends a lookup
+   there after the list's last read, but that cannot happen, because the
+   last read is only issued with no lookup at S2, so S3 holds no lookup in
+   the cycle that read returns, and the entry is freed in that cycle. A copy
+   of the pipeline model with the rules of f99482e and a cover point on
+   every tail FIFO push explored all 4,195,489 states without hitting it. In
+   the RTL with the split, the tail FIFO, its term in the park credit,
+   ``rp_drain`` and the host grant's wait for the drain therefore never act.
+   This loses no send, but two broken rules of the checks below now change
+   nothing, and the longest wait for a host grant, which counts a tail FIFO
+   drain, is shorter than the design specification gives (section "Host
+   operations"). The message model still reaches the tail FIFO, because it
+   decides a lookup in the step that accepts it.
+
 The specification and the RTL
 -----------------------------
 
@@ -686,15 +814,15 @@ Starvation of a waiting fill
 
 A stream of lookups of the replaying entry's key could keep that entry from
 being freed, with the filled entries behind it waiting as long as the
-stream lasts. Lookups of that key now join its list while it is read, which
-would keep the list going for as long as the stream lasts. The RTL stops
-these joins once another used fill waits in the replay queue (``rq_more``),
-sends the key's later lookups into the tail FIFO, and closes lookup_ready
-while the tail FIFO drains after the list (``rp_drain``). Both models have
-these rules. They cannot show the starvation without them, since the drain
-check offers no new lookups and the small table lets only one lookup be in
-flight next to a replay while another fill waits. Neither rule has a broken
-copy among the checks seen to fail, for the same reason.
+stream lasts, since lookups of that key join its list while it is read. The
+RTL ends the list once another used fill waits in the replay queue
+(``rq_more``). The next lookup of the key opens a continuation behind that
+fill and closes the replaying entry, which takes no more joins, and the
+key's later lookups join the continuation. Before the split, these lookups
+went into the tail FIFO, and lookup_ready was held low while it drained
+(``rp_drain``). Both models have the split, and the replay order check
+fails if the continuation is queued ahead of the waiting fill. They cannot
+show the starvation itself, since the drain check offers no new lookups.
 
 The testbench has the case in ``test=races`` ("one key streaming through its
 own release while a second used fill waits behind it"). It runs two rounds.
@@ -702,7 +830,8 @@ With the host holding its fills, 20 lookups of a key A and then 3 of a key B
 are accepted, so A and B each have a waiting entry with a list. Lookups of A
 are then offered in every cycle, and the host returns A's fill and then
 B's. This is meant to leave B's filled entry in the replay queue behind A's
-while A's lookups go on joining A's list and then its tail FIFO. 1,500
+while A's lookups go on joining A's list and then, before the split, its
+tail FIFO. 1,500
 cycles after the fills are let go, the case fails if any send of B has not
 left, and it then stops the lookups and lets the block settle. Every send is
 checked as in any run, for its mapping and its place in its key's order.
@@ -712,8 +841,9 @@ freed as such, only that B's sends are out within the 1,500 cycles.
 With the RTL before the joins to the replaying list, the run passed, and
 with ``rp_drain`` held low in a copy of that RTL both rounds failed with "3
 sends of key ... still wait behind a stream of key ..., whose entry was
-never freed". The case has not been run again with the present RTL, and no
-copy with ``rq_more`` ignored has been tried.
+never freed". The case has not been run with the split, under which A's lookups
+after B's fill is used open a continuation of A behind B, and no copy with
+``rq_more`` ignored has been tried.
 
 Decisions the rules leave open
 ------------------------------
@@ -721,45 +851,44 @@ Decisions the rules leave open
 * The data rule is checked against invalidations accepted by the block. The
   host's table runs ahead of the block by the invalidations in flight, so a
   lookup accepted while an invalidation is queued at the host is correctly
-  served the old mapping.
-* In the pipeline model a watched invalidation marks every copy of its key
-  that exists when it is transferred, also a fill answered after the host
-  changed its mapping. The block never serves such a fill to a lookup
-  accepted after the invalidation, because the invalidation makes its entry
-  stale or closed, so the stricter rule costs no false errors.
-* A flush counts as a change of every mapping at its start, so a copy made
-  before the flush must never reach a lookup accepted after it.
-* At a core reset the host drops its outstanding requests and the fills it
-  has not delivered, which is how it keeps the rule that it never returns a
-  fill for a request made before the reset. Invalidations in flight survive
-  the reset.
-* A lookup and a host op are never accepted on the same edge, since ingress
-  closes lookup_ready in the cycle it grants. The same-edge order rule is
-  therefore not exercised.
-* Which free entry a miss allocates is immaterial, so free entries are taken
-  from a FIFO. This lets the checker treat entries, keys and slots as
-  interchangeable and merge states that differ only in numbering.
-* A copy of a fill is always identical to the first, and fills reach the
-  pipeline in the order the host sends them.
-* The RTL keeps the replaying list closed to joins while its tail FIFO
-  holds a send (``rp_list_open``). During the list read, a lookup only goes
-  into the tail FIFO while another used fill waits, and that fill waits
-  until the replaying entry is freed, so the term never decides on its own
-  (section "Checks seen to fail").
-* The message model releases slots into its one prefetch register or a run
-  as each send leaves, and returns the run at any time. This covers every
-  choice of the RTL's early splice, which depends on the prefetch filling
-  at eight places.
+  served the old mapping. * In the pipeline model a watched invalidation
+  marks every copy of its key that exists when it is transferred, also a
+  fill answered after the host changed its mapping. The block never serves
+  such a fill to a lookup accepted after the invalidation, because the
+  invalidation makes its entry stale or closed, so the stricter rule costs
+  no false errors. * A flush counts as a change of every mapping at its
+  start, so a copy made before the flush must never reach a lookup accepted
+  after it. * At a core reset the host drops its outstanding requests and
+  the fills it has not delivered, which is how it keeps the rule that it
+  never returns a fill for a request made before the reset. Invalidations in
+  flight survive the reset. * A lookup and a host op are never accepted on
+  the same edge, since ingress closes lookup_ready in the cycle it grants.
+  The same-edge order rule is therefore not exercised. * Which free entry a
+  miss or a continuation takes is immaterial, so free entries are taken from
+  a FIFO. This lets the checker treat entries, keys and slots as
+  interchangeable and merge states that differ only in numbering. * A copy
+  of a fill is always identical to the first, and fills reach the pipeline
+  in the order the host sends them. * The RTL keeps the replaying list
+  closed to joins while its tail FIFO holds a send (``rp_list_open``). With
+  the split the tail FIFO is never written (finding 3), so the term never
+  decides. * A continuation holds a copy of the replaying entry's mapping,
+  taken from the entry at the replay queue's head. A watched invalidation
+  marks it like every other copy, so an invalidation transferred before the
+  split and decided after it closes the continuation, and a lookup accepted
+  behind the invalidation cannot be served from it. * The message model
+  releases slots into its one prefetch register or a run as each send
+  leaves, and returns the run at any time. This covers every choice of the
+  RTL's early splice, which depends on the prefetch filling at eight places.
 
 Checks seen to fail
 -------------------
 
 ``make check-model-fails`` runs each model with one rule broken. It builds
 four verifiers at a time and then checks them one after the other on four
-threads. Of 28 breaks, 25 are caught with the expected error, and the three
-others are listed misses. Ten break rules of the present lookup admission,
-and the last two the link forward of the write buffer. A run takes about
-16 minutes.
+threads. At commit 6771794, of 37 breaks, 32 are caught with the expected
+error, and the five others are listed misses, so the command ends with an
+error. Ten break rules of the lookup admission, two the link forward of the
+write buffer, and the last nine the split. The run took 24 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +914,7 @@ and the last two the link forward of the write buffer. A run takes about
    * - The replay does not take a buffered link
      - link read before it was written
    * - An entry is freed while the S3 lookup enters its tail FIFO
-     - entry consistency (tail FIFO with no replaying entry)
+     - none, a listed miss (no lookup enters the tail FIFO, finding 3)
    * - A replayed entry is never freed (pipeline model)
      - drain bound
    * - A run is linked from its tail (pipeline model)
@@ -822,20 +951,55 @@ and the last two the link forward of the write buffer. A run takes about
    * - An early splice writes its link in the cycle of a list read
      - two accesses to the link port in one cycle
    * - The link forward ORs every live match, as in 0804322 (finding 2)
-     - none, a listed miss (4,076,432 states, no two different live links
+     - none, a listed miss (4,195,489 states, no two different live links
        to one address are reached)
    * - As above, with three write buffer places, the streams mode only and
        five lookups outstanding, as in finding 2
-     - link read ORs two different buffered links (282,071 states, 12 s)
+     - link read ORs two different buffered links (360,823 states, 16 s)
+   * - The split leaves the replaying entry open (message model)
+     - entry consistency (two open entries of one key)
+   * - The continuation is queued ahead of the waiting fill (message model)
+     - used fill overtaken in the replay queue
+   * - The continuation is not queued for replay (message model)
+     - entry consistency (filled entry outside the replay queue)
+   * - The continuation is left waiting with a miss request (message model)
+     - entry consistency (waiting entry in the replay queue)
+   * - The split leaves the replaying entry open
+     - entry consistency (two open entries of one key)
+   * - The continuation is queued ahead of the waiting fill
+     - used fill overtaken in the replay queue
+   * - The continuation is not queued for replay
+     - entry consistency (filled entry outside the replay queue)
+   * - The continuation is left waiting with a miss request
+     - entry consistency (waiting entry in the replay queue)
+   * - The replay yields for a short tail FIFO as well, as before the split
+     - none, a listed miss (4,195,489 states, the tail FIFO is never
+       short while the list is read)
 
 The join after the tail read cannot happen in the RTL, whatever the list
 state says. A list read is only issued with no lookup at S2, so the S3 slot
 is empty in the cycle the tail read returns, and the entry is freed in that
-cycle unless its tail FIFO holds a send. During the list read, a lookup only
-goes into the tail FIFO while another used fill waits, which then holds
-joins off until the entry is freed. So both terms of ``rp_list_open``
-besides the replay state are implied by ``rq_more`` and the free timing.
-Dropping both terms together was also tried and is not caught either.
+cycle. So both terms of ``rp_list_open`` besides the replay state never
+decide. Dropping both terms together was tried before the split and was
+not caught either. The same timing leaves the break that frees an entry
+while the S3 lookup enters its tail FIFO with nothing to act on, since no
+lookup enters it (finding 3). It was caught before the split, when
+lookups went into the tail FIFO while another used fill waited.
+
+The yield break restores ``credit_short_q <= !pk_credit_ok``, with the tail
+FIFO term, and offers a held lookup again whenever that term falls short. It
+is checked against the rule that a list read is only given up while a
+prefetched slot or a write buffer place was short. The tail FIFO is empty
+while the list is read, and its two places then admit as many lookups as the
+two prefetch registers, so the tail FIFO term is never the only one short
+and no cycle is lost. In the RTL the eight places always cover the at most
+five lookups that admission counts, with the same result. The break is kept
+as a listed miss.
+
+The front of the replay queue is the replaying entry, so the break that
+queues the continuation at the front puts it right behind the replaying
+entry, ahead of the fill that waits. Its sends still leave after the
+replaying entry's, so only the replay order check can catch it.
 
 The one-bubble break used to end in a removed mapping being sent. The model
 now checks the RTL's own rule that no array read shares a slot with an
