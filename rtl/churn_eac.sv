@@ -83,6 +83,7 @@ module churn_eac
   logic        tag_read;
   logic        data_read;
   logic [2:0]  s2_kind;
+  logic        s2_parks;
   logic [SET_W-1:0] s2_set;
   logic [27:0] s2_tag;
   logic [2:0]  s3_kind;
@@ -150,6 +151,7 @@ module churn_eac
   logic [7:0]        rq_head_slot;
   logic [7:0]        rq_tail_slot;
   logic [47:0]       rq_mapping;
+  logic [35:0]       rq_key;
   logic              rp_start;
   logic              rp_free;
   logic              rp_busy;
@@ -200,6 +202,7 @@ module churn_eac
     .core_up          (core_up),
     .rp_busy          (rp_busy),
     .rp_drain         (rp_drain),
+    .rq_key           (rq_key),
     .lookup_held      (lookup_held),
     .fill_seen        (fill_seen),
     .inval_seen       (inval_seen),
@@ -215,6 +218,7 @@ module churn_eac
     .tag_read         (tag_read),
     .data_read        (data_read),
     .s2_kind          (s2_kind),
+    .s2_parks         (s2_parks),
     .s2_set           (s2_set),
     .s2_tag           (s2_tag),
     .s3_kind          (s3_kind),
@@ -578,6 +582,7 @@ module churn_eac
     .rq_head_slot    (rq_head_slot),
     .rq_tail_slot    (rq_tail_slot),
     .rq_mapping      (rq_mapping),
+    .rq_key          (rq_key),
     .rp_start        (rp_start),
     .rp_free         (rp_free),
     .rp_list_open    (rp_list_open),
@@ -615,6 +620,7 @@ module churn_eac
     .rp_list_open  (rp_list_open),
     .rp_slot_next  (rp_slot_next),
     .rp_slot_now   (rp_slot_now),
+    .s2_parks      (s2_parks),
     .rp_read       (rp_read),
     .rp_send_valid (rp_send_valid),
     .rp_send_data  (rp_send_data),
@@ -631,6 +637,7 @@ module churn_eac
     .scan_en       (scan_en),
     .inflight      (inflight),
     .s2_lookup     (s2_kind == OP_LOOKUP),
+    .s2_parks      (s2_parks),
     .s3_lookup     (s3_kind == OP_LOOKUP),
     .credit_ok     (egress_credit_ok),
     .hit_valid     (s3_send_hit),

@@ -11,6 +11,7 @@ module eac_egress (
   // reservations
   input  logic [2:0]   inflight,
   input  logic         s2_lookup,
+  input  logic         s2_parks,
   input  logic         s3_lookup,
   output logic         credit_ok,
 
@@ -44,7 +45,7 @@ module eac_egress (
   assign free = 4'd8 - count;
   assign now_write = rp_send_valid & ~read_pending;
   assign rp_slot_now = ~s3_lookup & ~read_pending & (free > {1'b0, inflight});
-  assign rp_slot_next = ~s2_lookup
+  assign rp_slot_next = (~s2_lookup | s2_parks)
                       & (free > {1'b0, inflight} + {3'b0, read_pending} + {3'b0, rp_slot_now});
   assign credit_ok = free > {1'b0, inflight} + {3'b0, read_pending} + {3'b0, now_write} + {3'b0, rp_read};
 

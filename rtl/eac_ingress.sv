@@ -26,6 +26,7 @@ module eac_ingress
   input  logic        mt_init_done,
   input  logic        rp_busy,
   input  logic        rp_drain,
+  input  logic [35:0] rq_key,
   output logic        lookup_held,
   output logic        core_up,
 
@@ -50,6 +51,7 @@ module eac_ingress
 
   // S2 stage
   output logic [2:0]  s2_kind,
+  output logic        s2_parks,
   output logic [SET_W-1:0] s2_set,
   output logic [27:0] s2_tag,
 
@@ -201,6 +203,17 @@ module eac_ingress
     end else begin
       s2_kind <= slot_kind;
       s3_kind <= s2_kind;
+    end
+  end
+
+  // While a list is read, a lookup of its key always parks at S3: it joins
+  // the list or its continuation, or misses after an invalidation closed the
+  // list. Its egress place then stays empty, so the replay may take it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_parks <= 1'b0;
+    end else begin
+      s2_parks <= slot_kind == OP_LOOKUP && slot_key == rq_key;
     end
   end
 

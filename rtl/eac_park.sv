@@ -36,6 +36,7 @@ module eac_park
   output logic              rp_drain,
   output logic              rp_list_open,
   input  logic              rp_slot_next,
+  input  logic              s2_parks,
   input  logic              rp_slot_now,
   output logic              rp_read,
   output logic              rp_send_valid,
@@ -194,8 +195,16 @@ module eac_park
   // short tail FIFO is not counted, since it drains only after the list.
   assign replay_yield = replay_read_q && lookup_held && credit_short_q;
 
+  // A read in the place of a lookup that parks leaves the next free slot to
+  // the write buffer, so that each join is written back while the list is
+  // read and no send slot at the port goes empty.
+  logic parked_read_q;
+  logic buffer_turn;
+
+  assign buffer_turn  = parked_read_q && !s2_parks && wb_head_valid;
+
   assign rp_start     = replay_state == REPLAY_IDLE && rq_valid && !sweeping;
-  assign rp_read      = running && list_pending && rp_slot_next && !replay_yield;
+  assign rp_read      = running && list_pending && rp_slot_next && !replay_yield && !buffer_turn;
   assign tail_release = running && !list_pending && !replay_read_q && rp_slot_now && tail_count != '0;
   assign rp_free      = running && !list_pending && tail_count == '0 && !pk_tail_push;
   // Lookups that reach S3 after the last list read fill the tail FIFO, so
@@ -464,9 +473,11 @@ module eac_park
     if (rst) begin
       replay_read_q   <= 1'b0;
       prefetch_read_q <= 1'b0;
+      parked_read_q   <= 1'b0;
     end else begin
       replay_read_q   <= rp_read;
       prefetch_read_q <= prefetch_read;
+      parked_read_q   <= rp_read && s2_parks;
     end
   end
 

@@ -42,6 +42,7 @@ module eac_pending
   output logic [7:0]        rq_head_slot,
   output logic [7:0]        rq_tail_slot,
   output logic [MAP_W-1:0]  rq_mapping,
+  output logic [KEY_W-1:0]  rq_key,
   input  logic              rp_start,
   input  logic              rp_free,
   input  logic              rp_list_open,
@@ -188,6 +189,7 @@ module eac_pending
   assign rq_head_slot = head[replay_id];
   assign rq_tail_slot = tail[replay_id];
   assign rq_mapping   = mapping[replay_id];
+  assign rq_key       = key[replay_id];
 
   // entries
   for (genvar i = 0; i < N; i++) begin : g_entry
