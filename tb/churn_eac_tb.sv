@@ -242,6 +242,10 @@ module churn_eac_tb;
   longint      trigger_cycle = -1;
   int          trigger_gap = -1;    // cycles from that transfer to the first of those lookups
 
+  // lookups offered from the edge at which the first send of a chosen key leaves
+  key_t        send_trigger_key = '0;
+  word_t       lookups_after_send[$];
+
   // scan_mode high over the array write of the next fill (its transfer edge plus 2 and 3)
   bit          test_mode_next_fill = 0;
   longint      test_mode_first = -1;
@@ -280,6 +284,7 @@ module churn_eac_tb;
     bit     host_fire;
     bit     sent;
     key_t   sent_key;
+    bit     send_ready;
     int     entries_free;
     int     slots_free;
     bit     releasing;
@@ -416,6 +421,10 @@ module churn_eac_tb;
     scan_mode = cycle >= test_mode_first && cycle <= test_mode_last;
     drive_send_ready();
     drive_miss_ready();
+    if (lookups_after_send.size() > 0 && send_valid === 1'b1 && send_ready && send_data[35:0] == send_trigger_key) begin
+      foreach (lookups_after_send[index]) lk_script.push_back(lookups_after_send[index]);
+      lookups_after_send.delete();
+    end
     drive_lookup();
     drive_fill(cycle);
     drive_inval(cycle);
@@ -537,6 +546,7 @@ module churn_eac_tb;
     row.host_fire = host_fire;
     row.sent = send_fire;
     row.sent_key = send_data[35:0];
+    row.send_ready = send_ready;
     row.releasing = 0;
     foreach (model.open_fills[index]) begin
       parked += model.open_fills[index].parked;

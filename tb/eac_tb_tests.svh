@@ -2913,6 +2913,170 @@
     check_registers();
   endtask
 
+  // ------------------------------------------------------------------ a released list followed by its own key while another used fill waits
+  // Keys in sets of their own, so that no fill of these cases evicts a cached key or another of the case's keys
+  function automatic key_t key_apart(ref bit taken[int]);
+    key_t key;
+    int   set;
+    do begin
+      set = rng.below(SETS);
+      key = key_in_set(set);
+    end while (taken.exists(set) || model.cached(key) || model.open_fill_of(key) != null);
+    taken[set] = 1;
+    return key;
+  endfunction
+
+  task automatic cache_apart(ref bit taken[int], ref key_t cached[$]);
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    if (model.ways_present && model.way_disable != 0) write_ways(4'h0);
+    repeat (16) cached.push_back(key_apart(taken));
+    cache_keys(cached);
+  endtask
+
+  // A's list and B's are parked with the host holding both fills. Lookups are offered back to back from the
+  // edge of A's first send: own lookups of A, then hits of the cached keys. B's fill is used right behind A's,
+  // or once late of A's sends have left.
+  task automatic park_two(key_t first, int count, key_t second, int second_count);
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(first, count);
+    script_key(second, second_count);
+    wait_script();
+    wait_request_for(first);
+    wait_request_for(second);
+    core_wait(20);
+  endtask
+
+  task automatic release_two(key_t first, int count, key_t second, int late, int own, int hits, key_t cached[$],
+                             output longint first_fill, output longint second_fill);
+    send_trigger_key = first;
+    repeat (own) lookups_after_send.push_back(make_word(first));
+    for (int index = 0; index < hits; index++) lookups_after_send.push_back(make_word(cached[index % cached.size()]));
+    admission_start();
+    offer_fill(host_fill_of(first));
+    first_fill = last_fill_cycle;
+    if (late > 0) while (nth_send(first, late) < 0 && admission.size() < 20 * count) @(posedge core_clk);
+    offer_fill(host_fill_of(second));
+    second_fill = last_fill_cycle;
+  endtask
+
+  function automatic string acceptances(int first, int count);
+    string text = "";
+    for (int index = first; index < admission.size() && count > 0; index++)
+      if (admission[index].taken) begin
+        text = {text, $sformatf(" %0d", admission[index].cycle)};
+        count--;
+      end
+    return text;
+  endfunction
+
+  task automatic fill_behind_round(int count, int own, int hits, int late, key_t cached[$], ref bit taken[int]);
+    key_t   first = key_apart(taken);
+    key_t   second = key_apart(taken);
+    longint first_fill, second_fill;
+    int     list_start, list_end;
+    string  what;
+    park_two(first, count, second, 3);
+    release_two(first, count, second, late, own, hits, cached, first_fill, second_fill);
+    wait_script(20 * (count + own + hits));
+    wait_key_sent(first);
+    admission_on = 0;
+
+    what = $sformatf("release of %0d sends of key %s with the fill of key %s used %s, followed by %0d lookups of its key and %0d hits",
+                     count, key_text(first), key_text(second), late > 0 ? $sformatf("after %0d of them", late) : "behind it",
+                     own, hits);
+    list_start = nth_send(first, 1);
+    list_end = nth_send(first, count);
+    if (list_start < 0 || list_end < 0) fail($sformatf("%s: the list's sends were not seen", what));
+    else if (second_fill >= admission[list_end].cycle)
+      fail($sformatf("bench: %s: the second fill came at edge %0d, after the list's last send at edge %0d", what, second_fill,
+                     admission[list_end].cycle));
+    else begin
+      note($sformatf("%s: fills at edges %0d and %0d, the list's sends from edge %0d to %0d, first acceptances at edges%s",
+                     what, first_fill, second_fill, admission[list_start].cycle, admission[list_end].cycle,
+                     acceptances(list_start, 10)));
+      check_refusals(what, list_start, list_end, 12);
+    end
+    host_hold = 0;
+    lk_script_only = 0;
+    lk_enable = 0;
+    settle();
+  endtask
+
+  task automatic test_own_key_fill_behind();
+    bit   taken[int];
+    key_t cached[$];
+    cache_apart(taken, cached);
+    fill_behind_round(120, 60, 100, 0, cached, taken);
+    fill_behind_round(240, 8, 240, 0, cached, taken);
+    fill_behind_round(120, 60, 100, 40, cached, taken);
+    drain();
+    check_registers();
+  endtask
+
+  // ------------------------------------------------------------------ cycles left empty while a released list yields to lookups
+  // While A's list has sends to leave and a lookup is offered with send_ready high, every edge must carry a send
+  // or an accepted lookup. The lookups are first offered at the edge s of A's first send. The send port shows
+  // nothing of them before s+5, since a lookup accepted at s is offered from s+4 at the earliest (hit latency 4),
+  // and list reads made before s leave by s+3, so the edges s to s+4 are not judged.
+  task automatic yield_round(int count, int own, key_t cached[$], ref bit taken[int]);
+    key_t   first = key_apart(taken);
+    key_t   second = key_apart(taken);
+    longint first_fill, second_fill;
+    int     list_start, list_end;
+    int     judged = 0, empty = 0, first_empty = -1, last_empty = -1, accepted = 0;
+    string  what;
+    park_two(first, count, second, 1);
+    release_two(first, count, second, 0, own, 2 * count, cached, first_fill, second_fill);
+    wait_key_sent(first, 20 * count);
+    admission_on = 0;
+    lk_script.delete();
+    lookups_after_send.delete();
+    lk_enable = 0;
+
+    what = $sformatf("release of %0d sends of key %s with the fill of key %s used behind it, %0d lookups of its key and then hits offered from its first send",
+                     count, key_text(first), key_text(second), own);
+    list_start = nth_send(first, 1);
+    list_end = nth_send(first, count);
+    if (list_start < 0 || list_end < 0) fail($sformatf("%s: the list's sends were not seen", what));
+    else begin
+      for (int index = list_start + 5; index <= list_end; index++) begin
+        admission_row_t row = admission[index];
+        if (!row.offered || !row.send_ready) continue;
+        judged++;
+        if (row.taken) accepted++;
+        if (!row.sent && !row.taken) begin
+          if (empty == 0) first_empty = index;
+          last_empty = index;
+          empty++;
+        end
+      end
+      if (empty > 0)
+        fail($sformatf("%s: %0d of the %0d edges from edge %0d to the list's last send at edge %0d carried neither a send nor an accepted lookup (the first at edge %0d, the last at edge %0d), and %0d lookups were accepted there; lookups and released sends take alternate cycles",
+                       what, empty, judged, admission[list_start + 5].cycle, admission[list_end].cycle,
+                       admission[first_empty].cycle, admission[last_empty].cycle, accepted));
+      else note($sformatf("%s: a send or an accepted lookup at each of the %0d edges from edge %0d to the list's last send at edge %0d, %0d lookups accepted there",
+                          what, judged, admission[list_start + 5].cycle, admission[list_end].cycle, accepted));
+    end
+    host_hold = 0;
+    lk_script_only = 0;
+    settle();
+  endtask
+
+  task automatic test_release_yield_gaps();
+    bit   taken[int];
+    key_t cached[$];
+    cache_apart(taken, cached);
+    yield_round(60, 0, cached, taken);
+    yield_round(60, 12, cached, taken);
+    yield_round(100, 12, cached, taken);
+    drain();
+    check_registers();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -2961,6 +3125,8 @@
           "miss_stream": test_miss_stream();
           "join_stream": test_join_stream();
           "used_fill_duplicate": test_used_fill_duplicate();
+          "own_key_fill_behind": test_own_key_fill_behind();
+          "release_yield_gaps": test_release_yield_gaps();
           default:      fail($sformatf("no case named %s", then_name));
         endcase
       end
