@@ -3019,9 +3019,8 @@
 
   // ------------------------------------------------------------------ cycles left empty while a released list yields to lookups
   // While A's list has sends to leave and a lookup is offered with send_ready high, every edge must carry a send
-  // or an accepted lookup. The lookups are first offered at the edge s of A's first send. The send port shows
-  // nothing of them before s+5, since a lookup accepted at s is offered from s+4 at the earliest (hit latency 4),
-  // and list reads made before s leave by s+3, so the edges s to s+4 are not judged.
+  // or an accepted lookup. The lookups are first offered at A's first send, edge s. A lookup accepted at s takes
+  // its share of the send port at s+5, where a hit accepted at s leaves, so the edges s to s+4 are not judged.
   task automatic yield_round(int count, int own, key_t cached[$], ref bit taken[int]);
     key_t   first = key_apart(taken);
     key_t   second = key_apart(taken);
