@@ -522,8 +522,8 @@ module churn_eac_tb;
     take_model_errors();
   endfunction
 
-  // Free counts as the model has them before this edge's transfers: an entry for every open fill and a park slot
-  // for every parked send still to leave
+  // Free counts as the model has them before this edge's transfers: an entry for every open fill and one more for
+  // a continued list, and a park slot for every parked send still to leave
   function automatic void note_admission(longint cycle, bit lookup_fire, bit host_fire, bit send_fire);
     admission_row_t row;
     int             parked = 0;
@@ -542,7 +542,7 @@ module churn_eac_tb;
       parked += model.open_fills[index].parked;
       if (model.open_fills[index].state == USED && model.open_fills[index].outstanding > 0) row.releasing = 1;
     end
-    row.entries_free = model.entries - model.open_fills.size();
+    row.entries_free = model.entries - model.entries_taken();
     row.slots_free = PARK_SLOTS - parked;
     admission.push_back(row);
   endfunction

@@ -19,6 +19,10 @@ package eac_ref_pkg;
   localparam int HISTORY     = 1024;
   localparam int COUNTER_LAG = 16;
   localparam int FREE_QUIET  = 16;
+  // Entries whose lists still hold this many sends to leave cannot all have been freed by the S3 of a lookup
+  // accepted now: the egress queue and the send register hold nine sends already read, and three more edges
+  // pass before S3.
+  localparam int HELD_SENDS  = 16;
 
   // Counters, in register order from 0x0100
   localparam int C_LOOKUPS       = 0;
@@ -282,6 +286,14 @@ package eac_ref_pkg;
     longint      opened;
     bit          followed;     // a lookup of its key came while it was used and open
 
+    // entries in the replay queue
+    eac_pending_fill continues;     // for an entry that continues a released list, the used fill it continues
+    bit              possible;      // such an entry that may not have been opened
+    eac_pending_fill parts[$];      // the entries opened to continue this fill's list
+    int              listed;        // undelivered sends certainly on this entry's own list or tail FIFO
+    bit              started;       // one of those has left
+    bit              entry_freed;   // its own entry is known to be free again
+
     function new(int serial, key_t key, longint now);
       this.serial = serial;
       this.key = key;
@@ -299,9 +311,17 @@ package eac_ref_pkg;
       may_take = 0;
       opened = now;
       followed = 0;
+      continues = null;
+      possible = 0;
+      listed = 0;
+      started = 0;
+      entry_freed = 0;
     endfunction
 
     function string text();
+      if (continues != null)
+        return $sformatf("%sentry #%0d continuing the list of key %s (fill ID %0d)", possible ? "possible " : "", serial,
+                         key_text(key), id);
       return $sformatf("pending fill #%0d of key %s (fill ID %0d, generation %0d%s%s)", serial, key_text(key), id, gen,
                        stale ? ", stale" : "", closed ? ", closed" : "");
     endfunction
@@ -318,6 +338,7 @@ package eac_ref_pkg;
     longint          accepted;
     bit              exact_latency;
     longint          first_shown;
+    eac_pending_fill entry;  // the entry whose list it is certainly on, or null
 
     function new(word_t word, send_kind_e kind, eac_pending_fill fill, map_t mapping, longint accepted);
       this.word = word;
@@ -327,6 +348,7 @@ package eac_ref_pkg;
       this.accepted = accepted;
       exact_latency = 0;
       first_shown = -1;
+      entry = fill;
     endfunction
 
     function bit mapping_known();
@@ -411,6 +433,7 @@ package eac_ref_pkg;
 
     // pending-fill table
     eac_pending_fill  open_fills[$];
+    eac_pending_fill  replay_order[$];  // used fills and continuing entries, in the order they entered the replay queue
     eac_pending_fill  owner[MAX_ENTRIES];
     bit [5:0]         generation[MAX_ENTRIES];
     int               entries;  // PENDING_ENTRIES, as CONFIG gives it
@@ -467,6 +490,7 @@ package eac_ref_pkg;
       parity_ways_open = 0;
       foreach (parity_way_event[way]) parity_way_event[way] = -1000;
       open_fills.delete();
+      replay_order.delete();
       foreach (owner[index]) begin
         owner[index] = null;
         generation[index] = 0;
@@ -512,12 +536,6 @@ package eac_ref_pkg;
       return count;
     endfunction
 
-    function int unresolved_count();
-      int count = 0;
-      foreach (open_fills[index]) if (open_fills[index].id < 0) count++;
-      return count;
-    endfunction
-
     // Whether a lookup of the key accepted now has one outcome. It has two when a used fill of the key may
     // or may not have been freed and the key does not hit, since it then either joins or misses.
     function bit predictable(key_t key);
@@ -536,6 +554,20 @@ package eac_ref_pkg;
       foreach (open_fills[index])
         if (open_fills[index].id < 0 && open_fills[index].may_take[id]) return 0;
       return 1;
+    endfunction
+
+    // Entries that may be in use: one for each open fill, and one more for a fill whose list is continued
+    function int entries_taken();
+      int count = 0;
+      foreach (open_fills[index]) begin
+        count++;
+        foreach (open_fills[index].parts[step])
+          if (!open_fills[index].parts[step].entry_freed) begin
+            count++;
+            break;
+          end
+      end
+      return count;
     endfunction
 
     function bit idle();
@@ -590,12 +622,173 @@ package eac_ref_pkg;
 
     function void retire(eac_pending_fill fill);
       fill.retired = 1;
-      if (fill.id >= 0 && owner[fill.id] == fill) owner[fill.id] = null;
+      free_entry(fill);
+      foreach (fill.parts[index]) free_entry(fill.parts[index]);
+      fill.parts.delete();
       foreach (open_fills[index])
         if (open_fills[index] == fill) begin
           open_fills.delete(index);
           break;
         end
+    endfunction
+
+    // An entry seen free again, while the fill it belongs to may still release sends from others
+    function void free_entry(eac_pending_fill entry);
+      entry.entry_freed = 1;
+      if (entry.id >= 0 && owner[entry.id] == entry) owner[entry.id] = null;
+      foreach (replay_order[index])
+        if (replay_order[index] == entry) begin
+          replay_order.delete(index);
+          break;
+        end
+    endfunction
+
+    // ---------------------------------------------------------------- replay queue
+    // Entries are freed in queue order, each once its list has been read. An entry cannot have been freed
+    // by the S3 of a lookup accepted now while it and the entries ahead of it still have many sends to
+    // leave, and it cannot be replaying while those ahead of it alone have as many.
+    function bit held(eac_pending_fill entry);
+      int waiting = 0;
+      foreach (replay_order[index]) begin
+        waiting += replay_order[index].listed;
+        if (replay_order[index] == entry) return waiting >= HELD_SENDS;
+      end
+      return 0;
+    endfunction
+
+    function bit blocked(eac_pending_fill entry);
+      int ahead = 0;
+      foreach (replay_order[index]) begin
+        if (replay_order[index] == entry) return ahead >= HELD_SENDS;
+        ahead += replay_order[index].listed;
+      end
+      return 0;
+    endfunction
+
+    function bit same_list(eac_pending_fill entry, eac_pending_fill fill);
+      return entry == fill || entry.continues == fill;
+    endfunction
+
+    // Whether an entry of another list waits behind this one: any that may be there, or only those
+    // certainly there
+    function bit waits_behind(eac_pending_fill entry, eac_pending_fill fill, bit certain);
+      bit after = 0;
+      foreach (replay_order[index]) begin
+        if (after && !same_list(replay_order[index], fill) && !(certain && replay_order[index].possible)) return 1;
+        if (replay_order[index] == entry) after = 1;
+      end
+      return 0;
+    endfunction
+
+    // Entries taken with a number the model does not know: those certainly in use, and at most as many
+    // again that may be. A continued list holds at most two entries at a time, the one that replays and
+    // the one that continues it, since an entry continues only the replaying one.
+    function void unknown_entries(output int sure_unknown, output int maybe_unknown);
+      sure_unknown = 0;
+      maybe_unknown = 0;
+      foreach (open_fills[index]) begin
+        eac_pending_fill fill = open_fills[index];
+        int unknown = 0;
+        int sure = 0;
+        int room = 2;
+        if (fill.id < 0) sure_unknown++;
+        else if (owner[fill.id] == fill && held(fill)) room--;
+        foreach (fill.parts[step]) begin
+          eac_pending_fill part = fill.parts[step];
+          if (part.entry_freed) continue;
+          if (part.id >= 0) begin
+            if (owner[part.id] == part && held(part)) room--;
+          end else begin
+            unknown++;
+            if (!part.possible && held(part)) sure++;
+          end
+        end
+        if (unknown > room) unknown = room;
+        sure_unknown += sure;
+        if (unknown > sure) maybe_unknown += unknown - sure;
+      end
+    endfunction
+
+    // The lowest free entry at the S3 of a lookup accepted now, for a miss or a continuing entry: 1 and its
+    // number where the model knows it, else 0 and every entry it may be. Where a used fill may or may not
+    // have been freed yet, or an entry of unknown number may be in use, the number is left open.
+    function bit lowest_free(output int id, output bit [63:0] may_take, output bit none_free);
+      int sure_unknown, maybe_unknown;
+      int lowest = entries;
+      int lowest_sure = entries;
+      int free_seen = 0;
+      bit [63:0] maybe = 0;
+      bit [63:0] free_ids = 0;
+
+      unknown_entries(sure_unknown, maybe_unknown);
+      for (int index = 0; index < entries; index++) begin
+        if (owner[index] == null) begin
+          free_ids[index] = 1;
+          if (free_seen == sure_unknown) lowest_sure = index;
+          if (free_seen == sure_unknown + maybe_unknown) lowest = index;
+          free_seen++;
+        end
+      end
+      for (int index = 0; index < lowest && index < entries; index++)
+        if (owner[index] != null && owner[index].state == USED && !held(owner[index])) maybe[index] = 1;
+      none_free = lowest_sure == entries && maybe == 0;
+      id = lowest;
+      may_take = 0;
+      if (sure_unknown + maybe_unknown == 0 && maybe == 0 && lowest < entries) return 1;
+      for (int index = 0; index <= lowest && index < entries; index++) if (free_ids[index]) may_take[index] = 1;
+      may_take |= maybe;
+      return 0;
+    endfunction
+
+    // A lookup of a key whose used fill is open (rule 1). While the entry that takes the key's lookups
+    // replays and another entry waits in the replay queue, the lookup opens an entry of its own with the
+    // same mapping at the back of the queue, and that entry takes the key's later lookups. The model
+    // knows this only where the replaying entry has certainly started and not ended, with another entry
+    // certainly behind it. Elsewhere it keeps a possible entry, which only widens the fill IDs allowed to
+    // later misses. Returns the entry that the lookup is certainly on, or null.
+    function eac_pending_fill follow(eac_pending_fill fill);
+      eac_pending_fill tip = fill.entry_freed ? null : fill;
+      eac_pending_fill candidates[$];
+      eac_pending_fill part;
+      bit may_open = 0;
+      bit doubtful = 0;
+      bit none_free;
+      int id;
+
+      foreach (fill.parts[index]) begin
+        if (fill.parts[index].entry_freed) continue;
+        if (fill.parts[index].possible) doubtful = 1;
+        else if (!doubtful) tip = fill.parts[index];
+      end
+      if (tip != null) candidates.push_back(tip);
+      foreach (fill.parts[index]) if (fill.parts[index].possible && !fill.parts[index].entry_freed) candidates.push_back(fill.parts[index]);
+      foreach (candidates[index])
+        if (!blocked(candidates[index]) && waits_behind(candidates[index], fill, 0)) may_open = 1;
+
+      if (!may_open) begin
+        if (doubtful || tip == null || !held(tip)) return null;
+        tip.listed++;
+        return tip;
+      end
+
+      part = new(++fill_serial, fill.key, now);
+      part.continues = fill;
+      part.state = USED;
+      part.mapping = fill.mapping;
+      part.possible = !(!doubtful && tip != null && tip.started && held(tip) && waits_behind(tip, fill, 1));
+      if (!part.possible) begin
+        if (lowest_free(id, part.may_take, none_free)) begin
+          part.id = id;
+          part.gen = generation[id];
+          owner[id] = part;
+        end
+        if (none_free) error($sformatf("lookup of key %s continued its released list with no pending-fill entry free", key_text(fill.key)));
+      end
+      fill.parts.push_back(part);
+      replay_order.push_back(part);
+      if (part.possible) return null;
+      part.listed = 1;
+      return part;
     endfunction
 
     // ---------------------------------------------------------------- send queues
@@ -641,6 +834,7 @@ package eac_ref_pkg;
         count(C_REPLAYS);
         fill.parked++;
         fill.outstanding++;
+        fill.listed++;
         send = new(word, JOIN, fill, '0, now);
       end else if (fill != null) begin
         if (!hit) begin
@@ -655,6 +849,7 @@ package eac_ref_pkg;
         if (cache.mapping[set][way] != fill.mapping)
           error($sformatf("model: cached mapping of key %s differs from its open fill", key_text(key)));
         send = new(word, HIT_OR_JOIN, fill, cache.mapping[set][way], now);
+        send.entry = follow(fill);
       end else if (hit) begin
         longint oldest = now;
         count(C_HITS);
@@ -671,40 +866,22 @@ package eac_ref_pkg;
         fill = open_new(key);
         fill.parked = 1;
         fill.outstanding = 1;
+        fill.listed = 1;
         send = new(word, MISS, fill, '0, now);
       end
       enqueue(key, send);
       return send.kind;
     endfunction
 
-    // Rule 3: the lowest free entry. Where a used fill may or may not have been freed yet,
-    // the entry is learnt from the request.
+    // Rule 3: the lowest free entry
     function eac_pending_fill open_new(key_t key);
       eac_pending_fill fill = new(++fill_serial, key, now);
-      int earlier = unresolved_count();
-      int lowest = entries;
-      int free_seen = 0;
-      bit [63:0] maybe = 0;
-      bit [63:0] free_ids = 0;
       bit queue_empty = requests.size() == 0;
+      bit none_free;
+      int id;
 
-      for (int id = 0; id < entries; id++) begin
-        if (owner[id] == null) begin
-          free_ids[id] = 1;
-          if (free_seen == earlier && lowest == entries) lowest = id;
-          free_seen++;
-        end
-      end
-      for (int id = 0; id < lowest && id < entries; id++)
-        if (owner[id] != null && owner[id].state == USED) maybe[id] = 1;
-      if (lowest == entries && maybe == 0) error($sformatf("lookup of key %s missed with no pending-fill entry free", key_text(key)));
-
-      if (earlier == 0 && maybe == 0 && lowest < entries) begin
-        assign_entry(fill, lowest);
-      end else begin
-        for (int id = 0; id <= lowest && id < entries; id++) if (free_ids[id]) fill.may_take[id] = 1;
-        fill.may_take |= maybe;
-      end
+      if (lowest_free(id, fill.may_take, none_free)) assign_entry(fill, id);
+      if (none_free) error($sformatf("lookup of key %s missed with no pending-fill entry free", key_text(key)));
       open_fills.push_back(fill);
       begin
         eac_request request = new(fill, 0, now, queue_empty ? now + 9 : 0);
@@ -744,9 +921,20 @@ package eac_ref_pkg;
           error($sformatf("miss request for key %s names fill ID %0d, which still waits for %s", key_text(key), id, owner[id].text()));
           return;
         end
-        if (owner[id] != null) retire(owner[id]);
+        if (owner[id] != null) reused(owner[id]);
         assign_entry(fill, id);
       end
+    endfunction
+
+    // A miss took the entry of a used fill or of a continuing entry, which has therefore been freed. The
+    // fill stays open while entries that continue its list may still release its sends.
+    function void reused(eac_pending_fill entry);
+      eac_pending_fill fill = entry.continues == null ? entry : entry.continues;
+      bit others = 0;
+      free_entry(entry);
+      if (!fill.entry_freed) others = 1;
+      foreach (fill.parts[index]) if (!fill.parts[index].entry_freed) others = 1;
+      if (!others) retire(fill);
     endfunction
 
     function void miss_taken(bit [47:0] data);
@@ -819,6 +1007,11 @@ package eac_ref_pkg;
         replays_taken++;
         last_replay_taken = now;
       end
+      if (send.entry != null) begin
+        if (send.entry.continues != null) check_queued_ahead(send);
+        send.entry.listed--;
+        send.entry.started = 1;
+      end
       if (send.kind == HIT && hits_waiting.exists(send.accepted)) begin
         hits_waiting[send.accepted]--;
         if (hits_waiting[send.accepted] == 0) hits_waiting.delete(send.accepted);
@@ -830,6 +1023,21 @@ package eac_ref_pkg;
       void'(queues[key].sends.pop_front());
       if (queues[key].sends.size() == 0) queues.delete(key);
       sends_outstanding--;
+    endfunction
+
+    // The sends of a continuing entry leave after those of every entry queued ahead of it. An entry that a
+    // miss has been seen to take again has left the queue and is not judged.
+    function void check_queued_ahead(eac_send send);
+      int position = -1;
+      foreach (replay_order[index])
+        if (replay_order[index] == send.entry) begin
+          position = index;
+          break;
+        end
+      for (int index = 0; index < position; index++)
+        if (replay_order[index].listed > 0)
+          error($sformatf("send of key %s (accepted at cycle %0d) left from the entry that continues its list while key %s, whose entry was queued ahead of it, still has %0d sends to leave",
+                          key_text(send.fill.key), send.accepted, key_text(replay_order[index].key), replay_order[index].listed));
     endfunction
 
     // ---------------------------------------------------------------- fill (rule 4)
@@ -871,6 +1079,7 @@ package eac_ref_pkg;
       entry.mapping = value;
       entry.use_order = ++use_count;
       entry.last_activity = now;
+      replay_order.push_back(entry);
     endfunction
 
     // ---------------------------------------------------------------- invalidation (rule 5) and flush (rule 6)
