@@ -65,7 +65,7 @@
       "+test=overflow +then=parity_plants+slot_reuse +plant=9000:u_way2.u_tag_ram:90:2da11e2e5,9000:u_way1.u_tag_ram:140:2dbe51de5,9000:u_way2.u_tag_ram:140:2dbe51de5,9000:u_way0.u_tag_ram:222:0d7b1ce55,9000:u_way3.u_tag_ram:222:0d7b1ce55",
       "+test=backpressure +then=capacity",
       "+test=fills +then=way_lines +plant=17000:u_way0.u_tag_ram:201:151badcab,17000:u_way0.u_tag_ram:37:0d2c0ffee,17000:u_way0.u_data_ram:37:001512340a0b0c0d,19000:u_way0.u_tag_ram:201:151badcab,19000:u_way0.u_tag_ram:37:0d2c0ffee,19000:u_way0.u_data_ram:37:001512340a0b0c0d",
-      "+test=races +then=parity_log+join_release",
+      "+test=races +then=parity_log+join_release+continued_list",
       "+test=flush +then=way_flush",
       "+test=core_reset +then=bank_hazards+bank_parity",
       "+test=reg_reset +then=parity_resets+release_pace+own_key_release",

@@ -2913,6 +2913,76 @@
     check_registers();
   endtask
 
+  // ------------------------------------------------------------------ a released list continued behind a waiting fill
+  // A's list of 40 leaves slowly while B's used fill waits behind it. A lookup of A then opens an entry of its
+  // own behind B's, with the lowest free fill ID, and the miss that follows must take the next one. Three more
+  // lookups of A join that entry, so a second miss takes the ID after. A's later sends leave after B's.
+  task automatic test_continued_list();
+    key_t            first, second;
+    key_t            fresh[$];
+    int              ids[$];
+    int              left;
+    eac_pending_fill fill;
+    quiet_host();
+    lk_enable = 0;
+    settle();
+    core_wait(FREE_QUIET + 8);
+    if (model.ways_present && model.way_disable != 0) write_ways(4'h0);
+
+    do first = make_key(); while (model.cached(first) || model.open_fill_of(first) != null);
+    do second = make_key(); while (second == first || model.cached(second) || model.open_fill_of(second) != null);
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(first, 40);
+    script_key(second, 4);
+    wait_script();
+    wait_request_for(first);
+    wait_request_for(second);
+    core_wait(20);
+
+    // both fills used, A's first, with a slow send port
+    send_ready_pct = 30;
+    offer_fill(host_fill_of(first));
+    offer_fill(host_fill_of(second));
+    wait_first_send(first);
+
+    // the continuing entry, then a miss
+    script_key(first, 1);
+    wait_script();
+    left = model.queues.exists(first) ? model.queues[first].sends.size() : 0;
+    fill = model.open_fill_of(first);
+    if (fill == null || fill.parts.size() != 1 || fill.parts[0].possible || fill.parts[0].id < 0) begin
+      fail($sformatf("bench: the lookup of key %s with %0d sends to leave was not known to open an entry of its own",
+                     key_text(first), left));
+      ids.push_back(-1);
+    end else ids.push_back(fill.parts[0].id);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) script_key(first, 3);
+      fresh.push_back(make_key());
+      script_key(fresh[round], 1);
+      wait_script();
+      fill = model.open_fill_of(fresh[round]);
+      if (fill == null || fill.id < 0) begin
+        fail($sformatf("bench: the fill ID of the miss of key %s behind the continued list of key %s is not known",
+                       key_text(fresh[round]), key_text(first)));
+        ids.push_back(-1);
+      end else ids.push_back(fill.id);
+    end
+    note($sformatf("continued list: a lookup of key %s with %0d of its sends still to leave took fill ID %0d, and the misses behind it fill IDs %0d and %0d",
+                   key_text(first), left, ids[0], ids[1], ids[2]));
+
+    wait_key_sent(second);
+    wait_key_sent(first);
+    send_ready_pct = 100;
+    host_hold = 0;
+    lk_script_only = 0;
+    lk_enable = 0;
+    settle();
+    drain();
+    check_registers();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -2961,6 +3031,7 @@
           "miss_stream": test_miss_stream();
           "join_stream": test_join_stream();
           "used_fill_duplicate": test_used_fill_duplicate();
+          "continued_list": test_continued_list();
           default:      fail($sformatf("no case named %s", then_name));
         endcase
       end
