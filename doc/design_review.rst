@@ -701,3 +701,41 @@ FIFO while a list is read.
      - minor
      - Reworded. A filled entry that is not yet replaying still takes joins, so an entry behind it can wait for those joins too.
      - specification
+
+Review of the read in a parking lookup's place
+----------------------------------------------
+
+Release 1.8 also lets a list read take the egress place of a lookup of the
+list's key, which always parks (design specification, section "Replay
+slots"). A second reader, given the requirements, the changed design
+specification and the interface specification, worked failing cases through
+it (findings 78 to 80). Cases that held include a change of the replay queue
+head, a head that is filled but not yet replaying, an invalidation or flush
+before and after the lookup, the continuation rule, WAY_DISABLE with every
+way out of service, a parity error on the hit, a core reset, a key cached
+again by another entry's fill, a tail FIFO send beside a list read, egress
+places with send_ready low, the tail FIFO reached again right after the last
+list read, the twelve-cycle, 6-edge and 15-edge bounds, and the timing of
+the S1 compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 78. With one park write per join, reads can only average one per two cycles while lookups of the key join, so the mark cannot raise the list's rate.
+     - none
+     - Not changed, since the rate was never the aim. The mark moves the list's sends off the edges at which the lookups are accepted, so that every edge carries a send or an accepted lookup. The specification now says so.
+     - bench case release_yield_gaps (12 edges with neither before the mark, none after)
+   * - 79. If the head key that the mark compares with were a copy loaded two or more edges after the head changes, a lookup of the freed key could be marked, hit, and meet the next list's first read at the egress queue.
+     - serious, for that implementation
+     - The mark compares with the key that the table holds for the queue head in the lookup's S1 cycle, which changes at the edge of the free. The next list read is three edges later. The specification states the source and the margin.
+     - the egress queue's one-write assertion in every bench run; the pipeline model with the mark (doc/models.rst)
+   * - 80. Lookups of the key accepted just before the first send of a list and then none: the turn to the write buffer after a read in a marked place cost the list an edge against the release-pace rule.
+     - moderate
+     - The turn is taken only while another lookup is in S1, so with no lookup behind, the list reads in every cycle.
+     - bench case release_pace (send_valid at every edge with send_ready high while the valids are low)
+

@@ -154,11 +154,14 @@ asks for it and its csr_ack.
    and one accepted 3 or fewer edges before that edge, or later, does not.
    In between either outcome is allowed. The send is the same either way,
    and only HITS, JOINS and REPLAYS differ (rule 2 applies where the key is
-   cached, and rule 3 where it is not). A lookup of the key that is accepted
-   while the fill releases its sends and another used fill waits to release
-   its own parks behind that one, and the fill stays open until this later
-   part of its sends has left too. The window above counts from the last
-   send of that later part.
+   cached, and rule 3 where it is not). While the fill releases its sends
+   and another used fill waits to release its own, a lookup of the key
+   waits behind that other fill's sends as well. The block decides this
+   against its own list reads, which can run up to about 16 sends ahead of
+   the send port, so a lookup near either end of that time may fall on
+   either side. The fill then stays open
+   until this later part of its sends has left too, and the window above
+   counts from the last send of that later part.
 2. Otherwise a lookup whose key is cached leaves with the cached mapping.
 3. Otherwise the block opens a pending fill for the key and sends a miss
    request. The lookup is the first send parked on it.
@@ -468,7 +471,7 @@ ignores writes and is acknowledged as usual.
      - STATUS
      - RO
      - 0
-     - [5:0] pending-fill entries in use, [16:8] sends parked in park slots and not yet released. Lookups waiting in the tail FIFO behind a released list, and free slots taken ahead for later parking, do not count. A lookup of a key whose parked sends are being released, while another used fill waits to release its own, can take an entry (section "Resolving a lookup", rule 1), which counts in [5:0] until its sends have left.
+     - [5:0] pending-fill entries in use, [16:8] sends parked in park slots and not yet released. Lookups waiting in the tail FIFO behind a released list, and free slots taken ahead for later parking, do not count. A lookup of a key whose parked sends are being released, while another used fill waits to release its own, can take an entry (section "Resolving a lookup", rule 1), which counts in [5:0] until its last parked send has been released.
    * - 0x0010
      - ERROR_INJECT
      - RW

@@ -216,12 +216,19 @@ during that cycle makes no write at r+1. That is the case when S2 is empty or
 holds a host op, and also when it holds a lookup of the key whose list is
 being read. Such a lookup always parks at S3: it joins the list or its
 continuation, or it misses, because an invalidation that closed the list
-also removed the key from the cache. Ingress marks it as it leaves S1, by
-comparing its key with the key of the replay queue head. After a read in a
-marked lookup's place, the next cycle with S2 free goes to the write buffer
-if it holds a write, so each join is written back while the list is read.
-Lookups of the key accepted every other cycle then alternate at the send
-port with the list's sends, and no edge goes empty. A tail FIFO send is written in the cycle it is
+also removed the key from the cache. Ingress marks it in S1, by comparing
+its key with the key that the table holds for the replay queue head in that
+cycle. The head changes at the edge at which the replaying entry is freed,
+and the next list read comes three edges later, so a lookup marked against
+the old head has resolved before that read. After a read in a marked
+lookup's place, the next cycle with S2 free goes to the write buffer if it
+holds a write and another lookup is in S1, so each join is written back
+while the list is read. Lookups of the key accepted every other cycle then
+take the edges between the list's sends, and no edge carries neither a
+send nor an accepted lookup. The rate is the same as without the mark, one
+send and one join in every two cycles, since each join needs a park write,
+but the sends no longer fall on the edges of the acceptances. With no
+lookup behind, the list goes on at one read per cycle. A tail FIFO send is written in the cycle it is
 released, so it needs a cycle in which S3 holds no lookup and no list read is
 in flight. While the replay engine has work and lookup_valid is high,
 ingress sets lookup_ready only on every other cycle, so lookups and replays
@@ -1878,7 +1885,7 @@ Changes from the architecture plan
    * - lookup_ready stays low while the tail FIFO drains after a released list. A lookup that finds lookup_ready low with credits available gets one slot before the next host grant. A host grant can therefore wait for both, and ready rises at most 15 edges after valid is first seen.
      - A stream of lookups of the replaying key kept the tail FIFO filled, so the entry was never freed and the filled entries behind it waited as long as the stream lasted. Without the owed slot, back-to-back host ops would keep lookup_ready low.
    * - Lookups of the replaying key join its list while it is read. While another entry waits behind it, they open a filled entry of their own with the same mapping behind that fill instead. Slots read by the replay go straight back into the prefetch, the free list is walked with back-to-back reads, link writes and prefetch reads take turns, and the replay leaves every other cycle free while a lookup waits for prefetched slots or write-buffer places. A list read takes the egress place of a lookup of the list's key, which always parks.
-     - With only the tail FIFO, lookups of the replaying key filled it while the list was read and every lookup waited for the rest of the list. A list that kept taking joins would hold the fills behind it for as long as its key streams. Without the read in a parking lookup's place, every such lookup left an edge of the send port empty. Joins during a release used up the prefetch and the write buffer, which refilled only in cycles without a list read, and a prefetch read could not follow a prefetch read, so misses were accepted at one per two cycles and joins at three per seven.
+     - With only the tail FIFO, lookups of the replaying key filled it while the list was read and every lookup waited for the rest of the list. A list that kept taking joins would hold the fills behind it for as long as its key streams. Without the read in a parking lookup's place, the list's sends fell on the edges at which those lookups were accepted, and every other edge carried neither. Joins during a release used up the prefetch and the write buffer, which refilled only in cycles without a list read, and a prefetch read could not follow a prefetch read, so misses were accepted at one per two cycles and joins at three per seven.
    * - The hash seed changes only at the first op of a flush, when no lookup is left to hash under the old seed.
      - A seed that changed under an accepted lookup could read another key's line in a set not yet swept, with a matching tag.
    * - Resets are synchronized on assertion too. Port registers are cleared by the first synchronized stage, the rest of the logic one edge later. No output is gated asynchronously, and the timing exception for that gating is gone.

@@ -621,6 +621,7 @@ module churn_eac
     .rp_slot_next  (rp_slot_next),
     .rp_slot_now   (rp_slot_now),
     .s2_parks      (s2_parks),
+    .s1_lookup     (data_read),
     .rp_read       (rp_read),
     .rp_send_valid (rp_send_valid),
     .rp_send_data  (rp_send_data),

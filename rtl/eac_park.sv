@@ -37,6 +37,7 @@ module eac_park
   output logic              rp_list_open,
   input  logic              rp_slot_next,
   input  logic              s2_parks,
+  input  logic              s1_lookup,
   input  logic              rp_slot_now,
   output logic              rp_read,
   output logic              rp_send_valid,
@@ -196,12 +197,13 @@ module eac_park
   assign replay_yield = replay_read_q && lookup_held && credit_short_q;
 
   // A read in the place of a lookup that parks leaves the next free slot to
-  // the write buffer, so that each join is written back while the list is
-  // read and no send slot at the port goes empty.
+  // the write buffer while more lookups follow, so that each join is written
+  // back while the list is read and no edge at the ports goes empty. With no
+  // lookup behind, the list keeps its pace.
   logic parked_read_q;
   logic buffer_turn;
 
-  assign buffer_turn  = parked_read_q && !s2_parks && wb_head_valid;
+  assign buffer_turn  = parked_read_q && !s2_parks && s1_lookup && wb_head_valid;
 
   assign rp_start     = replay_state == REPLAY_IDLE && rq_valid && !sweeping;
   assign rp_read      = running && list_pending && rp_slot_next && !replay_yield && !buffer_turn;
