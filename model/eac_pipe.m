@@ -128,6 +128,7 @@ type
 
     -- S2 and S3
     s2: Op;
+    s2_parks: boolean;
     s3: Op;
 
     -- cache and pending-fill table
@@ -170,6 +171,7 @@ type
     replay_address: SlotId;
     replay_more: boolean;
     replay_read_q: boolean;
+    parked_read_q: boolean;
     tail_read_q: boolean;
     tail_fifo: array [0..TAIL_PLACES-1] of Send;
     tail_count: 0..TAIL_PLACES;
@@ -692,6 +694,7 @@ begin
   st.inval_ready := false;
   clear_op(st.hop);
   clear_op(st.s2);
+  st.s2_parks := false;
   clear_op(st.s3);
 
   undefine st.line;
@@ -745,6 +748,7 @@ begin
   undefine st.replay_address;
   undefine st.replay_more;
   st.replay_read_q := false;
+  st.parked_read_q := false;
   undefine st.tail_read_q;
   undefine st.tail_fifo;
   st.tail_count := 0;
@@ -833,6 +837,7 @@ var
   rp_busy: boolean;
   rp_start: boolean;
   replay_yield: boolean;
+  buffer_turn: boolean;
   egress_credit: boolean;
 
   -- released slots and free list
@@ -942,14 +947,17 @@ begin
   inflight := lookups_in_flight(old) + (old.lookup_ready ? 1 : 0);
   free_places := EGRESS_PLACES - old.egress_count;
   slot_now := !s3_lookup & !old.replay_read_q & free_places > inflight;
-  slot_next := !s2_lookup
+  slot_next := (!s2_lookup | old.s2_parks)
                & free_places > inflight + (old.replay_read_q ? 1 : 0) + (slot_now ? 1 : 0);
   replay_yield := old.replay_read_q & old.held_short_q;
   -- A read given up must let the write buffer drain or the prefetch refill.
   -- A short tail FIFO only drains after the list.
   assert !(running & list_pending & slot_next & replay_yield & !old.park_short_q)
     "replay yields a cycle that brings back no credit";
-  rp_read := running & list_pending & slot_next & !replay_yield;
+  -- After a read in a parking lookup's place, the next cycle without one
+  -- goes to the write buffer, so that joins drain while the list is read.
+  buffer_turn := old.parked_read_q & !old.s2_parks & old.wb_count > 0;
+  rp_read := running & list_pending & slot_next & !replay_yield & !buffer_turn;
   tail_release := running & !list_pending & !old.replay_read_q & slot_now & old.tail_count > 0;
   rp_free := running & !list_pending & old.tail_count = 0 & !tail_push;
   rp_drain := running & !list_pending & old.tail_count > 0;
@@ -960,6 +968,9 @@ begin
                    + (tail_release ? 1 : 0) + (rp_read ? 1 : 0);
   cover "replay yields a cycle to a lookup held for park credits"
     running & list_pending & slot_next & replay_yield;
+  cover "list read in the place of a parking lookup" rp_read & s2_lookup;
+  cover "list read given up for the write buffer"
+    running & list_pending & slot_next & !replay_yield & buffer_turn;
 
   -- released slots
   places := prefetch_places(old);
@@ -1032,6 +1043,8 @@ begin
     open & (old.fill_seen | old.inval_seen) & lookup_owed;
   cover "invalidation granted while a fill waits"
     grant & !grant_fill & old.fill_seen;
+  cover "lookup_ready closed while the tail FIFO drains"
+    rp_drain & open & credit_ok & !grant;
 
 
   -- send port
@@ -1174,6 +1187,10 @@ begin
   -- S1 to S2 with the array read, S2 to S3
   st.s3 := old.s2;
   st.s2 := slot_op;
+  st.s2_parks := false;
+  if slot_op.kind = LOOKUP & old.replay_count > 0 then
+    st.s2_parks := slot_op.send.key = old.entry[old.replay_queue[0]].key;
+  endif;
   switch slot_op.kind
   case LOOKUP:
     st.s2.hit := old.line[old.home[slot_op.send.key]].valid;
@@ -1192,6 +1209,7 @@ begin
   switch o.kind
   case LOOKUP:
     if tail_push then
+      cover "lookup into the tail FIFO as the last list read returns" old.replay_read_q;
       assert st.tail_count < TAIL_PLACES "tail FIFO overflow";
       st.tail_fifo[st.tail_count] := o.send;
       st.tail_count := st.tail_count + 1;
@@ -1231,6 +1249,7 @@ begin
     else
       cover "back-to-back misses to one key"
         old.s2.kind = LOOKUP & old.s2.send.key = o.send.key & !old.s2.hit;
+      cover "parking lookup misses behind its closed replaying entry" old.parked_read_q;
       cover "miss while a closed entry of the key waits"
         exists f: EntryId do
           old.entry[f].state != FREE & old.entry[f].closed & old.entry[f].key = o.send.key
@@ -1338,6 +1357,7 @@ begin
     if rp_free then
       e := old.replay_queue[0];
       cover "entry freed as its last list read returns" old.replay_read_q;
+      cover "entry freed with a lookup of another key at S3" s3_lookup;
       cover "closed entry freed while its continuation waits"
         exists f: EntryId do
           st.entry[f].state = FILLED & st.entry[f].continuation & st.entry[f].key = old.entry[e].key
@@ -1355,6 +1375,7 @@ begin
     endif;
   endif;
   st.replay_read_q := rp_read;
+  st.parked_read_q := rp_read & old.s2_parks;
   undefine st.tail_read_q;
   undefine st.read_address_q;
   if rp_read then
