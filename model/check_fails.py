@@ -170,6 +170,22 @@ MUTANTS = [
        "  return st.prefetch_count < needed | WB_PLACES - st.wb_count < needed\n"
        "    | TAIL_PLACES - st.tail_count < needed;\n", 1)],
      "replay yields a cycle that brings back no credit"),
+    # a list read in the place of a lookup of the replay head's key, and the
+    # write buffer's turn after it
+    ("pipe_every_lookup_parks", "eac_pipe.m",
+     [("    st.s2_parks := slot_op.send.key = old.entry[old.replay_queue[0]].key;\n",
+       "    st.s2_parks := true;\n", 1)],
+     "two egress writes in one cycle"),
+    ("pipe_parks_on_s3_key", "eac_pipe.m",
+     [("  if slot_op.kind = LOOKUP & old.replay_count > 0 then\n"
+       "    st.s2_parks := slot_op.send.key = old.entry[old.replay_queue[0]].key;\n",
+       "  if slot_op.kind = LOOKUP & old.s3.kind = LOOKUP then\n"
+       "    st.s2_parks := slot_op.send.key = old.s3.send.key;\n", 1)],
+     "two egress writes in one cycle"),
+    ("pipe_no_buffer_turn", "eac_pipe.m",
+     [("  buffer_turn := old.parked_read_q & !old.s2_parks & old.wb_count > 0;\n",
+       "  buffer_turn := false;\n", 1)],
+     "write buffer overflow"),
 ]
 
 
