@@ -19,6 +19,11 @@ THREE_PLACES = [("  WB_PLACES: 2;\n", "  WB_PLACES: 3;\n", 1),
                 ("  STREAM_LOOKUPS: 6;\n", "  STREAM_LOOKUPS: 5;\n", 1),
                 ("    st.mode := mode;\n", "    st.mode := STREAMS;\n", 1)]
 
+# Four egress places and the streams mode only, so that a read can be issued
+# in the place of a lookup right behind a hit
+FOUR_EGRESS_PLACES = [("  EGRESS_PLACES: 3;\n", "  EGRESS_PLACES: 4;\n", 1),
+                      ("    st.mode := mode;\n", "    st.mode := STREAMS;\n", 1)]
+
 # name, model, edits (text, replacement, times it occurs), expected error
 MUTANTS = [
     ("msg_inval_ignores_waiting_entry", "eac_msg.m",
@@ -181,6 +186,12 @@ MUTANTS = [
        "    st.s2_parks := slot_op.send.key = old.entry[old.replay_queue[0]].key;\n",
        "  if slot_op.kind = LOOKUP & old.s3.kind = LOOKUP then\n"
        "    st.s2_parks := slot_op.send.key = old.s3.send.key;\n", 1)],
+     "two egress writes in one cycle"),
+    ("pipe_parks_on_s3_key_4_places", "eac_pipe.m",
+     [("  if slot_op.kind = LOOKUP & old.replay_count > 0 then\n"
+       "    st.s2_parks := slot_op.send.key = old.entry[old.replay_queue[0]].key;\n",
+       "  if slot_op.kind = LOOKUP & old.s3.kind = LOOKUP then\n"
+       "    st.s2_parks := slot_op.send.key = old.s3.send.key;\n", 1)] + FOUR_EGRESS_PLACES,
      "two egress writes in one cycle"),
     ("pipe_no_buffer_turn", "eac_pipe.m",
      [("  buffer_turn := old.parked_read_q & !old.s2_parks & old.wb_count > 0;\n",
