@@ -92,7 +92,9 @@ What is checked
        writes to its slot is an error, since the RTL ORs them. A list read
        may only be given up for a held lookup if a prefetched slot or a
        write buffer place was short in the cycle before, since the skipped
-       cycle brings back nothing else.
+       cycle brings back nothing else. The one-write check is also what
+       tests the list read in a parking lookup's place (section "Reads in a
+       parking lookup's place").
    * - Hazards
      - A cover point for each hazard in the table below. A cover point that
        is never hit fails the run.
@@ -151,8 +153,15 @@ Hazards
    * - Back-to-back misses to one key
      - pipeline: back-to-back misses to one key
    * - Lookups of one key streaming through a fill and its replay
-     - pipeline: join to a filled entry. Message: lookup into the tail
-       FIFO, tail FIFO drains with lookups held off
+     - pipeline: join to a filled entry, lookup into the tail FIFO as the
+       last list read returns, lookup_ready closed while the tail FIFO
+       drains. Message: lookup into the tail FIFO, tail FIFO drains with
+       lookups held off
+   * - A list read in the place of a lookup of the replaying key
+     - pipeline: list read in the place of a parking lookup, list read
+       given up for the write buffer, parking lookup misses behind its
+       closed replaying entry, lookup into the tail FIFO as the last list
+       read returns
    * - Joins to a stale entry
      - both: join to a stale entry, fill for a stale entry
    * - A full table and an empty free list together
@@ -167,8 +176,8 @@ Hazards
      - pipeline: fill accepted three slots after another fill, fill while
        another entry replays, filled entry waits behind a replaying entry
    * - Hit traffic to another key as a replayed entry is freed
-     - pipeline: entry freed as its last list read returns. The S3 slot
-       of that cycle never holds a lookup (see below)
+     - pipeline: entry freed as its last list read returns, entry freed
+       with a lookup of another key at S3
    * - An invalidation one slot after a lookup of its key while that key's
        entry replays
      - pipeline: invalidation one slot after a lookup of its key as its
@@ -188,10 +197,9 @@ A lookup of the replaying key that reaches S3 in the cycle the replay reads
 the list tail joins the list, and the read then does not end it (the RTL's
 ``tail_read_q`` is cleared by ``pk_join_replay``). The next read follows the
 link that the join has just put into the write buffer, so it is forwarded.
-No lookup can reach S3 one cycle later, because a list read is only issued
-with no lookup at S2. The entry is freed in the cycle its last read
-returns, and no lookup of its key ever goes into the tail FIFO in the
-pipeline model (finding 3).
+A lookup of the key that reaches S3 one cycle later, as the last read
+returns, goes into the tail FIFO. The FIFO then drains with lookup_ready
+low, and the entry is freed once it is empty.
 
 While another used fill waits in the replay queue (``rq_more``), a lookup
 of the replaying key opens a continuation instead of joining. It takes the
@@ -213,6 +221,58 @@ generation advances as at any allocation. A copy of the fill of the
 entry's last use that is still in flight is dropped either way, because it
 finds the entry filled. Neither model keeps the event counters.
 
+Reads in a parking lookup's place
+---------------------------------
+
+A list read captured at edge r writes the egress queue at r+1. That is the
+edge at which the lookup at S2 during the read's issue cycle resolves at S3
+and, if it hits, writes the egress queue as well. A list read is therefore
+issued only when S2 holds no lookup or a lookup that parks. Ingress
+registers ``s2_parks`` as a lookup leaves S1, set when its key equals the key
+of the replay queue's head entry (``rq_key``). While that entry's list is
+read, such a lookup never writes the egress queue at S3. It always parks in
+one of these ways:
+
+* it joins the replaying list, while the list is read and the tail FIFO is
+  empty,
+* it goes into the tail FIFO, when the read in its place was the list's
+  last,
+* it opens a continuation while another used fill waits, or joins the
+  continuation once one is open,
+* it misses and allocates an entry, or joins the entry that a later miss of
+  its key opened, when an invalidation or a flush has closed the replaying
+  entry.
+
+A marked lookup cannot hit without a match. A split closes the replaying
+entry and leaves the continuation open for the key. An invalidation or a
+flush that closes it also clears the key's line, and only a used fill
+writes the line again. The fill's entry then matches the key until it is
+closed, by a split that leaves a continuation or by an op that clears the
+line once more, or until it is freed, which happens only after the
+replaying entry, since it waits behind it in the replay queue. The head in
+the lookup's S1 cycle is also the head in its S2 cycle whenever a read is
+issued, because a new head needs a start edge and a load edge before its
+first read.
+
+A read in a parking lookup's place is registered in ``parked_read_q``. The
+next cycle in which S2 holds no parking lookup and the write buffer holds a
+write is the buffer's turn (``buffer_turn``), and no list read is issued in
+it. As an example, take entry 0 of key A replaying with a list of four
+sends, and a lookup of A accepted at every other edge. The replay reads in
+each cycle in which a lookup of A is at S2, that lookup joins at S3 as the
+read returns, and in each cycle between the write buffer writes back a
+join. Without the turn the list would be read in every cycle, and the joins
+would wait in the buffer until the replay yields for a short credit.
+
+The pipeline model tests this with its existing checks: a hit at
+S3 in the cycle a list read returns fails ``two egress writes in one
+cycle``, and a lookup that is lost or overtaken fails ownership, order or
+the drain bound. None fails (section "Results"). The message model has no
+cycles or egress slots and is unchanged.
+
+The design specification still issues a list read only with no lookup at
+S2 (sections "Replay slots" and "Egress"). The models follow the RTL.
+
 Message model
 -------------
 
@@ -232,8 +292,9 @@ time, in place of the fills of keys outside the model.
 A lookup of the replaying entry's key opens a continuation while another
 used fill waits. Otherwise it joins the list while sends are left on it and
 its tail FIFO is empty, and goes into the tail FIFO after the list. A lookup
-is accepted and decided in one step, so the message model reaches the tail
-FIFO, which the pipeline model does not. A slot whose send has left goes
+is accepted and decided in one step, so the message model also reaches a
+lookup that goes into the tail FIFO behind another, which the pipeline model
+does not. A slot whose send has left goes
 into the prefetch register when that is empty and no run waits, and is added
 to the run otherwise. The run goes back in a step of its own, at any time,
 at the tail of the free list with one link write, or as the whole free list
@@ -265,9 +326,8 @@ cycle. A core reset can come at any point.
        is open (no sweep, no flush request, no host op in its three slots),
        no host op is granted, and there is one more of each credit than
        lookups in S1 to S3 plus the one lookup_ready may accept. It stays
-       low while the tail FIFO drains after the list (never reached with
-       the split), and it is closed for a cycle after each accepted lookup
-       while the replay has work. A
+       low while the tail FIFO drains after the list, and it is closed for
+       a cycle after each accepted lookup while the replay has work. A
        lookup offered while lookup_ready is low is registered together
        with a shortfall of prefetched slots or write buffer places
        (lookup_held and credit_short_q).
@@ -284,7 +344,8 @@ cycle. A core reset can come at any point.
        replaying match closed, and clears the line it found at S2. A
        lookup of the replaying key joins its list while the list is read
        and no other used fill waits, and opens a continuation while one
-       does.
+       does. ``s2_parks`` is registered at the S1 to S2 edge from the
+       lookup's key and the key of the replay queue's head.
    * - Flush and seed
      - A flush starts when the flush request is up, no sweep runs,
        lookup_ready is low, the lookup port register is empty, no host op
@@ -321,10 +382,13 @@ cycle. A core reset can come at any point.
    * - Replay
      - The head of the replay queue starts at the edge after it gets there,
        takes its head, tail and mapping one edge later, and from then on
-       reads one slot per edge where the egress has room beyond the places
-       that lookups and reads in flight hold, using the link just read as
-       the next address. Its tail register follows the joins of its key, and
-       a join in the cycle of the tail read keeps the list going. The read
+       reads one slot per edge where S2 holds no lookup or a parking one
+       and the egress has room beyond the places that lookups and reads in
+       flight hold, using the link just read as the next address. After a
+       read in a parking lookup's place, the next cycle without one at S2
+       is left to a non-empty write buffer. Its tail register follows the
+       joins of its key, and a join in the cycle of the tail read keeps the
+       list going. The read
        after a returning read is skipped while a lookup was held with a
        prefetched slot or a write buffer place short. The tail FIFO's
        places are not counted for this. It then sends its tail FIFO in
@@ -524,16 +588,43 @@ run can pass:
   (three slots and three lookups) no longer gets there, and the other modes
   have no invalidation or flush to close a third entry.
 
-Six cover points of the pipeline model were taken out because the split
-makes them unreachable: "lookup into the tail FIFO as its list is read",
-"lookup into the tail FIFO while another used fill waits", "lookup joins
-the tail FIFO behind another as the list is read", "lookup joins the tail
-FIFO behind another", "lookup_ready closed while the tail FIFO drains" and
-"entry freed with a lookup of another key at S3". Every lookup that went
-into the tail FIFO came while another used fill waited, and such a lookup
-now opens a continuation. An entry is now always freed as its last list
-read returns, with no lookup at S3 (finding 3). For the same reason,
-neither model reaches a continuation opened while the tail FIFO drains.
+Six cover points of the pipeline model were taken out with the split. Two
+of them, "lookup_ready closed while the tail FIFO drains" and "entry freed
+with a lookup of another key at S3", are back and hit since the read in a
+parking lookup's place, and a tail FIFO push is covered again as "lookup
+into the tail FIFO as the last list read returns". Three stay out because
+the split makes them unreachable: "lookup into the tail FIFO as its list is
+read", "lookup into the tail FIFO while another used fill waits" and
+"lookup joins the tail FIFO behind another as the list is read". A lookup
+of the replaying key joins the list while it is read and opens a
+continuation while another used fill waits, so the tail FIFO is written only
+after the list's last read. Neither model reaches a continuation opened
+while the tail FIFO drains.
+
+Three cover points that were tried with the read in a parking lookup's
+place are not reached at the committed size and were taken out:
+
+* "lookup into the tail FIFO after the last list read", a lookup that
+  reaches S3 a cycle or more after the last read returned. It needs a
+  second lookup accepted right behind the marked one, so lookup_ready must
+  be high in the cycle the last read is issued. The read then needs an
+  egress place beyond two lookups and a tail FIFO send, which three places
+  do not give. A lookup accepted one slot later reaches S3 only after the
+  FIFO has drained and the entry has been freed. A variant with four
+  egress places and the streams mode only reaches it (156 hits, 293,230
+  states in 13 s, no error).
+* "lookup joins the tail FIFO behind another". The variant with four places
+  does not reach it either. The first send in the FIFO leaves in the next
+  cycle with no lookup at S3 and a free egress place, and we have not
+  worked out whether a larger egress queue can hold it back long enough.
+* "parking lookup joins a waiting entry behind its closed replaying entry".
+  It needs a send still parked on the closed entry, one on the waiting
+  entry and the marked lookup, which are the three lookups and three slots
+  of the host ops mode, and the list read would have to wait through the
+  invalidation's grant and bubbles and the miss behind it. With no other
+  sends in flight we see nothing that holds it back that long, but a larger
+  host ops mode was not run. The marked lookup that misses and allocates is
+  reached.
 
 The pipeline model opens continuations in the streams and releases modes
 only. In the host ops mode, with three slots and three lookups, the
@@ -560,8 +651,9 @@ to fail"), and the same copy with three places is caught.
 Results
 -------
 
-Run with ``make model`` at commit 6771794 on this machine (4 checker
-threads, ``cc -O2 -mcx16 -pthread``). The models are those of f99482e.
+Run with ``make model`` at commit faa7c77 on this machine (4 checker
+threads, ``cc -O2 -mcx16 -pthread``). The message model is that of
+f99482e.
 
 .. list-table::
    :header-rows: 1
@@ -575,23 +667,24 @@ threads, ``cc -O2 -mcx16 -pthread``). The models are those of f99482e.
    * - Message
      - 2,476,614
      - 13,741,023
-     - 44 s
-     - 6 s
+     - 42 s
+     - 7 s
      - no error, 23 of 23 covers hit
    * - Pipeline
-     - 4,195,489
-     - 18,179,935
-     - 154 s
-     - 92 s
-     - no error, 49 of 49 covers hit
+     - 5,439,340
+     - 23,457,821
+     - 174 s
+     - 89 s
+     - no error, 55 of 55 covers hit
 
 The figures recorded before the split were 15,644,436 states in 208 s for
 the message model, with two entries, two fills and two invalidations in
-flight, and 4,076,432 states in 127 s for the pipeline model. The split adds
-119,057 states to the pipeline model at the same size. The machine is
-shared, and the check times move with its load. Each check is stopped after
-300 s, which fails it. Runs of the pipeline model on the way to this size,
-each on 4 threads unless given:
+flight, and 4,076,432 states in 127 s for the pipeline model. The split
+added 119,057 states to the pipeline model at the same size (4,195,489 in
+154 s at 6771794), and the read in a parking lookup's place adds 1,243,851
+more. The machine is shared, and the check times move with its load. Each
+check is stopped after 300 s, which fails it. Runs of the pipeline model on
+the way to this size, each on 4 threads unless given:
 
 .. list-table::
    :header-rows: 1
@@ -624,22 +717,31 @@ each on 4 threads unless given:
      - stopped at 4,050,000, the queue growing
      - 247 s
      - not counted
+   * - With the read in a parking lookup's place and the three covers
+       that it does not reach
+     - 5,439,340
+     - 175 s
+     - 3
 
-From the third row on, the covers not hit include the probe for a link
-written twice while still buffered, which no run reached. The other three
-of the fifth row are the ones taken out of the model (section "What the
-models leave out"). The fifth row is the model before the split. The last
-row was an attempt to open a continuation in the host ops mode, where
-invalidations and flushes could close it.
+From the third to the fifth row, the covers not hit include the probe for
+a link written twice while still buffered, which no run reached. The other
+three of the fifth row are the ones taken out of the model (section "What
+the models leave out"). The fifth row is the model before the split. The last
+row but one was an attempt to open a continuation in the host ops mode,
+where invalidations and flushes could close it. The three covers of the
+last row are those of section "What the models leave out".
 
 Findings
 --------
 
 The models as committed find no counterexample against the split of the
-replaying key. No send is lost, sent twice or sent out of its key's order,
-no queue or buffer overflows, no used fill is overtaken and every drain ends
-within its bound. The variant of the pipeline model with three write buffer
-places that found finding 2 has not been run with the split.
+replaying key or against the list read in a parking lookup's place. No
+marked lookup writes the egress queue in the cycle its read returns, no
+send is lost, sent twice or sent out of its key's order, no queue or buffer
+overflows, no used fill is overtaken and every drain ends within its bound.
+The variant of the pipeline model with three write buffer places that found
+finding 2 has not been run with the split or the read in a parking lookup's
+place, other than as the broken copy with the ORed link forward.
 
 1. A replay took an egress place that admission had given to a lookup
    (pipeline model before it followed the RTL, ``egress queue overflow``).
@@ -772,21 +874,28 @@ places that found finding 2 has not been run with the split.
    live match, the variant fails as before (section "Checks seen to fail").
    The variant with three places in all three modes has not been run.
 
-3. With the split, no lookup goes into the tail FIFO. Before the split,
-   lookups of the replaying key went there while another used fill waited,
-   and such lookups now open a continuation. The rule still sends a lookup
-   there after the list's last read, but that cannot happen, because the
-   last read is only issued with no lookup at S2, so S3 holds no lookup in
-   the cycle that read returns, and the entry is freed in that cycle. A copy
-   of the pipeline model with the rules of f99482e and a cover point on
-   every tail FIFO push explored all 4,195,489 states without hitting it. In
-   the RTL with the split, the tail FIFO, its term in the park credit,
-   ``rp_drain`` and the host grant's wait for the drain therefore never act.
-   This loses no send, but two broken rules of the checks below now change
-   nothing, and the longest wait for a host grant, which counts a tail FIFO
-   drain, is shorter than the design specification gives (section "Host
-   operations"). The message model still reaches the tail FIFO, because it
-   decides a lookup in the step that accepts it.
+3. With the split alone, no lookup went into the tail FIFO. Before the
+   split, lookups of the replaying key went there while another used fill
+   waited, and under the split such lookups open a continuation. The rule
+   still sent a lookup there after the list's last read, but the last read
+   was only issued with no lookup at S2, so S3 held no lookup in the cycle
+   that read returned, and the entry was freed in that cycle. A copy of the
+   pipeline model with the rules of f99482e and a cover point on every tail
+   FIFO push explored all 4,195,489 states without hitting it. In the RTL
+   of that time, the tail FIFO, its term in the park credit, ``rp_drain``
+   and the host grant's wait for the drain never acted, and the longest
+   wait for a host grant, which counts a tail FIFO drain, was shorter than
+   the design specification gives (section "Host operations").
+
+   Since the list read in a parking lookup's place, the last read can be
+   issued with a lookup of the replaying key at S2, and that lookup goes
+   into the tail FIFO as the read returns (cover "lookup into the tail FIFO
+   as the last list read returns", 43,430 hits). The FIFO then drains with
+   lookup_ready low (cover "lookup_ready closed while the tail FIFO
+   drains") and the entry is freed after it, so all four act again. Two
+   breaks that finding 3 had made listed misses are caught again (section
+   "Checks seen to fail"). The message model reaches the tail FIFO either
+   way, because it decides a lookup in the step that accepts it.
 
 The specification and the RTL
 -----------------------------
@@ -870,9 +979,14 @@ Decisions the rules leave open
   of a fill is always identical to the first, and fills reach the pipeline
   in the order the host sends them. * The RTL keeps the replaying list
   closed to joins while its tail FIFO holds a send (``rp_list_open``). With
-  the split the tail FIFO is never written (finding 3), so the term never
-  decides. * A continuation holds a copy of the replaying entry's mapping,
-  taken from the entry at the replay queue's head. A watched invalidation
+  the split the tail FIFO is written only after the list's last read, when
+  the list is closed anyway, so the term never decides. * With the replay
+  queue empty, the RTL compares a lookup's key with the key of whichever
+  entry ``replay_id`` names, and the model marks no lookup. The mark only
+  acts together with a list read, which needs a running replay in the
+  lookup's S2 cycle, and that entry was already the head in its S1 cycle. *
+  A continuation holds a copy of the replaying entry's mapping, taken from
+  the entry at the replay queue's head. A watched invalidation
   marks it like every other copy, so an invalidation transferred before the
   split and decided after it closes the continuation, and a lookup accepted
   behind the invalidation cannot be served from it. * The message model
@@ -885,10 +999,13 @@ Checks seen to fail
 
 ``make check-model-fails`` runs each model with one rule broken. It builds
 four verifiers at a time and then checks them one after the other on four
-threads. At commit 6771794, of 37 breaks, 32 are caught with the expected
-error, and the five others are listed misses, so the command ends with an
-error. Ten break rules of the lookup admission, two the link forward of the
-write buffer, and the last nine the split. The run took 24 minutes.
+threads. At commit d5c379e, with the models of faa7c77, of 40 breaks 35
+are caught with the expected error, and the five others are listed misses,
+so the command ends with an error. Ten break rules of the lookup admission,
+two the link forward of the write buffer, nine the split and the last three
+the read in a parking lookup's place. The run took 28 minutes. The break of
+the S3-key mark with four egress places was added in bc09757 and run on its
+own, with the script's list cut to it.
 
 .. list-table::
    :header-rows: 1
@@ -914,7 +1031,7 @@ write buffer, and the last nine the split. The run took 24 minutes.
    * - The replay does not take a buffered link
      - link read before it was written
    * - An entry is freed while the S3 lookup enters its tail FIFO
-     - none, a listed miss (no lookup enters the tail FIFO, finding 3)
+     - entry consistency (tail FIFO with sends while no entry replays)
    * - A replayed entry is never freed (pipeline model)
      - drain bound
    * - A run is linked from its tail (pipeline model)
@@ -939,7 +1056,7 @@ write buffer, and the last nine the split. The run took 24 minutes.
    * - A splice leaves out the slot read in its cycle
      - ownership
    * - A lookup joins the replaying list after its tail was read
-     - none, a listed miss (equivalent to the RTL, see below)
+     - ownership
    * - The replay's tail register does not follow joins
      - entry consistency (replay tail behind the entry's tail)
    * - The tail read ends the list in the cycle of a join
@@ -951,7 +1068,7 @@ write buffer, and the last nine the split. The run took 24 minutes.
    * - An early splice writes its link in the cycle of a list read
      - two accesses to the link port in one cycle
    * - The link forward ORs every live match, as in 0804322 (finding 2)
-     - none, a listed miss (4,195,489 states, no two different live links
+     - none, a listed miss (5,439,340 states, no two different live links
        to one address are reached)
    * - As above, with three write buffer places, the streams mode only and
        five lookups outstanding, as in finding 2
@@ -973,18 +1090,49 @@ write buffer, and the last nine the split. The run took 24 minutes.
    * - The continuation is left waiting with a miss request
      - entry consistency (waiting entry in the replay queue)
    * - The replay yields for a short tail FIFO as well, as before the split
-     - none, a listed miss (4,195,489 states, the tail FIFO is never
+     - none, a listed miss (5,439,340 states, the tail FIFO is never
        short while the list is read)
+   * - Every lookup is marked as parking
+     - two egress writes in one cycle (122,913 states)
+   * - The mark compares the S1 key with the key at S3, not the replay
+       head's
+     - none, a listed miss (5,064,519 states, see below)
+   * - As above, with four egress places and the streams mode only
+     - two egress writes in one cycle (57,580 states, 2 s)
+   * - No write buffer turn after a read in a parking lookup's place
+     - none, a listed miss (5,450,845 states, only the rate changes)
 
-The join after the tail read cannot happen in the RTL, whatever the list
-state says. A list read is only issued with no lookup at S2, so the S3 slot
-is empty in the cycle the tail read returns, and the entry is freed in that
-cycle. So both terms of ``rp_list_open`` besides the replay state never
-decide. Dropping both terms together was tried before the split and was
-not caught either. The same timing leaves the break that frees an entry
-while the S3 lookup enters its tail FIFO with nothing to act on, since no
-lookup enters it (finding 3). It was caught before the split, when
-lookups went into the tail FIFO while another used fill waited.
+The join after the tail read and the entry freed while the S3 lookup
+enters its tail FIFO were listed misses under the split alone, because no
+lookup reached S3 as the last read returned (finding 3). A lookup in whose
+place the last read is issued does, and both breaks are caught again. The
+tail FIFO term of ``rp_list_open`` still never decides, since the FIFO is
+written only after the list's last read.
+
+With every lookup marked, the checker's trace runs as follows. Entry 0 of
+key A replays and is freed with A's line still cached, entry 1 of key B is
+filled, and a lookup of A is accepted at the edge B's entry starts. The
+lookup is marked, B's first read is issued in its place, and the read
+returns as the lookup hits at S3.
+
+The mark taken from the key at S3 (the lookup two slots ahead, while
+lookups take every other slot) marks a lookup of key B right behind another
+lookup of B while A's list is read. If the first one hits, the second one
+hits too and the read in its place meets its egress write. With three
+egress places this is never reached. A read in a lookup's place then needs
+an empty egress queue in that cycle, and the hit ahead has just written
+it. If the lookup ahead parks instead, the marked
+lookup matches the same entry and parks as well. With four egress places
+and the streams mode only, the checker finds it (two lookups of B, two slots
+apart, both hit while A replays). In the RTL, with eight places, the break
+would fail.
+
+Dropping the write buffer's turn changes only how fast joins are written
+back. Admission holds a write buffer place for every lookup in flight, and
+the replay yields to a lookup held for a short credit, so no buffer
+overflows and every lookup still leaves. The model does not check rate, so
+the break is kept as a listed miss. Its run shows that the turn decides,
+because the cover "list read given up for the write buffer" is not hit.
 
 The yield break restores ``credit_short_q <= !pk_credit_ok``, with the tail
 FIFO term, and offers a held lookup again whenever that term falls short. It
