@@ -736,6 +736,6 @@ the S1 compare.
      - the egress queue's one-write assertion in every bench run; the pipeline model with the mark (doc/models.rst)
    * - 80. Lookups of the key accepted just before the first send of a list and then none: the turn to the write buffer after a read in a marked place cost the list an edge against the release-pace rule.
      - moderate
-     - The turn is taken only while another lookup is in S1, so with no lookup behind, the list reads in every cycle.
-     - bench case release_pace (send_valid at every edge with send_ready high while the valids are low)
+     - The turn is taken only while another lookup is in S1 and the buffer holds two writes or more, so a join just ahead of a release wait in the buffer and the list reads in every cycle.
+     - bench case release_pace_after_joins (no to three joins between the fill's transfer and the first send, then the release-pace rule)
 

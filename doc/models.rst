@@ -158,10 +158,10 @@ Hazards
        drains. Message: lookup into the tail FIFO, tail FIFO drains with
        lookups held off
    * - A list read in the place of a lookup of the replaying key
-     - pipeline: list read in the place of a parking lookup, list read
-       given up for the write buffer, parking lookup misses behind its
-       closed replaying entry, lookup into the tail FIFO as the last list
-       read returns
+     - pipeline: list read in the place of a parking lookup, parking lookup
+       misses behind its closed replaying entry, lookup into the tail FIFO
+       as the last list read returns. The write buffer's turn is not
+       reached (section "Results")
    * - Joins to a stale entry
      - both: join to a stale entry, fill for a stale entry
    * - A full table and an empty free list together
@@ -254,10 +254,13 @@ the lookup's S1 cycle is also the head in its S2 cycle whenever a read is
 issued, because a new head needs a start edge and a load edge before its
 first read.
 
+
 A read in a parking lookup's place is registered in ``parked_read_q``. The
-next cycle in which S2 holds no parking lookup and the write buffer holds a
-write is the buffer's turn (``buffer_turn``), and no list read is issued in
-it. As an example, take entry 0 of key A replaying with a list of four
+next cycle in which S2 holds no parking lookup, another lookup is in S1
+and the write buffer holds a write is the buffer's turn (``buffer_turn``),
+and no list read is issued in it. With no lookup behind, the list is read
+in every cycle, so that lookups accepted just before a list's first send
+cost it no edge. As an example, take entry 0 of key A replaying with a list of four
 sends, and a lookup of A accepted at every other edge. The replay reads in
 each cycle in which a lookup of A is at S2, that lookup joins at S3 as the
 read returns, and in each cycle between the write buffer writes back a
@@ -270,8 +273,6 @@ cycle``, and a lookup that is lost or overtaken fails ownership, order or
 the drain bound. None fails (section "Results"). The message model has no
 cycles or egress slots and is unchanged.
 
-The design specification still issues a list read only with no lookup at
-S2 (sections "Replay slots" and "Egress"). The models follow the RTL.
 
 Message model
 -------------
@@ -1131,8 +1132,16 @@ Dropping the write buffer's turn changes only how fast joins are written
 back. Admission holds a write buffer place for every lookup in flight, and
 the replay yields to a lookup held for a short credit, so no buffer
 overflows and every lookup still leaves. The model does not check rate, so
-the break is kept as a listed miss. Its run shows that the turn decides,
-because the cover "list read given up for the write buffer" is not hit.
+the break is kept as a listed miss.
+
+The turn is taken only while another lookup is in S1 (7f205eb), and in the
+RTL only once the buffer holds two of its eight writes, which the model's
+two places cannot stand for. With the S1 condition the model never takes it, at the committed size nor with four
+egress places in the streams mode: a turn needs a join still buffered from
+the lookup two slots ahead while the next one is in S1, which the model's
+few egress places and lookups do not allow. The cover "list read given up
+for the write buffer" was hit 11,272 times without the condition and is
+taken out. The turn is left to the bench.
 
 The yield break restores ``credit_short_q <= !pk_credit_ok``, with the tail
 FIFO term, and offers a held lookup again whenever that term falls short. It

@@ -222,13 +222,15 @@ cycle. The head changes at the edge at which the replaying entry is freed,
 and the next list read comes three edges later, so a lookup marked against
 the old head has resolved before that read. After a read in a marked
 lookup's place, the next cycle with S2 free goes to the write buffer if it
-holds a write and another lookup is in S1, so each join is written back
-while the list is read. Lookups of the key accepted every other cycle then
+holds two writes or more and another lookup is in S1, so a stream of
+joins is written back while the list is read. Lookups of the key accepted every other cycle then
 take the edges between the list's sends, and no edge carries neither a
 send nor an accepted lookup. The rate is the same as without the mark, one
 send and one join in every two cycles, since each join needs a park write,
 but the sends no longer fall on the edges of the acceptances. With no
-lookup behind, the list goes on at one read per cycle. A tail FIFO send is written in the cycle it is
+lookup behind, the list goes on at one read per cycle, and the few joins
+accepted just ahead of a release wait in the buffer, so that the release
+keeps its pace. A tail FIFO send is written in the cycle it is
 released, so it needs a cycle in which S3 holds no lookup and no list read is
 in flight. While the replay engine has work and lookup_valid is high,
 ingress sets lookup_ready only on every other cycle, so lookups and replays

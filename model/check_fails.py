@@ -194,7 +194,7 @@ MUTANTS = [
        "    st.s2_parks := slot_op.send.key = old.s3.send.key;\n", 1)] + FOUR_EGRESS_PLACES,
      "two egress writes in one cycle"),
     ("pipe_no_buffer_turn", "eac_pipe.m",
-     [("  buffer_turn := old.parked_read_q & !old.s2_parks & old.wb_count > 0;\n",
+     [("  buffer_turn := old.parked_read_q & !old.s2_parks & old.port.kind = LOOKUP & old.wb_count > 0;\n",
        "  buffer_turn := false;\n", 1)],
      "write buffer overflow"),
 ]

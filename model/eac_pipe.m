@@ -955,8 +955,9 @@ begin
   assert !(running & list_pending & slot_next & replay_yield & !old.park_short_q)
     "replay yields a cycle that brings back no credit";
   -- After a read in a parking lookup's place, the next cycle without one
-  -- goes to the write buffer, so that joins drain while the list is read.
-  buffer_turn := old.parked_read_q & !old.s2_parks & old.wb_count > 0;
+  -- goes to the write buffer while a lookup follows in S1, so that joins
+  -- drain while the list is read.
+  buffer_turn := old.parked_read_q & !old.s2_parks & old.port.kind = LOOKUP & old.wb_count > 0;
   rp_read := running & list_pending & slot_next & !replay_yield & !buffer_turn;
   tail_release := running & !list_pending & !old.replay_read_q & slot_now & old.tail_count > 0;
   rp_free := running & !list_pending & old.tail_count = 0 & !tail_push;
@@ -969,8 +970,6 @@ begin
   cover "replay yields a cycle to a lookup held for park credits"
     running & list_pending & slot_next & replay_yield;
   cover "list read in the place of a parking lookup" rp_read & s2_lookup;
-  cover "list read given up for the write buffer"
-    running & list_pending & slot_next & !replay_yield & buffer_turn;
 
   -- released slots
   places := prefetch_places(old);

@@ -197,13 +197,17 @@ module eac_park
   assign replay_yield = replay_read_q && lookup_held && credit_short_q;
 
   // A read in the place of a lookup that parks leaves the next free slot to
-  // the write buffer while more lookups follow, so that each join is written
-  // back while the list is read and no edge at the ports goes empty. With no
-  // lookup behind, the list keeps its pace.
+  // the write buffer once it holds two writes and another lookup follows,
+  // so that a stream of joins is written back while the list is read and no
+  // edge at the ports goes empty. A few joins just ahead of a release wait
+  // in the buffer instead, so that the list keeps its pace.
+  localparam int TURN_WRITES = 2;
+
   logic parked_read_q;
   logic buffer_turn;
 
-  assign buffer_turn  = parked_read_q && !s2_parks && s1_lookup && wb_head_valid;
+  assign buffer_turn  = parked_read_q && !s2_parks && s1_lookup
+                        && wb_places_free <= 4'(8 - TURN_WRITES);
 
   assign rp_start     = replay_state == REPLAY_IDLE && rq_valid && !sweeping;
   assign rp_read      = running && list_pending && rp_slot_next && !replay_yield && !buffer_turn;

@@ -191,6 +191,11 @@ module eac_pending
   assign rq_mapping   = mapping[replay_id];
   assign rq_key       = key[replay_id];
 
+  // A continuation takes the replaying entry's mapping
+  logic [MAP_W-1:0] mapping_in;
+
+  assign mapping_in = is_fill ? s3_data[83:36] : rq_mapping;
+
   // entries
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic alloc_clock;
@@ -226,7 +231,7 @@ module eac_pending
     end
 
     always_ff @(posedge fill_clock) begin
-      mapping_q <= is_fill ? s3_data[83:36] : rq_mapping;
+      mapping_q <= mapping_in;
     end
 
     assign key[i]     = key_q;
