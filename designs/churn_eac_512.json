@@ -69,7 +69,7 @@
       "+test=races +then=parity_log+join_release+continued_list",
       "+test=flush +then=way_flush",
       "+test=core_reset +then=bank_hazards+bank_parity",
-      "+test=reg_reset +then=parity_resets+release_pace+own_key_release+own_key_fill_behind",
+      "+test=reg_reset +then=parity_resets+release_pace+own_key_release+own_key_fill_behind+release_pace_after_joins",
       "+test=both_resets +verilator+rand+reset+2 +then=entries+join_stream+used_fill_duplicate",
       "+test=registers +then=ways",
       "+test=random +seed=11 +then=way_random+miss_stream+release_yield_gaps",

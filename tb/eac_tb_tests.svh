@@ -3146,6 +3146,105 @@
     check_registers();
   endtask
 
+  // ------------------------------------------------------------------ release pace with joins just ahead of the first send
+  // A's list is parked with its fill held. Its fill is transferred at edge f, and lookups of A are offered at
+  // the edges f + k for each bit k set in late, so that they join the list before its first send (f+8) while
+  // it starts to be read. Nothing else is offered until the list and the joins have left. From A's first send
+  // to its last, send_valid must be high at every edge at which send_ready is high.
+  task automatic pace_joins_round(int count, bit [15:0] late, int ready_pct);
+    key_t   key = make_key();
+    longint fill_edge;
+    int     list_start, list_end;
+    int     joined = 0, ready_edges = 0, missed = 0, first_missed = -1, last_missed = -1, disturbed = 0;
+    string  offered = "", accepted = "", what;
+
+    // park the list
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    script_key(key, count);
+    wait_script();
+    wait_request_for(key);
+    core_wait(20);
+
+    // release it, with the late lookups
+    send_ready_pct = ready_pct;
+    admission_start();
+    offer_fill(host_fill_of(key));
+    fill_edge = last_fill_cycle;
+    for (int offset = 1; offset < 16; offset++)
+      if (late[offset]) begin
+        while (admission[$].cycle < fill_edge + offset - 1) @(posedge core_clk);
+        script_key(key, 1);
+        offered = {offered, $sformatf(" f+%0d", offset)};
+      end
+    wait_script(200);
+    wait_key_sent(key, 40 * count);
+    admission_on = 0;
+    send_ready_pct = 100;
+
+    foreach (admission[index])
+      if (admission[index].taken && admission[index].key == key && admission[index].cycle > fill_edge) begin
+        joined++;
+        accepted = {accepted, $sformatf(" f+%0d", admission[index].cycle - fill_edge)};
+      end
+    if (offered == "") offered = " none";
+    if (accepted == "") accepted = " none";
+    what = $sformatf("release of %0d sends of key %s with send_ready high %0d%% of the time, its fill at edge %0d, late lookups offered at%s and accepted at%s",
+                     count, key_text(key), ready_pct, fill_edge, offered, accepted);
+    list_start = nth_send(key, 1);
+    list_end = nth_send(key, count + joined);
+    if (list_start < 0 || list_end < 0) fail($sformatf("%s: the list's sends were not seen", what));
+    else begin
+      for (int index = list_start; index <= list_end; index++) begin
+        admission_row_t row = admission[index];
+        if (row.offered || row.host_offered) disturbed++;
+        if (!row.send_ready) continue;
+        ready_edges++;
+        if (!row.sent) begin
+          if (missed == 0) first_missed = index;
+          last_missed = index;
+          missed++;
+        end
+      end
+      if (disturbed > 0)
+        fail($sformatf("bench: %s: a lookup, fill or invalidation was offered at %0d edges from the first send to the last",
+                       what, disturbed));
+      if (missed > 0)
+        fail($sformatf("%s: send_valid was low at %0d of the %0d edges with send_ready high from its first send (edge %0d, f+%0d) to its last (edge %0d), the first at edge %0d, the last at edge %0d",
+                       what, missed, ready_edges, admission[list_start].cycle, admission[list_start].cycle - fill_edge,
+                       admission[list_end].cycle, admission[first_missed].cycle, admission[last_missed].cycle));
+      else note($sformatf("%s: a send at each of the %0d edges with send_ready high from its first send (edge %0d, f+%0d) to its last (edge %0d)",
+                          what, ready_edges, admission[list_start].cycle, admission[list_start].cycle - fill_edge,
+                          admission[list_end].cycle));
+    end
+    host_hold = 0;
+    lk_script_only = 0;
+    lk_enable = 0;
+    settle();
+  endtask
+
+  // late: bit k offers a lookup of the key at f + k
+  task automatic test_release_pace_after_joins();
+    quiet_host();
+    lk_enable = 0;
+    settle();
+
+    pace_joins_round(30, 16'h0000, 100);
+    pace_joins_round(30, 16'h0020, 100);
+    pace_joins_round(30, 16'h0028, 100);
+    pace_joins_round(30, 16'h00a8, 100);
+    pace_joins_round(30, 16'h0010, 100);
+    pace_joins_round(30, 16'h0050, 100);
+    pace_joins_round(30, 16'h0054, 100);
+    pace_joins_round(30, 16'h0040, 100);
+    pace_joins_round(30, 16'h0080, 100);
+    pace_joins_round(30, 16'h0028, 70);
+    pace_joins_round(30, 16'h0050, 70);
+    drain();
+    check_registers();
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload":    test_workload();
@@ -3197,6 +3296,7 @@
           "own_key_fill_behind": test_own_key_fill_behind();
           "release_yield_gaps": test_release_yield_gaps();
           "continued_list": test_continued_list();
+          "release_pace_after_joins": test_release_pace_after_joins();
           default:      fail($sformatf("no case named %s", then_name));
         endcase
       end
