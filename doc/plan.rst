@@ -1342,9 +1342,14 @@ The synthesized cells and SRAMs take 61.9% of the new core (62.0% at
 1.0 GHz), against 55.4% in release 1.4. Three rules of the old outline are
 replaced, each set once in flow/settings.tcl and checked by the floorplan
 check (scripts/check_floorplan.tcl), which rejects a core one row short.
-The utilization window's top, 63%, leaves the synthesized cells 3.6% of
+The utilization window's top, 63%, left the synthesized cells 3.6% of
 growth, so that release 1.4's growth from synthesis to the routed layout
 (1.27 times) keeps the rows' average near 64% and under the regions' limit.
+The miss tracker's admission logic of releases 1.7 and 1.8 used that room:
+the 1.0 GHz grade's synthesized cells and SRAMs take 63.03% of the core at
+release 1.8. The top is therefore 64% from release 1.8. The regions'
+density limits, which ``make check-regions`` holds on every routed layout,
+remain the guard on routing.
 
 .. list-table::
    :header-rows: 1
@@ -1357,7 +1362,7 @@ growth, so that release 1.4's growth from synthesis to the routed layout
      - exactly 398 rows of 2,921 sites, die 1.35:1 to 1.45:1
    * - utilization of the core by the synthesized cells and SRAMs
      - 54 to 60%
-     - 58 to 63% (61.9% and 62.0% measured)
+     - 58 to 63% (61.9% and 62.0% measured), 58 to 64% from release 1.8 (63.03% at 1.0 GHz)
    * - global placement density
      - 0.60
      - 0.72, keeping release 1.4's ratio of 1.2 between the target and the rows' average at global placement (about 60% now, 50% then)

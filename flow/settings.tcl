@@ -60,10 +60,11 @@ set site_width 0.054
 # (85.27 um with its halo) and a north band of 22.19 um.
 set core_rows 398
 set core_sites 2921
-# Cells and SRAMs of the synthesized netlist take 61.9% of that core. The
-# window's top leaves 3.6% of growth in the cells, which keeps the routed
-# rows under the regions' density limit below.
-set utilization_window {0.58 0.63}
+# Cells and SRAMs of the synthesized netlist took 61.9% of that core in
+# release 1.5 and take 63.0% at 1.0 GHz from release 1.8, after the miss
+# tracker's admission logic. The regions' density limits below guard the
+# routing, and the window's top leaves 1% of further growth.
+set utilization_window {0.58 0.64}
 # Highest standard-cell density of any floorplan region, in percent, once
 # placed and on the routed layout
 set region_density_placed 65
