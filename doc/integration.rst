@@ -675,6 +675,22 @@ pin order and feed pins are release 1.6's in each product. The netlists,
 timing models, SPEF, SDC and LEF obstructions are new layouts and must be
 taken together.
 
+Release 1.8
+-----------
+
+Release 1.8 finishes that work for lookups of a key whose parked sends are
+being released while another used fill waits behind them. Such lookups now
+take alternate cycles with the released sends until the list has left,
+instead of holding lookup_ready low for the rest of the list, and they
+leave after the waiting fill's sends. Each such stream can hold one more
+pending-fill entry, which STATUS[5:0] counts until its parked sends have
+been released. While lookups of the releasing key are accepted every other
+cycle, the released sends fall on the cycles between, so the send port is
+busy at every edge. No send, mapping or counter rule changed, so a transmit
+engine that follows the handshake needs no change. Outline, pins, pin order
+and feed pins are those of release 1.7 in each product, and the other views
+are new layouts that must be taken together.
+
 Estimates
 ---------
 
