@@ -459,3 +459,13 @@ period; the earlier ones are all at 1.176 ns.
      - 0 router violations, DRC and LVS pass
      - 7,296
      - release_1_7.rst
+   * - release-1.8 (churn_eac_512 / churn_eac / churn_eac_1ghz)
+     - 00863d2 fresh clone, empty build; layouts rebuilt identical at e487f9e
+     - full sign-off of the three products, then --release; CI at 00863d2 failed the 1.0 GHz grade's floorplan window (63.03% against 63%), raised to 64% at 74f0268
+     - +110.4 / +81.6 / +28.4 (SS)
+     - 0
+     - +1.6 / +8.6 / +10.6 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 7,444 / 6,778 / 6,785
+     - release_1_8.rst
