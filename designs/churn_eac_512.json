@@ -71,7 +71,7 @@
       "+test=core_reset +then=bank_hazards+bank_parity",
       "+test=reg_reset +then=parity_resets+release_pace+own_key_release+own_key_fill_behind+release_pace_after_joins",
       "+test=both_resets +verilator+rand+reset+2 +then=entries+join_stream+used_fill_duplicate",
-      "+test=registers +then=ways",
+      "+test=registers +then=ways+stale_copy_mapping",
       "+test=random +seed=11 +then=way_random+miss_stream+release_yield_gaps",
       "+test=random +seed=12 +then=parity_window"
     ],

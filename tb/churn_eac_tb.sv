@@ -264,6 +264,11 @@ module churn_eac_tb;
   longint figure_lookups_first = 0;
   longint figure_lookups_last = 0;
 
+  // mappings of the sends of one chosen key, in the order they leave
+  bit     mapping_on = 0;
+  key_t   mapping_key = '0;
+  map_t   mappings_sent[$];
+
   // release pace of one watched list
   key_t   pace_key = '0;
   int     pace_left = 0;          // sends of the list still to leave
@@ -446,6 +451,7 @@ module churn_eac_tb;
     end
     if (send_fire) begin
       model.send_taken(send_data);
+      if (mapping_on && send_data[35:0] == mapping_key) mappings_sent.push_back(send_data[111:64]);
       if (watched.exists(send_data[35:0])) begin
         if (figure_first < 0) begin
           figure_first = cycle;

@@ -2913,6 +2913,143 @@
     check_registers();
   endtask
 
+  // ------------------------------------------------------------------ a late copy of a stale fill, with the mappings apart
+  // The host answers a key with one mapping, so a late copy of the stale fill used in place of the fill
+  // requested again would release the same sends with the same mapping. Here each fill carries its own.
+  task automatic stale_fill_word(key_t key, map_t mapping, output bit [95:0] data);
+    data = host_fill_of(key);
+    data[83:36] = mapping;
+  endtask
+
+  function automatic key_t fresh_key();
+    key_t key;
+    do key = make_key(); while (model.cached(key) || model.open_fill_of(key) != null);
+    return key;
+  endfunction
+
+  // One key through a stale fill, its late copy and the fill requested again, with other fills held
+  task automatic stale_copy_round(int count, output int id);
+    key_t      key = fresh_key();
+    map_t      first_mapping, second_mapping;
+    bit [95:0] first_fill, second_fill;
+    int        waited = 0;
+    first_mapping = 48'(rng.next());
+    do second_mapping = 48'(rng.next()); while (second_mapping == first_mapping);
+
+    // park the lookups, then invalidate while the entry waits
+    script_key(key, count);
+    wait_script();
+    wait_request_for(key);
+    begin
+      host_inval_t inval;
+      inval.key = key;
+      inval.due = 0;
+      inval_script.push_back(inval);
+    end
+    while ((model.open_fill_of(key) == null || !model.open_fill_of(key).stale) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 200) fail($sformatf("bench: the invalidation of key %s did not make its pending fill stale", key_text(key)));
+    core_wait(4);
+
+    // the stale fill, then its copy while the request made again waits
+    mapping_key = key;
+    mapping_on = 1;
+    mappings_sent.delete();
+    stale_fill_word(key, first_mapping, first_fill);
+    id = first_fill[89:84];
+    offer_fill(first_fill);
+    wait_request_for(key);
+    foreach (host_fills[index])
+      if (host_fills[index].key == key && host_fills[index].gen == first_fill[95:90])
+        fail($sformatf("request of key %s made again with the stale generation %0d", key_text(key), first_fill[95:90]));
+    offer_fill(first_fill);
+    core_wait(30);
+    if (mappings_sent.size() != 0)
+      fail($sformatf("%0d sends of key %s (fill ID %0d) left after the late copy of its stale fill (mapping %012h) and before the fill requested again",
+                     mappings_sent.size(), key_text(key), id, mappings_sent[0]));
+
+    // the fill requested again, with the second mapping
+    stale_fill_word(key, second_mapping, second_fill);
+    offer_fill(second_fill);
+    wait_key_sent(key);
+    if (mappings_sent.size() != count)
+      fail($sformatf("%0d sends of key %s left for the %0d lookups parked on its stale fill", mappings_sent.size(),
+                     key_text(key), count));
+    foreach (mappings_sent[index])
+      if (mappings_sent[index] != second_mapping)
+        fail($sformatf("send %0d of key %s (fill ID %0d) left with mapping %012h, expected %012h from the fill requested again (stale fill and its copy %012h)",
+                       index, key_text(key), id, mappings_sent[index], second_mapping, first_mapping));
+
+    // cached with the second mapping
+    mappings_sent.delete();
+    script_key(key, 1);
+    wait_script();
+    wait_key_sent(key);
+    if (mappings_sent.size() != 1 || mappings_sent[0] != second_mapping)
+      fail($sformatf("a later lookup of key %s gave %0d sends, the first with mapping %012h; expected one hit with %012h",
+                     key_text(key), mappings_sent.size(), mappings_sent.size() ? mappings_sent[0] : 48'd0, second_mapping));
+    mapping_on = 0;
+
+    // wait for the entry to be freed
+    waited = 0;
+    while (model.open_fill_of(key) != null && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    core_wait(4);
+  endtask
+
+  // The round is run once on each pending-fill entry. After each round a miss whose fill is held takes the
+  // entry just freed, so the next key is given the next fill ID.
+  task automatic test_stale_copy_mapping();
+    int        count = 4;
+    int        id;
+    string     ids = "";
+    bit [31:0] used_before, dropped_before, again_before, used_after, dropped_after, again_after;
+    quiet_host();
+    forced_keys.delete();
+    lk_enable = 0;
+    settle();
+    core_wait(FREE_QUIET + 8);
+    csr_read(A_COUNTERS + 16'(4 * C_FILLS_USED), used_before);
+    csr_read(A_COUNTERS + 16'(4 * C_FILLS_DROPPED), dropped_before);
+    csr_read(A_COUNTERS + 16'(4 * C_REREQUESTS), again_before);
+
+    host_hold = 1;
+    lk_enable = 1;
+    lk_script_only = 1;
+    for (int round = 0; round < model.entries; round++) begin
+      // with every other entry taken, lookup_ready stays low after the key's miss, so only one lookup is parked
+      stale_copy_round(round < model.entries - 1 ? count : 1, id);
+      ids = {ids, $sformatf(" %0d", id)};
+      if (round < model.entries - 1) begin
+        key_t blocker = fresh_key();
+        script_key(blocker, 1);
+        wait_script();
+        wait_request_for(blocker);
+      end
+    end
+    note($sformatf("stale copy mapping: rounds on fill IDs%s", ids));
+
+    // one copy dropped in each round
+    core_wait(FREE_QUIET + 8);
+    csr_read(A_COUNTERS + 16'(4 * C_FILLS_USED), used_after);
+    csr_read(A_COUNTERS + 16'(4 * C_FILLS_DROPPED), dropped_after);
+    csr_read(A_COUNTERS + 16'(4 * C_REREQUESTS), again_after);
+    if (used_after - used_before != 2 * model.entries || dropped_after - dropped_before != model.entries ||
+        again_after - again_before != model.entries)
+      fail($sformatf("FILLS_USED went up by %0d, FILLS_DROPPED by %0d and REREQUESTS by %0d over %0d rounds of a stale fill, its late copy and the fill requested again; expected %0d, %0d and %0d",
+                     used_after - used_before, dropped_after - dropped_before, again_after - again_before, model.entries,
+                     2 * model.entries, model.entries, model.entries));
+
+    host_hold = 0;
+    lk_script_only = 0;
+    drain();
+    check_registers();
+  endtask
+
   // ------------------------------------------------------------------ a released list followed by its own key while another used fill waits
   // Keys in sets of their own, so that no fill of these cases evicts a cached key or another of the case's keys
   function automatic key_t key_apart(ref bit taken[int]);
@@ -3293,6 +3430,7 @@
           "miss_stream": test_miss_stream();
           "join_stream": test_join_stream();
           "used_fill_duplicate": test_used_fill_duplicate();
+          "stale_copy_mapping": test_stale_copy_mapping();
           "own_key_fill_behind": test_own_key_fill_behind();
           "release_yield_gaps": test_release_yield_gaps();
           "continued_list": test_continued_list();
