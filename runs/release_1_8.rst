@@ -182,3 +182,28 @@ the mark's 48-to-1 multiplexer of the head's key among them.
 New control survivors of the draw: 95 and 97 in the grades, 90 in the
 derivative (README, "Status"). Not run: the comparisons with release 1.5,
 which the grades fail by design, and a whole-block proof of any mutant.
+
+After the release run
+---------------------
+
+The draw left three control survivors that no case answered: 95 and 97 in
+the grades and 90 in the derivative. Mutant 95 (the write buffer's turn with
+a parking lookup in S2) is argued equivalent from reset, since ingress never
+accepts lookups at two edges in a row while the replay engine is busy.
+Mutant 97 (the drain no longer closing lookup_ready) showed no difference at
+the ports under streams with pauses and send_ready stalls, and stays a
+listed survivor. Mutant 90 ties one entry's generation compare to 1. The
+case stale_copy_mapping, added at 4d97812, makes each entry in turn take a
+stale fill with one mapping, a late copy of it and the fill requested again
+with another mapping. On a copy of the RTL with entry 38's compare tied it
+fails with:
+
+.. code-block:: text
+
+   ERROR at 52062.696 ns, core cycle 44272: send of key 6f288ca18 (accepted at cycle 44240) left before its fill was used: pending fill #81 of key 6f288ca18 (fill ID 38, generation 2               )
+
+At 5af21c3, ``signoff run --only design,bench,coverage,mutants,gatesim`` on
+the release layouts (the second clone's build at e487f9e, identical)
+passed in every product. The derivative's draw then caught 28 of 30 and 18
+of 20, with survivors 8, 23, 103 and 108. CI at 5af21c3 passed in 558 s,
+with chains of 336, 451 and 556 s.
