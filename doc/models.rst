@@ -652,8 +652,8 @@ to fail"), and the same copy with three places is caught.
 Results
 -------
 
-Run with ``make model`` at commit faa7c77 on this machine (4 checker
-threads, ``cc -O2 -mcx16 -pthread``). The message model is that of
+Run with ``make model`` with the models of 11ea991 on this machine (4
+checker threads, ``cc -O2 -mcx16 -pthread``). The message model is that of
 f99482e.
 
 .. list-table::
@@ -668,22 +668,23 @@ f99482e.
    * - Message
      - 2,476,614
      - 13,741,023
-     - 42 s
-     - 7 s
+     - 43 s
+     - 9 s
      - no error, 23 of 23 covers hit
    * - Pipeline
-     - 5,439,340
-     - 23,457,821
-     - 174 s
-     - 89 s
-     - no error, 55 of 55 covers hit
+     - 5,450,845
+     - 23,509,334
+     - 175 s
+     - 101 s
+     - no error, 54 of 54 covers hit
 
 The figures recorded before the split were 15,644,436 states in 208 s for
 the message model, with two entries, two fills and two invalidations in
 flight, and 4,076,432 states in 127 s for the pipeline model. The split
 added 119,057 states to the pipeline model at the same size (4,195,489 in
 154 s at 6771794), and the read in a parking lookup's place adds 1,243,851
-more. The machine is shared, and the check times move with its load. Each
+more (5,439,340 at faa7c77, with 55 covers). The S1 condition of the write
+buffer's turn (11ea991) left 5,450,845 and took out the turn's cover. The machine is shared, and the check times move with its load. Each
 check is stopped after 300 s, which fails it. Runs of the pipeline model on
 the way to this size, each on 4 threads unless given:
 
