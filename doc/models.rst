@@ -1001,13 +1001,13 @@ Checks seen to fail
 
 ``make check-model-fails`` runs each model with one rule broken. It builds
 four verifiers at a time and then checks them one after the other on four
-threads. At commit d5c379e, with the models of faa7c77, of 40 breaks 35
-are caught with the expected error, and the five others are listed misses,
-so the command ends with an error. Ten break rules of the lookup admission,
-two the link forward of the write buffer, nine the split and the last three
-the read in a parking lookup's place. The run took 28 minutes. The break of
-the S3-key mark with four egress places was added in bc09757 and run on its
-own, with the script's list cut to it.
+threads. With the models and breaks of 11ea991, of 41 breaks 36 are
+caught with the expected error, and the five others are listed misses, so
+the command ends with an error. Ten break rules of the lookup admission,
+two the link forward of the write buffer, nine the split and the last four
+the read in a parking lookup's place, one of them the S3-key mark with
+four egress places. The run took 28 minutes. Earlier, at d5c379e with the
+models of faa7c77, 35 of the first 40 were caught, the same five missed.
 
 .. list-table::
    :header-rows: 1
