@@ -334,7 +334,8 @@ Timing at the ports
 - The release keeps pace with send_ready. While lookup_valid, fill_valid and
   inval_valid stay low, send_valid is high at every edge at which send_ready
   is high, from the first send of a released list to its last, whatever
-  pattern send_ready follows.
+  pattern send_ready follows. The only exception is a lookup accepted before
+  that, at edge a, which can leave one such edge empty, at a+5 or earlier.
 - Lookups that join a pending fill are accepted at one per two cycles or
   better, fewer while parked sends are released.
 - When a released list is followed by lookups of its own key, lookup_ready

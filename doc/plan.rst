@@ -229,10 +229,13 @@ send nor an accepted lookup. The rate is the same as without the mark, one
 send and one join in every two cycles, since each join needs a park write,
 but the sends no longer fall on the edges of the acceptances. With no
 lookup behind, the list goes on at one read per cycle, and the few joins
-accepted just ahead of a release wait in the buffer, so that the release
-keeps its pace. A tail FIFO send is written in the cycle it is
-released, so it needs a cycle in which S3 holds no lookup and no list read is
-in flight. While the replay engine has work and lookup_valid is high,
+accepted just ahead of a release wait in the buffer. Each lookup accepted
+just ahead of a release can still cost the list one edge, as the interface
+specification allows (section "Timing at the ports"). A lookup of another
+key that parks holds S2 in a cycle that no list read can take, and a join
+can bring the turn or reach the tail FIFO. A tail FIFO send is written in
+the cycle it is released, so it needs a cycle in which S3 holds no lookup
+and no list read is in flight. While the replay engine has work and lookup_valid is high,
 ingress sets lookup_ready only on every other cycle, so lookups and replays
 each get half. Either alone runs at one per cycle. Once the list has been
 read, lookup_ready stays low until the tail FIFO is empty.
